@@ -272,9 +272,10 @@ in the cycle that ``cmd_valid`` and ``cmd_ready`` are both high.
 The output of section 4 does not depend on whether a partition is served
 from the window or from DRAM, so the rules below bound performance only.
 
-Each list has a window of 128 luma columns by 64 rows and the matching 64
-chroma byte columns by 32 rows of the slot that ``WINDOW`` names. Its rows
-start at ``wy0 = clamp(16 * mb_y - 24, 0, H - 64)``, and its columns are
+A column is 16 luma pixels, or 16 chroma bytes (8 Cb/Cr pairs), wide, and
+column ``c`` of a picture starts at pixel ``16 * c``. Each list has a window
+of 8 columns by 64 luma rows and 32 chroma rows of the slot that ``WINDOW``
+names. Its rows start at ``wy0 = clamp(16 * mb_y - 24, 0, H - 64)``, and its columns are
 four 32-pixel column pairs, from the oldest pair ``p0`` to ``p0 + 3``. A
 window is started for a macroblock row when the first partition of that
 list and row reaches classification, with ``p0 = max(0, mb_x - 3) / 2``.

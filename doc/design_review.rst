@@ -1,0 +1,46 @@
+..
+   ==========================================================================
+   design_review.rst : faults found in the plan and their cover
+   ==========================================================================
+
+=====================================
+Window fetch unit: design review
+=====================================
+
+1 Result
+========
+
+The plan was reviewed before design work by reviewers who were given only
+the requirements and the plan. Each fault below was shown with a failing
+case, and the plan was fixed before the RTL was written. No requirement was
+eased. The table gives each fault, its severity, the fix and the test or run
+that covers it. Bench runs are named by their ``+test`` argument.
+
+.. table:: Review findings
+
+   ==== ======== ======================================================== ============================================= =============================================
+   No.  Severity Failing case                                             Fix                                           Covered by
+   ==== ======== ======================================================== ============================================= =============================================
+   R1   high     A B macroblock of four bi-predicted 8x8 partitions       A grant per bank port, a write buffer per     bench ``workload`` (cycles_per_macroblock,
+                 needed 502 cycles when loads used only a list's idle     bank, one loader ring per list, budget per    B rows and 4x4 stretch reported)
+                 read cycles                                              bank with fallback beats
+   R2   high     One loader ring for both lists deadlocks in a pan:       One loader ring per list and a fallback ring  bench ``pan``, Murphi message model
+                 list 1 beats wait behind blocked list 0 beats
+   R3   high     With an odd oldest column a line also overwrites a       Window managed in column pairs, oldest        bench ``release_race``, Murphi cycle model,
+                 column still in use                                      column even, the whole pair checked, one      golden trace comparison
+                                                                          condition in both forms of the loop
+   R4   medium   A partition classified in the release cycle reads the    The overwrite check counts the partition      bench ``release_race``, RTL assertion on
+                 new pair's pixels                                        being classified in that cycle                reads of a slot being rewritten
+   R5   high     A core reset clears only the core pointer of the         Every crossing reset from both resets, with   bench ``core_reset``, ``fabric_reset``
+                 request FIFO and stale entries are issued                a peer-in-reset flag
+   R6   high     A fabric reset loses rows already returned but not       Every burst not fully consumed is issued      bench ``fabric_reset``
+                 yet sent                                                 again for its remaining beats
+   R7   medium   A bi-predicted fallback pair cannot complete when list   Fallback rows reserved one at a time, lists   bench ``bi_fallback``, Murphi message model
+                 0 fills the ring                                         interleaved row by row
+   R8   high     A fallback ring sized for a 16x16 partition starves the  Rows fetched as their covering beats; rings    bench ``workload`` with 150 fabric cycles of
+                 loaders (470 cycles a macroblock)                        of 96, 96 and 64 beats                        AXI latency
+   R9   medium   An 80 um spine cannot carry the 377 wires out of each    A 250 um spine, list 0 from x 330 um,         congestion map of the first global route
+                 luma channel                                             controllers at the spine ends
+   R10  low      Cell estimates summed to 29,000 and left out the SRAM    Placed estimate of about 33,000 with hold     cell count by unit of the first synthesis,
+                 hold delay                                               cells, lever range stated                     hold cells of the first placement
+   ==== ======== ======================================================== ============================================= =============================================

@@ -1,0 +1,409 @@
+..
+   ==========================================================================
+   spec.rst : specification, floorplan and clocking
+   ==========================================================================
+
+===========================================
+Reference window fetch unit: specification
+===========================================
+
+1 Design
+========
+
+The window fetch unit supplies reference pixels to the interpolator of an
+H.264 and MPEG-2 decoder that decodes one 1080p30 stream. The parser sends
+one 64-bit command per partition and reference list. The unit keeps, for each
+of the two reference lists, a window of the reference picture around the
+current macroblock in on-chip SRAM, loads the window ahead of use in whole
+DRAM bursts over a 64-bit AXI4 read master, and streams each partition's
+reference rectangle, filter margins included, to the interpolator in command
+order. Partitions that fall outside their window are fetched from DRAM row by
+row. The ports, packets and visible behaviour are given in the interface
+specification, which is the reference for verification.
+
+The block is implemented flat in IHP SG13G2 as the level ``window_fetch``,
+with about 31,000 cells and nine SRAM macros as placed. It has two clock
+domains, ``core_clk`` at 115 MHz and ``fabric_clk`` at 133 MHz, which are
+asynchronous.
+
+The split of the reference store into luma and chroma parts of the two lists,
+the 32-byte line as the unit of DRAM transfer, and the rule that a field
+partition reads only rows of its own parity follow Memory Access
+Optimization, article 1, sections 1.1 and 2. The fallback table follows the
+non-blocking principle of Design of a Multithreading Non-blocking Cache,
+section 2: later partitions are fetched while an earlier miss waits, and
+results are returned in order.
+
+2 Operation
+===========
+
+2.1 Data flow
+-------------
+
+The following table lists the units in the order a command passes them.
+
+.. table:: Units
+
+   ================ ========== ===================================================================
+   Unit             Domain     Function
+   ================ ========== ===================================================================
+   cmd_intake       core       skid buffer on the command port, decode of partitions and packets
+   config_regs      core       FRAME, STRIDE, WINDOW and the base-address table of REF_SLOTS slots
+   lookahead        core       256-word queue in SRAM, bypass when empty, reference rectangles,
+                               pairing of bi-predicted commands, configuration barrier
+   advance_ctrl x2  core       per list: classification, in-flight table of 8 partitions, oldest
+                               column pair, overwrite check, grant of each bank port
+   window_loader    core       column-pair sequencing, line requests, a write buffer per bank
+   read_align x2    core       per list: row sequencing, field parity, clamping, bank data capture,
+                               alignment into 16-byte beats
+   fallback_fetch   core       table of 4 out-of-window partitions, row requests, alignment
+   return_buffer    both       two 256x32 two-port SRAMs as one 64-bit buffer with three rings
+   axi_read_master  fabric     request FIFO from the core, AR issue, R beats into the rings
+   pixel_output     core       command-order merge of window and fallback rows, output skid buffer
+   ================ ========== ===================================================================
+
+A command is registered by ``cmd_intake`` and written into the queue, or
+passed around it when the queue is empty. The lookahead takes commands from
+the queue in order, joins the two commands of a bi-predicted partition into
+one descriptor, and computes the luma and chroma rectangles. The two advance
+controllers classify the descriptor in one cycle as a window hit or a miss. A
+hit enters each of its lists' in-flight tables and is read by the list's
+read engine once the column pairs it touches are loaded. A miss goes to the
+fallback unit, which fetches each row as the 8-byte beats that cover it. The
+output unit takes rows from the read engines and the fallback unit in the
+order of classification, which is the order of the commands.
+
+2.2 Window
+----------
+
+Each list's window covers one reference slot, 8 columns of 16 pixels by 64
+luma rows and the matching 8 columns of 16 chroma bytes by 32 rows. Its rows
+are fixed for a macroblock row at ``clamp(16 * mb_y - 24, 0, H - 64)``, which
+gives a vertical reach of 22 rows above and 21 rows below a 16-row partition
+with its filter margin. Its columns form a circular buffer of four column
+pairs.
+
+A DRAM line is 32 bytes, one burst of four 64-bit beats, and holds two
+columns of one row. The window is therefore loaded and released in column
+pairs, and the oldest column is always even. Loading one pair takes 64 luma
+lines and 32 chroma lines, 384 beats. The window moves by one pair every
+second macroblock, so a macroblock costs 192 beats for each list in use.
+
+The loader loads pairs in increasing order up to the demand column, four
+columns right of the newest classified partition of the list. That lead of
+about three macroblocks (over 1,000 core cycles) is more than the time to
+load one pair. Before it loads a fifth pair it must release the oldest. The
+release is allowed only when the left column of every partition in flight
+in that list, and of the partition being classified in the same cycle, lies
+right of the oldest pair. Counting the partition being classified closes the
+race in which a partition whose left edge is in the oldest pair is classified
+against the old pair in the cycle the pair is released (design review R4).
+
+2.3 Bank layout
+---------------
+
+Each list has three 512x64 banks. The luma even bank holds the 8-pixel
+segments with an even segment number, the odd bank those with an odd one,
+so that any 16 aligned pixels of a row come from one read of each. The
+address of a luma segment is the window row (6 bits) and the column slot
+(3 bits, column modulo 8). The chroma bank holds 32 rows of 16 segments of 8
+bytes, addressed by chroma row, column slot and half. A luma read cycle
+returns 16 pixels and a chroma read cycle 8 bytes.
+
+2.4 Advance loop
+----------------
+
+Each cycle each advance controller grants each of its three bank ports to a
+read of its read engine or to a write from that bank's write buffer, and
+decides whether the loader may overwrite the oldest pair. In the base design
+a loader write is granted only when the bank has no read in that cycle. Each
+bank has a write buffer of at least one line's share of beats (two luma
+beats, four chroma beats), so a bank that is busy reading does not stop its
+list's ring from draining.
+
+The decision resolves in one cycle because the interpolator's schedule
+assumes cycle-exact issue. In its direct form the path runs from the
+in-flight left edges through a minimum over nine values, a compare with the
+oldest pair and the grant, to the enables and addresses of three banks.
+
+2.5 Return buffer and rings
+---------------------------
+
+The two 256x32 two-port SRAMs form one buffer of 256 64-bit beats, written on
+``fabric_clk`` and read on ``core_clk``. It holds three rings, one loader ring
+for each list and one fallback ring, so that no list's loads wait behind the
+other list's and no load waits behind fallback data (design review R2). Space
+for every beat is reserved when its burst is issued, so ``m_axi_rready`` never
+falls for lack of space. Fallback rows are reserved and issued one row at a
+time in command order, and the two lists of a bi-predicted partition are
+interleaved row by row, so the oldest fallback can always complete (design
+review R7 and R8).
+
+2.6 Configuration barrier
+-------------------------
+
+A configuration packet waits in the lookahead until every earlier partition
+has left the block and the loader has consumed every line it requested. While
+it waits the loader issues no new request. It is then applied and both
+windows are emptied.
+
+3 Budgets
+=========
+
+3.1 Return buffer drain
+-----------------------
+
+The return buffer is read once a core cycle, so it delivers at most one beat a
+cycle to the loaders and the fallback unit together. That is the bound on
+throughput. The loads of one macroblock are given below.
+
+.. table:: Loads per macroblock
+
+   ============== ============= =========== ===================
+   Row type       Lists loaded  Beats       Drain cycles (min)
+   ============== ============= =========== ===================
+   P              1             192         192
+   B              2             384         384
+   ============== ============= =========== ===================
+
+The workload of section 3.4 has one P row and two B rows, which averages 320
+drain cycles a macroblock before fallback beats and row starts. A fallback
+luma row costs up to 4 beats and a chroma row up to 3, so a 16x16 fallback
+partition costs about 111 beats in one list. At 3% of partitions this adds
+about 10 beats a macroblock.
+
+3.2 Ring sizes
+--------------
+
+A loader ring must cover the bursts in flight over the DRAM latency. With 60
+to 150 fabric cycles of read latency (up to 1.13 us) and about 6 core cycles
+of crossing, the round trip is up to about 136 core cycles. A B row drains
+each list at about 0.5 beat a cycle, which needs 68 beats in flight. The
+loader rings have 96 beats (24 lines) and the fallback ring 64 beats (16
+luma rows of 4 beats), 256 beats together, the whole buffer. A fallback ring
+sized for a whole 16x16 partition would have taken 240 beats and starved the
+loaders (design review R8).
+
+3.3 Bank ports
+--------------
+
+The following table gives the port cycles of one bank in one macroblock. A
+luma read cycle uses both luma banks.
+
+.. table:: Bank port cycles per macroblock
+
+   ============ ============= ============================ =========
+   Bank         Loader writes Reads                        Total
+   ============ ============= ============================ =========
+   luma even    64            42 (one 16x16) to 144 (4x4)   106 to 208
+   luma odd     64            42 to 144                     106 to 208
+   chroma       64            27 to 72                      91 to 136
+   ============ ============= ============================ =========
+
+Each total is well inside the 400 cycles a macroblock, so separate grants
+per bank keep reads and loads from waiting for each other. With a single
+grant per list the loads would only use the list's idle read cycles, and a
+bi-predicted macroblock of four 8x8 partitions needed 502 cycles (design
+review R1).
+
+3.4 Throughput target
+---------------------
+
+One macroblock every 400 core cycles is 85% of the clock at 1080p30
+(8,160 macroblocks a frame). The sustained workload is three rows of 120
+macroblocks, one P row and two B rows, with partitions mixed evenly over
+16x16, 16x8, 8x16, 8x8 and 4x4, about 3% fallback and 5% field partitions.
+Its run reports ``cycles_per_macroblock`` and must stay at or below 400. It
+also reports the B rows alone and a stretch of 4x4 partitions.
+
+3.5 Window-hit latency
+----------------------
+
+A window hit with the queue empty presents its first beat at most 12 cycles
+after its command's handshake. The stages are counted below.
+
+.. table:: Latency of a window hit
+
+   ====== ==========================================================
+   Edge   Stage
+   ====== ==========================================================
+   t      command handshake, registered in the intake
+   t+1    queue bypass
+   t+2    rectangle
+   t+3    descriptor registered
+   t+4    classification
+   t+5    bank address and enable registered
+   t+6    SRAM read
+   t+7    capture register at the macro output
+   t+8    align, first stage
+   t+9    align, second stage
+   t+10   row beat registered (a second read cycle for wide rows)
+   t+11   output register, pix_valid
+   ====== ==========================================================
+
+One cycle is left to spare.
+
+4 Memories
+==========
+
+4.1 Instances
+-------------
+
+The nine SRAMs are the kit's macros, each behind a wrapper that ties the
+BIST pins off, ``A_DLY`` and ``B_DLY`` to 1, and the bit masks high, since
+every write is a whole word. Every SRAM is disabled while ``scan_en`` is
+high.
+
+.. table:: SRAM instances
+
+   ======================== ================================== ========= ==============================
+   Instance                 Macro                              Clock     Use
+   ======================== ================================== ========= ==============================
+   u_queue                  RM_IHPSG13_1P_256x64_c2_bm_bist    core      command queue
+   u_bank_l0_even, _l1_even RM_IHPSG13_1P_512x64_c2_bm_bist    core      luma even segments
+   u_bank_l0_odd, _l1_odd   RM_IHPSG13_1P_512x64_c2_bm_bist    core      luma odd segments
+   u_bank_l0_chroma, _l1_.. RM_IHPSG13_1P_512x64_c2_bm_bist    core      Cb/Cr segments
+   u_return_low, _high      RM_IHPSG13_2P_256x32_c2_bm_bist    A fabric  return buffer, bits 31:0 and
+                                                               B core    63:32
+   ======================== ================================== ========= ==============================
+
+4.2 Timing
+----------
+
+The 512x64 macro's clock-to-output at the slow corner is about 6.45 ns, 6.77
+ns with the 5% derate. After 0.26 ns of setup uncertainty and the capture
+flop's setup, about 1.45 ns of the 8.695 ns cycle is left, so every SRAM
+output is captured by a register placed at the macro's pins with no logic in
+between. The 256x64 and 256x32 macros need about 5.2 ns and follow the same
+rule. The address, enable and data inputs have several nanoseconds of setup
+to spare, but need about 0.85 ns (address) and 1.05 ns (data) of hold at the
+slow corner on about 650 pins, which the flow provides with hold buffers and
+a hold margin into the SRAMs.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+.. table:: Clocks
+
+   ============ ========== ========== ============ =============================
+   Clock        func       shift      Uncertainty  Loads
+   ============ ========== ========== ============ =============================
+   core_clk     8.695 ns   40 ns      0.26 / 0.05  core registers, 7 SRAMs, port B
+   fabric_clk   7.518 ns   40 ns      0.225 / 0.05 fabric registers, port A
+   ============ ========== ========== ============ =============================
+
+Uncertainties are setup and hold. Both clocks enter at the southwest corner,
+beside the chip's clock generator. Each tree runs as a trunk from its pin to
+the centre of its domain's loads and is balanced from there. The insertion
+delay must be at most 2.7 ns and the skew at most 0.6 ns in each domain, SRAM
+clock pins included. Port budgets count from the mean clock arrival at the
+block's registers, because the chip balances its tree to the insertion delay
+that the block reports.
+
+5.2 Crossings
+-------------
+
+The domains meet only in the return buffer and the AXI master. The request
+FIFO crosses from core to fabric and the three rings from fabric to core, each
+with Gray pointers through two-stage synchronizers and data held stable while
+its pointer crosses. Status flags cross through two-stage synchronizers. Every
+crossing is bounded at 7.5 ns by the constraints.
+
+5.3 Resets
+----------
+
+Each domain's reset is asserted asynchronously and released through a
+two-stage synchronizer of that domain. Every crossing is reset from both
+resets: each reset asserts asynchronously into the other side's pointers,
+pointer synchronizers and a peer-in-reset flag, which blocks that side's
+reads and writes, and is released through that side's own synchronizer
+(design review R5).
+
+A core reset alone clears the queue, the windows, the tables and the
+configuration, and holds ``cmd_ready`` and ``pix_valid`` low. The fabric side
+issues no new burst, keeps ``m_axi_rready`` high and discards the beats of
+bursts already issued, counting them down. Core requests resume only after
+the fabric side reports, through a synchronizer, that no burst is outstanding.
+
+A fabric reset alone holds ``m_axi_arvalid`` and ``m_axi_rready`` low. The
+core side keeps accepting commands and stalls its output. Afterwards it issues
+again every burst whose beats it has not fully consumed, for its beats not yet
+consumed, so that no row is sent twice and none is missing (design review R6).
+
+5.4 Modes
+---------
+
+.. table:: Modes
+
+   ====== ========= =========== =============================================
+   Mode   scan_en   test_mode   Timing
+   ====== ========= =========== =============================================
+   func   0         0           both clocks at speed, full port budgets  
+   shift  1         1           both clocks at 40 ns, 40% port budgets
+   ====== ========= =========== =============================================
+
+Eight scan chains are stitched, ``scan_in[7:0]`` to ``scan_out[7:0]``.
+Chains 0 to 5 hold ``core_clk`` flip-flops and chains 6 and 7 ``fabric_clk``
+flip-flops, so no chain mixes clocks and no lockup latch is needed. No chain
+ends on the first stage of a synchronizer. Clock gates are
+``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable
+on ``scan_en``. In test mode the reset synchronizers pass the reset pins
+through, so that scan capture controls every asynchronous reset.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The die is a 3:2 rectangle of about 2,300 um by 1,530 um (3.52 mm2), to be
+fixed at RTL freeze from the measured cell area at 52% utilization of the
+core by standard cells and macros together. The macros take 1.186 mm2, so
+52% leaves about 0.644 mm2 for standard cells, about 21 um2 for each of
+31,000 cells.
+
+6.2 Regions
+-----------
+
+The macros are placed in R0 or MX only, so that their Metal4 supply pins are
+crossed by horizontal Metal5 straps. Over a macro only Metal5 is free for
+signals, so vertical traffic between the bank rows and the centre uses a
+spine between the bank columns and the columns' outer ends.
+
+.. table:: Floorplan regions
+
+   ================= ================================================================
+   Region            Contents
+   ================= ================================================================
+   North corners     u_return_low (northwest) and u_return_high (northeast), pins south
+   North centre      AXI pins between the return SRAMs, AXI master and fabric logic
+   West, upper half  command pins and intake; u_queue in MX with pins north
+   South             six banks in two columns: list 0 from x 330 to 1,115 um, list 1
+                     from 1,365 to 2,150 um; luma even banks at the bottom facing
+                     north, luma odd above them facing south across a 120 um channel
+                     of capture registers and write buffers, chroma above facing north
+   Spine             250 um between the bank columns, joining channels and centre
+   Centre band       advance controllers at the spine end of their luma channels,
+                     aligners above each column, loader and fallback between them,
+                     lookahead and configuration to the west
+   East strip        pixel output merge, skid buffer and pins
+   Southwest corner  clock, reset and scan pins
+   ================= ================================================================
+
+About 377 wires (captured luma data, loader data, bank addresses) leave each
+luma channel. A 250 um spine gives over 600 vertical tracks on Metal3 and
+Metal5 together at the kit's pitches, where an 80 um spine gave about 200
+(design review R9).
+
+6.3 Layers and grid
+-------------------
+
+Signals use Metal1 to Metal5. The power grid uses Metal5 and TopMetal1, with
+Metal5 straps across every SRAM's Metal4 supply pins. TopMetal2 stays free
+for the chip. The block's supply pins are on TopMetal1, and static IR drop is
+judged with feed points where the chip's TopMetal2 straps cross them, at the
+pitch given in the integration notes. The drop must stay within 2% of the
+supply on each rail.
