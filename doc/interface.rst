@@ -331,7 +331,9 @@ offered from the first cycle after the reset is taken exactly once.
 7.2 Fabric reset alone
 ----------------------
 
-A fabric reset loses no output. The core domain keeps accepting commands
+A fabric reset loses no output. The AXI slave is taken to be reset with
+``fabric_rst_n``, so beats of bursts issued before the reset are never
+returned. The core domain keeps accepting commands
 until its queue is full and holds the output once the rows already returned
 are used up. After the fabric reset ends, every burst whose beats the core
 domain had not fully used is issued again, for the beats not yet used, so
