@@ -286,8 +286,10 @@ is four columns right of the newest classified partition of that list.
 A partition is a window hit when every list it uses is in its window: the
 slot equals that list's ``WINDOW`` slot, ``mb_y`` equals the window's row,
 every clamped row lies in the window's rows and every clamped column lies
-between column ``2 * p0`` and the demand column, within the four pairs.
-Any other partition is fetched row by row from DRAM by the fallback unit.
+between column ``2 * p0`` and the demand column. A hit whose right column
+lies beyond the four pairs waits in classification until the window has
+advanced far enough to hold it. Any other partition is fetched row by row
+from DRAM by the fallback unit.
 The oldest pair is overwritten only when no partition in flight in that
 list, and none being classified in that cycle, has its left column in it.
 
