@@ -280,8 +280,10 @@ four 32-pixel column pairs, from the oldest pair ``p0`` to ``p0 + 3``. A
 window is started for a macroblock row when the first partition of that
 list and row reaches classification, with ``p0 = max(0, mb_x - 3) / 2``.
 The loader fills pairs in increasing order, one 32-byte line for each luma
-row and each chroma row of the pair, up to the list's demand column, which
-is four columns right of the newest classified partition of that list.
+row and each chroma row of the pair, up to the list's demand column. The demand column is four columns right
+of the rightmost macroblock of any partition of that list classified in the
+window's row, the partition being classified included, and never beyond the
+picture's last column, so it only moves right while a window lasts.
 
 A partition is a window hit when every list it uses is in its window: the
 slot equals that list's ``WINDOW`` slot, ``mb_y`` equals the window's row,
