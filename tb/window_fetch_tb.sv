@@ -1,0 +1,1337 @@
+// ============================================================================
+// window_fetch_tb.sv : self-checking top-level testbench of window_fetch
+// ============================================================================
+
+module window_fetch_tb;
+
+  import window_fetch_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam real CORE_PERIOD_NS       = 8.695;
+  localparam real FABRIC_PERIOD_NS     = 7.518;
+  localparam real PERIOD_TOLERANCE     = 0.01;
+
+  localparam int  MAX_CYCLES_PER_MB    = 400;
+  localparam int  MAX_HIT_LATENCY      = 12;
+  localparam int  WORKLOAD_MACROBLOCKS = 360;
+  localparam int  STRETCH_MACROBLOCKS  = 16;
+
+  localparam int  TAIL_CYCLES          = 400;
+  localparam int  STALL_LIMIT_CYCLES   = 20000;
+  localparam int  READY_EDGES          = 4;
+
+  // Window slots of the two lists and slots kept out of the windows. Every
+  // slot used stays below 8: REF_SLOTS may be anything from 8 to 16 and the
+  // bench cannot read it, so the modulo rule for larger slots goes unchecked.
+  localparam int  WINDOW_SLOT0         = 1;
+  localparam int  WINDOW_SLOT1         = 2;
+  localparam int  OTHER_SLOT0          = 5;
+  localparam int  OTHER_SLOT1          = 6;
+
+  localparam int  MODE_16X16           = 0;
+  localparam int  MODE_16X8            = 1;
+  localparam int  MODE_8X16            = 2;
+  localparam int  MODE_8X8             = 3;
+  localparam int  MODE_4X4             = 4;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real  core_period_ns   = CORE_PERIOD_NS;
+  real  fabric_period_ns = FABRIC_PERIOD_NS;
+  logic core_clk         = 1'b0;
+  logic fabric_clk       = 1'b0;
+  logic core_rst_n       = 1'b1;
+  logic fabric_rst_n     = 1'b1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    forever #(fabric_period_ns / 2.0) fabric_clk = ~fabric_clk;
+  end
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic         cmd_valid     = 1'b0;
+  logic         cmd_ready;
+  logic [63:0]  cmd_data      = '0;
+
+  logic         pix_valid;
+  logic         pix_ready     = 1'b0;
+  logic [255:0] pix_data;
+  logic [19:0]  pix_tag;
+
+  logic [3:0]   m_axi_arid;
+  logic [31:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic [3:0]   m_axi_arcache;
+  logic [2:0]   m_axi_arprot;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [3:0]   m_axi_rid;
+  logic [63:0]  m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+
+  // scan_out goes unchecked: it is tied low in the RTL, but scan insertion
+  // rewires it in the netlists that run this same bench
+  logic         scan_en       = 1'b0;
+  logic         test_mode     = 1'b0;
+  logic [7:0]   scan_in       = '0;
+  logic [7:0]   scan_out;
+
+  window_fetch dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .fabric_clk    (fabric_clk),
+    .fabric_rst_n  (fabric_rst_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .cmd_valid     (cmd_valid),
+    .cmd_ready     (cmd_ready),
+    .cmd_data      (cmd_data),
+    .pix_valid     (pix_valid),
+    .pix_ready     (pix_ready),
+    .pix_data      (pix_data),
+    .pix_tag       (pix_tag),
+    .m_axi_arid    (m_axi_arid),
+    .m_axi_araddr  (m_axi_araddr),
+    .m_axi_arlen   (m_axi_arlen),
+    .m_axi_arsize  (m_axi_arsize),
+    .m_axi_arburst (m_axi_arburst),
+    .m_axi_arcache (m_axi_arcache),
+    .m_axi_arprot  (m_axi_arprot),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (m_axi_arready),
+    .m_axi_rid     (m_axi_rid),
+    .m_axi_rdata   (m_axi_rdata),
+    .m_axi_rresp   (m_axi_rresp),
+    .m_axi_rlast   (m_axi_rlast),
+    .m_axi_rvalid  (m_axi_rvalid),
+    .m_axi_rready  (m_axi_rready)
+  );
+
+  axi_read_slave slave (
+    .clk     (fabric_clk),
+    .rst_n   (fabric_rst_n),
+    .arid    (m_axi_arid),
+    .araddr  (m_axi_araddr),
+    .arlen   (m_axi_arlen),
+    .arsize  (m_axi_arsize),
+    .arburst (m_axi_arburst),
+    .arcache (m_axi_arcache),
+    .arprot  (m_axi_arprot),
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .rid     (m_axi_rid),
+    .rdata   (m_axi_rdata),
+    .rresp   (m_axi_rresp),
+    .rlast   (m_axi_rlast),
+    .rvalid  (m_axi_rvalid),
+    .rready  (m_axi_rready)
+  );
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  string       test_name         = "workload";
+  bit          trace_enabled     = 1'b0;
+  int          seed              = 1;
+  real         run_limit_ns      = 5.0e6;
+
+  int          command_gap_pct   = 5;
+  int          pix_stall_pct     = 10;
+  bit          pix_hold_low      = 1'b0;
+
+  random_stream stimulus_random  = new(64'd1);
+  random_stream command_random   = new(64'd2);
+  random_stream pix_random       = new(64'd3);
+
+  // ==========================================================================
+  // Reference model state
+  // ==========================================================================
+
+  frame_config_t model_config;
+  logic [7:0]    next_index       = '0;
+  int            partition_serial = 0;
+  bit            held_valid       = 1'b0;
+  logic [63:0]   held_word        = '0;
+
+  // ==========================================================================
+  // Counters and observations
+  // ==========================================================================
+
+  longint core_edges          = 0;
+  longint core_cycle          = 0;
+  longint fabric_edges        = 0;
+  longint first_command_edge  = -1;
+  longint last_progress_edge  = 0;
+  longint partition_end_edge[int];
+
+  int     commands_accepted   = 0;
+  int     beats_checked       = 0;
+  int     partitions_checked  = 0;
+  int     error_rows_seen [2] = '{0, 0};
+  bit     ready_seen          = 1'b0;
+  int     partitions_sent     = 0;
+
+  bit           pix_waiting   = 1'b0;
+  logic [255:0] waiting_data  = '0;
+  logic [19:0]  waiting_tag   = '0;
+  bit           command_taken = 1'b0;
+
+  // Latency probe
+  bit     latency_arm_pending = 1'b0;
+  bit     latency_armed       = 1'b0;
+  longint latency_start_edge  = 0;
+  int     latency_cycles      = -1;
+  int     worst_latency       = -1;
+
+  // Beat watch, for triggering on a given row of a given partition
+  int     watch_serial        = -1;
+  int     watch_row           = 0;
+  bit     watch_hit           = 1'b0;
+
+  // Clock period measurement
+  realtime core_edge_time [2];
+  realtime fabric_edge_time [2];
+
+  // ==========================================================================
+  // Command acceptance and reference expansion
+  // ==========================================================================
+
+  function automatic void accept_command(logic [63:0] word);
+    commands_accepted++;
+    if (first_command_edge < 0)
+      first_command_edge = core_edges;
+
+    if (word[63]) begin
+      model_config = apply_config(model_config, word);
+      add_config_planes(model_config);
+    end else if (word[62] && !word[61]) begin
+      held_word  = word;
+      held_valid = 1'b1;
+    end else begin
+      expand_partition(model_config, word[62] ? held_word : word, word, next_index, partition_serial);
+      held_valid = 1'b0;
+      next_index++;
+      partition_serial++;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+
+  function automatic void check_beat();
+    beat_t expected;
+
+    if (trace_enabled)
+      $display("TRACE %0d %05h %064h", core_cycle, pix_tag, pix_data);
+
+    if (expected_beats.size() == 0) begin
+      check_failed($sformatf("beat with no partition outstanding: %s", describe_tag(pix_tag)));
+      return;
+    end
+
+    expected = expected_beats.pop_front();
+    beats_checked++;
+
+    if (pix_tag !== expected.tag || pix_data !== expected.data) begin
+      string bytes_text;
+      int    shown;
+      bytes_text = "";
+      shown      = 0;
+      for (int k = 0; k < 32; k++)
+        if (pix_data[8*k +: 8] !== expected.data[8*k +: 8] && shown < 6) begin
+          bytes_text = {bytes_text, $sformatf(" byte %0d %02h/%02h", k, pix_data[8*k +: 8], expected.data[8*k +: 8])};
+          shown++;
+        end
+      check_failed($sformatf("beat %0d of partition %0d mismatch\n  got      %s\n  expected %s\n  data got      %064h\n  data expected %064h\n  (got/expected)%s",
+                             beats_checked - 1, expected.serial, describe_tag(pix_tag), describe_tag(expected.tag),
+                             pix_data, expected.data, bytes_text));
+    end
+
+    for (int list = 0; list < 2; list++)
+      if (expected.tag[18 + list] && expected.tag[16] == 1'b0)
+        error_rows_seen[list]++;
+
+    if (int'(expected.serial) == watch_serial && !expected.tag[10] && int'(expected.tag[15:11]) >= watch_row)
+      watch_hit = 1'b1;
+
+    if (expected.tag[17]) begin
+      partitions_checked++;
+      partition_end_edge[int'(expected.serial)] = core_edges;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Monitor, at the core clock's rising edge
+  // ==========================================================================
+
+  always @(posedge core_clk) begin
+    core_edges++;
+    if (core_edges == 20)
+      core_edge_time[0] = $realtime;
+    if (core_edges == 120)
+      core_edge_time[1] = $realtime;
+
+    if (!core_rst_n) begin
+      if (cmd_ready)
+        check_failed("cmd_ready high during core reset");
+      if (pix_valid)
+        check_failed("pix_valid high during core reset");
+      pix_waiting = 1'b0;
+    end else begin
+      core_cycle++;
+
+      // Command port
+      if (cmd_ready)
+        ready_seen = 1'b1;
+      if (core_cycle == READY_EDGES + 1 && !ready_seen)
+        check_failed($sformatf("cmd_ready still low %0d edges after core_rst_n rose", READY_EDGES));
+      if (cmd_valid && cmd_ready) begin
+        command_taken      = 1'b1;
+        last_progress_edge = core_edges;
+        accept_command(cmd_data);
+        if (latency_arm_pending && !held_valid && command_words.size() == 0) begin
+          latency_start_edge  = core_edges;
+          latency_armed       = 1'b1;
+          latency_arm_pending = 1'b0;
+        end
+      end
+
+      // Pixel port
+      if (pix_waiting && (!pix_valid || pix_data !== waiting_data || pix_tag !== waiting_tag))
+        check_failed($sformatf("offered beat withdrawn or changed before pix_ready: %s", describe_tag(waiting_tag)));
+      if (latency_armed && core_edges > latency_start_edge && pix_valid) begin
+        latency_cycles = int'(core_edges - 1 - latency_start_edge);
+        latency_armed  = 1'b0;
+      end
+      if (pix_valid && pix_ready) begin
+        last_progress_edge = core_edges;
+        check_beat();
+      end
+      pix_waiting  = pix_valid && !pix_ready;
+      waiting_data = pix_data;
+      waiting_tag  = pix_tag;
+    end
+
+    // Watchdogs
+    if (expected_beats.size() == 0 && command_words.size() == 0 && !held_valid)
+      last_progress_edge = core_edges;
+    if (core_edges - last_progress_edge > STALL_LIMIT_CYCLES)
+      finish_failed($sformatf("time-out: no command or beat accepted for %0d core cycles, %0d beats outstanding",
+                              STALL_LIMIT_CYCLES, expected_beats.size()));
+    if ($realtime > run_limit_ns)
+      finish_failed($sformatf("time-out: run limit of %0.0f ns reached", run_limit_ns));
+  end
+
+  always @(posedge fabric_clk) begin
+    fabric_edges++;
+    if (fabric_edges == 20)
+      fabric_edge_time[0] = $realtime;
+    if (fabric_edges == 120)
+      fabric_edge_time[1] = $realtime;
+  end
+
+  // ==========================================================================
+  // Command driver and pixel back-pressure, at the falling edge
+  // ==========================================================================
+
+  logic [63:0] command_words[$];
+
+  always @(negedge core_clk) begin
+    if (!(cmd_valid && !command_taken)) begin
+      if (command_words.size() > 0 && (!core_rst_n || !command_random.percent(command_gap_pct))) begin
+        cmd_valid = 1'b1;
+        cmd_data  = command_words.pop_front();
+      end else begin
+        cmd_valid = 1'b0;
+        cmd_data  = command_random.next();
+      end
+    end
+    command_taken = 1'b0;
+
+    pix_ready = !pix_hold_low && !pix_random.percent(pix_stall_pct);
+  end
+
+  // ==========================================================================
+  // Stimulus building
+  // ==========================================================================
+
+  function automatic void send_word(logic [63:0] word);
+    command_words.push_back(word);
+  endfunction
+
+  function automatic void send_config(int register_number, logic [58:0] value);
+    send_word(config_word(register_number, value));
+  endfunction
+
+  function automatic void send_frame(int width_mb, int height_mb);
+    send_config(REG_FRAME, 59'(width_mb) | (59'(height_mb) << 8));
+  endfunction
+
+  function automatic void send_stride(int stride);
+    send_config(REG_STRIDE, 59'(stride));
+  endfunction
+
+  function automatic void send_window(int slot0, int slot1);
+    send_config(REG_WINDOW, 59'(slot0) | (59'(slot1) << 4));
+  endfunction
+
+  function automatic void send_bases(int slot, logic [31:0] luma, logic [31:0] chroma);
+    send_config(REG_LUMA_BASE, (59'(slot) << 32) | 59'(luma));
+    send_config(REG_CHROMA_BASE, (59'(slot) << 32) | 59'(chroma));
+  endfunction
+
+  function automatic void send_partition(partition_t part);
+    partitions_sent++;
+    if (part.bi) begin
+      send_word(partition_word(part, 1'b0));
+      send_word(partition_word(part, 1'b1));
+    end else begin
+      send_word(partition_word(part, part.list));
+    end
+  endfunction
+
+  // Base of a slot's luma plane, chroma in the same 4 MB block. The offset
+  // moves 4 KB boundaries into the middle of picture rows.
+  function automatic logic [31:0] luma_base_of(int slot, int offset);
+    return 32'h1000_0000 + 32'(slot) * 32'h0040_0000 + 32'(offset);
+  endfunction
+
+  function automatic logic [31:0] chroma_base_of(int slot, int offset);
+    return luma_base_of(slot, offset) + 32'h0024_0000;
+  endfunction
+
+  function automatic void send_standard_config(int stride, int offset);
+    send_frame(120, 68);
+    send_stride(stride);
+    for (int slot = 1; slot < 8; slot++)
+      send_bases(slot, luma_base_of(slot, offset * slot), chroma_base_of(slot, offset * slot));
+    send_window(WINDOW_SLOT0, WINDOW_SLOT1);
+  endfunction
+
+  function automatic partition_t partition_at(int mb_x, int mb_y, int blk_x, int blk_y, int width, int height);
+    partition_t part;
+    part        = '0;
+    part.mb_x   = 7'(mb_x);
+    part.mb_y   = 7'(mb_y);
+    part.blk_x  = 2'(blk_x);
+    part.blk_y  = 2'(blk_y);
+    part.width  = 2'(width);
+    part.height = 2'(height);
+    part.slot0  = 4'(WINDOW_SLOT0);
+    part.slot1  = 4'(WINDOW_SLOT1);
+    return part;
+  endfunction
+
+  function automatic partition_t with_vectors(partition_t part, int mv_x0, int mv_y0, int mv_x1, int mv_y1);
+    part.mv_x0 = 14'(mv_x0);
+    part.mv_y0 = 12'(mv_y0);
+    part.mv_x1 = 14'(mv_x1);
+    part.mv_y1 = 12'(mv_y1);
+    return part;
+  endfunction
+
+  function automatic int small_vector();
+    return stimulus_random.range(-64, 63);
+  endfunction
+
+  // Random values are drawn one to a statement, because the order in which
+  // the arguments of one call are evaluated is left to the C++ compiler.
+  function automatic partition_t with_small_vectors(partition_t part);
+    part.mv_x0 = 14'(small_vector());
+    part.mv_y0 = 12'(small_vector());
+    part.mv_x1 = 14'(small_vector());
+    part.mv_y1 = 12'(small_vector());
+    return part;
+  endfunction
+
+  function automatic int partition_count(int mode);
+    case (mode)
+      MODE_16X16: return 1;
+      MODE_16X8:  return 2;
+      MODE_8X16:  return 2;
+      MODE_8X8:   return 4;
+      default:    return 16;
+    endcase
+  endfunction
+
+  // Partition i of a macroblock at (mb_x, mb_y), with zero vectors
+  function automatic partition_t macroblock_partition(int mode, int i, int mb_x, int mb_y);
+    case (mode)
+      MODE_16X16: return partition_at(mb_x, mb_y, 0, 0, 2, 2);
+      MODE_16X8:  return partition_at(mb_x, mb_y, 0, 2 * i, 2, 1);
+      MODE_8X16:  return partition_at(mb_x, mb_y, 2 * i, 0, 1, 2);
+      MODE_8X8:   return partition_at(mb_x, mb_y, 2 * (i % 2), 2 * (i / 2), 1, 1);
+      default:    return partition_at(mb_x, mb_y, 2 * ((i / 4) % 2) + i % 2, 2 * (i / 8) + (i / 2) % 2, 0, 0);
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Reset sequences
+  // ==========================================================================
+
+  // Resets are asserted and released away from both clocks' edges
+  task automatic assert_core_reset();
+    @(posedge core_clk);
+    #2.1;
+    core_rst_n = 1'b0;
+    slave.note_core_reset();
+    expected_beats.delete();
+    command_words.delete();
+    model_config    = reset_config();
+    next_index      = '0;
+    held_valid      = 1'b0;
+    partitions_sent = partition_serial;
+    cmd_valid       = 1'b0;
+    command_taken   = 1'b0;
+    latency_armed   = 1'b0;
+  endtask
+
+  task automatic release_core_reset();
+    @(posedge core_clk);
+    #2.1;
+    core_rst_n = 1'b1;
+    core_cycle = 0;
+    ready_seen = 1'b0;
+  endtask
+
+  task automatic assert_fabric_reset();
+    @(posedge fabric_clk);
+    #1.9;
+    fabric_rst_n = 1'b0;
+  endtask
+
+  task automatic release_fabric_reset();
+    @(posedge fabric_clk);
+    #1.9;
+    fabric_rst_n = 1'b1;
+  endtask
+
+  // Both resets fall before the first clock edge, so that every register is
+  // reset asynchronously before any output is judged
+  task automatic power_up();
+    #1;
+    core_rst_n   = 1'b0;
+    fabric_rst_n = 1'b0;
+    repeat (6) @(posedge fabric_clk);
+    release_fabric_reset();
+    repeat (12) @(posedge core_clk);
+    release_core_reset();
+  endtask
+
+  // ==========================================================================
+  // Waiting and finishing
+  // ==========================================================================
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic fabric_cycles(int count);
+    repeat (count) @(posedge fabric_clk);
+  endtask
+
+  task automatic wait_drained();
+    while (command_words.size() > 0 || cmd_valid || held_valid || expected_beats.size() > 0)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_beats(int count);
+    while (beats_checked < count)
+      @(posedge core_clk);
+  endtask
+
+  task automatic check_periods();
+    real core_measured;
+    real fabric_measured;
+    core_measured   = (core_edge_time[1] - core_edge_time[0]) / 100.0;
+    fabric_measured = (fabric_edge_time[1] - fabric_edge_time[0]) / 100.0;
+    $display("INFO clock periods: core_clk %0.4f ns, fabric_clk %0.4f ns", core_measured, fabric_measured);
+    if (core_measured < CORE_PERIOD_NS * (1.0 - PERIOD_TOLERANCE) || core_measured > CORE_PERIOD_NS * (1.0 + PERIOD_TOLERANCE))
+      check_failed($sformatf("core_clk period %0.4f ns is not within 1%% of %0.3f ns", core_measured, CORE_PERIOD_NS));
+    if (fabric_measured < FABRIC_PERIOD_NS * (1.0 - PERIOD_TOLERANCE) || fabric_measured > FABRIC_PERIOD_NS * (1.0 + PERIOD_TOLERANCE))
+      check_failed($sformatf("fabric_clk period %0.4f ns is not within 1%% of %0.3f ns", fabric_measured, FABRIC_PERIOD_NS));
+  endtask
+
+  task automatic finish_run();
+    int waited;
+
+    wait_drained();
+    core_cycles(TAIL_CYCLES);
+
+    // Traffic must stop once every beat is out
+    waited = 0;
+    while ((slave.outstanding() > 0 || m_axi_arvalid) && waited < 4000) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (slave.outstanding() > 0 || m_axi_arvalid)
+      check_failed($sformatf("AXI traffic still going %0d cycles after the last beat: %0d bursts outstanding",
+                             waited + TAIL_CYCLES, slave.outstanding()));
+    if (expected_beats.size() > 0)
+      check_failed($sformatf("%0d beats never arrived", expected_beats.size()));
+
+    check_periods();
+    $display("INFO %s: %0d commands, %0d partitions, %0d beats checked, %0d error rows on list 0, %0d on list 1",
+             test_name, commands_accepted, partitions_checked, beats_checked, error_rows_seen[0], error_rows_seen[1]);
+    $display("INFO AXI: %0d bursts (%0d row bursts), %0d beats, %0d error beats, %0d outstanding at most, %0d bursts ending on a 4 KB boundary",
+             slave.burst_count, slave.row_burst_count, slave.beat_count, slave.error_beat_count, slave.max_outstanding,
+             slave.page_end_count);
+    if (error_count > 0) begin
+      finish_failed($sformatf("%0d errors", error_count));
+    end else begin
+      $display("BENCH PASS");
+      $finish;
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: sustained workload
+  // ==========================================================================
+
+  // One partition of the workload, with the run's share of field and
+  // fallback partitions
+  function automatic partition_t workload_partition(bit b_row, int mb_x, int mb_y, int mode, int i);
+    partition_t part;
+    int         kind;
+
+    part    = macroblock_partition(mode, i, mb_x, mb_y);
+    part.bi = b_row;
+    part    = with_small_vectors(part);
+
+    if (stimulus_random.percent(5)) begin
+      part.field  = 1'b1;
+      part.parity = stimulus_random.range(0, 1) == 1;
+      part.mv_y0  = 12'(stimulus_random.range(-16, 15));
+      part.mv_y1  = 12'(stimulus_random.range(-16, 15));
+    end
+
+    if (stimulus_random.range(0, 999) < 30) begin
+      kind = stimulus_random.range(0, 2);
+      case (kind)
+        0: part.slot0 = 4'(OTHER_SLOT0);
+        1: begin
+          if (b_row)
+            part.slot1 = 4'(OTHER_SLOT1);
+          else
+            part.slot0 = 4'(OTHER_SLOT1);
+        end
+        default: begin
+          part.mv_x0 = 14'(stimulus_random.range(0, 1) == 1 ? 1200 : -1200);
+          part.mv_x1 = 14'(-1000);
+        end
+      endcase
+    end
+    return part;
+  endfunction
+
+  task automatic run_workload();
+    int   modes [WORKLOAD_MACROBLOCKS];
+    int   rest [$];
+    int   stretch_first;
+    int   serial;
+    int   p_row_last;
+    int   before_stretch;
+    int   stretch_last;
+    int   picked;
+    real  cycles_per_mb;
+    real  b_rows_per_mb;
+    real  small_per_mb;
+
+    run_limit_ns    = 4.5e6;
+    command_gap_pct = 5;
+    pix_stall_pct   = 10;
+
+    // Modes: 72 of each over the run, sixteen 4x4 macroblocks in a row in
+    // the second B row and the rest shuffled
+    stretch_first = 240 + 50;
+    for (int mode = 0; mode < 5; mode++)
+      for (int n = 0; n < 72 - (mode == MODE_4X4 ? STRETCH_MACROBLOCKS : 0); n++)
+        rest.push_back(mode);
+    for (int mb = 0; mb < WORKLOAD_MACROBLOCKS; mb++) begin
+      if (mb >= stretch_first && mb < stretch_first + STRETCH_MACROBLOCKS) begin
+        modes[mb] = MODE_4X4;
+      end else begin
+        picked    = stimulus_random.range(0, rest.size() - 1);
+        modes[mb] = rest[picked];
+        rest.delete(picked);
+      end
+    end
+
+    power_up();
+    send_standard_config(1920, 0);
+
+    serial         = 0;
+    p_row_last     = 0;
+    before_stretch = 0;
+    stretch_last   = 0;
+    for (int mb = 0; mb < WORKLOAD_MACROBLOCKS; mb++) begin
+      bit b_row;
+      b_row = mb >= 120;
+      if (mb == stretch_first)
+        before_stretch = serial - 1;
+      for (int i = 0; i < partition_count(modes[mb]); i++) begin
+        send_partition(workload_partition(b_row, mb % 120, 30 + mb / 120, modes[mb], i));
+        serial++;
+      end
+      if (mb == 119)
+        p_row_last = serial - 1;
+      if (mb == stretch_first + STRETCH_MACROBLOCKS - 1)
+        stretch_last = serial - 1;
+    end
+    $display("INFO workload: %0d partitions in %0d command words", serial, command_words.size());
+
+    wait_drained();
+
+    cycles_per_mb = real'(partition_end_edge[serial - 1] - first_command_edge) / WORKLOAD_MACROBLOCKS;
+    b_rows_per_mb = real'(partition_end_edge[serial - 1] - partition_end_edge[p_row_last]) / 240.0;
+    small_per_mb  = real'(partition_end_edge[stretch_last] - partition_end_edge[before_stretch]) / STRETCH_MACROBLOCKS;
+    $display("FIGURE cycles_per_macroblock %0.1f", cycles_per_mb);
+    $display("FIGURE b_rows_cycles_per_macroblock %0.1f", b_rows_per_mb);
+    $display("FIGURE small_partitions_cycles_per_macroblock %0.1f", small_per_mb);
+    if (cycles_per_mb > MAX_CYCLES_PER_MB)
+      check_failed($sformatf("%0.1f core cycles a macroblock, above %0d", cycles_per_mb, MAX_CYCLES_PER_MB));
+
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: window-hit latency
+  // ==========================================================================
+
+  task automatic measure_latency(partition_t part, string label);
+    while (command_words.size() > 0 || cmd_valid || expected_beats.size() > 0 || pix_valid)
+      core_cycles(1);
+    core_cycles(400);
+
+    latency_cycles      = -1;
+    latency_arm_pending = 1'b1;
+    send_partition(part);
+    while (latency_arm_pending || latency_armed)
+      core_cycles(1);
+    $display("INFO hit latency of %s: %0d core cycles", label, latency_cycles);
+    if (latency_cycles > worst_latency)
+      worst_latency = latency_cycles;
+  endtask
+
+  task automatic run_latency();
+    partition_t part;
+
+    run_limit_ns    = 1.0e6;
+    command_gap_pct = 0;
+    pix_stall_pct   = 0;
+
+    power_up();
+    send_standard_config(2048, 0);
+
+    // Start both windows at macroblock (10, 20) and let the loads finish
+    for (int i = 0; i < 4; i++) begin
+      part    = macroblock_partition(MODE_8X8, i, 10, 20);
+      part.bi = 1'b1;
+      send_partition(part);
+    end
+    wait_drained();
+    core_cycles(3000);
+
+    worst_latency = -1;
+    part  = with_vectors(partition_at(10, 20, 1, 1, 0, 0), 4, -4, 0, 0);
+    measure_latency(part, "a list 0 4x4 partition");
+    part      = with_vectors(partition_at(10, 20, 2, 0, 1, 1), 0, 0, -8, 8);
+    part.list = 1'b1;
+    measure_latency(part, "a list 1 8x8 partition");
+    part    = with_vectors(partition_at(10, 20, 0, 0, 2, 2), 8, 4, -4, 0);
+    part.bi = 1'b1;
+    measure_latency(part, "a bi-predicted 16x16 partition");
+
+    $display("FIGURE hit_latency_cycles %0d", worst_latency);
+    if (worst_latency > MAX_HIT_LATENCY)
+      check_failed($sformatf("window-hit latency %0d core cycles, above %0d", worst_latency, MAX_HIT_LATENCY));
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Traffic of a row of macroblocks
+  // ==========================================================================
+
+  // Random modes with small vectors, where fallback_pct of the partitions
+  // use the other slots
+  function automatic void send_row_traffic(int mb_y, int first_mb, int count, bit bi, int fallback_pct, int field_pct);
+    for (int mb_x = first_mb; mb_x < first_mb + count; mb_x++)
+      send_macroblock(stimulus_random.range(0, 4), mb_x, mb_y, bi, fallback_pct, field_pct);
+  endfunction
+
+  function automatic void send_macroblock(int mode, int mb_x, int mb_y, bit bi, int fallback_pct, int field_pct);
+    partition_t part;
+
+    for (int i = 0; i < partition_count(mode); i++) begin
+      part    = macroblock_partition(mode, i, mb_x, mb_y);
+      part.bi = bi;
+      part    = with_small_vectors(part);
+      if (stimulus_random.percent(field_pct)) begin
+        part.field  = 1'b1;
+        part.parity = stimulus_random.range(0, 1) == 1;
+      end
+      if (stimulus_random.percent(fallback_pct)) begin
+        part.slot0 = 4'(OTHER_SLOT0);
+        if (stimulus_random.range(0, 1) == 1)
+          part.slot1 = 4'(OTHER_SLOT1);
+      end
+      send_partition(part);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Run: core reset alone in mid-traffic
+  // ==========================================================================
+
+  task automatic run_core_reset();
+    partition_t part;
+
+    run_limit_ns = 2.0e6;
+
+    power_up();
+    send_frame(110, 60);
+    send_stride(2048);
+    for (int slot = 0; slot < 8; slot++)
+      send_bases(slot, luma_base_of(slot, 64), chroma_base_of(slot, 64));
+    send_window(3, 4);
+    send_row_traffic(20, 0, 40, 1'b1, 5, 5);
+
+    // Stop the address channel with bursts outstanding so that requests
+    // queue up in the block, then reset the core domain. How full the
+    // request FIFO is cannot be seen at the ports.
+    wait_beats(300);
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      for (int wait_cycles = 0; wait_cycles < 2000 && slave.outstanding() < 4; wait_cycles++)
+        fabric_cycles(1);
+      slave.hold_arready_low = 1'b1;
+      fabric_cycles(24);
+      if (m_axi_arvalid && slave.outstanding() > 0)
+        break;
+      slave.hold_arready_low = 1'b0;
+      fabric_cycles(40);
+    end
+    $display("INFO core reset with %0d bursts outstanding, arvalid %0d, %0d beats out, %0d beats pending",
+             slave.outstanding(), m_axi_arvalid, beats_checked, expected_beats.size());
+    if (slave.outstanding() == 0 || !m_axi_arvalid)
+      check_failed("core reset scenario not reached: no burst outstanding or no address waiting");
+    assert_core_reset();
+
+    // The first command after the reset uses the reset configuration
+    part = with_vectors(partition_at(5, 10, 1, 0, 1, 1), 36, -20, 0, 0);
+    part.slot0 = 4'd0;
+    send_partition(part);
+    part = with_vectors(partition_at(119, 67, 0, 0, 2, 2), 100, 100, 0, 0);
+    part.slot0 = 4'd3;
+    send_partition(part);
+    send_standard_config(2048, 96);
+    send_row_traffic(40, 20, 12, 1'b1, 5, 5);
+
+    core_cycles(3);
+    slave.hold_arready_low = 1'b0;
+    core_cycles(7);
+    release_core_reset();
+
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: fabric reset alone in mid-traffic
+  // ==========================================================================
+
+  // Bursts cut off by a fabric reset must be issued again
+  function automatic void check_reissue(string which);
+    $display("INFO %s fabric reset cut off %0d bursts, first burst after it at fabric edge %0d",
+             which, slave.outstanding_at_reset, slave.first_ar_after_reset);
+    if (slave.outstanding_at_reset > 0 && slave.first_ar_after_reset < 0)
+      check_failed($sformatf("no burst issued after the %s fabric reset", which));
+  endfunction
+
+  task automatic run_fabric_reset();
+    partition_t part;
+    int         fallback_serial;
+    int         accepted_before;
+    int         beats_before;
+    int         cut_off;
+
+    run_limit_ns = 2.0e6;
+
+    power_up();
+    send_standard_config(2048, 32);
+    for (int mb_x = 10; mb_x < 15; mb_x++)
+      send_macroblock(mb_x % 2 == 0 ? MODE_8X8 : MODE_16X8, mb_x, 25, 1'b1, 0, 0);
+
+    // A bi-predicted 16x16 partition outside both windows
+    fallback_serial = partitions_sent;
+    part       = with_vectors(partition_at(15, 25, 0, 0, 2, 2), 20, -12, -16, 8);
+    part.bi    = 1'b1;
+    part.slot0 = 4'(OTHER_SLOT0);
+    part.slot1 = 4'(OTHER_SLOT1);
+    send_partition(part);
+    for (int mb_x = 16; mb_x < 21; mb_x++)
+      send_macroblock(mb_x % 2 == 0 ? MODE_8X16 : MODE_8X8, mb_x, 25, 1'b1, 0, 0);
+
+    // Hold the output in the middle of the fallback partition's luma rows
+    watch_serial = fallback_serial;
+    watch_row    = 8;
+    while (!watch_hit)
+      core_cycles(1);
+    pix_hold_low = 1'b1;
+    core_cycles(20);
+
+    accepted_before = commands_accepted;
+    assert_fabric_reset();
+    $display("INFO fabric reset with pix_ready held low, %0d beats out, %0d pending", beats_checked, expected_beats.size());
+    send_macroblock(MODE_4X4, 21, 25, 1'b1, 0, 0);
+    fabric_cycles(40);
+    if (commands_accepted == accepted_before)
+      check_failed("no command accepted while the fabric domain was in reset");
+    release_fabric_reset();
+    core_cycles(150);
+    pix_hold_low = 1'b0;
+    check_reissue("first");
+
+    // A second fabric reset while output flows and bursts are out
+    cut_off = slave.outstanding_at_reset;
+    send_row_traffic(25, 23, 8, 1'b1, 10, 5);
+    beats_before = beats_checked;
+    wait_beats(beats_before + 150);
+    for (int wait_cycles = 0; wait_cycles < 2000 && slave.outstanding() < 2; wait_cycles++)
+      fabric_cycles(1);
+    assert_fabric_reset();
+    fabric_cycles(25);
+    release_fabric_reset();
+    core_cycles(100);
+    check_reissue("second");
+    if (cut_off + slave.outstanding_at_reset == 0)
+      check_failed("fabric reset scenario not reached: no burst was in flight at either reset");
+
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: AXI error responses and long stalls
+  // ==========================================================================
+
+  task automatic run_axi_errors();
+    logic [31:0] luma0;
+    logic [31:0] luma1;
+    logic [31:0] chroma0;
+    logic [31:0] other;
+    int          stride;
+
+    run_limit_ns = 3.0e6;
+    stride       = 2048;
+    slave.long_stall_per_mil = 2;
+    slave.long_stall_cycles  = 300;
+
+    luma0   = luma_base_of(WINDOW_SLOT0, 0);
+    luma1   = luma_base_of(WINDOW_SLOT1, 0);
+    chroma0 = chroma_base_of(WINDOW_SLOT0, 0);
+    other   = luma_base_of(OTHER_SLOT0, 0);
+
+    // A whole luma row of list 0, single lines of list 1, chroma lines of
+    // list 0 and a block of the fallback slot
+    bad_ranges.push_back('{low: luma0 + 32'((16 * 22 + 5) * stride), high: luma0 + 32'((16 * 22 + 6) * stride)});
+    for (int column = 4; column < 16; column += 3)
+      bad_ranges.push_back('{low: luma1 + 32'((16 * 22 + 10) * stride + 16 * column),
+                             high: luma1 + 32'((16 * 22 + 10) * stride + 16 * column + 32)});
+    bad_ranges.push_back('{low: chroma0 + 32'((8 * 22 + 3) * stride + 8 * 2 * 10), high: chroma0 + 32'((8 * 22 + 3) * stride + 8 * 2 * 10 + 96)});
+    for (int row = 16 * 22 - 4; row < 16 * 22 + 20; row += 3)
+      bad_ranges.push_back('{low: other + 32'(row * stride + 16 * 8), high: other + 32'(row * stride + 16 * 8 + 32)});
+
+    power_up();
+    send_standard_config(stride, 0);
+    send_row_traffic(22, 4, 12, 1'b1, 15, 5);
+    send_row_traffic(22, 0, 4, 1'b0, 20, 0);
+
+    wait_drained();
+    if (error_rows_seen[0] == 0 || error_rows_seen[1] == 0)
+      check_failed($sformatf("error scenario not reached: %0d error rows on list 0, %0d on list 1",
+                             error_rows_seen[0], error_rows_seen[1]));
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: configuration barriers
+  // ==========================================================================
+
+  task automatic run_config_barrier();
+    partition_t part;
+    int         width_mb;
+    int         height_mb;
+    int         window_slots [2];
+    int         count;
+    int         strides [4] = '{1920, 2048, 2560, 4096};
+
+    run_limit_ns    = 2.5e6;
+    command_gap_pct = 0;
+
+    power_up();
+
+    // Reset configuration: every slot at address 0, stride 1920
+    part = with_vectors(partition_at(30, 20, 0, 0, 2, 2), 12, -8, 0, 0);
+    send_partition(part);
+    part = with_vectors(partition_at(31, 20, 2, 2, 1, 1), 0, 0, -20, 4);
+    part.bi    = 1'b1;
+    part.slot0 = 4'd0;
+    part.slot1 = 4'd3;
+    send_partition(part);
+
+    width_mb     = 120;
+    height_mb    = 68;
+    window_slots = '{WINDOW_SLOT0, WINDOW_SLOT1};
+    send_standard_config(1920, 0);
+    for (int phase = 0; phase < 7; phase++) begin
+      count = stimulus_random.range(1, 4);
+      for (int n = 0; n < count; n++) begin
+        int          kind;
+        int          slot;
+        int          list;
+        logic [58:0] noise;
+        kind  = stimulus_random.range(0, 6);
+        slot  = stimulus_random.range(0, 7);
+        list  = stimulus_random.range(0, 1);
+        noise = 59'(stimulus_random.next());
+        case (kind)
+          0: begin
+            width_mb  = stimulus_random.range(20, 120);
+            height_mb = stimulus_random.range(4, 68);
+            send_config(REG_FRAME, {noise[58:15], 7'(height_mb), noise[7], 7'(width_mb)});
+          end
+          1: send_config(REG_STRIDE, {noise[58:16], 16'(strides[stimulus_random.range(0, 3)])});
+          2: begin
+            window_slots[list] = slot;
+            send_config(REG_WINDOW, {noise[58:8], 4'(window_slots[1]), 4'(window_slots[0])});
+          end
+          3: send_config(REG_LUMA_BASE, {noise[58:36], 4'(slot), luma_base_of(slot, 32 * stimulus_random.range(0, 200))});
+          4: send_config(REG_CHROMA_BASE, {noise[58:36], 4'(slot), chroma_base_of(slot, 32 * stimulus_random.range(0, 200))});
+          5: send_word({1'b1, 4'(stimulus_random.range(5, 15)), noise});
+          default: begin
+            slot = window_slots[list];
+            send_bases(slot, luma_base_of(slot, 32 * (phase + 1)), chroma_base_of(slot, 32 * (phase + 1)));
+          end
+        endcase
+      end
+
+      // Partitions straight after the packets, mostly in the window slots at
+      // one macroblock row, and one pushed past the picture's far corner
+      count = stimulus_random.range(3, 9);
+      for (int i = 0; i < count; i++) begin
+        int mode;
+        int mb_x;
+        mode       = stimulus_random.range(0, 3);
+        mb_x       = stimulus_random.range(0, width_mb - 1) / 4 + width_mb / 2;
+        part       = macroblock_partition(mode, 0, mb_x, height_mb / 2);
+        part.bi    = stimulus_random.range(0, 2) > 0;
+        part.list  = stimulus_random.range(0, 1) == 1;
+        part.slot0 = 4'(window_slots[0]);
+        part.slot1 = 4'(window_slots[1]);
+        if (stimulus_random.percent(25))
+          part.slot0 = 4'(stimulus_random.range(0, 7));
+        part       = with_small_vectors(part);
+        send_partition(part);
+      end
+      part    = with_vectors(partition_at(width_mb - 1, height_mb - 1, 3, 3, 0, 0), 200, 120, 0, 0);
+      part.bi = 1'b1;
+      send_partition(part);
+
+      // Some packets wait for the output to finish, others follow at once
+      if (phase % 3 == 2)
+        wait_drained();
+    end
+
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: field partitions and picture edges
+  // ==========================================================================
+
+  function automatic void send_edge_partition(int mb_x, int mb_y, int mv_x, int mv_y, int size_code);
+    partition_t part;
+    int         blk_x;
+    int         blk_y;
+    int         jitter_x;
+    int         jitter_y;
+
+    blk_x      = stimulus_random.range(0, 3);
+    blk_y      = stimulus_random.range(0, 3);
+    part       = partition_at(mb_x, mb_y, size_code == 2 ? 0 : blk_x & (size_code == 1 ? 2 : 3),
+                              size_code == 2 ? 0 : blk_y & (size_code == 1 ? 2 : 3), size_code, size_code);
+    part.bi    = stimulus_random.range(0, 1) == 1;
+    part.list  = stimulus_random.range(0, 1) == 1;
+    part.field = stimulus_random.range(0, 2) == 0;
+    part.parity = stimulus_random.range(0, 1) == 1;
+    jitter_x   = small_vector();
+    jitter_y   = small_vector();
+    part       = with_vectors(part, mv_x, mv_y, -mv_x / 2 + jitter_x, -mv_y / 2 + jitter_y);
+    send_partition(part);
+  endfunction
+
+  task automatic run_field_edges();
+    partition_t part;
+    int         corners_x [3] = '{0, 60, 119};
+    int         corners_y [3] = '{0, 34, 67};
+    int         vectors_x [7] = '{0, -8192, 8191, -200, 200, -2400, 2400};
+    int         vectors_y [7] = '{0, -2048, 2047, -120, 120, -700, 700};
+
+    run_limit_ns = 2.5e6;
+
+    power_up();
+    send_standard_config(2048, 0);
+
+    // Field partitions of both parities in the middle of the picture
+    for (int i = 0; i < 16; i++) begin
+      part        = macroblock_partition(i % 5, 0, 40 + i / 3, 30);
+      part.field  = 1'b1;
+      part.parity = i % 2;
+      part.bi     = i % 3 != 0;
+      part.list   = i % 4 == 0;
+      part        = with_small_vectors(part);
+      part.mv_y0  = 12'(stimulus_random.range(-24, 24));
+      part.mv_y1  = 12'(stimulus_random.range(-24, 24));
+      send_partition(part);
+    end
+
+    // Edges and corners, with vectors that reach past each edge
+    foreach (corners_x[i])
+      foreach (corners_y[j])
+        for (int k = 0; k < 4; k++)
+          send_edge_partition(corners_x[i], corners_y[j], vectors_x[(12 * i + 4 * j + k) % 7],
+                              vectors_y[(12 * i + 4 * j + 2 * k) % 7], k % 3);
+
+    // Size code 3 and reserved bits, which count as 16 and are ignored
+    part          = with_vectors(partition_at(119, 67, 0, 0, 3, 3), 40, 40, 0, 0);
+    part.reserved = 7'h55;
+    send_partition(part);
+    part          = with_vectors(partition_at(0, 0, 0, 0, 3, 1), -40, -40, 0, 0);
+    part.reserved = 7'h2A;
+    part.field    = 1'b1;
+    part.parity   = 1'b1;
+    send_partition(part);
+
+    // A small picture: 384 by 80 pixels
+    send_frame(24, 5);
+    send_stride(512);
+    foreach (corners_x[i])
+      for (int k = 0; k < 4; k++)
+        send_edge_partition(i == 0 ? 0 : (i == 1 ? 12 : 23), (k + i) % 5, vectors_x[(4 * i + k) % 7],
+                            vectors_y[(4 * i + k + 3) % 7], k % 3);
+
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: pan with opposite vectors in the two lists
+  // ==========================================================================
+
+  task automatic run_pan();
+    partition_t part;
+    int         modes [3] = '{MODE_16X16, MODE_8X8, MODE_16X8};
+    int         pan_px;
+
+    run_limit_ns = 2.5e6;
+
+    power_up();
+    send_standard_config(2048, 0);
+    for (int mb_x = 0; mb_x < 40; mb_x++) begin
+      pan_px = 36 + (mb_x % 9);
+      for (int i = 0; i < partition_count(modes[mb_x % 3]); i++) begin
+        part       = macroblock_partition(modes[mb_x % 3], i, mb_x, 40);
+        part.bi    = 1'b1;
+        part       = with_small_vectors(part);
+        part.mv_x0 = 14'(-4 * pan_px + int'($signed(part.mv_x0)) / 16);
+        part.mv_x1 = 14'(4 * pan_px + int'($signed(part.mv_x1)) / 16);
+        part.mv_y0 = 12'(int'($signed(part.mv_y0)) / 8);
+        part.mv_y1 = 12'(int'($signed(part.mv_y1)) / 8);
+        send_partition(part);
+      end
+    end
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: partitions on the oldest column pair as the window advances
+  // ==========================================================================
+
+  // A partition at macroblock mb_x whose left edge is at pixel left_px
+  function automatic partition_t partition_with_left_edge(int mb_x, int mb_y, int left_px, int size_code, bit bi, bit list);
+    partition_t part;
+    int         blk_x;
+    int         mv_x;
+    blk_x     = size_code == 2 ? 0 : (size_code == 1 ? 2 * stimulus_random.range(0, 1) : stimulus_random.range(0, 3));
+    part      = partition_at(mb_x, mb_y, blk_x, 0, size_code, size_code);
+    part.bi   = bi;
+    part.list = list;
+    mv_x      = 4 * (left_px + 2 - 16 * mb_x - 4 * blk_x) + stimulus_random.range(0, 3);
+    part      = with_small_vectors(part);
+    part.mv_x0 = 14'(mv_x);
+    part.mv_x1 = 14'(mv_x);
+    return part;
+  endfunction
+
+  task automatic run_release_race();
+    int oldest_pair;
+    int previous_pair;
+    int column;
+    int offset;
+    int size;
+
+    run_limit_ns    = 2.5e6;
+    command_gap_pct = 30;
+
+    power_up();
+    send_standard_config(2048, 0);
+    previous_pair = 0;
+    for (int mb_x = 3; mb_x < 48; mb_x++) begin
+      // Oldest pair once the demand column, four right of mb_x, is loaded
+      oldest_pair = (mb_x + 4) / 2 - 3;
+
+      // Ordinary partitions that move the demand column on
+      send_partition(partition_with_left_edge(mb_x, 20, 16 * mb_x, 1, 1'b1, 1'b0));
+
+      // A burst with left edges on both columns of the oldest pair
+      for (int n = 0; n < 6; n++) begin
+        column = 2 * oldest_pair + n % 2;
+        offset = stimulus_random.range(0, 15);
+        size   = stimulus_random.range(0, 1);
+        send_partition(partition_with_left_edge(mb_x, 20, 16 * column + offset, size, n % 3 == 0, n % 2 == 1));
+      end
+
+      // Left edges in the pair just released, or about to be
+      if (previous_pair != oldest_pair)
+        for (int n = 0; n < 2; n++)
+          send_partition(partition_with_left_edge(mb_x, 20, 32 * previous_pair + 16 * n + 3, 0, 1'b1, 1'b0));
+      previous_pair = oldest_pair;
+    end
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: bi-predicted partitions with both lists outside the windows
+  // ==========================================================================
+
+  // Moves list 0 of a partition to macroblock column 60, with a vector that
+  // makes one luma row straddle a 4 KB boundary of the plane at base
+  function automatic partition_t straddling_partition(partition_t part, logic [31:0] base, int stride, int first_dy);
+    int          boundary_x;
+    logic [31:0] row_start;
+    for (int dy = first_dy; dy < 64; dy++) begin
+      row_start  = base + 32'((16 * int'(part.mb_y) + dy) * stride);
+      boundary_x = int'((32'h1000 - row_start[11:0]) & 32'hFFF);
+      if (boundary_x > 64 && boundary_x < 16 * 120 - 64) begin
+        part.mb_x  = 7'd60;
+        part.mv_x0 = 14'(4 * (boundary_x - 10 + 2 - 16 * 60));
+        part.mv_y0 = 12'(4 * (dy + 2));
+        return part;
+      end
+    end
+    return part;
+  endfunction
+
+  task automatic run_bi_fallback();
+    partition_t part;
+    int         straddles;
+
+    run_limit_ns    = 2.5e6;
+    command_gap_pct = 0;
+
+    power_up();
+    send_standard_config(1920, 32 * 23);
+    straddles = 0;
+    for (int mb_x = 10; mb_x < 22; mb_x++) begin
+      // Window hit
+      part    = with_small_vectors(partition_at(mb_x, 15, 0, 0, 2, 2));
+      part.bi = 1'b1;
+      send_partition(part);
+
+      // Both lists in other slots, one straddling a 4 KB boundary
+      part       = with_small_vectors(partition_at(mb_x, 15, 0, 0, 2, 2));
+      part.bi    = 1'b1;
+      part.slot0 = 4'(OTHER_SLOT0);
+      part.slot1 = 4'(OTHER_SLOT1);
+      part = straddling_partition(part, luma_base_of(OTHER_SLOT0, 32 * 23 * OTHER_SLOT0), 1920, 2 * (mb_x % 12));
+      if (part.mb_x == 7'd60)
+        straddles++;
+      send_partition(part);
+
+      // Both lists with vectors far outside their windows
+      part    = with_vectors(partition_at(mb_x, 15, 0, 0, 2, 2), 1600, -300, -1600, 300);
+      part.bi = 1'b1;
+      send_partition(part);
+
+      // Window hit, then list 1 alone outside its window
+      part    = with_small_vectors(partition_at(mb_x, 15, 0, 0, 2, 2));
+      part.bi = 1'b1;
+      send_partition(part);
+      part.slot1 = 4'(OTHER_SLOT1);
+      send_partition(part);
+    end
+    if (straddles == 0)
+      check_failed("no fallback row straddles a 4 KB boundary");
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  initial begin
+    logic [63:0] stimulus_seed;
+
+    model_config = reset_config();
+    add_config_planes(model_config);
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace_enabled = $test$plusargs("trace");
+
+    stimulus_seed = 64'h0123_4567_89AB_CDEF ^ 64'(seed);
+    for (int i = 0; i < test_name.len(); i++)
+      stimulus_seed = stimulus_seed * 64'd31 + 64'(test_name[i]);
+    stimulus_random     = new(stimulus_seed);
+    command_random      = new(64'h1111_2222_3333_4444 ^ 64'(seed));
+    pix_random          = new(64'h5555_6666_7777_8888 ^ 64'(seed));
+    slave.random_source = new(64'h9999_AAAA_BBBB_CCCC ^ 64'(seed));
+
+    $display("INFO run %s, seed %0d, core_clk %0.3f ns", test_name, seed, core_period_ns);
+    case (test_name)
+      "workload":       run_workload();
+      "latency":        run_latency();
+      "core_reset":     run_core_reset();
+      "fabric_reset":   run_fabric_reset();
+      "axi_errors":     run_axi_errors();
+      "config_barrier": run_config_barrier();
+      "field_edges":    run_field_edges();
+      "pan":            run_pan();
+      "release_race":   run_release_race();
+      "bi_fallback":    run_bi_fallback();
+      default:          finish_failed($sformatf("unknown run %s", test_name));
+    endcase
+  end
+
+endmodule
