@@ -1,0 +1,40 @@
+# ============================================================================
+# tools.mk : command lines of the synthesis, layout and equivalence tools
+# ============================================================================
+
+GATESYN = gatesyn
+LAYPNR  = /usr/local/bin/laypnr
+POPPY   = poppy
+EQCHECK = eqcheck
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Runs with SYNTH_OUT, REF_SLOTS, RTL_FILES, SYNTH_SDC and the kit's views in
+# the environment.
+SYNTH_COMMAND       = $(GATESYN) tools/synth.tcl
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# The flow's steps run on the router in place of OpenROAD.
+FLOW_OPENROAD_EXE   = $(LAYPNR)
+
+# The router's databases open only in the router, so DEF and Verilog leave
+# them here. Runs with EXPORT_DB, EXPORT_DEF, EXPORT_NETLIST and
+# EXPORT_EQUIVALENCE_NETLIST in the environment.
+EXPORT_COMMAND      = $(LAYPNR) -exit tools/export_layout.tcl
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# Takes the parameters, --findings FILE, -o FILE and then the RTL files.
+REFERENCE_COMMAND   = $(GATESYN) ref --top window_fetch --remove-port scan_out \
+                      $(addprefix --lib ,$(KIT_CELL_SLOW_LIB) $(KIT_MACRO_SLOW_LIBS))
+
+# Runs inside the job's own folder, with the inputs one folder below it.
+EQUIVALENCE_JOB     = tools/eqcheck_job.yaml
+EQUIVALENCE_COMMAND = $(EQCHECK) --config job.yaml
