@@ -1,0 +1,220 @@
+# ============================================================================
+# Makefile : synthesis, layout and checks of window_fetch
+# ============================================================================
+
+BUILD     ?= build
+REF_SLOTS ?= 16
+TOP        = window_fetch
+
+include flow/kit.mk
+include tools/tools.mk
+
+RTL_FILES ?= rtl/wf_pkg.sv $(filter-out rtl/wf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage's stamp is named by a hash of its inputs' contents, its settings and
+# the stamp of the stage before, so a stage runs again exactly when one of
+# these changed.
+content_hash = $(shell { printf '%s\n' '$(2)'; cat $(sort $(1)) 2>/dev/null; } | sha256sum | cut -c1-16)
+
+STAMPS = $(BUILD)/stamps
+
+SYNTH_HASH     := $(call content_hash,$(RTL_FILES) tools/synth.tcl tools/tools.mk flow/kit.mk constraints/*.sdc scripts/unit_cells.py,$(REF_SLOTS) $(RTL_FILES))
+FLOORPLAN_HASH := $(call content_hash,flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl,$(SYNTH_HASH))
+PLACE_HASH     := $(call content_hash,flow/scan_stitch.tcl flow/pins.tcl tools/export_layout.tcl,$(FLOORPLAN_HASH))
+CTS_HASH       := $(call content_hash,flow/post_cts.tcl,$(PLACE_HASH))
+ROUTE_HASH     := $(call content_hash,,$(CTS_HASH))
+FINISH_HASH    := $(call content_hash,,$(ROUTE_HASH))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_DIR = $(BUILD)/synth
+
+.PHONY: synth
+synth: $(STAMPS)/synth.$(SYNTH_HASH)
+
+$(STAMPS)/synth.$(SYNTH_HASH):
+	rm -rf $(SYNTH_DIR) $(STAMPS)/synth.*
+	mkdir -p $(SYNTH_DIR) $(STAMPS)
+	SYNTH_OUT=$(SYNTH_DIR) REF_SLOTS=$(REF_SLOTS) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/flow.sdc \
+	KIT_CELL_SLOW_LIB="$(KIT_CELL_SLOW_LIB)" KIT_MACRO_SLOW_LIBS="$(KIT_MACRO_SLOW_LIBS)" \
+	KIT_TECH_LEF="$(KIT_TECH_LEF)" KIT_CELL_LEF="$(KIT_CELL_LEF)" KIT_MACRO_LEFS="$(KIT_MACRO_LEFS)" \
+	$(SYNTH_COMMAND) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	$(REFERENCE_COMMAND) -G REF_SLOTS=$(REF_SLOTS) --findings $(SYNTH_DIR)/reference.findings \
+	        -o $(SYNTH_DIR)/reference.v $(RTL_FILES) > $(SYNTH_DIR)/reference.log 2>&1
+	python3 scripts/unit_cells.py $(SYNTH_DIR)/$(TOP).json $(TOP) --liberty $(KIT_CELL_SLOW_LIB) > $(SYNTH_DIR)/unit_cells.rpt
+	cat $(SYNTH_DIR)/unit_cells.rpt
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Layout flow
+# ----------------------------------------------------------------------------
+
+FLOW_WORK    = $(abspath $(BUILD))/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/base
+FLOW_LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(FLOW_WORK) WINDOW_FETCH_BUILD=$(abspath $(BUILD))
+
+PLACE_DIR = $(BUILD)/place
+
+.PHONY: floorplan place cts route finish
+floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
+place:     $(STAMPS)/place.$(PLACE_HASH)
+cts:       $(STAMPS)/cts.$(CTS_HASH)
+route:     $(STAMPS)/route.$(ROUTE_HASH)
+finish:    $(STAMPS)/finish.$(FINISH_HASH)
+
+# The netlist enters the flow as its synthesis result, with constraints that
+# read the repository's own file.
+$(STAMPS)/floorplan.$(FLOORPLAN_HASH): $(STAMPS)/synth.$(SYNTH_HASH)
+	rm -rf $(FLOW_WORK) $(STAMPS)/floorplan.* $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/route.* $(STAMPS)/finish.*
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_DIR)/$(TOP).v $(FLOW_RESULTS)/1_2_yosys.v
+	echo "source $(CURDIR)/constraints/flow.sdc" > $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
+	        do-2_floorplan do-2_floorplan.sdc
+	touch $@
+
+$(STAMPS)/place.$(PLACE_HASH): $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
+	rm -rf $(PLACE_DIR) $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/route.* $(STAMPS)/finish.*
+	mkdir -p $(PLACE_DIR)
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	EXPORT_DB=$(FLOW_RESULTS)/3_3_place_gp.odb EXPORT_DEF=$(PLACE_DIR)/$(TOP).def \
+	EXPORT_NETLIST=$(PLACE_DIR)/$(TOP).v EXPORT_EQUIVALENCE_NETLIST=$(PLACE_DIR)/$(TOP)_no_scan_out.v \
+	$(EXPORT_COMMAND) 2>&1 | tee $(PLACE_DIR)/export.log
+	touch $@
+
+$(STAMPS)/cts.$(CTS_HASH): $(STAMPS)/place.$(PLACE_HASH)
+	rm -f $(STAMPS)/cts.* $(STAMPS)/route.* $(STAMPS)/finish.*
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
+	touch $@
+
+$(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/cts.$(CTS_HASH)
+	rm -f $(STAMPS)/route.* $(STAMPS)/finish.*
+	$(ORFS) do-route
+	touch $@
+
+FINAL_DIR = $(BUILD)/final
+
+$(STAMPS)/finish.$(FINISH_HASH): $(STAMPS)/route.$(ROUTE_HASH)
+	rm -rf $(FINAL_DIR) $(STAMPS)/finish.*
+	$(ORFS) do-finish do-gds
+	mkdir -p $(FINAL_DIR)
+	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DIR)/$(TOP).def
+	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_DIR)/$(TOP).gds
+	cp $(FLOW_RESULTS)/6_final.v   $(FINAL_DIR)/$(TOP).v
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+CHECK_DIR = $(BUILD)/check
+
+.PHONY: check check_floorplan check_constraints
+check: check_floorplan check_constraints
+
+check_floorplan: $(STAMPS)/place.$(PLACE_HASH)
+	$(CHECK_FLOORPLAN) --def $(PLACE_DIR)/$(TOP).def --config flow/config.mk
+
+CHECK_MODES = flow func shift
+
+check_constraints: $(foreach mode,$(CHECK_MODES),$(CHECK_DIR)/$(mode).$(PLACE_HASH))
+
+$(CHECK_DIR)/%.$(PLACE_HASH): $(STAMPS)/place.$(PLACE_HASH)
+	rm -f $(CHECK_DIR)/$*.*
+	mkdir -p $(CHECK_DIR)
+	CHECK_DEF=$(PLACE_DIR)/$(TOP).def CHECK_SDC=constraints/$*.sdc CHECK_LOG=$(CHECK_DIR)/$*.log \
+	CHECK_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEFS)" \
+	CHECK_LIBS="$(KIT_CELL_SLOW_LIB) $(KIT_MACRO_SLOW_LIBS)" \
+	openroad -no_splash -exit scripts/check_layout.tcl 2>&1 | tee $(CHECK_DIR)/$*.log
+	touch $@
+
+# Each bad input in tests/cases must be refused with the message given.
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef $(KIT_CELL_LEF) $(KIT_MACRO_LEFS)
+CHECK_LAYOUT    = CHECK_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEFS)" \
+                  CHECK_LIBS="$(KIT_CELL_SLOW_LIB) $(KIT_MACRO_SLOW_LIBS)" \
+                  openroad -no_splash -exit scripts/check_layout.tcl
+refused = ! $(1) > $(CHECK_DIR)/case.log 2>&1 && grep -q "$(2)" $(CHECK_DIR)/case.log \
+          && echo "refused as it must be: $(2)" || { cat $(CHECK_DIR)/case.log; echo "not refused: $(2)"; false; }
+
+.PHONY: check_cases
+check_cases: $(STAMPS)/place.$(PLACE_HASH)
+	mkdir -p $(CHECK_DIR)
+	$(call refused,$(CHECK_FLOORPLAN) --def tests/cases/macro_turned.def --config flow/config.mk,u_bank_l0_odd is turned R90)
+	$(call refused,$(CHECK_FLOORPLAN) --def tests/cases/pin_wrong_edge.def --config flow/config.mk,pin cmd_valid is on the east edge)
+	$(call refused,$(CHECK_FLOORPLAN) --def $(PLACE_DIR)/$(TOP).def --config tests/cases/top_metal2.mk,MAX_ROUTING_LAYER is TopMetal2)
+	$(call refused,$(CHECK_FLOORPLAN) --def tests/cases/missing.def --config flow/config.mk,input tests/cases/missing.def is missing)
+	$(call refused,CHECK_DEF=tests/cases/macro_turned.def CHECK_SDC=tests/cases/unconstrained_outputs.sdc \
+	        CHECK_LOG=$(CHECK_DIR)/case.log $(CHECK_LAYOUT),is turned R90)
+	$(call refused,CHECK_DEF=tests/cases/missing.def CHECK_SDC=constraints/func.sdc \
+	        CHECK_LOG=$(CHECK_DIR)/case.log $(CHECK_LAYOUT),tests/cases/missing.def does not exist)
+	$(call refused,CHECK_DEF=tests/cases/supply_open.def CHECK_SDC=tests/cases/unconstrained_outputs.sdc \
+	        CHECK_LOG=$(CHECK_DIR)/case.log $(CHECK_LAYOUT),u_lone_buffer/VDD is not on a power net)
+	$(call refused,CHECK_DEF=$(PLACE_DIR)/$(TOP).def CHECK_SDC=tests/cases/unmatched_port.sdc \
+	        CHECK_LOG=$(CHECK_DIR)/case.log $(CHECK_LAYOUT),constraint query matches nothing: get_ports cmd_vaild)
+	$(call refused,CHECK_DEF=$(PLACE_DIR)/$(TOP).def CHECK_SDC=tests/cases/unconstrained_outputs.sdc \
+	        CHECK_LOG=$(CHECK_DIR)/case.log $(CHECK_LAYOUT),check_setup reports unconstrained)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ----------------------------------------------------------------------------
+
+EQ_DIR = $(BUILD)/equivalence
+
+comma := ,
+EQ_LIBERTY = [$(subst ' ','$(comma) ',$(patsubst %,'%',$(KIT_CELL_SLOW_LIB) $(KIT_MACRO_SLOW_LIBS)))]
+
+# The reference is written from the same RTL as the netlist, during synthesis.
+# Where its findings name unknown values, an x of the RTL may match anything.
+.PHONY: equivalence
+equivalence: $(STAMPS)/place.$(PLACE_HASH)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(EQ_DIR)/in/
+	cp $(PLACE_DIR)/$(TOP)_no_scan_out.v $(EQ_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	golden_x=$$(grep -qE '^(x|undriven|full_case|parallel_case)\b' $(SYNTH_DIR)/reference.findings \
+	            && echo dont_care || echo free); \
+	sed -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@GOLDEN_X@|$$golden_x|" $(EQUIVALENCE_JOB) > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && $(EQUIVALENCE_COMMAND) 2>&1 | tee equivalence.log
+
+# ----------------------------------------------------------------------------
+# Continuous integration and other folders
+# ----------------------------------------------------------------------------
+
+.PHONY: ci early timing picture model clean
+ci: check equivalence early
+
+# Constraints and taps of the placed design, by the sign-off command
+early: $(STAMPS)/place.$(PLACE_HASH)
+	signoff run signoff/$(TOP).toml -j 8 --early $(PLACE_DIR)/$(TOP).def --out $(BUILD)/signoff/early
+
+# Slow-corner paths of the placed design, wires estimated from placement
+timing: $(STAMPS)/place.$(PLACE_HASH)
+	TIMING_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEFS)" TIMING_DEF=$(PLACE_DIR)/$(TOP).def \
+	TIMING_LIBS="$(KIT_CELL_SLOW_LIB) $(KIT_MACRO_SLOW_LIBS)" TIMING_SDC=constraints/func.sdc \
+	TIMING_RC=$(KIT_PLATFORM_DIR)/setRC.tcl \
+	openroad -no_splash -exit scripts/report_timing.tcl > $(PLACE_DIR)/timing.rpt 2>&1
+	grep -A2 "^worst slack\|^tns" $(PLACE_DIR)/timing.rpt
+
+picture: $(STAMPS)/place.$(PLACE_HASH)
+	IMAGE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEFS)" IMAGE_DEF=$(PLACE_DIR)/$(TOP).def \
+	IMAGE_PNG=$(PLACE_DIR)/$(TOP).png IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit scripts/layout_image.tcl
+
+model:
+	$(MAKE) -C model
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(PLACE_DIR) $(FINAL_DIR) $(CHECK_DIR) $(EQ_DIR) $(BUILD)/signoff/early $(STAMPS)

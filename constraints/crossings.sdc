@@ -1,0 +1,38 @@
+# ============================================================================
+# crossings.sdc : resets and paths between the two clocks
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+set reset_inputs [get_ports {core_rst_n fabric_rst_n}]
+
+# Both resets assert asynchronously into either domain's crossing logic and
+# are released through synchronizers, so they are bounded, not timed to a clock.
+set_max_delay 7.5 -ignore_clock_latency -from $reset_inputs
+
+# Hold is meaningless on an asynchronous assertion.
+set_false_path -hold -from $reset_inputs
+
+# ----------------------------------------------------------------------------
+# core_clk to fabric_clk
+# ----------------------------------------------------------------------------
+
+# Request pointers and status flags cross in Gray code or as single levels into
+# synchronizers, so each path is bounded below one fabric period.
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+
+# The synchronizer sees an asynchronous edge, so hold does not apply.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+
+# ----------------------------------------------------------------------------
+# fabric_clk to core_clk
+# ----------------------------------------------------------------------------
+
+# Ring write pointers and status flags cross in Gray code or as single levels
+# into synchronizers, so each path is bounded below one fabric period.
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+
+# The synchronizer sees an asynchronous edge, so hold does not apply.
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]

@@ -1,0 +1,43 @@
+# ============================================================================
+# macros.tcl : SRAM placement along the data flow
+# ============================================================================
+
+# Lower-left corners in um, on the site and row grid. The banks stand in two
+# columns, list 0 west and list 1 east, with a 250 um spine between them. Each
+# column's luma banks face each other across a 122 um channel, and its chroma
+# bank faces north into the centre band. The queue faces north towards the
+# return SRAMs, which face south. The 256x64 and 512x64 macros have all their
+# pins on the bottom edge in R0, so MX turns them to the north.
+
+#   instance           x         y        orientation
+set plan {
+    u_bank_l0_even      330.24    37.80   MX
+    u_bank_l0_odd       330.24   351.54   R0
+    u_bank_l0_chroma    330.24   555.66   MX
+    u_bank_l1_even     1365.12    37.80   MX
+    u_bank_l1_odd      1365.12   351.54   R0
+    u_bank_l1_chroma   1365.12   555.66   MX
+    u_queue              40.32  1130.22   MX
+    u_return_low         40.32  1349.46   R0
+    u_return_high      1556.64  1349.46   R0
+}
+
+# One macro instance inside each wrapper instance
+proc find_macro {wrapper} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "*${wrapper}.*" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 911 "$wrapper holds [llength $found] macros, not one"
+  }
+  return [lindex $found 0]
+}
+
+foreach {wrapper x y orientation} $plan {
+  set macro [find_macro $wrapper]
+  place_macro -macro_name [$macro getName] -location [list $x $y] -orientation $orientation -exact
+  $macro setPlacementStatus FIRM
+}

@@ -1,0 +1,661 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py : placed design against the floorplan and scan targets
+# ============================================================================
+
+import argparse
+import os
+import re
+import sys
+from collections import defaultdict
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+DIE_WIDTH = 2300.0
+DIE_HEIGHT = 1530.0
+DIE_TOLERANCE = 0.02
+UTILIZATION_RANGE = (0.44, 0.60)
+MACRO_HALO = 5.0
+GLOBAL_PLACEMENT_OVERLAP = 0.02
+ADVANCE_DENSITY_LIMIT = 0.60
+SIGNAL_LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5")
+SUPPLY_LAYERS = ("Metal1", "Metal5", "TopMetal1")
+FANOUT_LIMIT = 8
+
+LIST0_COLUMN = (330.0, 1115.0)
+LIST1_COLUMN = (1365.0, 2150.0)
+LUMA_CHANNEL = 120.0
+SPINE = 250.0
+CORNER_REACH = 330.0
+
+CHAINS = {"core_clk": [0, 1, 2, 3, 4, 5], "fabric_clk": [6, 7]}
+CORNER_PORTS = ("core_clk", "fabric_clk", "core_rst_n", "fabric_rst_n", "scan_en", "test_mode",
+                "scan_in", "scan_out")
+
+# DEF orientation names of R0 and MX
+ALLOWED_ORIENTATIONS = {"N": "R0", "FS": "MX"}
+ORIENTATION_NAMES = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
+                     "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def fail(self, message):
+        print(f"FAIL: {message}")
+        self.failures += 1
+
+    def note(self, message):
+        print(f"      {message}")
+
+
+# ----------------------------------------------------------------------------
+# Readers
+# ----------------------------------------------------------------------------
+
+def read_settings(path):
+    settings = {}
+    text = open(path).read().replace("\\\n", " ")
+    for line in text.splitlines():
+        found = re.match(r"\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$", line)
+        if found:
+            settings[found.group(1)] = found.group(2)
+    return settings
+
+
+def read_lef(paths):
+    sizes = {}
+    directions = defaultdict(dict)
+    for path in paths:
+        macro = None
+        pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+            elif macro and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif macro and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and words[0] == "DIRECTION":
+                directions[macro][pin] = words[1]
+            elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                macro = None
+    return sizes, directions
+
+
+def def_statements(path, section):
+    """Statements of one DEF section, each as its list of words."""
+    inside = False
+    statement = []
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if not inside:
+            inside = words[0] == section
+            continue
+        if words[0] == "END" and len(words) > 1 and words[1] == section:
+            return
+        statement.extend(words)
+        if statement and statement[-1] == ";":
+            yield statement
+            statement = []
+
+
+class Design:
+    def __init__(self, path, sizes, directions):
+        self.sizes = sizes
+        self.directions = directions
+        self.scale = 1000.0
+        self.die = None
+        self.rows = []
+        for line in open(path):
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                self.scale = float(words[3])
+            elif words[:1] == ["DIEAREA"]:
+                numbers = [float(word) / self.scale for word in words if re.match(r"^-?\d+$", word)]
+                self.die = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+            elif words[:1] == ["ROW"]:
+                self.rows.append((float(words[3]) / self.scale, float(words[4]) / self.scale,
+                                  int(words[7]) * float(words[11]) / self.scale))
+            elif words[:1] == ["COMPONENTS"]:
+                break
+
+        self.components = {}
+        for words in def_statements(path, "COMPONENTS"):
+            name, master = words[1], words[2]
+            place = None
+            for index, word in enumerate(words):
+                if word in ("PLACED", "FIXED", "COVER"):
+                    place = (word, float(words[index + 2]) / self.scale, float(words[index + 3]) / self.scale,
+                             words[index + 5])
+            self.components[name] = (master, place)
+
+        self.pins = {}
+        self.input_pins = set()
+        for words in def_statements(path, "PINS"):
+            if "DIRECTION" in words and words[words.index("DIRECTION") + 1] == "INPUT":
+                self.input_pins.add(words[1])
+            layers = [words[index + 1] for index, word in enumerate(words) if word == "LAYER"]
+            location = None
+            for index, word in enumerate(words):
+                if word in ("PLACED", "FIXED"):
+                    location = (float(words[index + 2]) / self.scale, float(words[index + 3]) / self.scale)
+            net = words[words.index("NET") + 1] if "NET" in words else None
+            self.pins[words[1]] = (net, layers, location, "SPECIAL" in words)
+
+        self.regions = {}
+        for words in def_statements(path, "REGIONS"):
+            numbers = [float(word) / self.scale for word in words if re.match(r"^-?\d+$", word)]
+            boxes = [tuple(numbers[index:index + 4]) for index in range(0, len(numbers), 4)]
+            self.regions[words[1]] = boxes
+
+        self.groups = {}
+        for words in def_statements(path, "GROUPS"):
+            members = []
+            region = None
+            for index, word in enumerate(words[2:], start=2):
+                if word == "+":
+                    if words[index + 1] == "REGION":
+                        region = words[index + 2]
+                    break
+                if word != ";":
+                    members.append(word)
+            self.groups[words[1]] = (region, members)
+
+        self.nets = {}
+        for words in def_statements(path, "NETS"):
+            connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(words))
+            self.nets[words[1]] = connections
+
+        self.blockages = []
+        for words in def_statements(path, "BLOCKAGES"):
+            if words[1] == "PLACEMENT" and "SOFT" not in words and "PARTIAL" not in words:
+                numbers = [float(word) / self.scale for word in words if re.match(r"^-?\d+$", word)]
+                self.blockages.append(tuple(numbers[:4]))
+
+        self.supply_layers = set()
+        for words in def_statements(path, "SPECIALNETS"):
+            for index, word in enumerate(words):
+                if word in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD") and index + 1 < len(words):
+                    self.supply_layers.add(words[index + 1])
+
+        # Pin to net, by component
+        self.net_of = {}
+        for net, connections in self.nets.items():
+            for component, pin in connections:
+                self.net_of[(component, pin)] = net
+
+    def box(self, name):
+        master, place = self.components[name]
+        width, height = self.sizes.get(master, (0.0, 0.0))
+        status, x, y, orientation = place
+        if orientation in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        return (x, y, x + width, y + height)
+
+    def core(self):
+        return (min(row[0] for row in self.rows), min(row[1] for row in self.rows),
+                max(row[0] + row[2] for row in self.rows), max(row[1] for row in self.rows) + 3.78)
+
+    def is_macro(self, name):
+        return self.components[name][0].startswith("RM_IHPSG13_")
+
+    def driver(self, net):
+        """The component and pin that drive a net, or ('PIN', name) for an input port."""
+        for component, pin in self.nets.get(net, []):
+            if component == "PIN":
+                if pin in self.input_pins:
+                    return component, pin
+                continue
+            master = self.components.get(component, (None,))[0]
+            if self.directions.get(master, {}).get(pin) == "OUTPUT":
+                return component, pin
+        return None
+
+    def sinks(self, net):
+        found = []
+        for component, pin in self.nets.get(net, []):
+            if component == "PIN":
+                found.append((component, pin))
+                continue
+            master = self.components.get(component, (None,))[0]
+            if self.directions.get(master, {}).get(pin) == "INPUT":
+                found.append((component, pin))
+        return found
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def check_die(design, report):
+    x1, y1, x2, y2 = design.die
+    width, height = x2 - x1, y2 - y1
+    print(f"die {width:.1f} x {height:.1f} um")
+    if abs(width - DIE_WIDTH) > DIE_TOLERANCE * DIE_WIDTH or abs(height - DIE_HEIGHT) > DIE_TOLERANCE * DIE_HEIGHT:
+        report.fail(f"die is {width:.0f} x {height:.0f} um, not about {DIE_WIDTH:.0f} x {DIE_HEIGHT:.0f}")
+    if abs(width / height - 1.5) > 0.01:
+        report.fail(f"die's aspect ratio is {width / height:.3f}, not 3:2")
+
+
+def check_utilization(design, report):
+    core = design.core()
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    cell_area = 0.0
+    macro_area = 0.0
+    for name, (master, place) in design.components.items():
+        if master.startswith("sg13g2_fill") or master.startswith("sg13g2_decap"):
+            continue
+        width, height = design.sizes.get(master, (0.0, 0.0))
+        if design.is_macro(name):
+            macro_area += width * height
+        else:
+            cell_area += width * height
+    utilization = (cell_area + macro_area) / core_area
+    print(f"utilization {100 * utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
+          f"core {core_area:.0f} um2)")
+    low, high = UTILIZATION_RANGE
+    if not low <= utilization <= high:
+        report.fail(f"utilization {100 * utilization:.1f}% lies outside {100 * low:.0f} to {100 * high:.0f}%")
+
+
+def macro_named(design, wrapper):
+    names = [name for name in design.components if design.is_macro(name) and f"{wrapper}." in name]
+    return names[0] if len(names) == 1 else None
+
+
+def check_macros(design, report):
+    macros = {wrapper: macro_named(design, wrapper) for wrapper in (
+        "u_queue", "u_return_low", "u_return_high",
+        "u_bank_l0_even", "u_bank_l0_odd", "u_bank_l0_chroma",
+        "u_bank_l1_even", "u_bank_l1_odd", "u_bank_l1_chroma")}
+    for wrapper, name in macros.items():
+        if name is None:
+            report.fail(f"no single macro inside {wrapper}")
+    if None in macros.values():
+        return
+
+    for wrapper, name in macros.items():
+        status, x, y, orientation = design.components[name][1]
+        if orientation not in ALLOWED_ORIENTATIONS:
+            report.fail(f"{wrapper} is turned {ORIENTATION_NAMES.get(orientation, orientation)}, "
+                        f"not R0 or MX")
+        if status != "FIXED":
+            report.fail(f"{wrapper} is {status}, not fixed")
+
+    box = {wrapper: design.box(name) for wrapper, name in macros.items()}
+    facing = {wrapper: ("north" if design.components[name][1][3] == "FS" else "south")
+              for wrapper, name in macros.items()}
+    core = design.core()
+    middle = (core[0] + core[2]) / 2
+
+    def expect(condition, message):
+        if not condition:
+            report.fail(message)
+
+    # Return SRAMs at the north corners, pins facing south
+    expect(box["u_return_low"][0] < middle and box["u_return_low"][0] - core[0] < 50,
+           "u_return_low is not in the northwest corner")
+    expect(box["u_return_high"][2] > middle and core[2] - box["u_return_high"][2] < 50,
+           "u_return_high is not in the northeast corner")
+    for wrapper in ("u_return_low", "u_return_high"):
+        expect(core[3] - box[wrapper][3] < 50, f"{wrapper} is not at the north edge")
+        expect(facing[wrapper] == "south", f"{wrapper}'s pins face {facing[wrapper]}, not south")
+
+    # Queue in the west, under the return band, pins facing north
+    expect(box["u_queue"][2] < middle, "u_queue is not in the west")
+    expect(box["u_queue"][3] < box["u_return_low"][1], "u_queue is not under the return SRAM band")
+    expect(facing["u_queue"] == "north", f"u_queue's pins face {facing['u_queue']}, not north")
+
+    # Bank columns
+    for list_name, (left, right) in (("l0", LIST0_COLUMN), ("l1", LIST1_COLUMN)):
+        even, odd, chroma = (f"u_bank_{list_name}_even", f"u_bank_{list_name}_odd", f"u_bank_{list_name}_chroma")
+        for wrapper in (even, odd, chroma):
+            expect(box[wrapper][0] >= left - 1 and box[wrapper][2] <= right + 1,
+                   f"{wrapper} spans x {box[wrapper][0]:.0f} to {box[wrapper][2]:.0f}, outside {left:.0f} to {right:.0f}")
+        expect(facing[even] == "north", f"{even}'s pins face {facing[even]}, not north")
+        expect(facing[odd] == "south", f"{odd}'s pins face {facing[odd]}, not south")
+        expect(facing[chroma] == "north", f"{chroma}'s pins face {facing[chroma]}, not north")
+        channel = box[odd][1] - box[even][3]
+        expect(channel >= LUMA_CHANNEL - 1, f"luma channel of list {list_name} is {channel:.0f} um, under {LUMA_CHANNEL:.0f}")
+        expect(box[chroma][1] >= box[odd][3], f"{chroma} is not above {odd}")
+        expect(box[chroma][3] < box["u_queue"][1], f"{chroma} reaches into the queue's band")
+    spine = box["u_bank_l1_even"][0] - box["u_bank_l0_even"][2]
+    expect(spine >= SPINE - 1, f"spine between the bank columns is {spine:.0f} um, under {SPINE:.0f}")
+
+    names = list(macros.values())
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            if overlaps(design.box(first), design.box(second)):
+                report.fail(f"{first} overlaps {second}")
+
+
+def check_keep_outs(design, report, legal):
+    macros = [name for name in design.components if design.is_macro(name)]
+    for name in macros:
+        x1, y1, x2, y2 = design.box(name)
+        halo = (x1 - MACRO_HALO + 0.01, y1 - MACRO_HALO + 0.01, x2 + MACRO_HALO - 0.01, y2 + MACRO_HALO - 0.01)
+        if not any(box[0] <= halo[0] and box[1] <= halo[1] and box[2] >= halo[2] and box[3] >= halo[3]
+                   for box in design.blockages):
+            report.fail(f"{name} has no {MACRO_HALO:.0f} um placement keep-out")
+
+    # Global placement leaves some overlap that legalization removes, so only
+    # a legalized design must keep every cell out.
+    halos = [tuple(value + offset for value, offset in zip(design.box(name), (-MACRO_HALO, -MACRO_HALO,
+                                                                              MACRO_HALO, MACRO_HALO)))
+             for name in macros]
+    cells = 0
+    inside = []
+    for name, (master, place) in design.components.items():
+        if design.is_macro(name) or place is None:
+            continue
+        cells += 1
+        x1, y1, x2, y2 = design.box(name)
+        center = ((x1 + x2) / 2, (y1 + y2) / 2)
+        for halo in halos:
+            if halo[0] < center[0] < halo[2] and halo[1] < center[1] < halo[3]:
+                inside.append(name)
+                break
+    allowed = 0 if legal else int(GLOBAL_PLACEMENT_OVERLAP * cells)
+    print(f"keep-outs: {len(inside)} of {cells} cells inside, {allowed} allowed")
+    if len(inside) > allowed:
+        report.fail(f"{len(inside)} cells lie within {MACRO_HALO:.0f} um of a macro, such as {inside[0]}")
+
+
+def pin_edge(design, location):
+    x, y = location
+    x1, y1, x2, y2 = design.die
+    distances = {"west": x - x1, "east": x2 - x, "south": y - y1, "north": y2 - y}
+    return min(distances, key=distances.get)
+
+
+def check_pins(design, report):
+    signal_pins = {name: value for name, value in design.pins.items() if not value[3]}
+    x1, y1, x2, y2 = design.die
+    return_low = macro_named(design, "u_return_low")
+    return_high = macro_named(design, "u_return_high")
+    for name, (net, layers, location, special) in sorted(signal_pins.items()):
+        if location is None:
+            report.fail(f"pin {name} is not placed")
+            continue
+        for layer in layers:
+            if layer not in SIGNAL_LAYERS:
+                report.fail(f"pin {name} is on {layer}, outside Metal2 to Metal5")
+        edge = pin_edge(design, location)
+        base = re.sub(r"\[\d+\]$", "", name)
+        if base.startswith("cmd_"):
+            if edge != "west" or location[1] < (y1 + y2) / 2:
+                report.fail(f"pin {name} is on the {edge} edge at y {location[1]:.0f}, not the upper west edge")
+        elif base.startswith("pix_"):
+            if edge != "east":
+                report.fail(f"pin {name} is on the {edge} edge, not the east edge")
+        elif base.startswith("m_axi_"):
+            between = (return_low is None or return_high is None or
+                       design.box(return_low)[2] <= location[0] <= design.box(return_high)[0])
+            if edge != "north" or not between:
+                report.fail(f"pin {name} is on the {edge} edge at x {location[0]:.0f}, "
+                            f"not the north edge between the return SRAMs")
+        elif base in CORNER_PORTS:
+            near = location[0] - x1 <= CORNER_REACH and location[1] - y1 <= CORNER_REACH
+            if not near:
+                report.fail(f"pin {name} at ({location[0]:.0f}, {location[1]:.0f}) is not at the southwest corner")
+        else:
+            report.fail(f"pin {name} belongs to no interface")
+    print(f"pins {len(signal_pins)} signal, {len(design.pins) - len(signal_pins)} supply")
+
+
+def check_layers(design, settings, report):
+    if settings.get("MIN_ROUTING_LAYER") != "Metal2":
+        report.fail(f"MIN_ROUTING_LAYER is {settings.get('MIN_ROUTING_LAYER')}, not Metal2")
+    if settings.get("MAX_ROUTING_LAYER") != "Metal5":
+        report.fail(f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, not Metal5")
+    for setting in ("IO_PLACER_H", "IO_PLACER_V"):
+        for layer in settings.get(setting, "").split():
+            if layer not in SIGNAL_LAYERS:
+                report.fail(f"{setting} names {layer}, outside Metal2 to Metal5")
+    if "TopMetal2" in design.supply_layers:
+        report.fail("the supply grid uses TopMetal2, which is the chip's")
+    straps = {layer for layer in design.supply_layers if layer in ("Metal5", "TopMetal1")}
+    if straps != {"Metal5", "TopMetal1"}:
+        report.fail(f"the supply grid has straps on {sorted(straps)}, not on Metal5 and TopMetal1")
+    for name, (net, layers, location, special) in design.pins.items():
+        if special and any(layer != "TopMetal1" for layer in layers):
+            report.fail(f"supply pin {name} is on {sorted(set(layers))}, not TopMetal1 alone")
+
+
+def check_regions(design, report):
+    for name in ("advance_l0", "advance_l1"):
+        if name not in design.regions or name not in design.groups:
+            report.fail(f"no region {name}")
+            continue
+        boxes = design.regions[name]
+        region_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes)
+        listed = design.groups[name][1]
+        members = {member for member in listed if "*" not in member}
+        patterns = [re.compile("^" + re.escape(member).replace(r"\*", ".*") + "$")
+                    for member in listed if "*" in member]
+        if patterns:
+            members.update(component for component in design.components
+                           if any(pattern.match(component) for pattern in patterns))
+        area = 0.0
+        outside = 0
+        for component in design.components:
+            master, place = design.components[component]
+            if place is None or design.is_macro(component):
+                continue
+            x1, y1, x2, y2 = design.box(component)
+            center = ((x1 + x2) / 2, (y1 + y2) / 2)
+            inside = any(box[0] <= center[0] <= box[2] and box[1] <= center[1] <= box[3] for box in boxes)
+            if inside:
+                area += (x2 - x1) * (y2 - y1)
+            elif component in members:
+                outside += 1
+        density = area / region_area if region_area else 1.0
+        print(f"region {name}: {len(members)} members, density {100 * density:.1f}%")
+        if density >= ADVANCE_DENSITY_LIMIT:
+            report.fail(f"region {name} is {100 * density:.1f}% full, not below {100 * ADVANCE_DENSITY_LIMIT:.0f}%")
+        if outside:
+            report.fail(f"{outside} cells of {name} lie outside their region")
+
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+def is_flop(design, component):
+    return design.components.get(component, ("",))[0].startswith("sg13g2_sdf")
+
+
+def is_buffer(design, component):
+    master = design.components.get(component, ("",))[0]
+    return master.startswith("sg13g2_buf_") or master.startswith("sg13g2_dlygate")
+
+
+def through_buffers(design, net):
+    """Sinks of a net, looking through buffers and delay cells."""
+    found = []
+    for component, pin in design.sinks(net):
+        if component != "PIN" and is_buffer(design, component):
+            found.extend(through_buffers(design, design.net_of.get((component, "X"))))
+        else:
+            found.append((component, pin))
+    return found
+
+
+def clock_of(design, component):
+    net = design.net_of.get((component, "CLK"))
+    for _ in range(64):
+        if net is None:
+            return None
+        for other, pin in design.nets.get(net, []):
+            if other == "PIN" and pin in CHAINS:
+                return pin
+        driver = design.driver(net)
+        if driver is None:
+            return None
+        master = design.components[driver[0]][0]
+        if "lgcp" in master:
+            net = design.net_of.get((driver[0], "CLK"))
+        elif master.startswith(("sg13g2_buf_", "sg13g2_inv_")):
+            net = design.net_of.get((driver[0], "A"))
+        else:
+            return None
+    return None
+
+
+def sources(design, net, depth):
+    found = []
+    if net is None:
+        return found
+    if any(component == "PIN" for component, pin in design.nets.get(net, [])):
+        found.append("port")
+    driver = design.driver(net)
+    if driver is None or driver[0] == "PIN":
+        return found
+    component = driver[0]
+    master = design.components[component][0]
+    if is_flop(design, component):
+        found.append(component)
+    elif master.startswith("sg13g2_tie"):
+        found.append("tie")
+    elif depth > 0 and not design.is_macro(component):
+        for pin, direction in design.directions.get(master, {}).items():
+            if direction == "INPUT":
+                found.extend(sources(design, design.net_of.get((component, pin)), depth - 1))
+    return found
+
+
+def is_first_stage(design, component, clocks):
+    data = sources(design, design.net_of.get((component, "D")), 3)
+    for source in data:
+        if source == "port":
+            return True
+        if source != "tie" and clocks.get(source) != clocks[component]:
+            return True
+    reset = sources(design, design.net_of.get((component, "RESET_B")), 0)
+    return "tie" in data and "port" in reset
+
+
+def check_scan(design, report):
+    flops = [name for name in design.components if is_flop(design, name)]
+    clocks = {name: clock_of(design, name) for name in flops}
+    unclocked = [name for name, clock in clocks.items() if clock is None]
+    if unclocked:
+        report.fail(f"{len(unclocked)} scan flip-flops have no clock port, such as {unclocked[0]}")
+
+    lengths = defaultdict(list)
+    stitched = set()
+    for clock, ports in CHAINS.items():
+        for port in ports:
+            start = design.pins.get(f"scan_in[{port}]")
+            if start is None or start[0] is None:
+                report.fail(f"scan_in[{port}] is missing or unconnected")
+                continue
+            net = start[0]
+            chain = []
+            ended = False
+            for _ in range(len(flops) + 1):
+                sinks = [(component, pin) for component, pin in through_buffers(design, net)
+                         if pin == "SCD" or component == "PIN"]
+                outputs = [pin for component, pin in sinks if component == "PIN"]
+                if f"scan_out[{port}]" in outputs:
+                    ended = True
+                    break
+                scan_inputs = [component for component, pin in sinks if pin == "SCD"]
+                if len(scan_inputs) != 1:
+                    report.fail(f"scan chain {port} forks or breaks after {len(chain)} flip-flops")
+                    break
+                chain.append(scan_inputs[0])
+                net = design.net_of.get((scan_inputs[0], "Q"))
+            if not ended:
+                report.fail(f"scan chain {port} does not reach scan_out[{port}]")
+                continue
+            stitched.update(chain)
+            lengths[clock].append(len(chain))
+            foreign = [name for name in chain if clocks.get(name) != clock]
+            if foreign:
+                report.fail(f"scan chain {port} holds {len(foreign)} flip-flops not on {clock}, such as {foreign[0]}")
+            if chain and is_first_stage(design, chain[-1], clocks):
+                report.fail(f"scan chain {port} ends on the synchronizer first stage {chain[-1]}")
+            print(f"scan chain {port}: {len(chain)} flip-flops on {clock}")
+
+    chain_count = sum(len(value) for value in lengths.values())
+    if chain_count != 8:
+        report.fail(f"{chain_count} scan chains are stitched, not 8")
+    for clock, values in lengths.items():
+        if values and max(values) - min(values) > max(2, 0.02 * max(values)):
+            report.fail(f"chains on {clock} are unbalanced: {values}")
+    loose = len(flops) - len(stitched)
+    if loose:
+        report.fail(f"{loose} scan flip-flops are on no chain")
+
+    # scan_en and its buffer tree keep to the fanout limit
+    enable = design.pins.get("scan_en", (None,))[0]
+    pending = [enable] if enable else []
+    nets = 0
+    while pending:
+        net = pending.pop()
+        nets += 1
+        sinks = [sink for sink in design.sinks(net) if sink[0] != "PIN"]
+        if len(sinks) > FANOUT_LIMIT:
+            report.fail(f"scan_en net {net} drives {len(sinks)} pins, over {FANOUT_LIMIT}")
+        for component, pin in sinks:
+            if is_buffer(design, component):
+                pending.append(design.net_of.get((component, "X")))
+    print(f"scan_en reaches its loads over {nets} nets")
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--legal", action="store_true", help="the cells are legalized")
+    arguments = parser.parse_args()
+
+    for path in [arguments.def_file, arguments.config] + arguments.lef:
+        if not os.path.isfile(path):
+            print(f"FAIL: input {path} is missing")
+            sys.exit(1)
+
+    sizes, directions = read_lef(arguments.lef)
+    design = Design(arguments.def_file, sizes, directions)
+    settings = read_settings(arguments.config)
+    report = Report()
+
+    if design.die is None or not design.rows:
+        report.fail(f"{arguments.def_file} has no die area or rows")
+    else:
+        check_die(design, report)
+        check_utilization(design, report)
+        check_macros(design, report)
+        check_keep_outs(design, report, arguments.legal)
+        check_pins(design, report)
+        check_layers(design, settings, report)
+        check_regions(design, report)
+        check_scan(design, report)
+
+    if report.failures:
+        print(f"check_floorplan: {report.failures} failures in {arguments.def_file}")
+        sys.exit(1)
+    print(f"check_floorplan: {arguments.def_file} meets the floorplan and scan targets")
+
+
+if __name__ == "__main__":
+    main()
