@@ -278,7 +278,9 @@ of 8 columns by 64 luma rows and 32 chroma rows of the slot that ``WINDOW``
 names. Its rows start at ``wy0 = clamp(16 * mb_y - 24, 0, H - 64)``, and its columns are
 four 32-pixel column pairs, from the oldest pair ``p0`` to ``p0 + 3``. A
 window is started for a macroblock row when the first partition of that
-list and row reaches classification, with ``p0 = max(0, mb_x - 3) / 2``.
+list and row reaches classification, with ``p0 = max(0, mb_x - 3) / 2``,
+once every partition of the list's old window has been read and every line
+requested for it has been consumed.
 The loader fills pairs in increasing order, one 32-byte line for each luma
 row and each chroma row of the pair, up to the list's demand column. The demand column is four columns right
 of the rightmost macroblock of any partition of that list classified in the
@@ -293,7 +295,8 @@ lies beyond the four pairs waits in classification until the window has
 advanced far enough to hold it. Any other partition is fetched row by row
 from DRAM by the fallback unit.
 The oldest pair is overwritten only when no partition in flight in that
-list, and none being classified in that cycle, has its left column in it.
+list, and none being classified in that cycle with the window's slot and
+row, has its left column in it.
 
 A window hit with an empty queue, an idle output and its columns loaded
 presents its first beat at most 12 core cycles after its command's
