@@ -38,3 +38,11 @@ REFERENCE_COMMAND   = $(GATESYN) ref --top window_fetch --remove-port scan_out \
 # Runs inside the job's own folder, with the inputs one folder below it.
 EQUIVALENCE_JOB     = tools/eqcheck_job.yaml
 EQUIVALENCE_COMMAND = $(EQCHECK) --config job.yaml
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+# Runs the testbench from a file list, with the kit's models behind their
+# FUNCTIONAL switch. Arguments: file list, then plusargs.
+SIM_COMMAND = $(POPPY) sim +define+FUNCTIONAL --threads 1 --top window_fetch_tb -f
