@@ -216,5 +216,29 @@ picture: $(STAMPS)/place.$(PLACE_HASH)
 model:
 	$(MAKE) -C model
 
+# ----------------------------------------------------------------------------
+# Golden trace of the workload
+# ----------------------------------------------------------------------------
+
+# Every pixel-port transfer of the workload run, with its cycle, must equal
+# the trace of the first RTL that passed the testbench.
+TRACE_DIR    = $(BUILD)/trace
+GOLDEN_TRACE = tests/cases/workload.trace.gz
+DESIGN_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+
+.PHONY: trace trace_compare golden_trace
+trace:
+	rm -rf $(TRACE_DIR)
+	mkdir -p $(TRACE_DIR)
+	printf '%s\n' $(DESIGN_FILES) $(KIT_SIM_MODELS) > $(TRACE_DIR)/files.f
+	$(SIM_COMMAND) $(TRACE_DIR)/files.f +test=workload +trace +period_ns=8.695 > $(TRACE_DIR)/workload.log 2>&1
+
+trace_compare: trace
+	python3 scripts/trace_compare.py $(TRACE_DIR)/workload.log $(GOLDEN_TRACE) --self-test
+	python3 scripts/trace_compare.py $(TRACE_DIR)/workload.log $(GOLDEN_TRACE)
+
+golden_trace: trace
+	python3 scripts/trace_compare.py $(TRACE_DIR)/workload.log $(GOLDEN_TRACE) --write $$(git rev-parse --short HEAD)
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(PLACE_DIR) $(FINAL_DIR) $(CHECK_DIR) $(EQ_DIR) $(BUILD)/signoff/early $(STAMPS)

@@ -30,3 +30,15 @@ KIT_CELL_LEF      = $(KIT_PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 KIT_CELL_SLOW_LIB = $(KIT_PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 KIT_CELL_FAST_LIB = $(KIT_PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 KIT_CELL_TYP_LIB  = $(KIT_PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+# ----------------------------------------------------------------------------
+# Simulation models
+# ----------------------------------------------------------------------------
+
+KIT_SIM_MODELS = $(KIT_SRAM_DIR)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                 $(KIT_SRAM_DIR)/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+                 $(KIT_SRAM_DIR)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+                 $(KIT_SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                 $(KIT_SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v

@@ -79,9 +79,22 @@ def main():
     parser.add_argument("log", help="simulation log of the workload run with +trace")
     parser.add_argument("golden", help="gzip trace file")
     parser.add_argument("--write", metavar="COMMIT", help="write the golden trace from the log")
+    parser.add_argument("--self-test", action="store_true",
+                        help="show that a trace one cycle late and one with a changed byte fail")
     arguments = parser.parse_args()
 
     current = read_log(arguments.log)
+    if arguments.self_test:
+        late = list(current)
+        middle = len(late) // 2
+        late[middle] = (late[middle][0] + 1, late[middle][1], late[middle][2])
+        changed = list(current)
+        changed[-1] = (changed[-1][0], changed[-1][1], changed[-1][2] ^ 1)
+        if compare(current, late) or compare(current, changed) or not compare(current, current):
+            print("TRACE SELF-TEST FAIL")
+            return 1
+        print("TRACE SELF-TEST PASS")
+        return 0
     if arguments.write:
         write_golden(arguments.golden, current, arguments.write)
         print(f"trace_compare: wrote {len(current)} transfers")
