@@ -3,7 +3,7 @@
 # ============================================================================
 
 BUILD     ?= build
-REF_SLOTS ?= 16
+REF_SLOTS ?= 8
 TOP        = window_fetch
 
 include flow/kit.mk
