@@ -194,7 +194,9 @@ equivalence: $(STAMPS)/place.$(PLACE_HASH)
 # ----------------------------------------------------------------------------
 
 .PHONY: ci early timing picture model clean
-ci: check equivalence early
+# Every step of a landing, counted, in scripts/ci.sh
+ci:
+	BUILD=$(BUILD) scripts/ci.sh
 
 # Constraints and taps of the placed design, by the sign-off command
 early: $(STAMPS)/place.$(PLACE_HASH)

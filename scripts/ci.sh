@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh : steps of every landing, with a count of results
+# ============================================================================
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+BUILD=${BUILD:-build}
+LOGS=$BUILD/ci
+mkdir -p "$LOGS"
+
+passed=0
+failed=0
+failures=()
+
+# One step: its name, then the command. A step passes on exit 0 only.
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  echo "=== $name"
+  if "$@" > "$LOGS/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - started)) s), last lines of $LOGS/$name.log:"
+    tail -25 "$LOGS/$name.log"
+  fi
+}
+
+# Function: lock, design, bench, coverage and mutants by the sign-off command
+step signoff_function signoff run signoff/window_fetch.toml -j 8 \
+     --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci_function"
+
+# The workload's pixel trace against the golden trace
+step trace_compare make BUILD="$BUILD" trace_compare
+
+# Synthesis and layout through global placement, held to the floorplan
+step place make BUILD="$BUILD" place
+step check_floorplan make BUILD="$BUILD" check_floorplan
+step check_constraints make BUILD="$BUILD" check_constraints
+step check_cases make BUILD="$BUILD" check_cases
+
+# Equivalence of the placed netlist with the RTL
+step equivalence make BUILD="$BUILD" equivalence
+
+# Constraints and taps of the placed design by the sign-off command
+step early make BUILD="$BUILD" early
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
