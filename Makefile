@@ -214,6 +214,7 @@ picture: $(STAMPS)/place.$(PLACE_HASH)
 	IMAGE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEFS)" IMAGE_DEF=$(PLACE_DIR)/$(TOP).def \
 	IMAGE_PNG=$(PLACE_DIR)/$(TOP).png IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash -exit scripts/layout_image.tcl
+	convert $(PLACE_DIR)/$(TOP).png -resize 640x -colors 64 PNG8:$(PLACE_DIR)/$(TOP)_small.png
 
 model:
 	$(MAKE) -C model
