@@ -1,0 +1,21 @@
+..
+   ==========================================================================
+   runs.rst : table of flow runs
+   ==========================================================================
+
+=============
+Runs
+=============
+
+Each row is one run of the flow. Slack figures are at the slow corner in
+``func`` unless the record says otherwise, and a dash marks a figure the run
+did not reach.
+
+.. table:: Flow runs
+
+   ==== ======= ================== ========== ========= ======= ========= ===== =========== =========================
+   Run  Commit  Stage reached      WNS (ns)   TNS (ns)  Hold    Overflow  DRC   Area (mm2)  Record
+   ==== ======= ================== ========== ========= ======= ========= ===== =========== =========================
+   01   03526b6 synthesis          -0.50 est  --        --      --        --    0.874       01_first_synthesis.rst
+   02   03526b6 global placement   --         --        --      --        --    1.136       02_first_placement.rst
+   ==== ======= ================== ========== ========= ======= ========= ===== =========== =========================
