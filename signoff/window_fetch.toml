@@ -1,0 +1,72 @@
+# ============================================================================
+# window_fetch.toml : sign-off configuration of the base design
+# ============================================================================
+
+include = "signoff/window_fetch.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/window_fetch.v"
+def   = "build/final/window_fetch.def"
+gds   = "build/final/window_fetch.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/window_fetch.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/window_fetch.sdc"]
+vars = { MODE = "shift" }
+
+# Macros
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after floorplan and placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_return_buffer.u_axi_master.completed_gray_q", "u_return_buffer.u_axi_master.read_gray_q", "u_return_buffer.u_axi_master.ready_q", "u_return_buffer.write_gray_q"]
+reason = "Gray pointers of the request FIFO and the completed-burst counts, and the fabric side's drained flag, each through two stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fabric_rst_n"]
+to     = ["u_fabric_reset_sync.meta", "u_fabric_reset_sync.released", "u_return_buffer.u_fabric_reset_in_core.meta", "u_return_buffer.u_fabric_reset_in_core.released"]
+modes  = ["func"]
+reason = "the fabric reset pin is released through its own two-stage synchronizer in each domain it reaches"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.meta", "u_core_reset_sync.released", "u_return_buffer.u_core_reset_in_fabric.meta", "u_return_buffer.u_core_reset_in_fabric.released"]
+modes  = ["func"]
+reason = "the core reset pin is released through its own two-stage synchronizer in each domain it reaches"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_return_buffer.gen_request[*].u_entry.q"]
+to     = ["u_return_buffer.u_axi_master.araddr_q", "u_return_buffer.u_axi_master.arlen_q", "u_return_buffer.u_axi_master.gen_queue[*].u_entry.q"]
+reason = "request FIFO words, held stable until the synchronized write pointer shows them to the fabric side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_return_buffer.u_axi_master.gen_status[*].error_flag_q"]
+to     = ["u_return_buffer.read_error_q"]
+reason = "burst error flags, held stable until the synchronized completed-burst count shows them to the core side"
