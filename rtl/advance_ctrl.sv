@@ -273,40 +273,25 @@ module advance_ctrl
   // Advance decision
   // ==========================================================================
 
-  logic [6:0] table_left [TABLE_DEPTH];
+  logic [6:0]             table_left [TABLE_DEPTH];
   logic [TABLE_DEPTH-1:0] table_valid;
-  logic [6:0] edge_left [TABLE_DEPTH+1];
-  logic [6:0] level_one [4];
-  logic [6:0] level_two [2];
-  logic [6:0] level_three;
-  logic [6:0] left_minimum;
-  logic       overwrite_ok;
+  logic [TABLE_DEPTH-1:0] table_on_oldest;
+  logic [TABLE_DEPTH-1:0] table_on_oldest_next;
+  logic [6:0]             oldest_step;
+  logic                   front_on_oldest;
+  logic                   front_on_step;
+  logic                   front_holds;
+  logic                   overwrite_ok;
 
-  function automatic logic [6:0] minimum(input logic [6:0] first, input logic [6:0] second);
-    return (second < first) ? second : first;
-  endfunction
+  assign oldest_step = oldest_pair + 7'd1;
 
-  // Left edges in flight and in classification
-  always_comb begin
-    for (int i = 0; i < TABLE_DEPTH; i++) begin
-      edge_left[i] = table_valid[i] ? table_left[i] : 7'h7f;
-    end
-    edge_left[TABLE_DEPTH] = (front_valid & in_window) ? front.left_pair : 7'h7f;
-  end
-
-  // Minimum over nine
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      level_one[i] = minimum(edge_left[2*i], edge_left[2*i+1]);
-    end
-    level_two[0] = minimum(level_one[0], level_one[1]);
-    level_two[1] = minimum(level_one[2], level_one[3]);
-    level_three  = minimum(level_two[0], level_two[1]);
-    left_minimum = minimum(level_three, edge_left[TABLE_DEPTH]);
-  end
+  // Partition in classification
+  assign front_on_oldest = (front.left_pair <= oldest_pair);
+  assign front_on_step   = (front.left_pair <= oldest_step);
+  assign front_holds     = front_valid & in_window & front_on_oldest;
 
   // Whole oldest pair free
-  assign overwrite_ok = (left_minimum > oldest_pair);
+  assign overwrite_ok = ~(|(table_valid & table_on_oldest) | front_holds);
 
   // ==========================================================================
   // Bank grants
@@ -319,8 +304,8 @@ module advance_ctrl
   logic [BANKS-1:0] read_idle;
   logic             advance;
 
-  assign overwrite_pair = oldest_pair + 7'd4;
-
+  // Read and write addresses both come from registers, so only the grant
+  // selects between them at each bank.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       needs_advance[b] = (bank_pair[b] == overwrite_pair);
@@ -328,7 +313,7 @@ module advance_ctrl
       write_grant[b]   = write_valid[b] & read_idle[b] & (~needs_advance[b] | overwrite_ok);
       bank_en[b]       = read_en[b] | write_grant[b];
       bank_we[b]       = write_grant[b];
-      bank_addr[b]     = read_en[b] ? read_addr[b] : write_addr[b];
+      bank_addr[b]     = write_grant[b] ? write_addr[b] : read_addr[b];
     end
   end
 
@@ -356,6 +341,10 @@ module advance_ctrl
     end
   end
 
+  function automatic logic [6:0] minimum(input logic [6:0] first, input logic [6:0] second);
+    return (second < first) ? second : first;
+  endfunction
+
   logic [6:0] luma_loaded;
 
   assign luma_loaded = minimum(bank_pair[0], bank_pair[1]);
@@ -374,27 +363,32 @@ module advance_ctrl
   // Window state
   // ==========================================================================
 
+  // The pair beyond the window is kept beside the oldest pair, so that the
+  // grants start from a compare of registers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_valid <= 1'b0;
-      window_mb_y  <= 7'd0;
-      window_row   <= 11'd0;
-      oldest_pair  <= 7'd0;
-      demand       <= 7'd0;
-      next_pair    <= 7'd0;
-      restart      <= 1'b0;
+      window_valid   <= 1'b0;
+      window_mb_y    <= 7'd0;
+      window_row     <= 11'd0;
+      oldest_pair    <= 7'd0;
+      overwrite_pair <= 7'd4;
+      demand         <= 7'd0;
+      next_pair      <= 7'd0;
+      restart        <= 1'b0;
     end else begin
       restart <= restart_now;
       if (restart_now) begin
-        window_valid <= 1'b1;
-        window_mb_y  <= front.mb_y;
-        window_row   <= restart_row;
-        oldest_pair  <= restart_pair;
-        demand       <= demand_now;
-        next_pair    <= restart_pair;
+        window_valid   <= 1'b1;
+        window_mb_y    <= front.mb_y;
+        window_row     <= restart_row;
+        oldest_pair    <= restart_pair;
+        overwrite_pair <= restart_pair + 7'd4;
+        demand         <= demand_now;
+        next_pair      <= restart_pair;
       end else begin
         if (advance) begin
-          oldest_pair <= oldest_pair + 7'd1;
+          oldest_pair    <= oldest_step;
+          overwrite_pair <= overwrite_pair + 7'd1;
         end
         if (pair_requested) begin
           next_pair <= next_pair + 7'd1;
@@ -422,16 +416,31 @@ module advance_ctrl
   logic [2:0] table_head;
   logic [2:0] table_tail;
 
+  // Each entry's compare with the oldest pair is kept in a register, taken
+  // against the next pair in the cycle of a release. A free entry follows
+  // the partition in classification, so a push needs no compare and the
+  // register does not wait for the classification.
+  always_comb begin
+    for (int i = 0; i < TABLE_DEPTH; i++) begin
+      if (table_valid[i])
+        table_on_oldest_next[i] = advance ? (table_left[i] <= oldest_step) : table_on_oldest[i];
+      else
+        table_on_oldest_next[i] = advance ? front_on_step : front_on_oldest;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      table_valid <= '0;
-      table_head  <= 3'd0;
-      table_tail  <= 3'd0;
-      table_count <= 4'd0;
+      table_valid     <= '0;
+      table_on_oldest <= '0;
+      table_head      <= 3'd0;
+      table_tail      <= 3'd0;
+      table_count     <= 4'd0;
       for (int i = 0; i < TABLE_DEPTH; i++) begin
         table_left[i] <= 7'd0;
       end
     end else begin
+      table_on_oldest <= table_on_oldest_next;
       if (part_push) begin
         table_left[table_tail]  <= front.left_pair;
         table_valid[table_tail] <= 1'b1;
@@ -488,6 +497,45 @@ module advance_ctrl
   assign part_right_pair     = front.right_pair;
 
   // ==========================================================================
+  // Direct form of the decision
+  // ==========================================================================
+
+  // The minimum over nine and the grant built on it are kept for the check
+  // below alone. Both forms must decide alike in every cycle.
+  logic [6:0]       edge_left [TABLE_DEPTH+1];
+  logic [6:0]       level_one [4];
+  logic [6:0]       level_two [2];
+  logic [6:0]       level_three;
+  logic [6:0]       left_minimum;
+  logic             overwrite_direct;
+  logic [BANKS-1:0] grant_direct;
+
+  always_comb begin
+    for (int i = 0; i < TABLE_DEPTH; i++) begin
+      edge_left[i] = table_valid[i] ? table_left[i] : 7'h7f;
+    end
+    edge_left[TABLE_DEPTH] = (front_valid & in_window) ? front.left_pair : 7'h7f;
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      level_one[i] = minimum(edge_left[2*i], edge_left[2*i+1]);
+    end
+    level_two[0] = minimum(level_one[0], level_one[1]);
+    level_two[1] = minimum(level_one[2], level_one[3]);
+    level_three  = minimum(level_two[0], level_two[1]);
+    left_minimum = minimum(level_three, edge_left[TABLE_DEPTH]);
+  end
+
+  assign overwrite_direct = (left_minimum > oldest_pair);
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      grant_direct[b] = write_valid[b] & ~read_en[b] & ((bank_pair[b] != oldest_pair + 7'd4) | overwrite_direct);
+    end
+  end
+
+  // ==========================================================================
   // Assertions
   // ==========================================================================
 
@@ -512,6 +560,18 @@ module advance_ctrl
 
   assert property (@(posedge clk) disable iff (!rst_n)
     part_push |-> !table_full);
+
+  // Release and grants equal to the direct form
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (overwrite_ok == overwrite_direct) && (write_grant == grant_direct));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    overwrite_pair == oldest_pair + 7'd4);
+
+  // A restart finds the table empty and grants no write, so the kept
+  // compares need no term for the restart pair
+  assert property (@(posedge clk) disable iff (!rst_n)
+    restart_now |-> (table_valid == '0) && !advance);
 
   // A partition waiting for columns lies right of the oldest pair
   assert property (@(posedge clk) disable iff (!rst_n)
