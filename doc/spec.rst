@@ -124,7 +124,26 @@ list's ring from draining.
 The decision resolves in one cycle because the interpolator's schedule
 assumes cycle-exact issue. In its direct form the path runs from the
 in-flight left edges through a minimum over nine values, a compare with the
-oldest pair and the grant, to the enables and addresses of three banks.
+oldest pair and the grant, to the enables and addresses of three banks. The
+first RTL was written in that form, and the trace of its workload run is the
+golden trace that every later RTL must reproduce cycle for cycle.
+
+The loop as built keeps, for each in-flight entry, a registered result of
+the compare "left pair at or left of the oldest pair". In the cycle of a
+release each result is reloaded from the compare with the next pair, so it
+is ready for the following cycle. Only the partition being classified is
+compared in the cycle. The pair that a release makes room for (oldest plus
+four) is a register, and the bank address follows the grant. Both forms
+must use the same "at or left of" compare: with an equality compare they
+differ when a miss left of the oldest pair waits in classification, and the
+release moves by a cycle. The direct form is kept as assertion-only logic
+and compared with the built form in every cycle.
+
+A window is restarted for a new macroblock row only once the list's
+in-flight table is empty and its loader has consumed every line it
+requested. The partition being classified counts in the release check only
+when it has the window's slot and row, and the demand column counts it while
+it waits. The protocol models found each of these rules necessary.
 
 2.5 Return buffer and rings
 ---------------------------
