@@ -39,6 +39,17 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after floorplan and placement"
 
+# Structure
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_arlen[2]", "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]", "m_axi_arid", "m_axi_arsize", "m_axi_arburst", "m_axi_arcache", "m_axi_arprot"]
+reason = "the AXI master uses one ID, 8-byte INCR bursts of at most four beats at 8-byte-aligned addresses, normal non-cacheable bufferable, so these address fields are fixed"
+
+[[allow]]
+what   = "unread_input"
+names  = ["m_axi_rid", "m_axi_rlast"]
+reason = "one ID is used, so beats return in request order, and the master counts each burst's beats itself"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
