@@ -46,3 +46,7 @@ EQUIVALENCE_COMMAND = $(EQCHECK) --config job.yaml
 # Runs the testbench from a file list, with the kit's models behind their
 # FUNCTIONAL switch. Arguments: file list, then plusargs.
 SIM_COMMAND = $(POPPY) sim +define+FUNCTIONAL --threads 1 --top window_fetch_tb -f
+
+# Four-state simulation of a netlist with the kit's cell models, without
+# their timing. Arguments: -f FILE and --top NAME.
+FOUR_STATE_SIM = $(POPPY) sim -nospecify +define+FUNCTIONAL --threads 8 --seed 1
