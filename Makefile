@@ -29,8 +29,8 @@ STAMPS = $(BUILD)/stamps
 SYNTH_HASH     := $(call content_hash,$(RTL_FILES) tools/synth.tcl tools/tools.mk flow/kit.mk constraints/*.sdc scripts/unit_cells.py,$(REF_SLOTS) $(RTL_FILES))
 FLOORPLAN_HASH := $(call content_hash,flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl,$(SYNTH_HASH))
 PLACE_HASH     := $(call content_hash,flow/scan_stitch.tcl flow/pins.tcl tools/export_layout.tcl,$(FLOORPLAN_HASH))
-CTS_HASH       := $(call content_hash,flow/post_cts.tcl,$(PLACE_HASH))
-ROUTE_HASH     := $(call content_hash,,$(CTS_HASH))
+CTS_HASH       := $(call content_hash,flow/clock_tree.tcl flow/post_cts.tcl,$(PLACE_HASH))
+ROUTE_HASH     := $(call content_hash,flow/global_route.tcl flow/post_global_route.tcl flow/fill.tcl,$(CTS_HASH))
 FINISH_HASH    := $(call content_hash,,$(ROUTE_HASH))
 
 # ----------------------------------------------------------------------------
@@ -167,6 +167,105 @@ check_cases: $(STAMPS)/place.$(PLACE_HASH)
 	        CHECK_LOG=$(CHECK_DIR)/case.log $(CHECK_LAYOUT),check_setup reports unconstrained)
 
 # ----------------------------------------------------------------------------
+# Routed design, checks of the project's own
+# ----------------------------------------------------------------------------
+
+OWN_DIR = $(BUILD)/own
+FINAL_NETLIST = $(FINAL_DIR)/$(TOP).v
+
+# Insertion delay and skew over every register and SRAM clock pin, extracted,
+# at the slow and the fast corner
+CLOCK_CHECK = CLOCK_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEFS)" CLOCK_RULES=$(KIT_RC_RULES) \
+              CLOCK_RC=$(KIT_RC_ESTIMATES) openroad -no_splash -exit scripts/clock_check.tcl
+CLOCK_SLOW  = CLOCK_CORNER=slow CLOCK_LIBS="$(KIT_CELL_SLOW_LIB) $(KIT_MACRO_SLOW_LIBS)"
+CLOCK_FAST  = CLOCK_CORNER=fast CLOCK_LIBS="$(KIT_CELL_FAST_LIB) $(KIT_MACRO_FAST_LIBS)"
+
+# Scan shift through all eight chains, cells from Liberty
+SCAN_SHIFT = SCAN_CELL_LIB=$(KIT_CELL_TYP_LIB) SCAN_SRAM_MODELS="$(KIT_SRAM_MODELS)" SCAN_THREADS=8 \
+             scripts/scan_shift.sh
+
+# Control outputs in four states through reset
+reset_files = printf '%s\n' $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $(1) scripts/reset_x_tb.sv > $(2)
+
+.PHONY: own_checks clock_check scan_shift reset_x own_cases
+own_checks: clock_check scan_shift reset_x
+
+clock_check: $(STAMPS)/finish.$(FINISH_HASH)
+	rm -rf $(OWN_DIR)/clock
+	mkdir -p $(OWN_DIR)/clock
+	$(CLOCK_SLOW) CLOCK_DEF=$(FINAL_DIR)/$(TOP).def CLOCK_SDC=constraints/$(TOP).sdc CLOCK_OUT=$(OWN_DIR)/clock \
+	$(CLOCK_CHECK) > $(OWN_DIR)/clock/slow.log 2>&1 || { grep -v '^\[' $(OWN_DIR)/clock/slow.log; false; }
+	$(CLOCK_FAST) CLOCK_DEF=$(FINAL_DIR)/$(TOP).def CLOCK_SDC=constraints/$(TOP).sdc CLOCK_OUT=$(OWN_DIR)/clock \
+	$(CLOCK_CHECK) > $(OWN_DIR)/clock/fast.log 2>&1 || { grep -v '^\[' $(OWN_DIR)/clock/fast.log; false; }
+	grep -h "insertion\|clock pins\|clock_check" $(OWN_DIR)/clock/slow.log $(OWN_DIR)/clock/fast.log
+
+scan_shift: $(STAMPS)/finish.$(FINISH_HASH)
+	$(SCAN_SHIFT) $(FINAL_NETLIST) $(OWN_DIR)/scan_shift
+
+reset_x: $(STAMPS)/finish.$(FINISH_HASH)
+	rm -rf $(OWN_DIR)/reset_x
+	mkdir -p $(OWN_DIR)/reset_x
+	$(call reset_files,$(FINAL_NETLIST),$(OWN_DIR)/reset_x/files.f)
+	$(FOUR_STATE_SIM) -f $(OWN_DIR)/reset_x/files.f --top reset_x_tb 2>&1 | tee $(OWN_DIR)/reset_x/reset_x.log
+	grep -q "reset_x_tb: PASS" $(OWN_DIR)/reset_x/reset_x.log
+
+# Each check must refuse its bad input in tests/cases with the message given.
+own_cases: $(STAMPS)/finish.$(FINISH_HASH)
+	rm -rf $(OWN_DIR)/cases
+	mkdir -p $(OWN_DIR)/cases $(CHECK_DIR)
+	$(call refused,$(CLOCK_SLOW) CLOCK_DEF=tests/cases/clock_skewed.def CLOCK_SDC=tests/cases/clock_skewed.sdc \
+	        CLOCK_OUT=$(OWN_DIR)/cases $(CLOCK_CHECK),FAIL: core_clk skew)
+	python3 scripts/netlist_edit.py --edits tests/cases/scan_chain_cut.edit $(FINAL_NETLIST) $(OWN_DIR)/cases/scan_chain_cut.v
+	$(call refused,$(SCAN_SHIFT) $(OWN_DIR)/cases/scan_chain_cut.v $(OWN_DIR)/cases/scan_shift,never passed the marker)
+	python3 scripts/netlist_edit.py --edits tests/cases/pix_valid_unreset.edit $(FINAL_NETLIST) \
+	        $(OWN_DIR)/cases/pix_valid_unreset.v
+	$(call reset_files,$(OWN_DIR)/cases/pix_valid_unreset.v,$(OWN_DIR)/cases/reset_x.f)
+	$(call refused,$(FOUR_STATE_SIM) -f $(OWN_DIR)/cases/reset_x.f --top reset_x_tb,pix_valid is)
+
+# ----------------------------------------------------------------------------
+# Routed design, views for the integration
+# ----------------------------------------------------------------------------
+
+# The chip's TopMetal2 straps cross the TopMetal1 supply pins every 300 um,
+# as the integration notes derive.
+FEED_PITCH = 300
+
+.PHONY: feed_points pin_order congestion final_picture
+feed_points: $(STAMPS)/finish.$(FINISH_HASH)
+	python3 scripts/feed_points.py --def $(FINAL_DIR)/$(TOP).def --pitch $(FEED_PITCH) \
+	        --toml $(FINAL_DIR)/feed_points.toml
+
+pin_order: $(STAMPS)/finish.$(FINISH_HASH)
+	python3 scripts/pin_order.py --def $(FINAL_DIR)/$(TOP).def --doc doc/integration.rst
+
+congestion: $(STAMPS)/route.$(ROUTE_HASH)
+	python3 scripts/congestion_map.py --def $(PLACE_DIR)/$(TOP).def --lef $(KIT_MACRO_LEFS) \
+	        --segments $(FLOW_RESULTS)/5_1_grt.segments --png $(FINAL_DIR)/congestion.png
+
+final_picture: $(STAMPS)/finish.$(FINISH_HASH)
+	IMAGE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEFS)" IMAGE_DEF=$(FINAL_DIR)/$(TOP).def \
+	IMAGE_PNG=$(FINAL_DIR)/$(TOP).png IMAGE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit scripts/layout_image.tcl
+
+# ----------------------------------------------------------------------------
+# Sign-off from a clean checkout
+# ----------------------------------------------------------------------------
+
+# Everything is built again, then judged by the sign-off command, the checks
+# above and the comparison of the workload's pixel trace with the golden one.
+# Every step runs, and any failure fails the target.
+.PHONY: signoff
+signoff:
+	$(MAKE) clean
+	$(MAKE) finish
+	status=0; \
+	signoff run signoff/$(TOP).toml -j 8 || status=1; \
+	$(MAKE) own_checks || status=1; \
+	$(MAKE) own_cases || status=1; \
+	$(MAKE) trace_compare || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
 # ----------------------------------------------------------------------------
 
@@ -244,4 +343,5 @@ golden_trace: trace
 	python3 scripts/trace_compare.py $(TRACE_DIR)/workload.log $(GOLDEN_TRACE) --write $$(git rev-parse --short HEAD)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(PLACE_DIR) $(FINAL_DIR) $(CHECK_DIR) $(EQ_DIR) $(BUILD)/signoff/early $(STAMPS)
+	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(PLACE_DIR) $(FINAL_DIR) $(CHECK_DIR) $(EQ_DIR) $(OWN_DIR) \
+	       $(BUILD)/signoff/early $(STAMPS)

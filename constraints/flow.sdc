@@ -16,3 +16,8 @@ set_false_path -from [get_ports test_mode]
 # paths get four functional cycles for setup, with hold kept at the launch edge.
 set_multicycle_path -setup 4 -from [get_ports scan_en]
 set_multicycle_path -hold  3 -from [get_ports scan_en]
+
+# scan_en is timed to each clock on its own. Its input delay on one clock does
+# not make a crossing into the other, so the crossing bound stays off it.
+set_false_path -from [get_clocks core_clk]   -through [get_ports scan_en] -to [get_clocks fabric_clk]
+set_false_path -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]

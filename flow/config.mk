@@ -82,10 +82,14 @@ export GPL_TIMING_DRIVEN             = 0
 # ----------------------------------------------------------------------------
 
 # Leaves of at most 8 sinks: the cells' fanout limit binds the tree too. The
-# skew bound keeps the router's tree from spending skew on timing. Trunks
-# start at the clock pins in the southwest corner.
-export CTS_ARGS               = -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-                                -max_skew 0.3 -repair_clock_nets
+# skew bound keeps the router's tree from spending skew on timing. A slew aim
+# of 150 ps within the tree and at most 140 ps at the registers (4/5 of the
+# sink limit) saves a level below the clock gates: with 130 ps throughout,
+# the deepest gated branches reached 2.705 ns of insertion delay.
+export CTS_ARGS               = -sink_clustering_size 8 -sink_clustering_max_diameter 150 \
+                                -max_skew 0.3 -max_slew 0.15 -max_sink_slew 0.175 -repair_clock_nets
+
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
@@ -99,9 +103,16 @@ export HOLD_SLACK_MARGIN      = 0.1
 export MIN_ROUTING_LAYER      = Metal2
 export MAX_ROUTING_LAYER      = Metal5
 
-# ----------------------------------------------------------------------------
-# Finishing
-# ----------------------------------------------------------------------------
+# Layers and capacities for global routing, and its routes for the
+# congestion map
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/post_global_route.tcl
+
+# Fill cells go in after antenna repair and before detailed routing, which
+# then routes around them. The router cures the antennas that remain by
+# bridges, so no diodes follow into the filled rows.
+export PRE_DETAIL_ROUTE_TCL          = $(FLOW_DIR)/fill.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
 
 # Decap cells break rule M1.b, so rows are filled with fill cells alone.
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

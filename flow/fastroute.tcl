@@ -4,9 +4,9 @@
 
 set_routing_layers -signal Metal2-Metal5
 
-# Crowding Metal2 slows detailed routing most, so global routing keeps it and
-# Metal3 well below their track count.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# The placer reads these to find room for routes. Global routing itself
+# takes the layers and capacities of global_route.tcl.
+set_global_routing_layer_adjustment Metal2 0.25
+set_global_routing_layer_adjustment Metal3 0.20
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.05

@@ -32,13 +32,19 @@ KIT_CELL_FAST_LIB = $(KIT_PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 KIT_CELL_TYP_LIB  = $(KIT_PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 # ----------------------------------------------------------------------------
-# Simulation models
+# Simulation models and extraction
 # ----------------------------------------------------------------------------
 
-KIT_SIM_MODELS = $(KIT_SRAM_DIR)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-                 $(KIT_SRAM_DIR)/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-                 $(KIT_SRAM_DIR)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-                 $(KIT_SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-                 $(KIT_SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+# The SRAM models need FUNCTIONAL defined. The two-port macro's model builds
+# on the ideal two-port core.
+KIT_SRAM_MODELS  = $(KIT_SRAM_DIR)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                   $(KIT_SRAM_DIR)/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+                   $(KIT_SRAM_DIR)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+                   $(KIT_SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                   $(KIT_SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+KIT_CELL_MODELS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+KIT_SIM_MODELS   = $(KIT_SRAM_MODELS) $(KIT_CELL_MODELS)
+
+KIT_RC_RULES     = $(KIT_PLATFORM_DIR)/rcx_patterns.rules
+KIT_RC_ESTIMATES = $(KIT_PLATFORM_DIR)/setRC.tcl

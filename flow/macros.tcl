@@ -4,20 +4,26 @@
 
 # Lower-left corners in um, on the site and row grid. The banks stand in two
 # columns, list 0 west and list 1 east, with a 250 um spine between them. Each
-# column's luma banks face each other across a 122 um channel, and its chroma
+# column's luma banks face each other across a 183 um channel, and its chroma
 # bank faces north into the centre band. The queue faces north towards the
 # return SRAMs, which face south. The 256x64 and 512x64 macros have all their
 # pins on the bottom edge in R0, so MX turns them to the north.
+#
+# About 600 nets leave each luma channel through its mouth into the spine on
+# Metal3 and Metal5 alone, and a 122 um channel overflowed there at global
+# route by 70%. The queue stands 80 um from the west edge, because its own
+# nets pass its west end on their way to its pins, and a 20 um strip there
+# overflowed by up to 150%.
 
 #   instance           x         y        orientation
 set plan {
     u_bank_l0_even      330.24    37.80   MX
-    u_bank_l0_odd       330.24   351.54   R0
-    u_bank_l0_chroma    330.24   555.66   MX
+    u_bank_l0_odd       330.24   412.02   R0
+    u_bank_l0_chroma    330.24   616.14   MX
     u_bank_l1_even     1365.12    37.80   MX
-    u_bank_l1_odd      1365.12   351.54   R0
-    u_bank_l1_chroma   1365.12   555.66   MX
-    u_queue              40.32  1130.22   MX
+    u_bank_l1_odd      1365.12   412.02   R0
+    u_bank_l1_chroma   1365.12   616.14   MX
+    u_queue             100.32  1130.22   MX
     u_return_low         40.32  1349.46   R0
     u_return_high      1556.64  1349.46   R0
 }

@@ -82,9 +82,11 @@ foreach inst $macros {
 # its luma channel: the channel itself is closed above and below by macros,
 # so all its wiring leaves through the mouth, and it keeps its room for the
 # capture registers and write buffers. The fence stands upright, centred on
-# the channel, and is sized for 45% density, which leaves the region below
-# 60% after repair and an ECO.
-set fill 0.45
+# the channel, and is sized for 50% density, which leaves the region below
+# 60% after repair and an ECO. At 45% the fences filled the spine up to the
+# centre band, where every wire out of the spine turns, and global routing
+# overflowed there.
+set fill 0.50
 
 proc macro_box {wrapper} {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -106,11 +108,54 @@ set spine_middle [expr {($spine_west + $spine_east) / 2.0}]
 set spine_bottom $core_y1
 set spine_top    [expr {[microns [[macro_box u_bank_l0_chroma] yMax]] + $halo}]
 
+# Synthesis leaves about 750 cells of each controller's grant logic at the
+# top level, since they join it to other units. Placed freely, they sat in
+# the luma channel at its mouth and crossed the mouth with some 340 nets, so
+# a top-level cell whose neighbours of known unit lie mostly in one
+# controller joins that controller's region. Three passes let chains of such
+# cells follow.
+set serves [dict create]
+set top_cells {}
+foreach inst [$block getInsts] {
+  if {[string first . [$inst getName]] < 0 && ![[$inst getMaster] isBlock]} {
+    lappend top_cells $inst
+  }
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach inst $top_cells {
+    set count [dict create]
+    set total 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} continue
+        set name [$neighbour getName]
+        if {[regexp {^(u_[a-z0-9_]+)\.} $name -> unit]} {
+          dict incr count $unit
+          incr total
+        } elseif {[dict exists $serves $name]} {
+          dict incr count [dict get $serves $name]
+          incr total
+        }
+      }
+    }
+    foreach unit {u_advance_l0 u_advance_l1} {
+      if {[dict exists $count $unit] && 2 * [dict get $count $unit] > $total} {
+        dict set serves [$inst getName] $unit
+      }
+    }
+  }
+}
+
 foreach {list spine_side} {l0 east l1 west} {
   set members {}
   set area 0.0
   foreach inst [$block getInsts] {
-    if {[string match "u_advance_${list}.*" [$inst getName]]} {
+    set name [$inst getName]
+    if {[string match "u_advance_${list}.*" $name] ||
+        ([dict exists $serves $name] && [dict get $serves $name] eq "u_advance_${list}")} {
       lappend members $inst
       set master [$inst getMaster]
       set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
@@ -121,12 +166,14 @@ foreach {list spine_side} {l0 east l1 west} {
     continue
   }
 
+  # The fence keeps 5 um from the halo at the mouth, where the channel's
+  # wires turn into the spine.
   if {$spine_side eq "east"} {
-    set x1 $spine_west
+    set x1 [expr {$spine_west + 5.0}]
     set x2 [expr {$spine_middle - 1.0}]
   } else {
     set x1 [expr {$spine_middle + 1.0}]
-    set x2 $spine_east
+    set x2 [expr {$spine_east - 5.0}]
   }
   set channel_middle [expr {([microns [[macro_box u_bank_${list}_even] yMax]] + \
                              [microns [[macro_box u_bank_${list}_odd] yMin]]) / 2.0}]
@@ -146,6 +193,11 @@ foreach {list spine_side} {l0 east l1 west} {
   foreach inst $members {
     $group addInst $inst
   }
+
+  # Every wire out of the spine crosses the fence's top edge, so a band of
+  # rows above it stays free of cells.
+  keep_out $x1 $y2 $x2 [expr {$y2 + 15.0}]
+
   utl::info FLW 922 [format "advance_%s: %d cells, %.0f um2 in %.0f x %.0f um at (%.1f, %.1f)" \
     $list [llength $members] $area [expr {$x2 - $x1}] [expr {$y2 - $y1}] $x1 $y1]
 }

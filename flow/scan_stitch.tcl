@@ -243,9 +243,10 @@ while {[llength $loads] > $fanout} {
   set next {}
   set index 0
   foreach group [split_by_location $loads $fanout] {
-    set name "scan_en_tree_${level}_${index}"
-    set net [odb::dbNet_create $block $name]
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    # Net and buffer take different names: a simulator that compiles the
+    # netlist to C refuses an instance named like a net.
+    set net [odb::dbNet_create $block "scan_en_tree_${level}_${index}"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_en_buffer_${level}_${index}"]
     [$buffer findITerm X] connect $net
     set sum_x 0
     set sum_y 0

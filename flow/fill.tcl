@@ -1,0 +1,6 @@
+# ============================================================================
+# fill.tcl : fill cells ahead of detailed routing
+# ============================================================================
+
+filler_placement $::env(FILL_CELLS)
+check_placement
