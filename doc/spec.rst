@@ -378,11 +378,16 @@ through, so that scan capture controls every asynchronous reset.
 6.1 Outline
 -----------
 
-The die is a 3:2 rectangle of about 2,300 um by 1,530 um (3.52 mm2), to be
-fixed at RTL freeze from the measured cell area at 52% utilization of the
-core by standard cells and macros together. The macros take 1.186 mm2, so
-52% leaves about 0.644 mm2 for standard cells, about 21 um2 for each of
-31,000 cells.
+The RTL was frozen at commit 3fdb560, and the outline was fixed from its
+measured area. Global placement of that RTL on the planned die gave 50,342
+cells of 1,136,419 um2 (scan flip-flops and the ``scan_en`` tree included),
+against 40,239 synthesized cells. With the macros' 1,186,328 um2, cells and
+macros take 2,322,747 um2, and 52% utilization asks for a core of 4.467 mm2.
+A 3:2 die of 2,640 um by 1,760 um (4.646 mm2) with a core from (20.16,
+22.68) to (2,619.84, 1,735.02) um, 4.452 mm2 on the site and row grid, gives
+52.2%. The planned die of 2,300 um by 1,530 um would have been 69% full.
+After freeze, an RTL change needs a reason from a report, a review or a
+failing test, written in its commit.
 
 6.2 Regions
 -----------
@@ -400,9 +405,9 @@ spine between the bank columns and the columns' outer ends.
    North corners     u_return_low (northwest) and u_return_high (northeast), pins south
    North centre      AXI pins between the return SRAMs, AXI master and fabric logic
    West, upper half  command pins and intake; u_queue in MX with pins north
-   South             six banks in two columns: list 0 from x 330 to 1,115 um, list 1
-                     from 1,365 to 2,150 um; luma even banks at the bottom facing
-                     north, luma odd above them facing south across a 120 um channel
+   South             six banks in two columns: list 0 from x 380 to 1,165 um, list 1
+                     from 1,415 to 2,200 um; luma even banks at the bottom facing
+                     north, luma odd above them facing south across a 183 um channel
                      of capture registers and write buffers, chroma above facing north
    Spine             250 um between the bank columns, joining channels and centre
    Centre band       advance controllers at the spine end of their luma channels,
@@ -412,8 +417,11 @@ spine between the bank columns and the columns' outer ends.
    Southwest corner  clock, reset and scan pins
    ================= ================================================================
 
-About 377 wires (captured luma data, loader data, bank addresses) leave each
-luma channel. A 250 um spine gives over 600 vertical tracks on Metal3 and
+The luma channels were planned at 120 um. About 600 nets leave each of them
+through its mouth into the spine on Metal3 and Metal5 alone, and a 122 um
+channel overflowed there by 70% at the first global route, so the channels
+are 183 um wide. About 377 of those wires (captured luma data, loader data,
+bank addresses) were counted in the plan. A 250 um spine gives over 600 vertical tracks on Metal3 and
 Metal5 together at the kit's pitches, where an 80 um spine gave about 200
 (design review R9).
 

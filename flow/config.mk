@@ -51,8 +51,8 @@ export REMOVE_ABC_BUFFERS  = 1
 # ----------------------------------------------------------------------------
 
 # 3:2 die; the 20 um margin holds the supply ring.
-export DIE_AREA             = 0 0 2300 1530
-export CORE_AREA            = 20.16 22.68 2279.52 1508.22
+export DIE_AREA             = 0 0 2640 1760
+export CORE_AREA            = 20.16 22.68 2619.84 1735.02
 
 export MAKE_TRACKS          = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL        = $(FLOW_DIR)/fastroute.tcl

@@ -17,15 +17,15 @@
 
 #   instance           x         y        orientation
 set plan {
-    u_bank_l0_even      330.24    37.80   MX
-    u_bank_l0_odd       330.24   412.02   R0
-    u_bank_l0_chroma    330.24   616.14   MX
-    u_bank_l1_even     1365.12    37.80   MX
-    u_bank_l1_odd      1365.12   412.02   R0
-    u_bank_l1_chroma   1365.12   616.14   MX
-    u_queue             100.32  1130.22   MX
-    u_return_low         40.32  1349.46   R0
-    u_return_high      1556.64  1349.46   R0
+    u_bank_l0_even      380.16    37.80   MX
+    u_bank_l0_odd       380.16   412.02   R0
+    u_bank_l0_chroma    380.16   616.14   MX
+    u_bank_l1_even     1415.04    37.80   MX
+    u_bank_l1_odd      1415.04   412.02   R0
+    u_bank_l1_chroma   1415.04   616.14   MX
+    u_queue             100.32  1360.80   MX
+    u_return_low         40.32  1580.04   R0
+    u_return_high      1896.48  1580.04   R0
 }
 
 # One macro instance inside each wrapper instance

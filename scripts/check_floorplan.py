@@ -13,8 +13,8 @@ from collections import defaultdict
 # Targets
 # ----------------------------------------------------------------------------
 
-DIE_WIDTH = 2300.0
-DIE_HEIGHT = 1530.0
+DIE_WIDTH = 2640.0
+DIE_HEIGHT = 1760.0
 DIE_TOLERANCE = 0.02
 UTILIZATION_RANGE = (0.44, 0.60)
 MACRO_HALO = 5.0
@@ -24,8 +24,8 @@ SIGNAL_LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5")
 SUPPLY_LAYERS = ("Metal1", "Metal5", "TopMetal1")
 FANOUT_LIMIT = 8
 
-LIST0_COLUMN = (330.0, 1115.0)
-LIST1_COLUMN = (1365.0, 2150.0)
+LIST0_COLUMN = (380.0, 1165.0)
+LIST1_COLUMN = (1415.0, 2200.0)
 LUMA_CHANNEL = 120.0
 SPINE = 250.0
 CORNER_REACH = 330.0
