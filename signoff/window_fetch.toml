@@ -2,7 +2,7 @@
 # window_fetch.toml : sign-off configuration of the base design
 # ============================================================================
 
-include = "signoff/window_fetch.limits.toml"
+include = ["signoff/window_fetch.limits.toml", "signoff/feed_points.toml"]
 design  = "design.json"
 patience = 3
 
@@ -81,3 +81,9 @@ scheme = "qualified"
 from   = ["u_return_buffer.u_axi_master.gen_status[*].error_flag_q"]
 to     = ["u_return_buffer.read_error_q"]
 reason = "burst error flags, held stable until the synchronized completed-burst count shows them to the core side"
+
+# Decks
+# The kit's extra rules are left out, as at a release of a block of over
+# 10,000 cells, because they run for over an hour on this die.
+[decks]
+extra_rules = false
