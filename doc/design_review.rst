@@ -16,6 +16,37 @@ case, and the plan was fixed before the RTL was written. No requirement was
 eased. The table gives each fault, its severity, the fix and the test or run
 that covers it. Bench runs are named by their ``+test`` argument.
 
+2 Results of the covering tests
+===============================
+
+Every bench run named in the table passes on the RTL frozen at 3fdb560. The
+results of the runs and flow steps that cover a finding are given below.
+
+.. table:: Results
+
+   ==== =====================================================================================
+   No.  Result
+   ==== =====================================================================================
+   R1   The workload averages 368.0 cycles a macroblock (B rows 407.4, 4x4 stretch 430.1),
+        within the 400 of the target.
+   R2   ``pan`` passes; the message model's shared-ring variant deadlocks, the design's form
+        does not.
+   R3   ``release_race`` passes; the cycle model's one-column variant overwrites a slot in use;
+        the workload trace equals the golden trace after the loop was restructured.
+   R4   ``release_race`` passes, and the assertion on reads of a slot being rewritten fired on
+        a copy whose overwrite check ignored the classifying partition.
+   R5   ``core_reset`` and ``fabric_reset`` pass with bursts outstanding and an access in the
+        first cycle after each reset.
+   R6   ``fabric_reset`` passes: the bursts cut off by each reset (35 and 31) are issued again
+        and the output equals the reference beat for beat.
+   R7   ``bi_fallback`` passes; the message model's list-by-list variant deadlocks.
+   R8   ``workload`` passes with 60 to 150 fabric cycles of AXI latency.
+   R9   The first global route overflowed by 70% at the mouths of 122 um luma channels; the
+        channels are 183 um wide, and the routed layout has no overflow and no DRC marker.
+   R10  The first synthesis gave 40,239 cells (``runs/01_first_synthesis.rst``) and placement
+        50,342; the clock tree step added 1,695 hold buffers and global routing 847 more.
+   ==== =====================================================================================
+
 .. table:: Review findings
 
    ==== ======== ======================================================== ============================================= =============================================
