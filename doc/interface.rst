@@ -296,7 +296,7 @@ advanced far enough to hold it. Any other partition is fetched row by row
 from DRAM by the fallback unit.
 The oldest pair is overwritten only when no partition in flight in that
 list, and none being classified in that cycle with the window's slot and
-row, has its left column in it.
+row, has its left column in it or left of it.
 
 A window hit with an empty queue, an idle output and its columns loaded
 presents its first beat at most 12 core cycles after its command's
