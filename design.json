@@ -71,7 +71,8 @@
       "+test=field_edges",
       "+test=pan",
       "+test=release_race",
-      "+test=bi_fallback"
+      "+test=bi_fallback",
+      "+test=protocol_corners"
     ]
   },
   "spec": "doc/spec.rst",

@@ -26,9 +26,9 @@ module window_fetch_tb;
   localparam int  STALL_LIMIT_CYCLES   = 20000;
   localparam int  READY_EDGES          = 4;
 
-  // Window slots of the two lists and slots kept out of the windows. Every
-  // slot used stays below 8: REF_SLOTS may be anything from 8 to 16 and the
-  // bench cannot read it, so the modulo rule for larger slots goes unchecked.
+  // Window slots of the two lists and slots kept out of the windows. REF_SLOTS
+  // may be anything from 8 to 16, so runs keep to slots below 8, except the
+  // configuration run, which first learns the table size from the ports.
   localparam int  WINDOW_SLOT0         = 1;
   localparam int  WINDOW_SLOT1         = 2;
   localparam int  OTHER_SLOT0          = 5;
@@ -211,6 +211,18 @@ module window_fetch_tb;
   int     watch_row           = 0;
   bit     watch_hit           = 1'b0;
 
+  // Fallback beats requested before a given partition's first beat
+  int     probe_serial         = -1;
+  int     probe_fallback_beats = -1;
+
+  // Slot count probe: one single-list partition in slot 15 whose expected
+  // beats wait until its first burst shows which table entry it reads
+  bit          slot_probe_armed   = 1'b0;
+  bit          slot_probe_waiting = 1'b0;
+  logic [63:0] slot_probe_word    = '0;
+  logic [7:0]  slot_probe_index   = '0;
+  int          slot_probe_serial  = 0;
+
   // Clock period measurement
   realtime core_edge_time [2];
   realtime fabric_edge_time [2];
@@ -230,6 +242,14 @@ module window_fetch_tb;
     end else if (word[62] && !word[61]) begin
       held_word  = word;
       held_valid = 1'b1;
+    end else if (slot_probe_armed) begin
+      slot_probe_word    = word;
+      slot_probe_index   = next_index;
+      slot_probe_serial  = partition_serial;
+      slot_probe_armed   = 1'b0;
+      slot_probe_waiting = 1'b1;
+      next_index++;
+      partition_serial++;
     end else begin
       expand_partition(model_config, word[62] ? held_word : word, word, next_index, partition_serial);
       held_valid = 1'b0;
@@ -277,6 +297,8 @@ module window_fetch_tb;
 
     if (int'(expected.serial) == watch_serial && !expected.tag[10] && int'(expected.tag[15:11]) >= watch_row)
       watch_hit = 1'b1;
+    if (int'(expected.serial) == probe_serial && probe_fallback_beats < 0)
+      probe_fallback_beats = fallback_beats;
 
     if (expected.tag[17]) begin
       partitions_checked++;
@@ -352,7 +374,86 @@ module window_fetch_tb;
       fabric_edge_time[0] = $realtime;
     if (fabric_edges == 120)
       fabric_edge_time[1] = $realtime;
+    if (fabric_rst_n && m_axi_arvalid && m_axi_arready)
+      note_request(m_axi_araddr, m_axi_arlen);
   end
+
+  // ==========================================================================
+  // Address observer
+  // ==========================================================================
+
+  // Window lines requested from each list's window slot, and beats of every
+  // other burst, which are fallback rows
+  int highest_line_pair [2] = '{-1, -1};
+  int line_requests [2]     = '{0, 0};
+  int fallback_beats        = 0;
+
+  function automatic void note_request(logic [31:0] address, logic [7:0] length);
+    logic [31:0] plane_bytes;
+    logic [31:0] offset;
+    logic [31:0] base;
+    int          pair;
+
+    if (slot_probe_waiting)
+      learn_slot_count(address);
+
+    plane_bytes = 32'(model_config.height_mb) * 32'd16 * 32'(model_config.stride);
+    for (int list = 0; list < 2; list++)
+      for (int chroma = 0; chroma < 2; chroma++) begin
+        base = chroma ? model_config.chroma_base[model_config.window_slot[list]]
+                      : model_config.luma_base[model_config.window_slot[list]];
+        offset = address - base;
+        if (address >= base && offset < (chroma ? plane_bytes / 2 : plane_bytes) &&
+            length == 8'd3 && offset[4:0] == 5'd0 && model_config.stride != 0) begin
+          pair = int'((offset % 32'(model_config.stride)) / 32);
+          line_requests[list]++;
+          if (pair > highest_line_pair[list])
+            highest_line_pair[list] = pair;
+          return;
+        end
+      end
+    fallback_beats += int'(length) + 1;
+  endfunction
+
+  // Every slot s was given the planes of luma_base_of(s, 0), written from
+  // slot 15 down to slot 0, so entry k of a table of N entries holds slot k's
+  // planes. Slot 15 then reads entry 15 mod N.
+  function automatic void learn_slot_count(logic [31:0] address);
+    int entry;
+
+    if (address < luma_base_of(0, 0) || address >= luma_base_of(16, 0))
+      return;
+    entry = int'((address - luma_base_of(0, 0)) >> 22);
+    if (entry == 15) begin
+      ref_slots = 16;
+    end else if (entry < 8) begin
+      ref_slots = 15 - entry;
+    end else begin
+      check_failed($sformatf("slot 15 read the planes of slot %0d, which no table of 8 to 16 entries gives", entry));
+      ref_slots = 16;
+    end
+    $display("INFO slot 15 reads table entry %0d, so the table has %0d entries", entry, ref_slots);
+    slot_probe_waiting = 1'b0;
+    expand_partition(model_config, slot_probe_word, slot_probe_word, slot_probe_index, slot_probe_serial);
+  endfunction
+
+  function automatic void clear_requests();
+    highest_line_pair = '{-1, -1};
+    line_requests     = '{0, 0};
+    fallback_beats    = 0;
+  endfunction
+
+  // ==========================================================================
+  // Read data handshake
+  // ==========================================================================
+
+  // Space for every beat is reserved before its burst is issued, so rready
+  // never falls outside fabric reset. Runs that reset the fabric domain leave
+  // this off and rely on the slave's check, which allows for the release.
+  bit rready_watch = 1'b0;
+
+  assert property (@(posedge fabric_clk) disable iff (!rready_watch || !fabric_rst_n) m_axi_rready)
+    else check_failed("m_axi_rready low outside fabric reset");
 
   // ==========================================================================
   // Command driver and pixel back-pressure, at the falling edge
@@ -840,8 +941,10 @@ module window_fetch_tb;
       check_failed("core reset scenario not reached: no burst outstanding or no address waiting");
     assert_core_reset();
 
-    // The first command after the reset uses the reset configuration
-    part = with_vectors(partition_at(5, 10, 1, 0, 1, 1), 36, -20, 0, 0);
+    // The first command after the reset uses the reset configuration. It
+    // lies far right of the traffic before the reset and needs column 64,
+    // so the window must advance with no partition classified before it.
+    part       = placed_partition(60, 10, 0, 2, 1010, 0);
     part.slot0 = 4'd0;
     send_partition(part);
     part = with_vectors(partition_at(119, 67, 0, 0, 2, 2), 100, 100, 0, 0);
@@ -929,6 +1032,79 @@ module window_fetch_tb;
     if (cut_off + slave.outstanding_at_reset == 0)
       check_failed("fabric reset scenario not reached: no burst was in flight at either reset");
 
+    // Resets with many bursts out and the rings full of unread beats, the
+    // output stopped in the first round. After the release the address
+    // channel stops, so that the bursts issued again back up, or a second
+    // reset follows while they are being issued or are still out.
+    slave.latency_min = 120;
+    slave.latency_max = 260;
+    for (int round = 0; round < 3; round++) begin
+      send_row_traffic(26, 6 + 6 * round, 6, 1'b1, 40 + 30 * round, 5);
+      pix_hold_low = round == 0;
+      core_cycles(stimulus_random.range(300, 1200));
+      assert_fabric_reset();
+      fabric_cycles(stimulus_random.range(8, 40));
+      release_fabric_reset();
+      case (round)
+        0: begin
+          slave.hold_arready_low = 1'b1;
+          fabric_cycles(400);
+          slave.hold_arready_low = 1'b0;
+        end
+        1: begin
+          fabric_cycles(stimulus_random.range(2, 12));
+          assert_fabric_reset();
+          fabric_cycles(stimulus_random.range(4, 12));
+          release_fabric_reset();
+        end
+        default: begin
+          fabric_cycles(stimulus_random.range(100, 200));
+          assert_fabric_reset();
+          fabric_cycles(stimulus_random.range(4, 12));
+          release_fabric_reset();
+        end
+      endcase
+      core_cycles(40);
+      pix_hold_low = 1'b0;
+      check_reissue($sformatf("round %0d", round));
+    end
+    slave.latency_min = 60;
+    slave.latency_max = 150;
+
+    // Mostly fallback partitions, some with rows across a 4 KB boundary,
+    // and resets at random moments, some in pairs and some with the output
+    // stopped
+    send_standard_config(1920, 32 * 23);
+    for (int mb_x = 10; mb_x < 40; mb_x++) begin
+      part       = with_small_vectors(partition_at(mb_x, 15, 0, 0, stimulus_random.range(0, 2),
+                                                   stimulus_random.range(0, 2)));
+      part.bi    = stimulus_random.range(0, 2) > 0;
+      part.list  = stimulus_random.range(0, 1) == 1;
+      part.slot0 = 4'(OTHER_SLOT0);
+      part.slot1 = 4'(OTHER_SLOT1);
+      if (mb_x % 3 == 0)
+        part = straddling_partition(part, luma_base_of(OTHER_SLOT0, 32 * 23 * OTHER_SLOT0), 1920, 2 * (mb_x % 12));
+      send_partition(part);
+      if (mb_x % 2 == 0)
+        send_macroblock(MODE_8X8, mb_x, 15, 1'b1, 30, 0);
+    end
+    for (int n = 0; n < 14; n++) begin
+      core_cycles(stimulus_random.range(100, 700));
+      pix_hold_low = stimulus_random.percent(40);
+      core_cycles(stimulus_random.range(0, 200));
+      assert_fabric_reset();
+      fabric_cycles(stimulus_random.range(3, 30));
+      release_fabric_reset();
+      if (stimulus_random.percent(30)) begin
+        fabric_cycles(stimulus_random.range(2, 80));
+        assert_fabric_reset();
+        fabric_cycles(stimulus_random.range(3, 30));
+        release_fabric_reset();
+      end
+      core_cycles(stimulus_random.range(0, 100));
+      pix_hold_low = 1'b0;
+    end
+
     finish_run();
   endtask
 
@@ -945,6 +1121,7 @@ module window_fetch_tb;
 
     run_limit_ns = 3.0e6;
     stride       = 2048;
+    bad_line_per_mil         = 30;
     slave.long_stall_per_mil = 2;
     slave.long_stall_cycles  = 300;
 
@@ -967,6 +1144,9 @@ module window_fetch_tb;
     send_standard_config(stride, 0);
     send_row_traffic(22, 4, 12, 1'b1, 15, 5);
     send_row_traffic(22, 0, 4, 1'b0, 20, 0);
+
+    // Fallback rows and window lines interleaved, both with scattered errors
+    send_row_traffic(23, 20, 6, 1'b1, 50, 5);
 
     wait_drained();
     if (error_rows_seen[0] == 0 || error_rows_seen[1] == 0)
@@ -1001,6 +1181,10 @@ module window_fetch_tb;
     part.slot1 = 4'd3;
     send_partition(part);
 
+    // Table size, then slots up to 15 with the modulo rule
+    wait_drained();
+    find_slot_count();
+
     width_mb     = 120;
     height_mb    = 68;
     window_slots = '{WINDOW_SLOT0, WINDOW_SLOT1};
@@ -1013,7 +1197,7 @@ module window_fetch_tb;
         int          list;
         logic [58:0] noise;
         kind  = stimulus_random.range(0, 6);
-        slot  = stimulus_random.range(0, 7);
+        slot  = stimulus_random.range(0, 15);
         list  = stimulus_random.range(0, 1);
         noise = 59'(stimulus_random.next());
         case (kind)
@@ -1051,7 +1235,9 @@ module window_fetch_tb;
         part.slot0 = 4'(window_slots[0]);
         part.slot1 = 4'(window_slots[1]);
         if (stimulus_random.percent(25))
-          part.slot0 = 4'(stimulus_random.range(0, 7));
+          part.slot0 = 4'(stimulus_random.range(0, 15));
+        if (stimulus_random.percent(15))
+          part.slot1 = 4'(stimulus_random.range(0, 15));
         part       = with_small_vectors(part);
         send_partition(part);
       end
@@ -1064,7 +1250,38 @@ module window_fetch_tb;
         wait_drained();
     end
 
+    // Unlisted registers carrying every slot number and random addresses,
+    // then one partition in each table entry, which must still read the
+    // planes written before
+    for (int register_number = 5; register_number < 16; register_number++) begin
+      send_word({1'b1, 4'(register_number), 23'(stimulus_random.next()), 4'(register_number - 5),
+                 32'(stimulus_random.next())});
+      send_word({1'b1, 4'(register_number), 23'(stimulus_random.next()), 4'(register_number + 3),
+                 32'(stimulus_random.next())});
+    end
+    for (int slot = 0; slot < 8; slot++) begin
+      part       = with_small_vectors(partition_at(width_mb / 2, height_mb / 2, 0, 0, 0, 0));
+      part.list  = slot % 2 == 1;
+      part.slot0 = 4'(slot);
+      part.slot1 = 4'(slot);
+      send_partition(part);
+    end
+
     finish_run();
+  endtask
+
+  task automatic find_slot_count();
+    partition_t part;
+
+    for (int slot = 15; slot >= 0; slot--)
+      send_bases(slot, luma_base_of(slot, 0), chroma_base_of(slot, 0));
+    part       = with_small_vectors(partition_at(50, 30, 0, 0, 1, 1));
+    part.slot0 = 4'd15;
+    slot_probe_armed = 1'b1;
+    send_partition(part);
+    while (slot_probe_armed || slot_probe_waiting)
+      core_cycles(1);
+    wait_drained();
   endtask
 
   // ==========================================================================
@@ -1134,6 +1351,33 @@ module window_fetch_tb;
     part.parity   = 1'b1;
     send_partition(part);
 
+    // Fallback rows clamped at the left and right edges, at every byte
+    // alignment, and rows wholly outside the picture on each side
+    for (int k = 0; k < 8; k++) begin
+      part        = placed_partition(k % 2 == 0 ? 0 : 119, k < 4 ? 0 : 67, 0, k % 3,
+                                     k % 2 == 0 ? -300 - 5 * k : 2000 + 3 * k, k % 2 == 0 ? 1950 : -60);
+      part.mv_y0  = 12'(k < 4 ? -400 - 4 * k : 400 + 4 * k);
+      part.mv_y1  = 12'(k < 4 ? 300 : -300);
+      part.slot0  = 4'(OTHER_SLOT0);
+      part.slot1  = 4'(OTHER_SLOT1);
+      part.bi     = k % 3 != 2;
+      part.list   = k % 3 == 2;
+      part.field  = k % 4 == 1;
+      part.parity = k % 2 == 1;
+      send_partition(part);
+    end
+    for (int k = 0; k < 16; k++) begin
+      part        = placed_partition(k % 2 == 0 ? 0 : 119, 20 + k / 4, 0, k % 3, k % 2 == 0 ? k - 14 : 1900 + k,
+                                     k % 2 == 0 ? k - 20 : 1896 + k);
+      part.slot0  = 4'(OTHER_SLOT0);
+      part.slot1  = 4'(OTHER_SLOT1);
+      part.bi     = k % 4 == 3;
+      part.list   = k % 4 == 1;
+      part.field  = k % 5 == 0;
+      part.parity = k % 3 == 0;
+      send_partition(part);
+    end
+
     // A small picture: 384 by 80 pixels
     send_frame(24, 5);
     send_stride(512);
@@ -1171,6 +1415,32 @@ module window_fetch_tb;
         send_partition(part);
       end
     end
+    wait_drained();
+
+    // Row 44 starts both windows at pair 3. Two crossing hits read list 0's
+    // oldest pair and list 1's newest, list 0 partitions on the oldest pair
+    // fill its table behind them with the output stopped, and one more waits
+    // in classification. A list 1 partition right of its window follows.
+    clear_requests();
+    pix_hold_low = 1'b1;
+    send_placed(10, 44, 0, 2, 102, 198, 1'b1, 1'b0);
+    send_placed(11, 44, 0, 2, 104, 196, 1'b1, 1'b0);
+    for (int n = 0; n < 7; n++)
+      send_placed(10 + n % 2, 44, 2 * (n % 2), n % 2, 96 + 5 * n, 0, 1'b0, 1'b0);
+    send_placed(11, 44, 2, 1, 100, 0, 1'b0, 1'b0);
+    send_placed(11, 44, 0, 2, 0, 228, 1'b0, 1'b1);
+    core_cycles(3000);
+    $display("INFO pan: with the output stopped, lines requested up to pair %0d on list 0 and %0d on list 1",
+             highest_line_pair[0], highest_line_pair[1]);
+    pix_hold_low = 1'b0;
+    for (int mb_x = 12; mb_x < 16; mb_x++) begin
+      part       = macroblock_partition(MODE_8X8, mb_x % 4, mb_x, 44);
+      part.bi    = 1'b1;
+      part       = with_small_vectors(part);
+      part.mv_x0 = 14'(-4 * 40 + int'($signed(part.mv_x0)) / 16);
+      part.mv_x1 = 14'(4 * 40 + int'($signed(part.mv_x1)) / 16);
+      send_partition(part);
+    end
     finish_run();
   endtask
 
@@ -1195,6 +1465,7 @@ module window_fetch_tb;
   endfunction
 
   task automatic run_release_race();
+    partition_t part;
     int oldest_pair;
     int previous_pair;
     int column;
@@ -1228,6 +1499,26 @@ module window_fetch_tb;
           send_partition(partition_with_left_edge(mb_x, 20, 32 * previous_pair + 16 * n + 3, 0, 1'b1, 1'b0));
       previous_pair = oldest_pair;
     end
+    wait_drained();
+
+    // Row 24 starts list 0's window at pair 8 with the demand column at 24,
+    // so the loader must release pair 8. With the output stopped, four
+    // fallback partitions fill the fallback table and a miss left of pair 8
+    // waits in classification while the loader waits to release.
+    clear_requests();
+    pix_hold_low = 1'b1;
+    send_placed(20, 24, 0, 2, 318, 0, 1'b0, 1'b0);
+    for (int n = 0; n < 4; n++) begin
+      part       = with_small_vectors(partition_at(20, 24, 2 * (n % 2), 0, 1, 1));
+      part.slot0 = 4'(OTHER_SLOT0);
+      send_partition(part);
+    end
+    send_placed(20, 24, 0, 1, 230, 0, 1'b0, 1'b0);
+    send_placed(21, 24, 0, 1, 340, 0, 1'b0, 1'b0);
+    send_placed(22, 24, 0, 2, 360, 0, 1'b0, 1'b0);
+    core_cycles(3000);
+    $display("INFO release_race: with the output stopped, list 0 lines requested up to pair %0d", highest_line_pair[0]);
+    pix_hold_low = 1'b0;
     finish_run();
   endtask
 
@@ -1297,6 +1588,190 @@ module window_fetch_tb;
   endtask
 
   // ==========================================================================
+  // Run: corners found by the protocol models
+  // ==========================================================================
+
+  // A partition placed by the left pixel of each list's luma rectangle. Its
+  // luma columns run from left_px / 16 to (left_px + width + 4) / 16, and its
+  // chroma bytes lie inside them.
+  function automatic partition_t placed_partition(int mb_x, int mb_y, int blk_x, int size_code,
+                                                 int left_px0, int left_px1);
+    partition_t part;
+    int         fraction;
+    part       = partition_at(mb_x, mb_y, blk_x, 0, size_code, size_code);
+    fraction   = stimulus_random.range(0, 3);
+    part.mv_x0 = 14'(4 * (left_px0 + 2 - 16 * mb_x - 4 * blk_x) + fraction);
+    part.mv_x1 = 14'(4 * (left_px1 + 2 - 16 * mb_x - 4 * blk_x) + fraction);
+    part.mv_y0 = 12'(stimulus_random.range(-12, 12));
+    part.mv_y1 = 12'(stimulus_random.range(-12, 12));
+    return part;
+  endfunction
+
+  function automatic void send_placed(int mb_x, int mb_y, int blk_x, int size_code, int left_px0, int left_px1,
+                                      bit bi, bit list);
+    partition_t part;
+    part      = placed_partition(mb_x, mb_y, blk_x, size_code, left_px0, left_px1);
+    part.bi   = bi;
+    part.list = list;
+    send_partition(part);
+  endfunction
+
+  function automatic void check_line_pair(string phase, int list, int pair);
+    $display("INFO %s: list %0d requested %0d window lines, up to pair %0d", phase, list, line_requests[list],
+             highest_line_pair[list]);
+    if (highest_line_pair[list] < pair)
+      check_failed($sformatf("%s: list %0d never requested pair %0d, which its demand column reaches", phase, list, pair));
+  endfunction
+
+  // The first partition of row 10 starts both windows at pair 9 with the
+  // demand column at 25, and needs that column. Partitions three and six
+  // macroblocks to the left follow at once, before the loader reaches pair
+  // 12, and the barrier then waits for the first partition's last beat.
+  task automatic column_step_back();
+    clear_requests();
+    send_placed(21, 10, 0, 2, 386, 386, 1'b1, 1'b0);
+    send_placed(18, 10, 0, 1, 292, 296, 1'b1, 1'b0);
+    send_placed(18, 10, 2, 1, 280, 282, 1'b0, 1'b0);
+    send_placed(15, 10, 0, 2, 246, 250, 1'b0, 1'b1);
+    send_window(WINDOW_SLOT0, WINDOW_SLOT1);
+    wait_drained();
+    check_line_pair("column_step_back", 0, 12);
+    check_line_pair("column_step_back", 1, 12);
+
+    // Windows started again after the barrier
+    send_macroblock(MODE_8X8, 19, 10, 1'b1, 0, 0);
+    send_macroblock(MODE_16X16, 20, 10, 1'b1, 0, 0);
+    wait_drained();
+  endtask
+
+  task automatic row_change();
+    // The last partition of row 12 raises the demand column to 38 with the
+    // output held, and row 13 starts at column 0 behind it
+    for (int mb_x = 30; mb_x < 34; mb_x++)
+      send_macroblock(mb_x % 2 == 0 ? MODE_16X8 : MODE_8X8, mb_x, 12, 1'b1, 0, 0);
+    wait_drained();
+    pix_hold_low = 1'b1;
+    send_placed(34, 12, 0, 2, 546, 550, 1'b1, 1'b0);
+    send_macroblock(MODE_16X16, 0, 13, 1'b1, 0, 0);
+    for (int mb_x = 1; mb_x < 4; mb_x++)
+      send_macroblock(MODE_8X8, mb_x, 13, 1'b1, 0, 0);
+    send_placed(4, 13, 0, 2, 100, 104, 1'b1, 1'b0);
+    core_cycles(1500);
+    pix_hold_low = 1'b0;
+    wait_drained();
+
+    // Row 14 ends at macroblock 4 on both lists, so the lines of pair 4 wait
+    // for pair 0, which the first two partitions hold while the output is
+    // stopped. Row 15 then starts with its left column in pair 0.
+    clear_requests();
+    pix_hold_low = 1'b1;
+    send_placed(0, 14, 0, 2, -2, -2, 1'b1, 1'b0);
+    send_placed(1, 14, 0, 2, 10, 10, 1'b1, 1'b0);
+    for (int mb_x = 2; mb_x < 5; mb_x++)
+      send_macroblock(MODE_8X16, mb_x, 14, 1'b1, 0, 0);
+    send_placed(0, 15, 0, 2, 0, 0, 1'b1, 1'b0);
+    send_macroblock(MODE_8X8, 1, 15, 1'b1, 0, 0);
+    core_cycles(3000);
+    $display("INFO row_change: row 14 ended with lines requested up to pair %0d on list 0 and %0d on list 1",
+             highest_line_pair[0], highest_line_pair[1]);
+    pix_hold_low = 1'b0;
+    wait_drained();
+
+    // The same for list 1 alone, with the address channel stopped while the
+    // row's partitions drain and the loader still has lines of pair 4 to ask
+    clear_requests();
+    pix_hold_low = 1'b1;
+    send_placed(0, 20, 0, 2, 0, -2, 1'b0, 1'b1);
+    send_placed(1, 20, 0, 2, 0, 12, 1'b0, 1'b1);
+    for (int mb_x = 2; mb_x < 5; mb_x++) begin
+      send_placed(mb_x, 20, 0, 1, 0, 16 * mb_x + 3, 1'b0, 1'b1);
+      send_placed(mb_x, 20, 2, 1, 0, 16 * mb_x + 9, 1'b0, 1'b1);
+    end
+    send_placed(0, 21, 0, 2, 0, 1, 1'b0, 1'b1);
+    send_placed(3, 21, 0, 2, 0, 100, 1'b0, 1'b1);
+    core_cycles(2000);
+    slave.hold_arready_low = 1'b1;
+    pix_hold_low           = 1'b0;
+    fabric_cycles(600);
+    slave.hold_arready_low = 1'b0;
+    wait_drained();
+  endtask
+
+  task automatic wait_for_columns();
+    // After the window of row 16 has settled on pairs 19 to 22, a partition
+    // at macroblock 42 reaches column 46
+    send_placed(40, 16, 0, 2, 632, 634, 1'b1, 1'b0);
+    wait_drained();
+    core_cycles(2500);
+    clear_requests();
+    send_placed(42, 16, 0, 2, 722, 724, 1'b1, 1'b0);
+    wait_drained();
+    check_line_pair("wait_for_columns", 0, 23);
+    check_line_pair("wait_for_columns", 1, 23);
+
+    // Again with the oldest pair held by a partition in flight
+    clear_requests();
+    pix_hold_low = 1'b1;
+    send_placed(42, 16, 0, 1, 645, 645, 1'b0, 1'b0);
+    send_placed(44, 16, 0, 2, 755, 755, 1'b0, 1'b0);
+    core_cycles(1500);
+    pix_hold_low = 1'b0;
+    wait_drained();
+    check_line_pair("wait_for_columns", 0, 24);
+
+    // List 1 alone, then bi-predicted partitions where only list 1 and only
+    // list 0 must wait
+    clear_requests();
+    send_placed(45, 16, 0, 2, 0, 771, 1'b0, 1'b1);
+    send_placed(46, 16, 0, 2, 700, 790, 1'b1, 1'b0);
+    send_placed(48, 16, 0, 2, 820, 760, 1'b1, 1'b0);
+    wait_drained();
+    check_line_pair("wait_for_columns", 0, 26);
+    check_line_pair("wait_for_columns", 1, 26);
+  endtask
+
+  // A hit on the last pair of a new window, then bi-predicted fallback
+  // partitions of about 200 beats each, which fill the fallback ring while
+  // the output waits for the hit
+  task automatic ring_pressure();
+    partition_t part;
+
+    clear_requests();
+    probe_serial = partitions_sent;
+    send_placed(61, 18, 0, 2, 1026, 1028, 1'b1, 1'b0);
+    for (int n = 0; n < 3; n++) begin
+      part       = with_small_vectors(partition_at(61, 18, 0, 0, 2, 2));
+      part.bi    = 1'b1;
+      part.slot0 = 4'(OTHER_SLOT0);
+      part.slot1 = 4'(OTHER_SLOT1);
+      send_partition(part);
+    end
+    send_macroblock(MODE_8X8, 62, 18, 1'b1, 0, 0);
+    wait_drained();
+    $display("INFO ring_pressure: %0d fallback beats requested before the hit's first beat, %0d in all",
+             probe_fallback_beats, fallback_beats);
+    if (probe_fallback_beats < 32 || fallback_beats <= 64)
+      check_failed($sformatf("ring_pressure not reached: %0d fallback beats requested before the hit's first beat, %0d in all",
+                             probe_fallback_beats, fallback_beats));
+  endtask
+
+  task automatic run_protocol_corners();
+    run_limit_ns    = 1.0e6;
+    command_gap_pct = 0;
+
+    power_up();
+    fabric_cycles(5);
+    rready_watch = 1'b1;
+    send_standard_config(2048, 0);
+
+    column_step_back();
+    row_change();
+    wait_for_columns();
+    ring_pressure();
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -1320,17 +1795,18 @@ module window_fetch_tb;
 
     $display("INFO run %s, seed %0d, core_clk %0.3f ns", test_name, seed, core_period_ns);
     case (test_name)
-      "workload":       run_workload();
-      "latency":        run_latency();
-      "core_reset":     run_core_reset();
-      "fabric_reset":   run_fabric_reset();
-      "axi_errors":     run_axi_errors();
-      "config_barrier": run_config_barrier();
-      "field_edges":    run_field_edges();
-      "pan":            run_pan();
-      "release_race":   run_release_race();
-      "bi_fallback":    run_bi_fallback();
-      default:          finish_failed($sformatf("unknown run %s", test_name));
+      "workload":         run_workload();
+      "latency":          run_latency();
+      "core_reset":       run_core_reset();
+      "fabric_reset":     run_fabric_reset();
+      "axi_errors":       run_axi_errors();
+      "config_barrier":   run_config_barrier();
+      "field_edges":      run_field_edges();
+      "pan":              run_pan();
+      "release_race":     run_release_race();
+      "bi_fallback":      run_bi_fallback();
+      "protocol_corners": run_protocol_corners();
+      default:            finish_failed($sformatf("unknown run %s", test_name));
     endcase
   end
 

@@ -85,15 +85,25 @@ package window_fetch_tb_pkg;
     logic [31:0] high;
   } address_range_t;
 
-  // Lines in these ranges answer SLVERR
+  // Lines in these ranges answer SLVERR, and so does a scattered share of
+  // all lines, chosen by a hash of the line address
   address_range_t bad_ranges[$];
+  int             bad_line_per_mil = 0;
 
   function automatic bit line_bad(logic [31:0] address);
     logic [31:0] line;
+    logic [31:0] mixed;
     line = {address[31:5], 5'd0};
     foreach (bad_ranges[i])
       if (line + 32'd32 > bad_ranges[i].low && line < bad_ranges[i].high)
         return 1'b1;
+    if (bad_line_per_mil > 0) begin
+      mixed = (line >> 5) * 32'h9E37_79B1;
+      mixed = mixed ^ (mixed >> 15);
+      mixed = mixed * 32'h85EB_CA6B;
+      mixed = mixed ^ (mixed >> 13);
+      return mixed % 32'd1000 < 32'(bad_line_per_mil);
+    end
     return 1'b0;
   endfunction
 
@@ -122,6 +132,15 @@ package window_fetch_tb_pkg;
   // ==========================================================================
   // Configuration
   // ==========================================================================
+
+  // Entries of the base-address table. Slot fields are taken modulo this
+  // number, which a run may learn from the ports before it uses slots
+  // above 7.
+  int ref_slots = 16;
+
+  function automatic logic [3:0] table_slot(logic [3:0] slot);
+    return 4'(int'(slot) % ref_slots);
+  endfunction
 
   localparam int REG_FRAME       = 0;
   localparam int REG_STRIDE      = 1;
@@ -162,8 +181,8 @@ package window_fetch_tb_pkg;
         config_value.window_slot[0] = word[3:0];
         config_value.window_slot[1] = word[7:4];
       end
-      4'd3: config_value.luma_base[word[35:32]]   = word[31:0];
-      4'd4: config_value.chroma_base[word[35:32]] = word[31:0];
+      4'd3: config_value.luma_base[table_slot(word[35:32])]   = word[31:0];
+      4'd4: config_value.chroma_base[table_slot(word[35:32])] = word[31:0];
       default: ;
     endcase
     return config_value;
@@ -277,7 +296,7 @@ package window_fetch_tb_pkg;
 
     result = '0;
     for (int i = 0; i < width_px + 5; i++) begin
-      address                = config_value.luma_base[word[60:57]] + 32'(y) * 32'(config_value.stride)
+      address                = config_value.luma_base[table_slot(word[60:57])] + 32'(y) * 32'(config_value.stride)
                              + 32'(clamp(x0 + i, 0, picture_width - 1));
       result.bytes[8*i +: 8] = memory_byte(address);
       result.error          |= line_bad(address);
@@ -312,7 +331,7 @@ package window_fetch_tb_pkg;
 
     result = '0;
     for (int j = 0; j < width_px + 2; j++) begin
-      address                = config_value.chroma_base[word[60:57]] + 32'(cy) * 32'(config_value.stride)
+      address                = config_value.chroma_base[table_slot(word[60:57])] + 32'(cy) * 32'(config_value.stride)
                              + 32'(2 * clamp(cx0 + j / 2, 0, picture_width / 2 - 1) + j % 2);
       result.bytes[8*j +: 8] = memory_byte(address);
       result.error          |= line_bad(address);
