@@ -46,30 +46,47 @@ utl::info FLW 942 "[llength $::sram_clock_pins] SRAM clock pins wait for the tre
 # ----------------------------------------------------------------------------
 
 # Each clock runs from its pin in the southwest corner north along the west
-# lane, between the core edge and the bank columns, then east along the
-# centre band to the centre of its loads. The lane and band are found from
-# the macros. Buffers 650 um apart gave about 0.2 ns less insertion delay
-# than buffers 300 um apart.
+# lane, between the core edge and the bank columns, then east through the
+# band between the banks and the queue to the centre of its registers. The
+# lane and band are found from the macros. Buffers 650 um apart gave about
+# 0.2 ns less insertion delay than buffers 300 um apart.
 #
 # The trunk buffers are kept from the tree builder, which then builds from
 # the clock ports through them. Naming the tap nets with -clk_nets instead
 # left every net behind a clock gate unbuilt (8 ns slews, 1.7 ns of skew).
 set core        [$block getCoreArea]
 set west_lane   [expr {([microns [$core xMin]] + [microns [[macro_box u_bank_l0_even] xMin]]) / 2.0}]
-set centre_band [expr {([microns [[macro_box u_bank_l0_chroma] yMax]] + [microns [[macro_box u_queue] yMin]]) / 2.0}]
+set band_bottom [expr {[microns [[macro_box u_bank_l0_chroma] yMax]] + 20.0}]
+set band_top    [expr {[microns [[macro_box u_queue] yMin]] - 20.0}]
 set spacing     650.0
 set trunk_cell  [$db findMaster sg13g2_buf_16]
 
-proc load_centre {net} {
+# The centre counts the registers behind each clock gate rather than the
+# gate. Nine in ten registers sit behind a gate, and the centre of the
+# clock's direct loads lay 140 um west of the registers' own, away from the
+# east column's deepest gated branches.
+proc sink_centre {net} {
   set sum_x 0.0
   set sum_y 0.0
   set count 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    set box [[$iterm getInst] getBBox]
-    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-    incr count
+    set inst [$iterm getInst]
+    set sinks [list $inst]
+    if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+      set sinks {}
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend sinks [$load getInst]
+        }
+      }
+    }
+    foreach sink $sinks {
+      set box [$sink getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
   }
   list [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]
 }
@@ -98,12 +115,13 @@ foreach clock {core_clk fabric_clk} {
   set pin_box  [[lindex [$port_net getBTerms] 0] getBBox]
   set pin_x    [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
   set pin_y    [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-  lassign [load_centre $port_net] centre_x centre_y
+  lassign [sink_centre $port_net] centre_x centre_y
 
   # The first buffer stands at the pin, so that the port drives no long wire.
   set start_y [expr {[microns [$core yMin]] + 2.0}]
-  set corners [list $pin_x $start_y $west_lane $start_y $west_lane $centre_band \
-                    $centre_x $centre_band $centre_x $centre_y]
+  set band_y  [expr {min(max($centre_y, $band_bottom), $band_top)}]
+  set corners [list $pin_x $start_y $west_lane $start_y $west_lane $band_y \
+                    $centre_x $band_y $centre_x $centre_y]
   set points [concat [list [list $pin_x $start_y]] [points_along $corners $spacing]]
 
   # The loads move to the tap net at the trunk's end.
@@ -134,7 +152,7 @@ foreach clock {core_clk fabric_clk} {
     $iterm connect $net
   }
 
-  utl::info FLW 943 [format "%s trunk: %d buffers from (%.0f, %.0f) to the load centre (%.0f, %.0f), %d loads" \
+  utl::info FLW 943 [format "%s trunk: %d buffers from (%.0f, %.0f) to the register centre (%.0f, %.0f), %d loads" \
     $clock [llength $points] $pin_x $pin_y $centre_x $centre_y [llength $loads]]
 }
 
