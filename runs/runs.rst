@@ -18,4 +18,5 @@ did not reach.
    ==== ======= ================== ========== ========= ======= ========= ===== =========== =========================
    01   03526b6 synthesis          -0.50 est  --        --      --        --    0.874       01_first_synthesis.rst
    02   03526b6 global placement   --         --        --      --        --    1.136       02_first_placement.rst
+   03   da87610 GDS, sign-off      0.315      0         0.064   0         0     1.201       03_first_signoff.rst
    ==== ======= ================== ========== ========= ======= ========= ===== =========== =========================

@@ -6,27 +6,42 @@ keeps a sliding window of each reference list's picture in six SRAM banks,
 loads the window ahead of use in 32-byte DRAM bursts over a 64-bit AXI4 read
 master, and streams each partition's reference rectangle with tags in
 command order. It is one flat block in IHP SG13G2 with nine SRAMs, a
-115 MHz core clock and a 133 MHz fabric clock.
+115 MHz core clock and a 133 MHz fabric clock, on a die of 2,640 um by
+1,760 um.
 
-![Layout after global placement](runs/layout.png)
+![Layout after global placement on the final die](runs/layout.png)
 
 ## Targets and results
 
-The figures below come from the run named in each row. A figure marked
-*estimate* rests on the kit's SRAM timing views alone.
+The design is **not signed off**: the whole sign-off run passes every check
+but the mutant check, whose 23 of 30 caught mutants fall short of the 26
+required. That item stands in `signoff/pending` with its survivors. The table
+gives each target against its measured result, with the commit and run that
+gave it. Run 03 is the whole sign-off run recorded in `runs/03_first_signoff.rst`.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Throughput, workload | at most 400 cycles a macroblock | 368.0 | 03526b6, bench `workload` |
-| Throughput, B rows alone | reported | 407.4 | 03526b6, bench `workload` |
-| Throughput, 4x4 stretch | reported | 430.1 | 03526b6, bench `workload` |
-| Window-hit latency | at most 12 cycles | 11 | 03526b6, bench `latency` |
-| Trace against the golden trace | equal, cycle for cycle | equal | 03526b6, `make trace_compare` |
-| Synthesized cells | plan 31,000 as placed, ceiling 62,000 | 40,239 synthesized | 03526b6, `make synth` |
+| Throughput, workload | at most 400 cycles a macroblock | 368.0 | 03526b6 and later, bench `workload` |
+| Throughput, B rows alone | reported | 407.4 | 3fdb560, bench `workload` |
+| Throughput, 4x4 stretch | reported | 430.1 | 3fdb560, bench `workload` |
+| Window-hit latency | at most 12 cycles | 11 | 3fdb560, bench `latency` |
+| Workload trace | equal to the golden trace of 03526b6 | equal, cycle for cycle | 3fdb560, `make trace_compare` |
+| Setup slack, every mode and corner | at least 0 | 0.315 ns | da87610, run 03 |
+| Hold slack, every mode and corner | at least 0 | 0.064 ns | da87610, run 03 |
+| Clock insertion, core_clk slow | at most 2.7 ns | 2.270 ns | 4225d44, `make clock_check` |
+| Clock skew, core_clk slow | at most 0.6 ns | 0.325 ns | 4225d44, `make clock_check` |
+| Clock insertion and skew, fabric_clk slow | 2.7 ns, 0.6 ns | 1.431 ns, 0.132 ns | 4225d44, `make clock_check` |
+| Static IR drop per rail | at most 2% | 0.091% | da87610, run 03 |
+| Utilization of the core (cells and macros) | 52% | 52% at global placement | da87610, `make place` |
+| DRC, LVS, antennas, router markers | none | none | da87610, run 03 |
+| Coverage, lines and branches | at least 90% | 100% and 98.1% | 3fdb560, `signoff --only coverage` |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 23 of 30, 18 of 20 | 3fdb560, `signoff --only mutants` |
+| Cells as placed | plan 31,000, ceiling 62,000 | 50,342 at placement | 3fdb560, `make place` |
 
-The design is not signed off. The open items stand in `signoff/pending`
-and `tb/pending`, and `runs/` holds the table of runs and a record of each
-run that decided something.
+The block is about 1.6 times the planned 31,000 cells, and `REF_SLOTS` is set
+to 8, the smallest value allowed. `runs/01_first_synthesis.rst` gives the
+count by unit and the reasons. The outline was therefore derived from the
+measured area at RTL freeze (3fdb560) rather than from the plan.
 
 ## Repository
 
@@ -39,28 +54,33 @@ run that decided something.
 | `tools/` | the tool layer: synthesis script, make include, tool notes |
 | `scripts/` | checks and reports of the project's own |
 | `model/` | Murphi models of the window protocol |
-| `signoff/` | sign-off configuration and the specification's locked limits |
+| `signoff/` | sign-off configuration, feed points, open items and the specification's locked limits |
 | `doc/` | specification, interface, review, models and integration notes |
-| `runs/` | run table, run records, layout picture |
+| `runs/` | run table, run records, layout picture, recorded sign-off figures |
 | `tests/cases/` | bad inputs of the checks and the golden trace |
 
 ## Use
 
-The sign-off command `signoff` is required, besides the flow scripts, the
-process kit and the tools listed in `tools/README.rst`. The test command is
+The sign-off command `signoff` is required, besides OpenROAD-flow-scripts,
+the IHP SG13G2 kit and the tools listed in `tools/README.rst`. The test
+command is
 
     make ci
 
-which runs, with a count of passed and failed steps, the sign-off command's
+It runs, with a count of passed and failed steps, the sign-off command's
 lock, design, bench, coverage and mutant checks, the comparison of the
 workload's pixel trace with the golden trace, synthesis and the layout flow
-through global placement, the floorplan and constraint checks, equivalence of
-the placed netlist with the RTL, and the sign-off command's early checks.
-`.ci/run` installs what it needs and calls it.
+through global placement, the floorplan and constraint checks and their bad
+inputs, equivalence of the placed netlist with the RTL, and the sign-off
+command's early checks. `.ci/run` installs what it needs and calls it.
 
-Other targets are `synth`, `floorplan`, `place`, `cts`, `route`, `finish`,
-`trace`, `golden_trace`, `picture`, `timing` and `model` (the Murphi models,
-outside CI; they need the Debian package `rumur`). Build results go to
-`build/`.
+`make signoff` rebuilds everything from a clean tree to GDS and runs the
+whole sign-off, the clock check (`clock_check`), the scan shift through all
+eight chains (`scan_shift`), the four-state check of the control outputs
+through reset (`reset_x`), their bad inputs (`own_cases`) and the trace
+comparison. Other targets are `synth`, `floorplan`, `place`, `cts`, `route`,
+`finish`, `trace`, `golden_trace`, `picture`, `timing`, `feed_points`,
+`pin_order` and `model` (the Murphi models, outside CI; they need the Debian
+package `rumur`). Build results go to `build/`.
 
-The design is flat, so no flat-timing script across levels is needed.
+The design is flat, so there is no flat-timing script across levels.
