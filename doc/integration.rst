@@ -642,7 +642,7 @@ the block's.
 These drops rest on the typical corner with an estimated activity of
 127 mW. On the final die and the workload's activity of 55.4 mW, the sign-off
 command reads a worst drop of 0.091% (1.09 mV) with the feed points at 300 um
-(run 03). The
+(run 04). The
 specification's limit is 2% per rail. ``make feed_points`` writes the feed
 points of the routed layout for the sign-off configuration.
 

@@ -61,6 +61,8 @@ the planned 31,000 cells as placed (run 02), so the planned size is corrected
 to the measured one rather than padded or cut, and the outline is derived from
 it at RTL freeze. The limit of 62,000 cells as placed still holds.
 
-The synthesis estimate misses the 8.695 ns clock by 0.50 ns with clock trees,
-on the direct form of the advance loop (``u_advance_l0.table_valid`` to the
-bank enables and ``bank_beats``), which the restructure of the loop addresses.
+The synthesis estimate misses the 8.695 ns clock by 1.32 ns with ideal
+clocks on the direct form of the advance loop (``u_advance_l0.table_valid``
+to the bank enables and ``bank_beats``), which the restructure of the loop
+addresses (run 03). Its figure of -0.50 ns with clock trees belongs to the
+path from ``scan_en`` to the SRAM enables, which only the shift mode times.

@@ -16,7 +16,8 @@ did not reach.
    ==== ======= ================== ========== ========= ======= ========= ===== =========== =========================
    Run  Commit  Stage reached      WNS (ns)   TNS (ns)  Hold    Overflow  DRC   Area (mm2)  Record
    ==== ======= ================== ========== ========= ======= ========= ===== =========== =========================
-   01   03526b6 synthesis          -0.50 est  --        --      --        --    0.874       01_first_synthesis.rst
+   01   03526b6 synthesis          -1.32 est  --        --      --        --    0.874       01_first_synthesis.rst
    02   03526b6 global placement   --         --        --      --        --    1.136       02_first_placement.rst
-   03   da87610 GDS, sign-off      0.315      0         0.064   0         0     1.201       03_first_signoff.rst
+   03   3fdb560 synthesis          +1.30 grant --       --      --        --    0.873       03_advance_loop.rst
+   04   da87610 GDS, sign-off      0.315      0         0.064   0         0     1.201       04_first_signoff.rst
    ==== ======= ================== ========== ========= ======= ========= ===== =========== =========================

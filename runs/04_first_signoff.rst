@@ -1,10 +1,10 @@
 ..
    ==========================================================================
-   03_first_signoff.rst : first routed layout on the final die, whole sign-off
+   04_first_signoff.rst : first routed layout on the final die, whole sign-off
    ==========================================================================
 
 =========================================================
-Run 03: first routed layout on the final die and sign-off
+Run 04: first routed layout on the final die and sign-off
 =========================================================
 
 1 Run
@@ -21,7 +21,7 @@ and the sign-off run 38 min 36 s, 36 min of it in DRC and LVS.
 The sign-off run passed 27 checks and failed one, ``mutants``. Its main
 figures are given in the table below.
 
-.. table:: Sign-off figures of run 03
+.. table:: Sign-off figures of run 04
 
    =================== ===============
    Figure              Value
