@@ -15,7 +15,9 @@ command order. It is one flat block in IHP SG13G2 with nine SRAMs, a
 
 The design is **not signed off**: the whole sign-off run passes every check
 but the mutant check, whose 23 of 30 caught mutants fall short of the 26
-required. That item stands in `signoff/pending` with its survivors. The table
+required, and the project's four-state check finds the tag's list bits
+unknown after reset while `pix_valid` is low. Both stand in
+`signoff/pending` with their figures. The table
 gives each target against its measured result, with the commit and run that
 gave it. Run 04 is the whole sign-off run recorded in `runs/04_first_signoff.rst`.
 
@@ -37,6 +39,8 @@ gave it. Run 04 is the whole sign-off run recorded in `runs/04_first_signoff.rst
 | Coverage, lines and branches | at least 90% | 100% and 98.1% | 3fdb560, `signoff --only coverage` |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 23 of 30, 18 of 20 | 3fdb560, `signoff --only mutants` |
 | Cells as placed | plan 31,000, ceiling 62,000 | 50,342 at placement | 3fdb560, `make place` |
+| Scan shift through all eight chains | every flip-flop passes the pattern | 12,457 flip-flops in 8 chains | 4225d44, `make scan_shift` |
+| Control outputs known after reset | none unknown | `pix_tag[9:8]` unknown (262 samples) | 4225d44, `make reset_x` |
 
 The block is about 1.6 times the planned 31,000 cells, and `REF_SLOTS` is set
 to 8, the smallest value allowed. `runs/01_first_synthesis.rst` gives the
