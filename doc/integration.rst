@@ -640,9 +640,9 @@ the block's.
    ========== ============ ============
 
 These drops rest on the typical corner with an estimated activity of
-127 mW. On the final die and the workload's activity of 55.4 mW, the sign-off
-command reads a worst drop of 0.091% (1.09 mV) with the feed points at 300 um
-(run 04). The
+127 mW. On the final layout and the workload's activity of 56.5 mW, the sign-off
+command reads a worst drop of 0.089% (1.07 mV) with the feed points at 300 um
+(run 05). The
 specification's limit is 2% per rail. ``make feed_points`` writes the feed
 points of the routed layout for the sign-off configuration.
 

@@ -19,7 +19,8 @@ required, and the project's four-state check finds the tag's list bits
 unknown after reset while `pix_valid` is low. Both stand in
 `signoff/pending` with their figures. The table
 gives each target against its measured result, with the commit and run that
-gave it. Run 04 is the whole sign-off run recorded in `runs/04_first_signoff.rst`.
+gave it. Run 05 is the whole sign-off run on the final layout, recorded in
+`runs/05_final_signoff.rst` (SIGNOFF OPEN: 27 checks passed, mutants open).
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
@@ -28,17 +29,17 @@ gave it. Run 04 is the whole sign-off run recorded in `runs/04_first_signoff.rst
 | Throughput, 4x4 stretch | reported | 430.1 | 3fdb560, bench `workload` |
 | Window-hit latency | at most 12 cycles | 11 | 3fdb560, bench `latency` |
 | Workload trace | equal to the golden trace of 03526b6 | equal, cycle for cycle | 3fdb560, `make trace_compare` |
-| Setup slack, every mode and corner | at least 0 | 0.315 ns | da87610, run 04 |
-| Hold slack, every mode and corner | at least 0 | 0.064 ns | da87610, run 04 |
+| Setup slack, every mode and corner | at least 0 | 0.619 ns | 4225d44, run 05 |
+| Hold slack, every mode and corner | at least 0 | 0.053 ns | 4225d44, run 05 |
 | Clock insertion, core_clk slow | at most 2.7 ns | 2.270 ns | 4225d44, `make clock_check` |
 | Clock skew, core_clk slow | at most 0.6 ns | 0.325 ns | 4225d44, `make clock_check` |
 | Clock insertion and skew, fabric_clk slow | 2.7 ns, 0.6 ns | 1.431 ns, 0.132 ns | 4225d44, `make clock_check` |
-| Static IR drop per rail | at most 2% | 0.091% | da87610, run 04 |
+| Static IR drop per rail | at most 2% | 0.089% | 4225d44, run 05 |
 | Utilization of the core (cells and macros) | 52% | 52% at global placement | da87610, `make place` |
-| DRC, LVS, antennas, router markers | none | none | da87610, run 04 |
+| DRC, LVS, antennas, router markers | none | none | 4225d44, run 05 |
 | Coverage, lines and branches | at least 90% | 100% and 98.1% | 3fdb560, `signoff --only coverage` |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 23 of 30, 18 of 20 | 3fdb560, `signoff --only mutants` |
-| Cells as placed | plan 31,000, ceiling 62,000 | 50,342 at placement | 3fdb560, `make place` |
+| Cells as placed | plan 31,000, ceiling 62,000 | 55,641 routed | 4225d44, run 05 |
 | Scan shift through all eight chains | every flip-flop passes the pattern | 12,457 flip-flops in 8 chains | 4225d44, `make scan_shift` |
 | Control outputs known after reset | none unknown | `pix_tag[9:8]` unknown (262 samples) | 4225d44, `make reset_x` |
 
