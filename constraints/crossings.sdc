@@ -8,8 +8,9 @@
 
 set reset_inputs [get_ports {core_rst_n fabric_rst_n}]
 
-# Both resets assert asynchronously into either domain's crossing logic and
-# are released through synchronizers, so they are bounded, not timed to a clock.
+# Each reset asserts asynchronously into its own domain and reaches the other
+# domain only through two plain synchronizer stages, so the paths from the
+# pins are bounded, not timed to a clock.
 set_max_delay 7.5 -ignore_clock_latency -from $reset_inputs
 
 # Hold is meaningless on an asynchronous assertion.

@@ -60,8 +60,11 @@ the clock pins, on Metal4. Their functions are given in the table below.
    Pin              Direction Function
    ================ ========= ==========================================================
    core_rst_n       input     core domain reset, low, asserted asynchronously and
-                              released through a two-stage synchronizer on core_clk
-   fabric_rst_n     input     fabric domain reset, the same on fabric_clk
+                              released through a two-stage synchronizer on core_clk;
+                              alone, at least four fabric_clk cycles long
+   fabric_rst_n     input     fabric domain reset, the same on fabric_clk; alone, at
+                              least four core_clk cycles long, and it must also reset
+                              the AXI port the block reads from
    scan_en          input     scan shift; 0 in functional mode, disables every SRAM
    test_mode        input     1 in shift mode; the resets then come from their pins
    scan_in[7:0]     input     scan chain inputs

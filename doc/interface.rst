@@ -317,7 +317,10 @@ fallback unit, and a burst is issued only when its beats are reserved.
 ========
 
 Each domain has its own reset, which is asserted asynchronously and released
-through a two-stage synchronizer of that domain. No port accepts a transfer
+through a two-stage synchronizer of that domain. A reset of one domain alone
+is held low for at least four cycles of the other domain's clock, which keeps
+running, because the other domain samples the reset pin to clear its side of
+the crossings. No port accepts a transfer
 while the logic behind it is in reset: ``cmd_ready`` and ``pix_valid`` are
 low while the core domain is in reset, and ``m_axi_arvalid`` and
 ``m_axi_rready`` are low while the fabric domain is in reset.
@@ -338,9 +341,11 @@ offered from the first cycle after the reset is taken exactly once.
 7.2 Fabric reset alone
 ----------------------
 
-A fabric reset loses no output. The AXI slave is taken to be reset with
-``fabric_rst_n``, so beats of bursts issued before the reset are never
-returned. The core domain keeps accepting commands
+A fabric reset loses no output. The AXI port that the block is connected to
+must be reset with ``fabric_rst_n`` and drop every read outstanding at the
+reset, so beats of bursts issued before the reset are never returned. The
+block uses one ID, so it could not tell such beats from those of the bursts
+it issues again after the reset. The core domain keeps accepting commands
 until its queue is full and holds the output once the rows already returned
 are used up. After the fabric reset ends, every burst whose beats the core
 domain had not fully used is issued again, for the beats not yet used, so

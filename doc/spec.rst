@@ -326,20 +326,30 @@ that the block reports.
 -------------
 
 The domains meet only in the return buffer and the AXI master. The request
-FIFO crosses from core to fabric and the three rings from fabric to core, each
-with Gray pointers through two-stage synchronizers and data held stable while
-its pointer crosses. Status flags cross through two-stage synchronizers. Every
-crossing is bounded at 7.5 ns by the constraints.
+FIFO crosses from core to fabric and the three rings from fabric to core. The
+request FIFO's pointers count entries modulo 16 for its 8 entries, and each ring
+publishes a free-running count of completed bursts modulo 32, so every pointer
+that crosses is a Gray count of a power of two and changes one bit a step,
+also where it wraps. The rings' 96 and 64 beat slots are addressed by local
+counters of each side, which never cross. Pointers pass three synchronizer
+stages and data is held stable while its pointer crosses. Status flags cross
+through two-stage synchronizers. Every crossing is bounded at 7.5 ns by the
+constraints.
 
 5.3 Resets
 ----------
 
 Each domain's reset is asserted asynchronously and released through a
 two-stage synchronizer of that domain. Every crossing is reset from both
-resets: each reset asserts asynchronously into the other side's pointers,
-pointer synchronizers and a peer-in-reset flag, which blocks that side's
-reads and writes, and is released through that side's own synchronizer
-(design review R5).
+resets, but a reset reaches the other domain only as data: two plain stages
+of that domain sample the other reset pin, and their output, ANDed with the
+domain's own synchronized reset, clears that side's pointers, pointer
+synchronizers and status flags at a clock edge. Clearing the flags blocks
+the side's reads and writes in the same cycle, and the pointers' third
+synchronizer stage keeps a pointer that jumps at the other side's reset from
+showing before the flag (design review R5 and the second review's case 2).
+A reset of one domain alone must therefore last at least four cycles of the
+other domain's clock, which keeps running.
 
 A core reset alone clears the queue, the windows, the tables and the
 configuration, and holds ``cmd_ready`` and ``pix_valid`` low. The fabric side

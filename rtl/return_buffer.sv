@@ -76,29 +76,32 @@ module return_buffer
   // Crossing resets
   // --------------------------------------------------------------------------
 
-  // Each reset clears the crossing on both sides at once. It is asserted
-  // straight into the other domain and released by that domain's own stages.
+  // The peer's reset pin is sampled by two plain stages of this domain, so
+  // it clears this side's crossing at a clock edge and never while the logic
+  // around it is switching. The pointer synchronizers have one stage more,
+  // so a pointer that jumps at the peer's reset is cleared before it shows.
   logic fabric_running;
   logic core_running;
   logic core_cross_rst_n;
   logic fabric_cross_rst_n;
 
-  reset_sync u_fabric_reset_in_core (
-    .clk        (core_clk),
-    .rst_n      (fabric_rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (fabric_running)
+  sync_bit u_fabric_reset_in_core (
+    .clk   (core_clk),
+    .rst_n (core_rst_sync_n),
+    .d     (fabric_rst_n),
+    .q     (fabric_running)
   );
 
-  reset_sync u_core_reset_in_fabric (
-    .clk        (fabric_clk),
-    .rst_n      (core_rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (core_running)
+  sync_bit u_core_reset_in_fabric (
+    .clk   (fabric_clk),
+    .rst_n (fabric_rst_sync_n),
+    .d     (core_rst_n),
+    .q     (core_running)
   );
 
-  assign core_cross_rst_n   = core_rst_sync_n & fabric_running;
-  assign fabric_cross_rst_n = fabric_rst_sync_n & core_running;
+  // Test mode leaves each crossing to its own domain's reset pin
+  assign core_cross_rst_n   = core_rst_sync_n & (fabric_running | test_mode);
+  assign fabric_cross_rst_n = fabric_rst_sync_n & (core_running | test_mode);
 
   // --------------------------------------------------------------------------
   // Fabric side
@@ -502,26 +505,32 @@ module return_buffer
   // holds an unread beat while its two flags differ.
   logic [255:0] written_flag_q;
   logic [255:0] read_flag_q;
+  logic         shadow_rst_n;
 
-  always_ff @(posedge fabric_clk or negedge fabric_cross_rst_n) begin
-    if (!fabric_cross_rst_n) begin
+  // The two sides clear their crossings some cycles apart, and a side may
+  // still use ring words of the old pointers in between, so the flags are
+  // cleared and unchecked while either side is cleared.
+  assign shadow_rst_n = core_cross_rst_n & fabric_cross_rst_n;
+
+  always_ff @(posedge fabric_clk or negedge shadow_rst_n) begin
+    if (!shadow_rst_n) begin
       written_flag_q <= '0;
     end else if (ring_write_enable) begin
       written_flag_q[ring_write_address] <= ~written_flag_q[ring_write_address];
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_cross_rst_n) begin
-    if (!core_cross_rst_n) begin
+  always_ff @(posedge core_clk or negedge shadow_rst_n) begin
+    if (!shadow_rst_n) begin
       read_flag_q <= '0;
     end else if (read_enable) begin
       read_flag_q[read_address] <= ~read_flag_q[read_address];
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (!core_cross_rst_n)
+  assert property (@(posedge core_clk) disable iff (!shadow_rst_n)
                    read_enable |-> written_flag_q[read_address] != read_flag_q[read_address]);
-  assert property (@(posedge fabric_clk) disable iff (!fabric_cross_rst_n)
+  assert property (@(posedge fabric_clk) disable iff (!shadow_rst_n)
                    ring_write_enable |-> written_flag_q[ring_write_address] == read_flag_q[ring_write_address]);
 
 endmodule

@@ -54,21 +54,21 @@ reason = "one ID is used, so beats return in request order, and the master count
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_return_buffer.u_axi_master.completed_gray_q", "u_return_buffer.u_axi_master.read_gray_q", "u_return_buffer.u_axi_master.ready_q", "u_return_buffer.write_gray_q"]
-reason = "Gray pointers of the request FIFO and the completed-burst counts, and the fabric side's drained flag, each through two stages"
+reason = "Gray pointers of the request FIFO and the completed-burst counts through three stages, and the fabric side's drained flag through two"
 
 [[crossing]]
 scheme = "reset"
 from   = ["fabric_rst_n"]
-to     = ["u_fabric_reset_sync.meta", "u_fabric_reset_sync.released", "u_return_buffer.u_fabric_reset_in_core.meta", "u_return_buffer.u_fabric_reset_in_core.released"]
+to     = ["u_fabric_reset_sync.meta", "u_fabric_reset_sync.released", "u_return_buffer.u_fabric_reset_in_core.meta", "u_return_buffer.u_fabric_reset_in_core.q"]
 modes  = ["func"]
-reason = "the fabric reset pin is released through its own two-stage synchronizer in each domain it reaches"
+reason = "the fabric reset pin is released through its own two-stage synchronizer, and the core domain samples it in two plain stages that clear its side of the crossing"
 
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
-to     = ["u_core_reset_sync.meta", "u_core_reset_sync.released", "u_return_buffer.u_core_reset_in_fabric.meta", "u_return_buffer.u_core_reset_in_fabric.released"]
+to     = ["u_core_reset_sync.meta", "u_core_reset_sync.released", "u_return_buffer.u_core_reset_in_fabric.meta", "u_return_buffer.u_core_reset_in_fabric.q"]
 modes  = ["func"]
-reason = "the core reset pin is released through its own two-stage synchronizer in each domain it reaches"
+reason = "the core reset pin is released through its own two-stage synchronizer, and the fabric domain samples it in two plain stages that clear its side of the crossing"
 
 [[crossing]]
 scheme = "qualified"
