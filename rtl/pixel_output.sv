@@ -118,6 +118,7 @@ module pixel_output
   beat_tag_t    source_tag;
   logic [1:0]   source_error;
   logic         source_list;
+  logic [1:0]   tag_lists;
 
   // A bi-predicted window beat is taken only when both lists offer one
   assign window_ready  = (~head.lists[0] | row_valid[0]) & (~head.lists[1] | row_valid[1]);
@@ -129,9 +130,12 @@ module pixel_output
   assign row_ready[1] = head_valid & ~head.fallback & head.lists[1] & window_ready & space;
   assign fb_ready     = head_valid & head.fallback & space;
 
+  // The head register has no reset and loads from the queue's storage, so
+  // its lists are masked while it is empty to keep the tag known after reset.
+  assign tag_lists    = head.lists & {2{head_valid}};
   assign source_list  = ~head.lists[0];
   assign source_tag   = head.fallback ? fb_tag : row_tag[source_list];
-  assign source_error = (head.fallback ? fb_err : row_err) & head.lists;
+  assign source_error = (head.fallback ? fb_err : row_err) & tag_lists;
   assign order_pop    = take & source_tag.last;
 
   always_comb begin
@@ -148,7 +152,7 @@ module pixel_output
                      source_tag.beat,
                      source_tag.row,
                      source_tag.chroma,
-                     head.lists,
+                     tag_lists,
                      head_index};
 
   // ==========================================================================
