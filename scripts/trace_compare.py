@@ -61,9 +61,9 @@ def write_golden(path, transfers, commit):
             golden.write(f"{cycle} {tag:05x} {crc:08x}\n")
 
 
-def compare(golden, current):
+def compare(golden, current, order_only=False):
     for number, (expected, seen) in enumerate(zip(golden, current)):
-        if expected != seen:
+        if (expected[1:] if order_only else expected) != (seen[1:] if order_only else seen):
             print(f"trace_compare: transfer {number} differs")
             print(f"  golden  cycle {expected[0]} tag {expected[1]:05x} data crc {expected[2]:08x}")
             print(f"  current cycle {seen[0]} tag {seen[1]:05x} data crc {seen[2]:08x}")
@@ -79,8 +79,11 @@ def main():
     parser.add_argument("log", help="simulation log of the workload run with +trace")
     parser.add_argument("golden", help="gzip trace file")
     parser.add_argument("--write", metavar="COMMIT", help="write the golden trace from the log")
+    parser.add_argument("--order", action="store_true",
+                        help="compare tags and data in order, not the cycles")
     parser.add_argument("--self-test", action="store_true",
-                        help="show that a trace one cycle late and one with a changed byte fail")
+                        help="show that a trace one cycle late, one with a changed byte and one with "
+                             "two transfers swapped fail")
     arguments = parser.parse_args()
 
     current = read_log(arguments.log)
@@ -90,7 +93,12 @@ def main():
         late[middle] = (late[middle][0] + 1, late[middle][1], late[middle][2])
         changed = list(current)
         changed[-1] = (changed[-1][0], changed[-1][1], changed[-1][2] ^ 1)
+        swapped = list(current)
+        swapped[middle], swapped[middle + 1] = swapped[middle + 1], swapped[middle]
         if compare(current, late) or compare(current, changed) or not compare(current, current):
+            print("TRACE SELF-TEST FAIL")
+            return 1
+        if not compare(current, late, True) or compare(current, changed, True) or compare(current, swapped, True):
             print("TRACE SELF-TEST FAIL")
             return 1
         print("TRACE SELF-TEST PASS")
@@ -101,10 +109,13 @@ def main():
         return 0
 
     header, golden = read_golden(arguments.golden)
-    if not compare(golden, current):
+    if not compare(golden, current, arguments.order):
         print("TRACE COMPARE FAIL")
         return 1
-    print(f"trace_compare: {len(golden)} transfers equal, cycle for cycle")
+    if arguments.order:
+        print(f"trace_compare: {len(golden)} transfers equal in order, tag and data")
+    else:
+        print(f"trace_compare: {len(golden)} transfers equal, cycle for cycle")
     print("TRACE COMPARE PASS")
     return 0
 
