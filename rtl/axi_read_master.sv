@@ -390,6 +390,7 @@ module axi_read_master
                      $countones(completed_gray_q[r] ^ $past(completed_gray_q[r])) <= 1);
   end
 
+  assert property (@(posedge fabric_clk) disable iff (!cross_rst_n) 4'(write_binary - read_binary_q) <= 4'd8);
   assert property (@(posedge fabric_clk) disable iff (!rst_n) beat |-> head_valid_q);
   assert property (@(posedge fabric_clk) disable iff (!rst_n) !head_valid_q |-> queue_stored <= 1);
   assert property (@(posedge fabric_clk) disable iff (!rst_n) beat |-> m_axi_rlast == beat_last);

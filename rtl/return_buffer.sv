@@ -497,6 +497,8 @@ module return_buffer
                      prefetch_count_q[r] <= 2'(PREFETCH_DEPTH));
     assert property (@(posedge core_clk) disable iff (!core_cross_rst_n)
                      read_grant[r] |-> available[r] && !record_empty[r]);
+    assert property (@(posedge core_clk) disable iff (!core_cross_rst_n)
+                     5'(completed[r] - read_bursts_q[r]) <= 5'(RECORD_DEPTH[r]));
     assert property (@(posedge core_clk) disable iff (!core_rst_sync_n)
                      bt_valid[r] && !bt_ready[r] |=> bt_valid[r] && $stable(bt_data[r]) && $stable(bt_err[r]));
   end
