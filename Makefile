@@ -167,6 +167,23 @@ check_cases: $(STAMPS)/place.$(PLACE_HASH)
 	        CHECK_LOG=$(CHECK_DIR)/case.log $(CHECK_LAYOUT),check_setup reports unconstrained)
 
 # ----------------------------------------------------------------------------
+# Reset domains of the RTL
+# ----------------------------------------------------------------------------
+
+# In functional mode every asynchronous reset must come from its own domain:
+# a reset of the other domain may reach it only as data through synchronizer
+# stages. The bad case must be refused and the good one pass.
+RESET_DOMAINS = python3 scripts/check_reset_domains.py --work $(BUILD)/reset_domains \
+                $(addprefix --liberty ,$(KIT_CELL_SLOW_LIB) $(KIT_MACRO_SLOW_LIBS))
+
+.PHONY: reset_domains
+reset_domains:
+	mkdir -p $(CHECK_DIR)
+	$(RESET_DOMAINS) design.json $(TOP)
+	$(call refused,$(RESET_DOMAINS) --single tests/cases/reset_domains_bad.sv reset_domains_bad,from fabric_rst_n through fabric_running)
+	$(RESET_DOMAINS) --single tests/cases/reset_domains_good.sv reset_domains_good
+
+# ----------------------------------------------------------------------------
 # Routed design, checks of the project's own
 # ----------------------------------------------------------------------------
 

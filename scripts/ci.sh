@@ -38,6 +38,9 @@ step signoff_function signoff run signoff/window_fetch.toml -j 8 \
 # The workload's pixel trace against the golden trace
 step trace_compare make BUILD="$BUILD" trace_compare
 
+# Reset domains of the RTL, and the check's bad and good cases
+step reset_domains make BUILD="$BUILD" reset_domains
+
 # Synthesis and layout through global placement, held to the floorplan
 step place make BUILD="$BUILD" place
 step check_floorplan make BUILD="$BUILD" check_floorplan
