@@ -31,7 +31,8 @@ FLOORPLAN_HASH := $(call content_hash,flow/config.mk flow/tracks.tcl flow/fastro
 PLACE_HASH     := $(call content_hash,flow/scan_stitch.tcl flow/pins.tcl tools/export_layout.tcl,$(FLOORPLAN_HASH))
 CTS_HASH       := $(call content_hash,flow/clock_tree.tcl flow/post_cts.tcl,$(PLACE_HASH))
 ROUTE_HASH     := $(call content_hash,flow/global_route.tcl flow/post_global_route.tcl flow/fill.tcl,$(CTS_HASH))
-FINISH_HASH    := $(call content_hash,,$(ROUTE_HASH))
+ECO_HASH       := $(call content_hash,flow/eco.tcl,$(ROUTE_HASH))
+FINISH_HASH    := $(call content_hash,,$(ECO_HASH))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -67,11 +68,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 
 PLACE_DIR = $(BUILD)/place
 
-.PHONY: floorplan place cts route finish
+.PHONY: floorplan place cts route eco finish
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
 place:     $(STAMPS)/place.$(PLACE_HASH)
 cts:       $(STAMPS)/cts.$(CTS_HASH)
 route:     $(STAMPS)/route.$(ROUTE_HASH)
+eco:       $(STAMPS)/eco.$(ECO_HASH)
 finish:    $(STAMPS)/finish.$(FINISH_HASH)
 
 # The netlist enters the flow as its synthesis result, with constraints that
@@ -100,13 +102,21 @@ $(STAMPS)/cts.$(CTS_HASH): $(STAMPS)/place.$(PLACE_HASH)
 	touch $@
 
 $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/cts.$(CTS_HASH)
-	rm -f $(STAMPS)/route.* $(STAMPS)/finish.*
+	rm -f $(STAMPS)/route.* $(STAMPS)/eco.* $(STAMPS)/finish.*
 	$(ORFS) do-route
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_pre_eco.odb
+	touch $@
+
+# The last setup misses are repaired on the routed database with extracted
+# wires, and only the nets touched are routed again.
+$(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH)
+	rm -f $(STAMPS)/eco.* $(STAMPS)/finish.*
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 
 FINAL_DIR = $(BUILD)/final
 
-$(STAMPS)/finish.$(FINISH_HASH): $(STAMPS)/route.$(ROUTE_HASH)
+$(STAMPS)/finish.$(FINISH_HASH): $(STAMPS)/eco.$(ECO_HASH)
 	rm -rf $(FINAL_DIR) $(STAMPS)/finish.*
 	$(ORFS) do-finish do-gds
 	mkdir -p $(FINAL_DIR)
