@@ -27,6 +27,10 @@ FLOW_OPENROAD_EXE   = $(LAYPNR)
 # EXPORT_EQUIVALENCE_NETLIST in the environment.
 EXPORT_COMMAND      = $(LAYPNR) -exit tools/export_layout.tcl
 
+# Hand-off views of the routed database. Runs with HANDOFF_STEP, HANDOFF_DB,
+# HANDOFF_THREADS and the step's files in the environment.
+HANDOFF_COMMAND     = $(LAYPNR) -exit flow/handoff.tcl
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
