@@ -274,6 +274,9 @@ final_picture: $(STAMPS)/finish.$(FINISH_HASH)
 	IMAGE_PNG=$(FINAL_DIR)/$(TOP).png IMAGE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash -exit scripts/layout_image.tcl
 
+# Views for the chip, each read back
+include flow/handoff.mk
+
 # ----------------------------------------------------------------------------
 # Sign-off from a clean checkout
 # ----------------------------------------------------------------------------
@@ -374,4 +377,4 @@ golden_trace: trace
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(PLACE_DIR) $(FINAL_DIR) $(CHECK_DIR) $(EQ_DIR) $(OWN_DIR) \
-	       $(BUILD)/signoff/early $(STAMPS)
+	       $(HANDOFF_DIR) $(HANDOFF_WORK) $(BUILD)/signoff/early $(STAMPS)

@@ -1,0 +1,63 @@
+# ============================================================================
+# handoff.tcl : views of the routed block for the chip
+# ============================================================================
+
+set_thread_count $::env(HANDOFF_THREADS)
+
+# ----------------------------------------------------------------------------
+# Netlists, abstract and parasitics
+# ----------------------------------------------------------------------------
+
+if {$::env(HANDOFF_STEP) eq "layout"} {
+  read_db $::env(HANDOFF_DB)
+
+  # Fill and decap cells have no signal pin and stay out of both netlists, as
+  # they do in sign-off's LVS netlist. The antenna diodes stay in.
+  set physical {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set signals [lmap mterm [$master getMTerms] { expr {[$mterm getSigType] ni {POWER GROUND}} }]
+      if {1 ni $signals} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  puts "left out of the netlists: $physical"
+
+  write_verilog -remove_cells $physical $::env(HANDOFF_NETLIST)
+  write_verilog -remove_cells $physical -include_pwr_gnd $::env(HANDOFF_POWER_NETLIST)
+
+  # Abstract with each used layer obstructed
+  write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
+
+  # The kit's rules are nominal, and each corner's copy is scaled from
+  # this extraction.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(HANDOFF_RC_RULES)
+  write_spef $::env(HANDOFF_NOMINAL_SPEF)
+
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Timing model or constraints at one corner
+# ----------------------------------------------------------------------------
+
+# Only this corner's libraries are loaded. With both corners in one session,
+# the fast model took the slow corner's minimum period.
+foreach lib $::env(HANDOFF_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(HANDOFF_DB)
+read_spef $::env(HANDOFF_SPEF)
+
+# Constraints on the built clock tree
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+
+if {$::env(HANDOFF_STEP) eq "model"} {
+  set library [file rootname [file tail $::env(HANDOFF_LIBERTY)]]
+  write_timing_model -library_name $library $::env(HANDOFF_LIBERTY)
+} else {
+  write_sdc $::env(HANDOFF_WRITTEN_SDC)
+}
