@@ -72,7 +72,8 @@
       "+test=pan",
       "+test=release_race",
       "+test=bi_fallback",
-      "+test=protocol_corners"
+      "+test=protocol_corners",
+      "+test=rebase_in_row,row_change_hits,ahead_of_window,reset_phases"
     ]
   },
   "spec": "doc/spec.rst",

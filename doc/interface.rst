@@ -331,10 +331,13 @@ low while the core domain is in reset, and ``m_axi_arvalid`` and
 A core reset discards every queued command, every partition in flight, both
 windows and the configuration. The next command accepted after the reset
 gets partition index 0 and sees the reset configuration. The fabric domain
-keeps ``m_axi_rready`` high, completes the handshake of an address already
-offered, issues no new burst and discards the beats of every burst already
-issued. The core domain issues its first new burst only after the fabric
-domain reports that no burst is outstanding. ``cmd_ready`` rises no later
+keeps ``m_axi_rready`` high and completes the handshake of an address already
+offered. It samples ``core_rst_n`` through two stages of its own, so it may
+still offer requests that the core domain queued before the reset at the
+first three ``fabric_clk`` edges after ``core_rst_n`` falls, and none after.
+It discards the beats of every burst issued before it stopped. The core
+domain issues its first new burst only after the fabric domain reports that
+no burst is outstanding. ``cmd_ready`` rises no later
 than the fourth core clock edge after ``core_rst_n`` rises, and a command
 offered from the first cycle after the reset is taken exactly once.
 

@@ -33,6 +33,7 @@ module axi_read_slave
   // fabric_rst_n rises. The block releases its reset through two synchronizer
   // stages and the edge after that sets rready, with one edge of margin.
   localparam int RELEASE_EDGES = 4;
+  localparam int PEER_RESET_EDGES = 3;
 
   // Cycles that arready stays high after a fabric reset
   localparam int OPEN_AFTER_RESET = 8;
@@ -48,6 +49,7 @@ module axi_read_slave
   int          long_stall_per_mil = 0;
   int          long_stall_cycles  = 0;
   bit          hold_arready_low   = 1'b0;
+  bit          hold_arready_high  = 1'b0;
   random_stream random_source     = new(64'h5EED_0000_A11A_0001);
 
   // ==========================================================================
@@ -59,6 +61,7 @@ module axi_read_slave
     logic [1:0]  length;
     logic [63:0] ready_cycle;
     logic        before_core_reset;
+    logic [15:0] reset_epoch;
   } burst_t;
 
   burst_t      bursts[$];
@@ -69,6 +72,7 @@ module axi_read_slave
   int          ar_stall_left       = 0;
   int          r_stall_left        = 0;
   int          open_left           = 0;
+  logic [15:0] reset_epoch         = '0;
 
   // Address offer in progress
   bit          offer_waiting       = 1'b0;
@@ -79,6 +83,7 @@ module axi_read_slave
   // Core reset drain rule
   bit          core_reset_drain    = 1'b0;
   bit          offer_at_core_reset = 1'b0;
+  int          core_reset_grace    = 0;
 
   // Statistics
   int          burst_count          = 0;
@@ -90,6 +95,7 @@ module axi_read_slave
   int          fabric_reset_count   = 0;
   int          first_ar_after_reset = -1;
   int          outstanding_at_reset = 0;
+  int          accepted_at_reset    = 0;
   int          refused_offer_count  = 0;
 
   initial begin
@@ -105,6 +111,15 @@ module axi_read_slave
     return bursts.size();
   endfunction
 
+  function automatic int outstanding_in(logic [31:0] low, logic [31:0] high);
+    int count;
+    count = 0;
+    foreach (bursts[i])
+      if (bursts[i].address >= low && bursts[i].address < high)
+        count++;
+    return count;
+  endfunction
+
   function automatic int outstanding_before_core_reset();
     int count;
     count = 0;
@@ -115,10 +130,14 @@ module axi_read_slave
   endfunction
 
   // Called when core_rst_n falls. The address on the bus may still complete,
-  // but no other may be offered until every earlier burst has returned.
+  // and the fabric side may still offer queued requests at the first three
+  // fabric_clk edges, seen here at up to the fourth. These count as bursts
+  // from before the reset, and no other may be offered until every one of
+  // them has returned.
   function automatic void note_core_reset();
     foreach (bursts[i])
       bursts[i].before_core_reset = 1'b1;
+    core_reset_grace    = PEER_RESET_EDGES + 1;
     offer_at_core_reset = 1'b0;
     if (rst_n && arvalid) begin
       offer_at_core_reset = 1'b1;
@@ -130,12 +149,40 @@ module axi_read_slave
     core_reset_drain = bursts.size() > 0 || offer_at_core_reset;
   endfunction
 
+  // Settings and statistics back to their start values, between runs of one
+  // simulation, with no burst outstanding
+  function automatic void restart();
+    latency_min          = 60;
+    latency_max          = 150;
+    arready_stall_pct    = 15;
+    rvalid_stall_pct     = 10;
+    long_stall_per_mil   = 0;
+    long_stall_cycles    = 0;
+    hold_arready_low     = 1'b0;
+    hold_arready_high    = 1'b0;
+    burst_count          = 0;
+    row_burst_count      = 0;
+    beat_count           = 0;
+    error_beat_count     = 0;
+    max_outstanding      = 0;
+    page_end_count       = 0;
+    fabric_reset_count   = 0;
+    first_ar_after_reset = -1;
+    outstanding_at_reset = 0;
+    accepted_at_reset    = 0;
+    refused_offer_count  = 0;
+  endfunction
+
   // ==========================================================================
   // Fabric reset
   // ==========================================================================
 
+  // The port is reset with fabric_rst_n and drops every read it has
+  // accepted, so no beat of a burst from before the reset is ever returned
   always @(negedge rst_n) begin
     outstanding_at_reset = bursts.size() + (arvalid ? 1 : 0);
+    accepted_at_reset    = bursts.size();
+    reset_epoch++;
     bursts.delete();
     beat_number          = 0;
     beat_accepted        = 1'b0;
@@ -145,6 +192,7 @@ module axi_read_slave
     offer_waiting        = 1'b0;
     offer_ended          = 1'b1;
     core_reset_drain     = 1'b0;
+    core_reset_grace     = 0;
     offer_at_core_reset  = 1'b0;
     cycles_since_reset   = 0;
     open_left            = OPEN_AFTER_RESET;
@@ -178,6 +226,7 @@ module axi_read_slave
     burst.length            = arlen[1:0];
     burst.ready_cycle       = cycle + 64'(random_source.range(latency_min, latency_max));
     burst.before_core_reset = offer_at_core_reset;
+    burst.reset_epoch       = reset_epoch;
     offer_at_core_reset     = 1'b0;
     bursts.push_back(burst);
 
@@ -212,7 +261,11 @@ module axi_read_slave
       if (offer_waiting && (!arvalid || araddr != offer_address || arlen != offer_length))
         check_failed($sformatf("address offer %h len %0d withdrawn or changed before arready",
                                offer_address, offer_length));
-      if (arvalid && offer_ended && core_reset_drain) begin
+      if (arvalid && offer_ended && core_reset_grace > 0) begin
+        offer_at_core_reset = 1'b1;
+        core_reset_drain    = 1'b1;
+      end
+      if (arvalid && offer_ended && core_reset_drain && core_reset_grace == 0) begin
         refused_offer_count++;
         check_failed($sformatf("burst at %h offered while %0d bursts from before the core reset were outstanding",
                                araddr, outstanding_before_core_reset()));
@@ -240,7 +293,10 @@ module axi_read_slave
         end
       end
 
-      if (core_reset_drain && !offer_at_core_reset && outstanding_before_core_reset() == 0)
+      if (core_reset_grace > 0)
+        core_reset_grace--;
+      if (core_reset_drain && !offer_at_core_reset && outstanding_before_core_reset() == 0
+          && core_reset_grace == 0)
         core_reset_drain = 1'b0;
     end
   end
@@ -258,6 +314,8 @@ module axi_read_slave
       if (open_left > 0) begin
         arready   = 1'b1;
         open_left--;
+      end else if (hold_arready_high) begin
+        arready = 1'b1;
       end else if (hold_arready_low) begin
         arready = 1'b0;
       end else if (ar_stall_left > 0) begin
@@ -285,6 +343,9 @@ module axi_read_slave
         end else if (bursts.size() > 0 && cycle >= bursts[0].ready_cycle &&
                      !random_source.percent(rvalid_stall_pct)) begin
           address = bursts[0].address + 32'(8 * beat_number);
+          if (bursts[0].reset_epoch != reset_epoch)
+            check_failed($sformatf("slave model returns a beat at %h of a burst accepted before its last reset",
+                                   address));
           rvalid  = 1'b1;
           rdata   = memory_beat(address);
           rresp   = line_bad(address) ? 2'b10 : 2'b00;

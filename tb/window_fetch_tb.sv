@@ -26,6 +26,10 @@ module window_fetch_tb;
   localparam int  STALL_LIMIT_CYCLES   = 20000;
   localparam int  READY_EDGES          = 4;
 
+  localparam int  RESET_PHASES         = 32;
+  localparam int  MIN_RESET_PHASES     = 24;
+  localparam int  MIN_OUTSTANDING      = 8;
+
   // Window slots of the two lists and slots kept out of the windows. REF_SLOTS
   // may be anything from 8 to 16, so runs keep to slots below 8, except the
   // configuration run, which first learns the table size from the ports.
@@ -157,6 +161,8 @@ module window_fetch_tb;
   bit          trace_enabled     = 1'b0;
   int          seed              = 1;
   real         run_limit_ns      = 5.0e6;
+  realtime     run_start_ns      = 0.0;
+  bit          more_runs         = 1'b0;
 
   int          command_gap_pct   = 5;
   int          pix_stall_pct     = 10;
@@ -193,6 +199,7 @@ module window_fetch_tb;
   int     error_rows_seen [2] = '{0, 0};
   bit     ready_seen          = 1'b0;
   int     partitions_sent     = 0;
+  longint command_wait_cycles = 0;
 
   bit           pix_waiting   = 1'b0;
   logic [255:0] waiting_data  = '0;
@@ -214,6 +221,12 @@ module window_fetch_tb;
   // Fallback beats requested before a given partition's first beat
   int     probe_serial         = -1;
   int     probe_fallback_beats = -1;
+
+  // Bursts outstanding in given address ranges when a given partition's
+  // last beat is accepted
+  int             end_probe_serial = -1;
+  int             end_probe_count  = -1;
+  address_range_t end_probe_ranges[$];
 
   // Slot count probe: one single-list partition in slot 15 whose expected
   // beats wait until its first burst shows which table entry it reads
@@ -303,6 +316,11 @@ module window_fetch_tb;
     if (expected.tag[17]) begin
       partitions_checked++;
       partition_end_edge[int'(expected.serial)] = core_edges;
+      if (int'(expected.serial) == end_probe_serial) begin
+        end_probe_count = 0;
+        foreach (end_probe_ranges[i])
+          end_probe_count += slave.outstanding_in(end_probe_ranges[i].low, end_probe_ranges[i].high);
+      end
     end
   endfunction
 
@@ -329,6 +347,8 @@ module window_fetch_tb;
       // Command port
       if (cmd_ready)
         ready_seen = 1'b1;
+      if (cmd_valid && !cmd_ready)
+        command_wait_cycles++;
       if (core_cycle == READY_EDGES + 1 && !ready_seen)
         check_failed($sformatf("cmd_ready still low %0d edges after core_rst_n rose", READY_EDGES));
       if (cmd_valid && cmd_ready) begin
@@ -364,7 +384,7 @@ module window_fetch_tb;
     if (core_edges - last_progress_edge > STALL_LIMIT_CYCLES)
       finish_failed($sformatf("time-out: no command or beat accepted for %0d core cycles, %0d beats outstanding",
                               STALL_LIMIT_CYCLES, expected_beats.size()));
-    if ($realtime > run_limit_ns)
+    if ($realtime - run_start_ns > run_limit_ns)
       finish_failed($sformatf("time-out: run limit of %0.0f ns reached", run_limit_ns));
   end
 
@@ -376,6 +396,9 @@ module window_fetch_tb;
       fabric_edge_time[1] = $realtime;
     if (fabric_rst_n && m_axi_arvalid && m_axi_arready)
       note_request(m_axi_araddr, m_axi_arlen);
+    if (fabric_rst_n && m_axi_arvalid && m_axi_arready && line_watch)
+      watch_line(m_axi_araddr, m_axi_arlen);
+    watch_core_reset_offers();
   end
 
   // ==========================================================================
@@ -454,6 +477,160 @@ module window_fetch_tb;
 
   assert property (@(posedge fabric_clk) disable iff (!rready_watch || !fabric_rst_n) m_axi_rready)
     else check_failed("m_axi_rready low outside fabric reset");
+
+  // ==========================================================================
+  // Output timing
+  // ==========================================================================
+
+  // Every output is driven from a register of its own domain, so it may
+  // change only at that clock's rising edge, or while that domain's reset is
+  // asserted. A change at any other moment comes from the other domain.
+  bit      edge_watch     = 1'b0;
+  realtime core_rise_ns   = -1.0;
+  realtime fabric_rise_ns = -1.0;
+
+  always @(posedge core_clk)
+    core_rise_ns = $realtime;
+
+  always @(posedge fabric_clk)
+    fabric_rise_ns = $realtime;
+
+  always @(cmd_ready or pix_valid or pix_data or pix_tag)
+    if (edge_watch && core_rst_n && $realtime != core_rise_ns)
+      check_failed($sformatf("core output changed %0.3f ns after a core_clk edge: cmd_ready %b pix_valid %b pix_tag %05h",
+                             $realtime - core_rise_ns, cmd_ready, pix_valid, pix_tag));
+
+  always @(m_axi_arvalid or m_axi_araddr or m_axi_arlen or m_axi_rready)
+    if (edge_watch && fabric_rst_n && $realtime != fabric_rise_ns)
+      check_failed($sformatf("AXI output changed %0.3f ns after a fabric_clk edge: arvalid %b araddr %h arlen %0d rready %b",
+                             $realtime - fabric_rise_ns, m_axi_arvalid, m_axi_araddr, m_axi_arlen, m_axi_rready));
+
+  // ==========================================================================
+  // Addresses offered during a core reset
+  // ==========================================================================
+
+  // The fabric side may still offer queued requests at the first three
+  // fabric_clk edges after core_rst_n falls, first seen here at up to the
+  // fourth.
+  localparam int PEER_RESET_EDGES = 4;
+
+  int edges_in_core_reset = 0;
+  bit offer_open          = 1'b0;
+
+  function automatic void watch_core_reset_offers();
+    if (core_rst_n)
+      edges_in_core_reset = 0;
+    else
+      edges_in_core_reset++;
+    if (fabric_rst_n && !core_rst_n && m_axi_arvalid && !offer_open && edges_in_core_reset > PEER_RESET_EDGES)
+      check_failed($sformatf("new burst at %h offered %0d fabric edges into a core reset", m_axi_araddr,
+                             edges_in_core_reset));
+    offer_open = fabric_rst_n && m_axi_arvalid && !m_axi_arready;
+  endfunction
+
+  // ==========================================================================
+  // Bursts other than whole window lines
+  // ==========================================================================
+
+  // Runs whose partitions all fit the window count every burst that is not
+  // one 32-byte line. Bursts inside the listed partitions' rectangles are
+  // allowed.
+  bit          line_watch          = 1'b0;
+  logic [63:0] line_watch_allowed[$];
+  int          odd_bursts          = 0;
+  int          odd_bursts_allowed  = 0;
+  longint      first_odd_cycle     = -1;
+
+  function automatic bit span_overlaps(logic [31:0] address, int beats, logic [31:0] low, logic [31:0] high);
+    return 64'(address) + 64'(8 * beats) > 64'(low) && address <= high;
+  endfunction
+
+  // Whether a burst touches a byte of one partition word's luma or chroma
+  // rectangle (interface section 3)
+  function automatic bit burst_in_partition(frame_config_t config_value, logic [63:0] word, logic [31:0] address,
+                                            int beats);
+    int          width_px;
+    int          height_px;
+    int          picture_width;
+    int          picture_height;
+    int          mv_x;
+    int          mv_y;
+    int          x0;
+    int          cx0;
+    int          y;
+    logic [31:0] line;
+    logic [3:0]  slot;
+
+    width_px       = size_of_code(word[36:35]);
+    height_px      = size_of_code(word[34:33]);
+    picture_width  = 16 * int'(config_value.width_mb);
+    picture_height = 16 * int'(config_value.height_mb);
+    mv_x           = int'($signed(word[25:12]));
+    mv_y           = int'($signed(word[11:0]));
+    slot           = table_slot(word[60:57]);
+    x0             = 16 * int'(word[47:41]) + 4 * int'(word[40:39]) + (mv_x >>> 2) - 2;
+    cx0            = 8 * int'(word[47:41]) + 2 * int'(word[40:39]) + (mv_x >>> 3);
+
+    for (int row = 0; row < height_px + 5; row++) begin
+      if (word[56])
+        y = 2 * clamp(8 * int'(word[54:48]) + 4 * int'(word[38:37]) + (mv_y >>> 2) - 2 + row, 0,
+                      picture_height / 2 - 1) + int'(word[55]);
+      else
+        y = clamp(16 * int'(word[54:48]) + 4 * int'(word[38:37]) + (mv_y >>> 2) - 2 + row, 0, picture_height - 1);
+      line = config_value.luma_base[slot] + 32'(y) * 32'(config_value.stride);
+      if (span_overlaps(address, beats, line + 32'(clamp(x0, 0, picture_width - 1)),
+                        line + 32'(clamp(x0 + width_px + 4, 0, picture_width - 1))))
+        return 1'b1;
+    end
+
+    for (int row = 0; row < height_px / 2 + 1; row++) begin
+      if (word[56])
+        y = 2 * clamp(4 * int'(word[54:48]) + 2 * int'(word[38:37]) + (mv_y >>> 3) + row, 0,
+                      picture_height / 4 - 1) + int'(word[55]);
+      else
+        y = clamp(8 * int'(word[54:48]) + 2 * int'(word[38:37]) + (mv_y >>> 3) + row, 0, picture_height / 2 - 1);
+      line = config_value.chroma_base[slot] + 32'(y) * 32'(config_value.stride);
+      if (span_overlaps(address, beats, line + 32'(2 * clamp(cx0, 0, picture_width / 2 - 1)),
+                        line + 32'(2 * clamp(cx0 + width_px / 2, 0, picture_width / 2 - 1) + 1)))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Plane, row and column of an address, for messages
+  function automatic string describe_address(logic [31:0] address);
+    logic [31:0] plane_bytes;
+    logic [31:0] offset;
+    logic [31:0] base;
+
+    plane_bytes = 32'(model_config.height_mb) * 32'd16 * 32'(model_config.stride);
+    for (int slot = 0; slot < 16; slot++)
+      for (int chroma = 0; chroma < 2; chroma++) begin
+        base   = chroma ? model_config.chroma_base[slot] : model_config.luma_base[slot];
+        offset = address - base;
+        if (address >= base && offset < (chroma ? plane_bytes / 2 : plane_bytes) && model_config.stride != 0)
+          return $sformatf("slot %0d %s row %0d byte %0d (column %0d)", slot, chroma ? "chroma" : "luma",
+                           offset / 32'(model_config.stride), offset % 32'(model_config.stride),
+                           (offset % 32'(model_config.stride)) / 16);
+      end
+    return "outside the configured planes";
+  endfunction
+
+  function automatic void watch_line(logic [31:0] address, logic [7:0] length);
+    if (length == 8'd3 && address[4:0] == 5'd0)
+      return;
+    foreach (line_watch_allowed[i])
+      if (burst_in_partition(model_config, line_watch_allowed[i], address, int'(length) + 1)) begin
+        odd_bursts_allowed++;
+        return;
+      end
+    odd_bursts++;
+    if (first_odd_cycle < 0)
+      first_odd_cycle = core_cycle;
+    if (odd_bursts <= 4)
+      $display("INFO burst of %0d beats at %h, %s, near core cycle %0d, %0d beats out", int'(length) + 1, address,
+               describe_address(address), core_cycle, beats_checked);
+  endfunction
 
   // ==========================================================================
   // Command driver and pixel back-pressure, at the falling edge
@@ -598,6 +775,10 @@ module window_fetch_tb;
   task automatic assert_core_reset();
     @(posedge core_clk);
     #2.1;
+    core_reset_now();
+  endtask
+
+  task automatic core_reset_now();
     core_rst_n = 1'b0;
     slave.note_core_reset();
     expected_beats.delete();
@@ -641,6 +822,7 @@ module window_fetch_tb;
     release_fabric_reset();
     repeat (12) @(posedge core_clk);
     release_core_reset();
+    edge_watch = 1'b1;
   endtask
 
   // ==========================================================================
@@ -703,6 +885,8 @@ module window_fetch_tb;
              slave.page_end_count);
     if (error_count > 0) begin
       finish_failed($sformatf("%0d errors", error_count));
+    end else if (more_runs) begin
+      $display("INFO run %s passed", test_name);
     end else begin
       $display("BENCH PASS");
       $finish;
@@ -1104,6 +1288,35 @@ module window_fetch_tb;
       core_cycles(stimulus_random.range(0, 100));
       pix_hold_low = 1'b0;
     end
+
+    // Resets that land with at least eight bursts accepted by the slave and
+    // not yet returned, with the output flowing and then stopped
+    slave.latency_min = 120;
+    slave.latency_max = 260;
+    for (int round = 0; round < 3; round++) begin
+      send_row_traffic(27, 10 + 8 * round, 8, 1'b1, 10, 5);
+      wait_beats(beats_checked + 150);
+      pix_hold_low = round == 2;
+      for (int wait_cycles = 0; wait_cycles < 4000; wait_cycles++) begin
+        @(posedge fabric_clk);
+        #1.9;
+        if (slave.outstanding() >= MIN_OUTSTANDING)
+          break;
+      end
+      fabric_rst_n = 1'b0;
+      fabric_cycles(stimulus_random.range(5, 20));
+      $display("INFO fabric reset with %0d bursts outstanding at the slave, %0d beats out, %0d pending",
+               slave.accepted_at_reset, beats_checked, expected_beats.size());
+      if (slave.accepted_at_reset < MIN_OUTSTANDING)
+        check_failed($sformatf("fabric reset landed with %0d bursts outstanding, fewer than %0d",
+                               slave.accepted_at_reset, MIN_OUTSTANDING));
+      release_fabric_reset();
+      core_cycles(200);
+      pix_hold_low = 1'b0;
+      check_reissue($sformatf("outstanding round %0d", round));
+    end
+    slave.latency_min = 60;
+    slave.latency_max = 150;
 
     finish_run();
   endtask
@@ -1772,19 +1985,484 @@ module window_fetch_tb;
   endtask
 
   // ==========================================================================
+  // Directed partitions
+  // ==========================================================================
+
+  // Partitions of one macroblock with vectors of up to 4 pixels
+  function automatic void send_near_macroblock(int mode, int mb_x, int mb_y, bit bi, bit list);
+    partition_t part;
+    for (int i = 0; i < partition_count(mode); i++) begin
+      part       = macroblock_partition(mode, i, mb_x, mb_y);
+      part.bi    = bi;
+      part.list  = list;
+      part.mv_x0 = 14'(stimulus_random.range(-16, 15));
+      part.mv_y0 = 12'(stimulus_random.range(-16, 15));
+      part.mv_x1 = 14'(stimulus_random.range(-16, 15));
+      part.mv_y1 = 12'(stimulus_random.range(-16, 15));
+      send_partition(part);
+    end
+  endfunction
+
+  // A square partition at the macroblock's corner with zero vectors
+  function automatic partition_t still_partition(int mb_x, int mb_y, int size_code, bit bi, bit list);
+    partition_t part;
+    part      = partition_at(mb_x, mb_y, 0, 0, size_code, size_code);
+    part.bi   = bi;
+    part.list = list;
+    return part;
+  endfunction
+
+  function automatic void send_still(int mb_x, int mb_y, int size_code, bit bi, bit list);
+    send_partition(still_partition(mb_x, mb_y, size_code, bi, list));
+  endfunction
+
+  function automatic void send_luma_base(int slot, logic [31:0] luma);
+    send_config(REG_LUMA_BASE, (59'(slot) << 32) | 59'(luma));
+  endfunction
+
+  function automatic void send_chroma_base(int slot, logic [31:0] chroma);
+    send_config(REG_CHROMA_BASE, (59'(slot) << 32) | 59'(chroma));
+  endfunction
+
+  // Packets of an unlisted register behind a run's partitions keep the
+  // queue full until its last partition is classified
+  localparam int QUEUE_WORDS = 256;
+
+  function automatic void send_queue_filler();
+    for (int n = 0; n < QUEUE_WORDS; n++)
+      send_config(9, 59'(n));
+  endfunction
+
+  function automatic void check_odd_bursts(string label);
+    $display("INFO %s: %0d bursts other than whole lines after the first macroblock, %0d for the first", label,
+             odd_bursts, odd_bursts_allowed);
+    if (odd_bursts > 0)
+      check_failed($sformatf("%0d bursts other than whole window lines after the first macroblock, the first near core cycle %0d",
+                             odd_bursts, first_odd_cycle));
+  endfunction
+
+  function automatic real cycles_between(int first_serial, int last_serial);
+    return real'(partition_end_edge[last_serial] - partition_end_edge[first_serial]) / real'(last_serial - first_serial);
+  endfunction
+
+  // ==========================================================================
+  // Run: base address of a window slot moved within a macroblock row
+  // ==========================================================================
+
+  // The 4 MB that hold a slot's standard luma and chroma planes
+  function automatic address_range_t slot_block(int slot);
+    return '{low: luma_base_of(slot, 0), high: luma_base_of(slot + 1, 0)};
+  endfunction
+
+  // Base B of a slot is the standard base of slot + 8, which no window uses
+  task automatic run_rebase_in_row();
+    int last_serial;
+    int lines_ahead;
+
+    run_limit_ns    = 2.0e6;
+    command_gap_pct = 0;
+
+    power_up();
+    send_standard_config(2048, 0);
+
+    // List 0 alone from base A with the queue full, then a pause in which
+    // the loader completes its window up to column 47
+    for (int mb_x = 4; mb_x < 44; mb_x++)
+      send_near_macroblock(mb_x % 3 == 0 ? MODE_4X4 : MODE_8X8, mb_x, 20, 1'b0, 1'b0);
+    wait_drained();
+    core_cycles(1500);
+    $display("INFO rebase_in_row: list 0 window filled, a command refused in %0d cycles", command_wait_cycles);
+
+    // List 0's luma moved to base B, and at once partitions on columns 41
+    // to 46, which the old window holds
+    send_luma_base(WINDOW_SLOT0, luma_base_of(8 + WINDOW_SLOT0, 0));
+    send_still(42, 20, 2, 1'b0, 1'b0);
+    send_still(45, 20, 1, 1'b0, 1'b0);
+    send_near_macroblock(MODE_8X8, 44, 20, 1'b0, 1'b0);
+    send_near_macroblock(MODE_16X8, 45, 20, 1'b0, 1'b0);
+    wait_drained();
+
+    // Both lists with the queue full, and a last partition at macroblock 58
+    // that moves the demand column to 62. The packets follow it at once,
+    // while the loader still fetches pairs 30 and 31 from the old planes:
+    // list 1's slot moves to base B and list 0's luma back to base A.
+    slave.latency_min = 120;
+    slave.latency_max = 260;
+    for (int mb_x = 46; mb_x < 55; mb_x++)
+      send_near_macroblock(MODE_4X4, mb_x, 20, 1'b1, 1'b0);
+    last_serial = partitions_sent;
+    send_still(58, 20, 2, 1'b1, 1'b0);
+    end_probe_serial = last_serial;
+    end_probe_ranges.push_back(slot_block(WINDOW_SLOT0));
+    end_probe_ranges.push_back(slot_block(WINDOW_SLOT1));
+    end_probe_ranges.push_back(slot_block(8 + WINDOW_SLOT0));
+    send_bases(WINDOW_SLOT1, luma_base_of(8 + WINDOW_SLOT1, 0), chroma_base_of(8 + WINDOW_SLOT1, 0));
+    send_luma_base(WINDOW_SLOT0, luma_base_of(WINDOW_SLOT0, 0));
+    send_still(58, 20, 2, 1'b0, 1'b1);
+    send_still(57, 20, 2, 1'b1, 1'b0);
+    send_still(58, 20, 1, 1'b0, 1'b0);
+    for (int mb_x = 60; mb_x < 64; mb_x++)
+      send_near_macroblock(MODE_8X8, mb_x, 20, 1'b1, 1'b0);
+    wait_drained();
+    lines_ahead = end_probe_count;
+    $display("INFO rebase_in_row: %0d bursts of the old planes outstanding when the last partition before the packets left",
+             lines_ahead);
+    if (lines_ahead <= 0)
+      check_failed("rebase_in_row scenario not reached: no load of the old planes outstanding at the packets");
+    slave.latency_min = 60;
+    slave.latency_max = 150;
+
+    // List 1 alone, its chroma moved back to base A behind a partition at
+    // macroblock 72, with the address channel stopped from that partition's
+    // first beat, so that the old window's requests back up in the block
+    for (int mb_x = 64; mb_x < 70; mb_x++)
+      send_near_macroblock(MODE_8X8, mb_x, 20, 1'b0, 1'b1);
+    last_serial = partitions_sent;
+    send_still(72, 20, 2, 1'b0, 1'b1);
+    send_chroma_base(WINDOW_SLOT1, chroma_base_of(WINDOW_SLOT1, 0));
+    send_still(72, 20, 2, 1'b0, 1'b1);
+    send_still(71, 20, 2, 1'b1, 1'b0);
+    send_still(73, 20, 0, 1'b0, 1'b0);
+    for (int mb_x = 73; mb_x < 76; mb_x++)
+      send_near_macroblock(MODE_16X8, mb_x, 20, 1'b1, 1'b0);
+    watch_serial = last_serial;
+    watch_row    = 0;
+    watch_hit    = 1'b0;
+    while (!watch_hit)
+      core_cycles(1);
+    slave.hold_arready_low = 1'b1;
+    fabric_cycles(400);
+    $display("INFO rebase_in_row: address channel stopped with %0d bursts outstanding and an address %0s",
+             slave.outstanding(), m_axi_arvalid ? "waiting" : "not offered");
+    slave.hold_arready_low = 1'b0;
+
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: window hits across changes of macroblock row
+  // ==========================================================================
+
+  // With zero vectors every 16x16 partition fits its window, and every line
+  // burst is 4 beats at a 32-byte-aligned address. A fallback row of such a
+  // partition is 4 beats at an address 8 bytes past a multiple of 16, or
+  // fewer beats, so each one shows in the count.
+  localparam int ROW_CHANGE_LIST0 = 150;
+  localparam int ROW_CHANGE_LIST1 = 40;
+
+  task automatic run_row_change_hits();
+    int     slowest_serial;
+    longint slowest_cycles;
+    longint gap;
+    int     mb;
+
+    run_limit_ns    = 2.0e6;
+    command_gap_pct = 0;
+
+    power_up();
+    send_standard_config(2048, 0);
+
+    // List 0 from macroblock 110 of row 30 to macroblock 19 of row 32, then
+    // list 1 from macroblock 100 of row 32 to macroblock 19 of row 33, so
+    // that the queue holds commands of three rows
+    line_watch_allowed.push_back(partition_word(still_partition(110, 30, 2, 1'b0, 1'b0), 1'b0));
+    line_watch = 1'b1;
+    for (int n = 0; n < ROW_CHANGE_LIST0; n++) begin
+      mb = 110 + n;
+      send_still(mb % 120, 30 + mb / 120, 2, 1'b0, 1'b0);
+    end
+    for (int n = 0; n < ROW_CHANGE_LIST1; n++) begin
+      mb = 100 + n;
+      send_still(mb % 120, 32 + mb / 120, 2, 1'b0, 1'b1);
+    end
+    send_queue_filler();
+    wait_drained();
+
+    slowest_serial = 0;
+    slowest_cycles = 0;
+    for (int serial = 1; serial < ROW_CHANGE_LIST0 + ROW_CHANGE_LIST1; serial++) begin
+      gap = partition_end_edge[serial] - partition_end_edge[serial - 1];
+      if (gap > slowest_cycles) begin
+        slowest_cycles = gap;
+        slowest_serial = serial;
+      end
+    end
+    $display("INFO row_change_hits: a command refused in %0d cycles", command_wait_cycles);
+    $display("INFO row_change_hits: %0d, %0d and %0d cycles to the first macroblocks of rows 31 and 32 (list 0) and 33 (list 1)",
+             partition_end_edge[10] - partition_end_edge[9], partition_end_edge[130] - partition_end_edge[129],
+             partition_end_edge[170] - partition_end_edge[169]);
+    $display("INFO row_change_hits: longest step %0d cycles, to partition %0d", slowest_cycles, slowest_serial);
+    $display("INFO row_change_hits: %0.1f cycles a macroblock on list 0, %0.1f on list 1",
+             cycles_between(0, ROW_CHANGE_LIST0 - 1),
+             cycles_between(ROW_CHANGE_LIST0, ROW_CHANGE_LIST0 + ROW_CHANGE_LIST1 - 1));
+    check_odd_bursts("row_change_hits");
+
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: partitions just ahead of the window
+  // ==========================================================================
+
+  // Quarter-pixel vectors of +1 and -1 in x and y. A fallback luma row of
+  // such a 16x16 partition starts 8 bytes past a multiple of 16 or has fewer
+  // than 4 beats, and a fallback chroma row has at most 3.
+  localparam int AHEAD_SINGLE = 90;
+  localparam int AHEAD_BI     = 60;
+
+  function automatic partition_t quarter_partition(int mb, bit bi, int n);
+    partition_t part;
+    part       = still_partition(mb % 120, 40 + mb / 120, 2, bi, 1'b0);
+    part.mv_x0 = 14'(n % 2 == 0 ? 1 : -1);
+    part.mv_y0 = 12'((n / 2) % 2 == 0 ? 1 : -1);
+    part.mv_x1 = 14'(n % 3 == 0 ? 1 : -1);
+    part.mv_y1 = 12'((n / 3) % 2 == 0 ? -1 : 1);
+    return part;
+  endfunction
+
+  task automatic run_ahead_of_window();
+    real single_per_mb;
+    real bi_per_mb;
+
+    run_limit_ns    = 2.0e6;
+    command_gap_pct = 0;
+
+    power_up();
+    send_standard_config(2048, 0);
+
+    // List 0 from macroblock 40 of row 40 to macroblock 9 of row 41, then
+    // both lists to macroblock 69
+    line_watch_allowed.push_back(partition_word(quarter_partition(40, 1'b0, 0), 1'b0));
+    line_watch = 1'b1;
+    for (int n = 0; n < AHEAD_SINGLE; n++)
+      send_partition(quarter_partition(40 + n, 1'b0, n));
+    for (int n = 0; n < AHEAD_BI; n++)
+      send_partition(quarter_partition(40 + AHEAD_SINGLE + n, 1'b1, n));
+    send_queue_filler();
+    wait_drained();
+
+    // Macroblocks 44 to 119 of row 40, and 14 to 69 of row 41
+    single_per_mb = cycles_between(4, 79);
+    bi_per_mb     = cycles_between(AHEAD_SINGLE + 4, AHEAD_SINGLE + AHEAD_BI - 1);
+    $display("INFO ahead_of_window: a command refused in %0d cycles", command_wait_cycles);
+    $display("INFO ahead_of_window: %0.1f cycles a macroblock on one list, %0.1f on both", single_per_mb, bi_per_mb);
+    check_odd_bursts("ahead_of_window");
+
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: each reset alone at phases across the other clock's period
+  // ==========================================================================
+
+  int traffic_mb = 0;
+
+  // Keeps some macroblocks of both lists queued, a tenth of their
+  // partitions in other slots, moving along rows 20 to 39
+  function automatic void keep_traffic();
+    while (command_words.size() < 48) begin
+      send_macroblock(stimulus_random.range(0, 3), traffic_mb % 120, 20 + (traffic_mb / 120) % 20, 1'b1, 10, 5);
+      traffic_mb++;
+    end
+  endfunction
+
+  // The output must go on after each reset
+  task automatic wait_partitions(int count, string label);
+    int target;
+    target = partitions_checked + count;
+    for (int wait_cycles = 0; wait_cycles < 6000 && partitions_checked < target; wait_cycles++)
+      core_cycles(1);
+    if (partitions_checked < target)
+      check_failed($sformatf("%s: fewer than %0d partitions out in 6000 core cycles", label, count));
+  endtask
+
+  // Each reset is held low for four periods of the other domain's clock and
+  // less than a nanosecond more
+  task automatic run_reset_phases();
+    partition_t part;
+    real        offset_ns;
+    realtime    reset_start;
+    bit         reached;
+    bit         hold_offer;
+    int         covered_core;
+    int         covered_fabric;
+    int         offers_at_reset;
+    int         taken_after_reset;
+    int         most_outstanding;
+
+    run_limit_ns    = 3.0e6;
+    command_gap_pct = 0;
+    traffic_mb      = 0;
+
+    power_up();
+    send_standard_config(2048, 0);
+
+    // Core resets across one fabric_clk period, alternately with the address
+    // held on the channel through the reset and with it taken at the next
+    // fabric edge
+    covered_core      = 0;
+    offers_at_reset   = 0;
+    taken_after_reset = 0;
+    most_outstanding  = 0;
+    for (int k = 0; k < RESET_PHASES; k++) begin
+      offset_ns  = 0.013 + k * FABRIC_PERIOD_NS / RESET_PHASES;
+      hold_offer = k % 2 == 0;
+      keep_traffic();
+      core_cycles(stimulus_random.range(150, 400));
+
+      // Requests back up in the block behind a stopped address channel. For
+      // a reset with the address taken at the next edge, the channel then
+      // opens, so that more requests stand behind the one offered.
+      slave.hold_arready_low = 1'b1;
+      if (!hold_offer) begin
+        fabric_cycles(30);
+        slave.hold_arready_low  = 1'b0;
+        slave.hold_arready_high = 1'b1;
+      end
+      reached = 1'b0;
+      for (int wait_cycles = 0; wait_cycles < 2000 && !reached; wait_cycles++) begin
+        @(posedge fabric_clk);
+        #(offset_ns);
+        reached = m_axi_arvalid && (hold_offer || slave.outstanding() > 0);
+      end
+      if (reached)
+        covered_core++;
+      if (m_axi_arvalid)
+        offers_at_reset++;
+      if (slave.outstanding() > most_outstanding)
+        most_outstanding = slave.outstanding();
+      $display("INFO core reset %0d at %0.3f ns after a fabric_clk edge, address %0s, %0d bursts outstanding",
+               k, offset_ns, m_axi_arvalid ? (hold_offer ? "held" : "taken at the next edge") : "not offered",
+               slave.outstanding());
+      core_reset_now();
+      reset_start = $realtime;
+
+      // Offered from the first cycle after the reset: a partition under the
+      // reset configuration, outside its window slot, then the run's
+      // configuration and traffic
+      part       = with_small_vectors(partition_at(60, 30, 0, 0, 1, 1));
+      part.slot0 = 4'd3;
+      send_partition(part);
+      send_standard_config(2048, 0);
+      keep_traffic();
+
+      @(posedge fabric_clk);
+      if (!hold_offer && m_axi_arvalid && m_axi_arready)
+        taken_after_reset++;
+      fabric_cycles(1);
+      slave.hold_arready_high = 1'b0;
+      if (k % 4 == 0)
+        slave.hold_arready_low = 1'b0;
+      #(reset_start + 4.0 * FABRIC_PERIOD_NS + 0.05 + 0.1 * (k % 8) - $realtime);
+      core_rst_n = 1'b1;
+      core_cycle = 0;
+      ready_seen = 1'b0;
+      core_cycles(3);
+      slave.hold_arready_low = 1'b0;
+      wait_partitions(1, $sformatf("core reset %0d", k));
+      core_cycles(stimulus_random.range(0, 200));
+    end
+
+    // Fabric resets across one core_clk period while beats arrive
+    covered_fabric = 0;
+    for (int k = 0; k < RESET_PHASES; k++) begin
+      offset_ns = 0.011 + k * CORE_PERIOD_NS / RESET_PHASES;
+      keep_traffic();
+      core_cycles(stimulus_random.range(100, 300));
+      reached = 1'b0;
+      for (int wait_cycles = 0; wait_cycles < 2000 && !reached; wait_cycles++) begin
+        @(posedge core_clk);
+        #(offset_ns);
+        reached = m_axi_rvalid && slave.outstanding() > 0;
+      end
+      if (reached)
+        covered_fabric++;
+      $display("INFO fabric reset %0d at %0.3f ns after a core_clk edge, beat %0s, %0d bursts outstanding",
+               k, offset_ns, reached ? "arriving" : "not arriving", slave.outstanding());
+      if (slave.outstanding() > most_outstanding)
+        most_outstanding = slave.outstanding();
+      fabric_rst_n = 1'b0;
+      reset_start  = $realtime;
+      keep_traffic();
+      #(reset_start + 4.0 * CORE_PERIOD_NS + 0.05 + 0.1 * (k % 8) - $realtime);
+      fabric_rst_n = 1'b1;
+      wait_partitions(2, $sformatf("fabric reset %0d", k));
+      core_cycles(stimulus_random.range(0, 200));
+    end
+
+    $display("INFO reset_phases: %0d of %0d core resets and %0d of %0d fabric resets at their phase with traffic",
+             covered_core, RESET_PHASES, covered_fabric, RESET_PHASES);
+    $display("INFO reset_phases: %0d core resets with an address offered, %0d taken at the next fabric edge",
+             offers_at_reset, taken_after_reset);
+    $display("INFO reset_phases: %0d bursts outstanding at most at a reset", most_outstanding);
+    if (covered_core < MIN_RESET_PHASES || covered_fabric < MIN_RESET_PHASES)
+      check_failed($sformatf("reset phases not reached: %0d core and %0d fabric resets of %0d each met their condition",
+                             covered_core, covered_fabric, RESET_PHASES));
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
-  initial begin
-    logic [63:0] stimulus_seed;
-
+  // Back to the state of a fresh simulation, after a run that passed, so
+  // that several runs can follow each other in one simulation
+  function automatic void restart_bench();
+    expected_beats.delete();
+    command_words.delete();
+    partition_end_edge.delete();
+    line_watch_allowed.delete();
+    bad_ranges.delete();
+    readable_planes.delete();
     model_config = reset_config();
     add_config_planes(model_config);
+    slave.restart();
 
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    trace_enabled = $test$plusargs("trace");
+    bad_line_per_mil     = 0;
+    ref_slots            = 16;
+    next_index           = '0;
+    partition_serial     = 0;
+    held_valid           = 1'b0;
+    first_command_edge   = -1;
+    last_progress_edge   = core_edges;
+    commands_accepted    = 0;
+    beats_checked        = 0;
+    partitions_checked   = 0;
+    error_rows_seen      = '{0, 0};
+    partitions_sent      = 0;
+    command_wait_cycles  = 0;
+    latency_arm_pending  = 1'b0;
+    latency_armed        = 1'b0;
+    latency_cycles       = -1;
+    worst_latency        = -1;
+    watch_serial         = -1;
+    watch_row            = 0;
+    watch_hit            = 1'b0;
+    probe_serial         = -1;
+    probe_fallback_beats = -1;
+    slot_probe_armed     = 1'b0;
+    slot_probe_waiting   = 1'b0;
+    end_probe_serial     = -1;
+    end_probe_count      = -1;
+    end_probe_ranges.delete();
+    line_watch           = 1'b0;
+    odd_bursts           = 0;
+    odd_bursts_allowed   = 0;
+    first_odd_cycle      = -1;
+    edge_watch           = 1'b0;
+    rready_watch         = 1'b0;
+    command_gap_pct      = 5;
+    pix_stall_pct        = 10;
+    pix_hold_low         = 1'b0;
+    run_limit_ns         = 5.0e6;
+    run_start_ns         = $realtime;
+    clear_requests();
+  endfunction
 
+  task automatic run_one(string name);
+    logic [63:0] stimulus_seed;
+
+    test_name     = name;
     stimulus_seed = 64'h0123_4567_89AB_CDEF ^ 64'(seed);
     for (int i = 0; i < test_name.len(); i++)
       stimulus_seed = stimulus_seed * 64'd31 + 64'(test_name[i]);
@@ -1806,8 +2484,41 @@ module window_fetch_tb;
       "release_race":     run_release_race();
       "bi_fallback":      run_bi_fallback();
       "protocol_corners": run_protocol_corners();
+      "rebase_in_row":    run_rebase_in_row();
+      "row_change_hits":  run_row_change_hits();
+      "ahead_of_window":  run_ahead_of_window();
+      "reset_phases":     run_reset_phases();
       default:            finish_failed($sformatf("unknown run %s", test_name));
     endcase
+  endtask
+
+  // +test takes one run or several separated by commas
+  initial begin
+    string run_list;
+    string names[$];
+    int    start;
+
+    model_config = reset_config();
+    add_config_planes(model_config);
+
+    run_list = test_name;
+    void'($value$plusargs("test=%s", run_list));
+    void'($value$plusargs("seed=%d", seed));
+    trace_enabled = $test$plusargs("trace");
+
+    start = 0;
+    for (int i = 0; i <= run_list.len(); i++)
+      if (i == run_list.len() || run_list[i] == ",") begin
+        names.push_back(run_list.substr(start, i - 1));
+        start = i + 1;
+      end
+
+    foreach (names[i]) begin
+      if (i > 0)
+        restart_bench();
+      more_runs = i < names.size() - 1;
+      run_one(names[i]);
+    end
   end
 
 endmodule
