@@ -353,8 +353,9 @@ other domain's clock, which keeps running.
 
 A core reset alone clears the queue, the windows, the tables and the
 configuration, and holds ``cmd_ready`` and ``pix_valid`` low. The fabric side
-issues no new burst, keeps ``m_axi_rready`` high and discards the beats of
-bursts already issued, counting them down. Core requests resume only after
+stops issuing bursts once its two stages have sampled the reset, at most three
+``fabric_clk`` edges after it falls, keeps ``m_axi_rready`` high and discards
+the beats of bursts already issued, counting them down. Core requests resume only after
 the fabric side reports, through a synchronizer, that no burst is outstanding.
 
 A fabric reset alone holds ``m_axi_arvalid`` and ``m_axi_rready`` low. The
