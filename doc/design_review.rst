@@ -69,9 +69,69 @@ results of the runs and flow steps that cover a finding are given below.
    R7   medium   A bi-predicted fallback pair cannot complete when list   Fallback rows reserved one at a time, lists   bench ``bi_fallback``, Murphi message model
                  0 fills the ring                                         interleaved row by row
    R8   high     A fallback ring sized for a 16x16 partition starves the  Rows fetched as their covering beats; rings    bench ``workload`` with 150 fabric cycles of
-                 loaders (470 cycles a macroblock)                        of 96, 96 and 64 beats                        AXI latency
+                 loaders (470 cycles a macroblock)                        of 96, 96 and 64 beats                         AXI latency
    R9   medium   An 80 um spine cannot carry the 377 wires out of each    A 250 um spine, list 0 from x 330 um,         congestion map of the first global route
                  luma channel                                             controllers at the spine ends
    R10  low      Cell estimates summed to 29,000 and left out the SRAM    Placed estimate of about 33,000 with hold     cell count by unit of the first synthesis,
                  hold delay                                               cells, lever range stated                     hold cells of the first placement
    ==== ======== ======================================================== ============================================= =============================================
+
+3 Second review
+===============
+
+A second reading of the plan and the requirements raised six cases. Each was
+tested on the design as it stood, by the assertion, check or bench run named
+in the table below, and fixed where it failed. The figures are those of the
+runs on the RTL of f1600cf.
+
+.. table:: Cases of the second review
+
+   ==== =================================================== ================= ===================================================
+   No.  Case                                                Outcome           Test and result
+   ==== =================================================== ================= ===================================================
+   S1   A Gray pointer over the 96 beats of a loader ring   Already handled   Only the completed-burst counts (modulo 32) and the
+        changes several bits where it wraps, and a core                       request FIFO pointers (modulo 16) cross, and the
+        sample taken during the change reads a far larger                     ring slots are local counters of each side. An
+        fill                                                                  assertion on every crossing register allows one bit
+                                                                              a step, and another bounds every synchronized
+                                                                              count by its depth. Both hold in every run, and
+                                                                              both fired in the workload on a copy whose count
+                                                                              wrapped at 24.
+   S2   A reset of one domain asserts asynchronously into   Fixed (d698cb4)   The reset-domain check (``make reset_domains``)
+        the other domain's crossing while that domain's                       reported 27 faulty groups on 192ced2 and passes
+        address register and burst queue keep running                         since. Each peer reset is sampled by two plain
+                                                                              stages and clears its side at a clock edge, and the
+                                                                              pointers have a third stage. ``reset_phases``
+                                                                              asserts each reset alone at 32 phases of the other
+                                                                              clock with bursts outstanding and passes.
+   S3   A configuration packet moves a window slot's base,  Already handled   A packet is applied only when every earlier
+        and a later hit returns the old picture                               partition has left and no window line is
+                                                                              outstanding, and it empties both windows.
+                                                                              ``rebase_in_row`` moves the base with 46 bursts of
+                                                                              the old planes outstanding when the last partition
+                                                                              left and checks the new picture. The interface
+                                                                              now requires a packet whenever a slot's buffer
+                                                                              receives a new picture.
+   S4   The window has no change of macroblock row, and     Already handled   A window belongs to one macroblock row and is
+        the overwrite rule sends the next row to fallback                     started again for the next row once the old one is
+                                                                              read. ``row_change_hits`` crosses two row changes
+                                                                              per list with no fallback burst, at 300.1 and
+                                                                              307.3 cycles a macroblock.
+   S5   Partitions just right of the window are sent to     Already handled   A hit beyond the four pairs waits in
+        fallback while classification runs ahead                              classification, and the demand column counts the
+                                                                              partition being classified. ``ahead_of_window``
+                                                                              has no fallback burst, at 290.4 cycles a
+                                                                              macroblock on one list and 399.3 on both.
+   S6   Beats of bursts from before a fabric reset are      Already handled   The interface requires the AXI port to be reset
+        taken as those of the bursts issued again                             with ``fabric_rst_n``, and the integration notes
+                                                                              list it. The slave model drops its reads on reset
+                                                                              and asserts that none returns, and ``fabric_reset``
+                                                                              lands its resets with 63 and 16 bursts outstanding.
+   ==== =================================================== ================= ===================================================
+
+The fix of S2 lets the fabric side offer requests queued before a core reset
+at the first three ``fabric_clk`` edges after ``core_rst_n`` falls, since it
+sees the reset only through its two stages. The interface states this, and
+the slave model accepts such bursts only within those edges: it refused a
+copy of the RTL with a third stage on the peer reset. The fix also needs a
+reset of one domain alone to last four cycles of the other domain's clock.

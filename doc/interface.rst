@@ -145,7 +145,11 @@ A configuration packet is a barrier. It takes effect only after every output
 beat of every earlier partition has been accepted on the pixel port, and no
 later partition is fetched, from the window or from DRAM, before it has taken
 effect. Applying a packet empties both windows, so a later partition never
-sees data loaded under an older configuration. Configuration registers return
+sees data loaded under an older configuration. Only a packet empties the
+windows, so when the buffer of a slot receives a new picture, a packet (for
+example the slot's ``LUMA_BASE`` written again, even with the same address)
+must come between the last partition that reads the old picture and the
+first that reads the new one. Configuration registers return
 to their reset values on ``core_rst_n`` only.
 
 The base-address table has ``REF_SLOTS`` entries. Where ``REF_SLOTS`` is
@@ -216,13 +220,13 @@ are the same for both lists.
 
 .. table:: Beats per partition
 
-   ========= ========== ========= ============ =========== ======
+   ========= ========== ========== ============ ============ =========================
    Width     Luma width Luma beats Chroma bytes Chroma beats Total
-   ========= ========== ========= ============ =========== ======
-   4         9          1 a row   6            1 a row      h + 5 + h / 2 + 1
-   8         13         1 a row   10           1 a row      h + 5 + h / 2 + 1
-   16        21         2 a row   18           2 a row      2 (h + 5) + 2 (h / 2 + 1)
-   ========= ========== ========= ============ =========== ======
+   ========= ========== ========== ============ ============ =========================
+   4         9          1 a row    6            1 a row      h + 5 + h / 2 + 1
+   8         13         1 a row    10           1 a row      h + 5 + h / 2 + 1
+   16        21         2 a row    18           2 a row      2 (h + 5) + 2 (h / 2 + 1)
+   ========= ========== ========== ============ ============ =========================
 
 4.2 Data
 --------

@@ -3,9 +3,9 @@
    05_final_signoff.rst : whole sign-off on the final clock tree
    ==========================================================================
 
-=============================================
+==============================================
 Run 05: whole sign-off on the final clock tree
-=============================================
+==============================================
 
 1 Run
 =====
