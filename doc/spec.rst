@@ -203,6 +203,13 @@ luma rows of 4 beats), 256 beats together, the whole buffer. A fallback ring
 sized for a whole 16x16 partition would have taken 240 beats and starved the
 loaders (design review R8).
 
+A P row loads one list alone, and its 96 beats in flight over a round trip of
+up to 136 cycles let it drain at about 0.7 beat a cycle, not one. The bench
+measured 286 to 300 cycles a macroblock over stretches of one list
+(``ahead_of_window`` and ``row_change_hits``, RTL of f1600cf), against 192 for
+the drain alone. The workload stays within its 400 cycles because the B rows,
+which drain both lists at half a beat a cycle each, are not held back so.
+
 3.3 Bank ports
 --------------
 
