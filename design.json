@@ -63,7 +63,7 @@
     "seconds": 23,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,window_hits",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=axi_errors",

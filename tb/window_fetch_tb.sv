@@ -1985,6 +1985,108 @@ module window_fetch_tb;
   endtask
 
   // ==========================================================================
+  // Run: window hits at the bottom edge and at the start of a row
+  // ==========================================================================
+
+  function automatic void send_list_macroblock(int mode, int mb_x, int mb_y, bit list);
+    partition_t part;
+
+    for (int i = 0; i < partition_count(mode); i++) begin
+      part      = macroblock_partition(mode, i, mb_x, mb_y);
+      part.list = list;
+      part      = with_small_vectors(part);
+      send_partition(part);
+    end
+  endfunction
+
+  function automatic void check_no_fallback(string phase);
+    $display("INFO %s: %0d window lines on list 0, %0d on list 1, %0d fallback beats", phase, line_requests[0],
+             line_requests[1], fallback_beats);
+    if (fallback_beats > 0)
+      check_failed($sformatf("%s: %0d beats fetched as fallback rows, but every partition is a window hit",
+                             phase, fallback_beats));
+  endfunction
+
+  // A hit with its columns loaded meets the hit latency and is not fetched
+  // from DRAM
+  task automatic check_loaded_hit(partition_t part, string label);
+    clear_requests();
+    measure_latency(part, label);
+    if (latency_cycles > MAX_HIT_LATENCY)
+      check_failed($sformatf("%s: first beat %0d core cycles after the command, above %0d", label, latency_cycles,
+                             MAX_HIT_LATENCY));
+    wait_drained();
+    check_no_fallback(label);
+  endtask
+
+  // Field partitions of the bottom macroblock row, whose last rows clamp to
+  // the last row of their field, which is the window's last or next to last
+  task automatic bottom_field_hits();
+    partition_t part;
+
+    for (int i = 0; i < 4; i++) begin
+      part    = macroblock_partition(MODE_8X8, i, 10, 67);
+      part.bi = 1'b1;
+      send_partition(part);
+    end
+    wait_drained();
+    core_cycles(3000);
+
+    part        = with_vectors(partition_at(10, 67, 0, 0, 2, 2), 0, 0, 4, 8);
+    part.list   = 1'b1;
+    part.field  = 1'b1;
+    check_loaded_hit(part, "list 1 top field 16x16 at the bottom edge");
+    part        = with_vectors(partition_at(10, 67, 2, 2, 1, 1), 0, 0, -6, 12);
+    part.list   = 1'b1;
+    part.field  = 1'b1;
+    part.parity = 1'b1;
+    check_loaded_hit(part, "list 1 bottom field 8x8 at the bottom edge");
+    part        = with_vectors(partition_at(10, 67, 0, 0, 2, 2), 5, 20, 0, 0);
+    part.field  = 1'b1;
+    part.parity = 1'b1;
+    check_loaded_hit(part, "list 0 bottom field 16x16 at the bottom edge");
+    part        = with_vectors(partition_at(10, 67, 0, 2, 2, 1), -3, 4, 7, -4);
+    part.bi     = 1'b1;
+    part.field  = 1'b1;
+    check_loaded_hit(part, "bi-predicted top field 16x8 at the bottom edge");
+  endtask
+
+  // Each list's window moves to a new row at its first partition there,
+  // which waits for the window's start and is then a hit
+  task automatic row_start_hits();
+    // Partitions at most 8 pixels wide, so that no fallback row could pass
+    // for a window line of four beats
+    int modes [3] = '{MODE_8X16, MODE_8X8, MODE_4X4};
+
+    clear_requests();
+    for (int mb_x = 20; mb_x < 26; mb_x++)
+      send_list_macroblock(modes[mb_x % 3], mb_x, 30, 1'b1);
+    for (int mb_x = 20; mb_x < 24; mb_x++)
+      send_list_macroblock(modes[mb_x % 3], mb_x, 30, 1'b0);
+    for (int mb_x = 0; mb_x < 4; mb_x++)
+      send_list_macroblock(modes[mb_x % 3], mb_x, 31, 1'b1);
+    for (int mb_x = 5; mb_x < 8; mb_x++)
+      send_macroblock(modes[mb_x % 3], mb_x, 32, 1'b1, 0, 0);
+    wait_drained();
+    check_no_fallback("row_start_hits");
+    if (line_requests[0] == 0 || line_requests[1] == 0)
+      check_failed("row_start_hits not reached: no window line requested on one list");
+  endtask
+
+  task automatic run_window_hits();
+    run_limit_ns    = 1.0e6;
+    command_gap_pct = 0;
+    pix_stall_pct   = 0;
+
+    power_up();
+    send_standard_config(2048, 0);
+
+    bottom_field_hits();
+    row_start_hits();
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Directed partitions
   // ==========================================================================
 
@@ -2488,6 +2590,7 @@ module window_fetch_tb;
       "row_change_hits":  run_row_change_hits();
       "ahead_of_window":  run_ahead_of_window();
       "reset_phases":     run_reset_phases();
+      "window_hits":      run_window_hits();
       default:            finish_failed($sformatf("unknown run %s", test_name));
     endcase
   endtask
