@@ -16,6 +16,12 @@ set_max_delay 7.5 -ignore_clock_latency -from $reset_inputs
 # Hold is meaningless on an asynchronous assertion.
 set_false_path -hold -from $reset_inputs
 
+# The other domain samples each reset pin as data in two plain stages. An
+# arrival at its own clock's edge gives those paths a start, so that the
+# bound above governs them.
+set_input_delay 0 -clock core_clk   [get_ports core_rst_n]
+set_input_delay 0 -clock fabric_clk [get_ports fabric_rst_n]
+
 # ----------------------------------------------------------------------------
 # core_clk to fabric_clk
 # ----------------------------------------------------------------------------
