@@ -15,7 +15,7 @@ with nine SRAM macros and its own power grid. Signals are routed on Metal1 to
 Metal5, and the grid uses Metal5 and TopMetal1. TopMetal2 is left to the
 chip, which routes over the block on it and feeds the block's supplies from
 it. ``make handoff`` writes the block's views for the chip, listed in section
-7. The figures below are those of the routed layout of commit 893867b with
+7. The figures below are those of the routed layout of commit d0ff260 with
 extracted parasitics.
 
 2 Clocks and insertion delay
@@ -31,17 +31,17 @@ section 6 count from it.
 The insertion delays and skews below are measured from the clock pin to every
 register and SRAM clock pin, with the routed wires extracted and without the
 variation derates that the timing checks add, on the layout of commit
-893867b (``make clock_check``).
+d0ff260 (``make clock_check``).
 
 .. table:: Clock insertion delay
 
    ============ ======= ======= ========= ======== ============ ==================
    Clock        Corner  Sinks   Insertion Skew     Mean arrival SRAM clock pins
    ============ ======= ======= ========= ======== ============ ==================
-   core_clk     slow    11,947  2.084 ns  0.297 ns 1.929 ns     1.787 to 1.899 ns
-   core_clk     fast    11,947  1.099 ns  0.238 ns 0.940 ns     0.861 to 0.953 ns
-   fabric_clk   slow    544     1.496 ns  0.097 ns 1.471 ns     1.399 to 1.405 ns
-   fabric_clk   fast    544     0.721 ns  0.036 ns 0.713 ns     0.685 to 0.686 ns
+   core_clk     slow    11,947  2.317 ns  0.507 ns 1.964 ns     1.810 to 2.131 ns
+   core_clk     fast    11,947  1.188 ns  0.286 ns 0.974 ns     0.904 to 1.093 ns
+   fabric_clk   slow    544     1.671 ns  0.163 ns 1.616 ns     1.508 to 1.594 ns
+   fabric_clk   fast    544     0.817 ns  0.081 ns 0.785 ns     0.736 to 0.807 ns
    ============ ======= ======= ========= ======== ============ ==================
 
 The limits are 2.7 ns of insertion delay and 0.6 ns of skew in each domain at
@@ -202,11 +202,9 @@ On the north edge, from west to east, the pins lie as follows.
    m_axi_rdata[0]     input     Metal2 780.96  780.96
    m_axi_rdata[6]     input     Metal4 780.96  780.96
    m_axi_rdata[1]     input     Metal2 781.92  781.92
-   m_axi_rdata[3]     input     Metal4 781.92  781.92
-   m_axi_rdata[2]     input     Metal2 782.88  782.88
-   m_axi_rdata[7]     input     Metal4 782.88  782.88
-   m_axi_rdata[4]     input     Metal2 783.84  783.84
-   m_axi_rdata[5]     input     Metal4 783.84  783.84
+   m_axi_rdata[2:3]   input     Metal4 781.92  782.88
+   m_axi_rdata[5:4]   input     Metal2 782.88  783.84
+   m_axi_rdata[7]     input     Metal4 783.84  783.84
    m_axi_rdata[8]     input     Metal2 784.80  784.80
    m_axi_rdata[9]     input     Metal4 784.80  784.80
    m_axi_rdata[10]    input     Metal2 785.76  785.76
@@ -236,81 +234,82 @@ On the north edge, from west to east, the pins lie as follows.
    m_axi_rid[1]       input     Metal2 797.28  797.28
    m_axi_rid[2]       input     Metal4 797.28  797.28
    m_axi_rid[0]       input     Metal2 798.24  798.24
-   m_axi_araddr[22]   output    Metal2 1170.72 1170.72
-   m_axi_araddr[17]   output    Metal2 1174.56 1174.56
-   m_axi_arvalid      output    Metal2 1176.48 1176.48
-   m_axi_araddr[14]   output    Metal2 1177.44 1177.44
-   m_axi_araddr[9]    output    Metal2 1182.24 1182.24
-   m_axi_araddr[21]   output    Metal2 1210.08 1210.08
-   m_axi_araddr[16]   output    Metal2 1214.88 1214.88
-   m_axi_araddr[24]   output    Metal2 1217.76 1217.76
-   m_axi_araddr[7]    output    Metal2 1218.72 1218.72
-   m_axi_araddr[13]   output    Metal2 1223.52 1223.52
-   m_axi_araddr[27]   output    Metal4 1229.28 1229.28
-   m_axi_araddr[8]    output    Metal2 1229.28 1229.28
-   m_axi_araddr[26]   output    Metal2 1230.24 1230.24
-   m_axi_araddr[31]   output    Metal4 1230.24 1230.24
-   m_axi_araddr[25]   output    Metal2 1234.08 1234.08
-   m_axi_araddr[29]   output    Metal2 1236.00 1236.00
-   m_axi_araddr[15]   output    Metal2 1239.84 1239.84
-   m_axi_araddr[10]   output    Metal2 1240.80 1240.80
-   m_axi_araddr[12]   output    Metal2 1254.24 1254.24
-   m_axi_araddr[4]    output    Metal4 1254.24 1254.24
-   m_axi_araddr[19]   output    Metal2 1256.16 1256.16
-   m_axi_araddr[28]   output    Metal2 1259.04 1259.04
-   m_axi_araddr[18]   output    Metal2 1262.88 1262.88
-   m_axi_araddr[20]   output    Metal2 1263.84 1263.84
-   m_axi_araddr[23]   output    Metal4 1263.84 1263.84
-   m_axi_araddr[30]   output    Metal2 1267.68 1267.68
-   m_axi_araddr[5]    output    Metal2 1286.88 1286.88
-   m_axi_araddr[11]   output    Metal2 1298.40 1298.40
-   m_axi_araddr[3]    output    Metal2 1324.32 1324.32
-   m_axi_araddr[6]    output    Metal2 1336.80 1336.80
-   m_axi_arlen[0:1]   output    Metal2 1349.28 1357.92
-   m_axi_arready      input     Metal2 1389.60 1389.60
-   m_axi_rresp[0:1]   input     Metal2 1412.64 1413.60
-   m_axi_rready       output    Metal2 1491.36 1491.36
-   m_axi_arid[3]      output    Metal4 1492.32 1492.32
-   m_axi_rvalid       input     Metal2 1492.32 1492.32
-   m_axi_arcache[0]   output    Metal2 1493.28 1493.28
-   m_axi_arlen[2]     output    Metal4 1493.28 1493.28
-   m_axi_arid[1]      output    Metal2 1494.24 1494.24
-   m_axi_arlen[4]     output    Metal4 1494.24 1494.24
-   m_axi_arsize[1]    output    Metal4 1495.20 1495.20
-   m_axi_arsize[2]    output    Metal2 1495.20 1495.20
-   m_axi_araddr[0]    output    Metal2 1496.16 1496.16
-   m_axi_arid[0]      output    Metal4 1496.16 1496.16
-   m_axi_arid[2]      output    Metal4 1497.12 1497.12
-   m_axi_arsize[0]    output    Metal2 1497.12 1497.12
-   m_axi_araddr[2]    output    Metal4 1498.08 1498.08
-   m_axi_arlen[3]     output    Metal2 1498.08 1498.08
-   m_axi_araddr[1]    output    Metal4 1499.04 1499.04
-   m_axi_arlen[6]     output    Metal2 1499.04 1499.04
-   m_axi_arcache[1]   output    Metal2 1500.00 1500.00
-   m_axi_arlen[5]     output    Metal4 1500.00 1500.00
-   m_axi_arprot[1]    output    Metal2 1500.96 1500.96
-   m_axi_arprot[2]    output    Metal4 1500.96 1500.96
-   m_axi_arburst[0]   output    Metal4 1501.92 1501.92
-   m_axi_arcache[3:2] output    Metal2 1501.92 1502.88
-   m_axi_arlen[7]     output    Metal4 1502.88 1502.88
-   m_axi_arburst[1]   output    Metal4 1503.84 1503.84
-   m_axi_arprot[0]    output    Metal2 1503.84 1503.84
-   m_axi_rdata[32]    input     Metal2 1504.80 1504.80
-   m_axi_rdata[33]    input     Metal4 1504.80 1504.80
-   m_axi_rdata[34]    input     Metal2 1505.76 1505.76
-   m_axi_rdata[35]    input     Metal4 1505.76 1505.76
-   m_axi_rdata[36]    input     Metal2 1506.72 1506.72
-   m_axi_rdata[37]    input     Metal4 1506.72 1506.72
-   m_axi_rdata[38]    input     Metal2 1507.68 1507.68
-   m_axi_rdata[39]    input     Metal4 1507.68 1507.68
-   m_axi_rdata[40]    input     Metal2 1508.64 1508.64
-   m_axi_rdata[41]    input     Metal4 1508.64 1508.64
-   m_axi_rdata[42]    input     Metal2 1509.60 1509.60
-   m_axi_rdata[43]    input     Metal4 1509.60 1509.60
-   m_axi_rdata[44]    input     Metal2 1510.56 1510.56
-   m_axi_rdata[45]    input     Metal4 1510.56 1510.56
-   m_axi_rdata[46]    input     Metal2 1511.52 1511.52
-   m_axi_rdata[47]    input     Metal4 1511.52 1511.52
+   m_axi_araddr[30]   output    Metal2 1198.56 1198.56
+   m_axi_arlen[0]     output    Metal2 1286.88 1286.88
+   m_axi_arsize[0]    output    Metal2 1453.92 1453.92
+   m_axi_arburst[1]   output    Metal2 1476.00 1476.00
+   m_axi_araddr[2]    output    Metal4 1476.96 1476.96
+   m_axi_arsize[2]    output    Metal2 1476.96 1476.96
+   m_axi_arburst[0]   output    Metal2 1477.92 1477.92
+   m_axi_arid[3]      output    Metal4 1477.92 1477.92
+   m_axi_araddr[1]    output    Metal4 1478.88 1478.88
+   m_axi_arcache[1]   output    Metal2 1478.88 1478.88
+   m_axi_arid[0]      output    Metal4 1479.84 1479.84
+   m_axi_arlen[2]     output    Metal2 1479.84 1479.84
+   m_axi_arlen[4]     output    Metal4 1480.80 1480.80
+   m_axi_arlen[5]     output    Metal2 1480.80 1480.80
+   m_axi_arprot[0]    output    Metal2 1481.76 1481.76
+   m_axi_arprot[1]    output    Metal4 1481.76 1481.76
+   m_axi_araddr[17]   output    Metal2 1482.72 1482.72
+   m_axi_araddr[18]   output    Metal4 1482.72 1482.72
+   m_axi_araddr[0]    output    Metal4 1483.68 1483.68
+   m_axi_arid[2]      output    Metal2 1483.68 1483.68
+   m_axi_araddr[14]   output    Metal4 1484.64 1484.64
+   m_axi_arlen[3]     output    Metal2 1484.64 1484.64
+   m_axi_arcache[0]   output    Metal2 1485.60 1485.60
+   m_axi_arsize[1]    output    Metal4 1485.60 1485.60
+   m_axi_araddr[26]   output    Metal4 1486.56 1486.56
+   m_axi_araddr[28]   output    Metal2 1486.56 1486.56
+   m_axi_araddr[13]   output    Metal2 1487.52 1487.52
+   m_axi_araddr[21]   output    Metal4 1487.52 1487.52
+   m_axi_araddr[16]   output    Metal4 1488.48 1488.48
+   m_axi_arcache[2]   output    Metal2 1488.48 1488.48
+   m_axi_araddr[19]   output    Metal4 1489.44 1489.44
+   m_axi_araddr[31]   output    Metal2 1489.44 1489.44
+   m_axi_araddr[9]    output    Metal4 1490.40 1490.40
+   m_axi_arid[1]      output    Metal2 1490.40 1490.40
+   m_axi_araddr[6]    output    Metal2 1491.36 1491.36
+   m_axi_arcache[3]   output    Metal4 1491.36 1491.36
+   m_axi_araddr[12]   output    Metal4 1492.32 1492.32
+   m_axi_arlen[6]     output    Metal2 1492.32 1492.32
+   m_axi_araddr[11]   output    Metal2 1493.28 1493.28
+   m_axi_araddr[25]   output    Metal4 1493.28 1493.28
+   m_axi_araddr[22]   output    Metal2 1494.24 1494.24
+   m_axi_araddr[24]   output    Metal4 1494.24 1494.24
+   m_axi_araddr[10]   output    Metal2 1495.20 1495.20
+   m_axi_araddr[23]   output    Metal4 1495.20 1495.20
+   m_axi_araddr[5]    output    Metal4 1496.16 1496.16
+   m_axi_araddr[7]    output    Metal2 1496.16 1496.16
+   m_axi_araddr[20]   output    Metal2 1497.12 1497.12
+   m_axi_araddr[8]    output    Metal4 1497.12 1497.12
+   m_axi_araddr[27]   output    Metal4 1498.08 1498.08
+   m_axi_araddr[29]   output    Metal2 1498.08 1498.08
+   m_axi_araddr[15]   output    Metal2 1499.04 1499.04
+   m_axi_araddr[4]    output    Metal4 1499.04 1499.04
+   m_axi_arlen[1]     output    Metal2 1500.00 1500.00
+   m_axi_arprot[2]    output    Metal4 1500.00 1500.00
+   m_axi_arlen[7]     output    Metal2 1500.96 1500.96
+   m_axi_arready      input     Metal4 1500.96 1500.96
+   m_axi_arvalid      output    Metal2 1501.92 1501.92
+   m_axi_rdata[33]    input     Metal4 1501.92 1501.92
+   m_axi_rdata[32]    input     Metal2 1502.88 1502.88
+   m_axi_rdata[34]    input     Metal4 1502.88 1502.88
+   m_axi_rdata[35]    input     Metal2 1503.84 1503.84
+   m_axi_rdata[36]    input     Metal4 1503.84 1503.84
+   m_axi_araddr[3]    output    Metal2 1504.80 1504.80
+   m_axi_rdata[37]    input     Metal4 1504.80 1504.80
+   m_axi_rdata[38]    input     Metal2 1505.76 1505.76
+   m_axi_rdata[39]    input     Metal4 1505.76 1505.76
+   m_axi_rdata[40]    input     Metal2 1506.72 1506.72
+   m_axi_rdata[41]    input     Metal4 1506.72 1506.72
+   m_axi_rdata[42]    input     Metal2 1507.68 1507.68
+   m_axi_rdata[43]    input     Metal4 1507.68 1507.68
+   m_axi_rdata[44]    input     Metal2 1508.64 1508.64
+   m_axi_rdata[45:46] input     Metal4 1508.64 1509.60
+   m_axi_rready       output    Metal2 1509.60 1509.60
+   m_axi_rdata[47]    input     Metal2 1510.56 1510.56
+   m_axi_rresp[0:1]   input     Metal4 1510.56 1511.52
+   m_axi_rvalid       input     Metal2 1511.52 1511.52
    m_axi_rdata[48]    input     Metal2 1512.48 1512.48
    m_axi_rdata[49]    input     Metal4 1512.48 1512.48
    m_axi_rdata[50]    input     Metal2 1513.44 1513.44
@@ -323,8 +322,9 @@ On the north edge, from west to east, the pins lie as follows.
    m_axi_rdata[57]    input     Metal4 1516.32 1516.32
    m_axi_rdata[59]    input     Metal2 1517.28 1517.28
    m_axi_rdata[60]    input     Metal4 1517.28 1517.28
-   m_axi_rdata[58]    input     Metal4 1518.24 1518.24
-   m_axi_rdata[61:62] input     Metal2 1518.24 1519.20
+   m_axi_rdata[58]    input     Metal2 1518.24 1518.24
+   m_axi_rdata[61]    input     Metal4 1518.24 1518.24
+   m_axi_rdata[62]    input     Metal2 1519.20 1519.20
    m_axi_rdata[63]    input     Metal4 1519.20 1519.20
    ================== ========= ====== ======= =======
 
@@ -335,282 +335,281 @@ On the east edge, from south to north, the pins lie as follows.
    ================= ========= ====== ======= =======
    Pins              Direction Layer  From um To um
    ================= ========= ====== ======= =======
-   pix_data[193]     output    Metal3 1087.38 1087.38
-   pix_data[195:196] output    Metal3 1088.22 1089.06
-   pix_data[227]     output    Metal3 1094.10 1094.10
-   pix_data[199]     output    Metal3 1094.94 1094.94
-   pix_data[192]     output    Metal3 1096.62 1096.62
-   pix_data[231]     output    Metal3 1101.66 1101.66
-   pix_data[154]     output    Metal3 1106.70 1106.70
-   pix_tag[0]        output    Metal3 1110.06 1110.06
-   pix_data[229]     output    Metal3 1110.90 1110.90
-   pix_data[226]     output    Metal3 1119.30 1119.30
-   pix_tag[1]        output    Metal3 1120.14 1120.14
-   pix_data[210]     output    Metal3 1123.50 1123.50
-   pix_data[225]     output    Metal3 1129.38 1129.38
-   pix_tag[2]        output    Metal3 1131.06 1131.06
-   pix_data[224]     output    Metal3 1140.30 1140.30
-   pix_tag[3:4]      output    Metal3 1141.14 1148.70
-   pix_data[234]     output    Metal3 1149.54 1149.54
-   pix_data[216]     output    Metal3 1157.10 1157.10
-   pix_tag[5]        output    Metal3 1159.62 1159.62
-   pix_data[236]     output    Metal3 1164.66 1164.66
-   pix_data[172]     output    Metal3 1170.54 1170.54
-   pix_tag[6]        output    Metal3 1175.58 1175.58
-   pix_data[206]     output    Metal3 1178.10 1178.10
-   pix_data[188]     output    Metal3 1186.50 1186.50
-   pix_tag[7]        output    Metal5 1186.50 1186.50
-   pix_data[170]     output    Metal3 1194.06 1194.06
-   pix_data[237]     output    Metal3 1199.94 1199.94
-   pix_data[219]     output    Metal3 1209.18 1209.18
-   pix_data[200]     output    Metal3 1213.38 1213.38
-   pix_data[180]     output    Metal3 1215.90 1215.90
-   pix_data[186]     output    Metal5 1216.74 1216.74
-   pix_data[215]     output    Metal3 1216.74 1216.74
-   pix_data[191]     output    Metal5 1217.58 1217.58
-   pix_data[208]     output    Metal3 1217.58 1217.58
-   pix_data[168]     output    Metal3 1218.42 1218.42
-   pix_data[187]     output    Metal5 1218.42 1218.42
-   pix_data[183]     output    Metal3 1219.26 1219.26
-   pix_data[190]     output    Metal5 1219.26 1219.26
-   pix_data[214]     output    Metal5 1220.10 1220.10
-   pix_data[218]     output    Metal3 1220.10 1220.10
-   pix_data[181]     output    Metal5 1220.94 1220.94
-   pix_data[201]     output    Metal3 1220.94 1220.94
-   pix_data[221]     output    Metal3 1221.78 1221.78
-   pix_data[235]     output    Metal5 1221.78 1221.78
-   pix_data[240]     output    Metal3 1222.62 1222.62
-   pix_data[244]     output    Metal5 1222.62 1222.62
-   pix_data[228]     output    Metal3 1223.46 1223.46
-   pix_tag[15]       output    Metal5 1223.46 1223.46
-   pix_data[185]     output    Metal3 1224.30 1224.30
-   pix_tag[17]       output    Metal5 1224.30 1224.30
-   pix_ready         input     Metal3 1225.14 1225.14
-   pix_valid         output    Metal5 1225.14 1225.14
-   pix_tag[13]       output    Metal3 1225.98 1225.98
-   pix_tag[19]       output    Metal5 1225.98 1225.98
-   pix_data[230]     output    Metal5 1226.82 1226.82
-   pix_tag[11]       output    Metal3 1226.82 1226.82
-   pix_data[163]     output    Metal5 1227.66 1227.66
-   pix_tag[10]       output    Metal3 1227.66 1227.66
-   pix_tag[12]       output    Metal5 1228.50 1228.50
-   pix_tag[9]        output    Metal3 1228.50 1228.50
-   pix_tag[14]       output    Metal3 1229.34 1229.34
-   pix_tag[16]       output    Metal5 1229.34 1229.34
+   pix_data[154]     output    Metal3 60.06   60.06
+   pix_data[23]      output    Metal5 60.06   60.06
+   pix_data[106]     output    Metal3 60.90   60.90
+   pix_data[111]     output    Metal5 60.90   60.90
+   pix_data[200]     output    Metal3 61.74   61.74
+   pix_data[205]     output    Metal5 61.74   61.74
+   pix_data[222]     output    Metal3 62.58   62.58
+   pix_data[223]     output    Metal5 62.58   62.58
+   pix_data[252]     output    Metal3 63.42   63.42
+   pix_data[26]      output    Metal5 63.42   63.42
+   pix_data[30]      output    Metal3 64.26   64.26
+   pix_data[51]      output    Metal5 64.26   64.26
+   pix_data[83]      output    Metal3 65.10   65.10
+   pix_data[93]      output    Metal5 65.10   65.10
+   pix_data[95]      output    Metal3 65.94   65.94
+   pix_data[96]      output    Metal5 65.94   65.94
+   pix_data[197]     output    Metal5 66.78   66.78
+   pix_data[97]      output    Metal3 66.78   66.78
+   pix_data[12]      output    Metal5 67.62   67.62
+   pix_data[199]     output    Metal3 67.62   67.62
+   pix_data[102]     output    Metal5 68.46   68.46
+   pix_data[153]     output    Metal3 68.46   68.46
+   pix_data[128]     output    Metal5 69.30   69.30
+   pix_data[230]     output    Metal3 69.30   69.30
+   pix_data[196]     output    Metal3 70.14   70.14
+   pix_data[218]     output    Metal5 70.14   70.14
+   pix_data[210]     output    Metal5 70.98   70.98
+   pix_data[233]     output    Metal3 70.98   70.98
+   pix_data[238]     output    Metal5 71.82   71.82
+   pix_data[239]     output    Metal3 71.82   71.82
+   pix_data[16]      output    Metal5 72.66   72.66
+   pix_data[215]     output    Metal3 72.66   72.66
+   pix_data[150]     output    Metal3 73.50   73.50
+   pix_data[94]      output    Metal5 73.50   73.50
+   pix_data[204]     output    Metal3 74.34   74.34
+   pix_data[33]      output    Metal5 74.34   74.34
+   pix_data[202]     output    Metal3 75.18   75.18
+   pix_data[207]     output    Metal5 75.18   75.18
+   pix_data[152]     output    Metal5 76.02   76.02
+   pix_data[15]      output    Metal3 76.02   76.02
+   pix_data[100]     output    Metal5 76.86   76.86
+   pix_data[109]     output    Metal3 76.86   76.86
+   pix_data[1]       output    Metal5 77.70   77.70
+   pix_data[206]     output    Metal3 77.70   77.70
+   pix_data[108]     output    Metal3 78.54   78.54
+   pix_data[228]     output    Metal5 78.54   78.54
+   pix_data[192]     output    Metal5 79.38   79.38
+   pix_data[236]     output    Metal3 79.38   79.38
+   pix_data[114]     output    Metal3 80.22   80.22
+   pix_data[221]     output    Metal5 80.22   80.22
+   pix_data[193]     output    Metal3 81.06   81.06
+   pix_data[209]     output    Metal5 81.06   81.06
+   pix_data[227]     output    Metal5 81.90   81.90
+   pix_data[253]     output    Metal3 81.90   81.90
+   pix_data[187]     output    Metal5 82.74   82.74
+   pix_data[8]       output    Metal3 82.74   82.74
+   pix_data[104]     output    Metal5 83.58   83.58
+   pix_data[99]      output    Metal3 83.58   83.58
+   pix_data[226]     output    Metal5 84.42   84.42
+   pix_data[89]      output    Metal3 84.42   84.42
+   pix_data[255]     output    Metal5 85.26   85.26
+   pix_data[82]      output    Metal3 85.26   85.26
+   pix_data[171]     output    Metal5 86.10   86.10
+   pix_data[88]      output    Metal3 86.10   86.10
+   pix_data[147]     output    Metal5 86.94   86.94
+   pix_data[35]      output    Metal3 86.94   86.94
+   pix_data[219]     output    Metal3 87.78   87.78
+   pix_data[6]       output    Metal5 87.78   87.78
+   pix_data[180]     output    Metal5 88.62   88.62
+   pix_data[213]     output    Metal3 88.62   88.62
+   pix_data[176]     output    Metal5 89.46   89.46
+   pix_data[25]      output    Metal3 89.46   89.46
+   pix_data[173]     output    Metal5 90.30   90.30
+   pix_data[203]     output    Metal3 90.30   90.30
+   pix_data[140]     output    Metal3 91.14   91.14
+   pix_data[79]      output    Metal5 91.14   91.14
+   pix_data[138]     output    Metal5 91.98   91.98
+   pix_data[24]      output    Metal3 91.98   91.98
+   pix_data[0]       output    Metal3 92.82   92.82
+   pix_data[49]      output    Metal5 92.82   92.82
+   pix_data[214]     output    Metal5 93.66   93.66
+   pix_data[52]      output    Metal3 93.66   93.66
+   pix_data[142]     output    Metal3 94.50   94.50
+   pix_data[90]      output    Metal5 94.50   94.50
+   pix_data[143]     output    Metal3 95.34   95.34
+   pix_data[237]     output    Metal5 95.34   95.34
+   pix_data[149]     output    Metal5 96.18   96.18
+   pix_data[191]     output    Metal3 96.18   96.18
+   pix_data[235]     output    Metal3 97.02   97.02
+   pix_data[36]      output    Metal5 97.02   97.02
+   pix_data[139]     output    Metal3 97.86   97.86
+   pix_data[229]     output    Metal5 97.86   97.86
+   pix_data[136]     output    Metal3 98.70   98.70
+   pix_data[184]     output    Metal5 98.70   98.70
+   pix_data[177]     output    Metal5 99.54   99.54
+   pix_data[39]      output    Metal3 99.54   99.54
+   pix_data[195]     output    Metal5 100.38  100.38
+   pix_data[9]       output    Metal3 100.38  100.38
+   pix_data[107]     output    Metal5 101.22  101.22
+   pix_data[27]      output    Metal3 101.22  101.22
+   pix_data[220]     output    Metal3 102.06  102.06
+   pix_data[80]      output    Metal5 102.06  102.06
+   pix_data[216]     output    Metal3 102.90  102.90
+   pix_data[217]     output    Metal5 102.90  102.90
+   pix_data[201]     output    Metal5 103.74  103.74
+   pix_data[73]      output    Metal3 103.74  103.74
+   pix_data[103]     output    Metal5 104.58  104.58
+   pix_data[125]     output    Metal3 104.58  104.58
+   pix_data[151]     output    Metal5 105.42  105.42
+   pix_data[231]     output    Metal3 105.42  105.42
+   pix_data[74]      output    Metal3 106.26  106.26
+   pix_data[86]      output    Metal5 106.26  106.26
+   pix_data[211]     output    Metal3 107.10  107.10
+   pix_data[98]      output    Metal5 107.10  107.10
+   pix_data[14]      output    Metal5 107.94  107.94
+   pix_data[92]      output    Metal3 107.94  107.94
+   pix_data[21]      output    Metal5 108.78  108.78
+   pix_data[68]      output    Metal3 108.78  108.78
+   pix_data[13]      output    Metal5 109.62  109.62
+   pix_data[148]     output    Metal3 109.62  109.62
+   pix_data[126]     output    Metal3 110.46  110.46
+   pix_data[71]      output    Metal5 110.46  110.46
+   pix_data[164]     output    Metal3 111.30  111.30
+   pix_data[81]      output    Metal5 111.30  111.30
+   pix_data[119]     output    Metal5 112.14  112.14
+   pix_data[28]      output    Metal3 112.14  112.14
+   pix_data[158]     output    Metal3 112.98  112.98
+   pix_data[32]      output    Metal5 112.98  112.98
+   pix_data[170]     output    Metal3 113.82  113.82
+   pix_data[37]      output    Metal5 113.82  113.82
+   pix_data[20]      output    Metal3 114.66  114.66
+   pix_data[43]      output    Metal5 114.66  114.66
+   pix_data[127]     output    Metal3 115.50  115.50
+   pix_data[76]      output    Metal5 115.50  115.50
+   pix_data[165]     output    Metal3 116.34  116.34
+   pix_data[34]      output    Metal5 116.34  116.34
+   pix_data[53]      output    Metal5 117.18  117.18
+   pix_data[55]      output    Metal3 117.18  117.18
+   pix_data[101]     output    Metal3 118.02  118.02
+   pix_data[241]     output    Metal5 118.02  118.02
+   pix_data[105]     output    Metal3 118.86  118.86
+   pix_data[85]      output    Metal5 118.86  118.86
+   pix_data[17]      output    Metal3 119.70  119.70
+   pix_data[212]     output    Metal5 119.70  119.70
+   pix_data[123]     output    Metal3 120.54  120.54
+   pix_data[208]     output    Metal5 120.54  120.54
+   pix_data[161]     output    Metal3 121.38  121.38
+   pix_data[66]      output    Metal5 121.38  121.38
+   pix_data[141]     output    Metal3 122.22  122.22
+   pix_data[38]      output    Metal5 122.22  122.22
+   pix_data[47]      output    Metal5 123.06  123.06
+   pix_data[87]      output    Metal3 123.06  123.06
+   pix_data[144]     output    Metal5 123.90  123.90
+   pix_data[91]      output    Metal3 123.90  123.90
+   pix_data[155]     output    Metal3 124.74  124.74
+   pix_data[77]      output    Metal5 124.74  124.74
+   pix_data[115]     output    Metal3 125.58  125.58
+   pix_data[22]      output    Metal5 125.58  125.58
+   pix_data[42]      output    Metal3 126.42  126.42
+   pix_data[69]      output    Metal5 126.42  126.42
+   pix_data[166]     output    Metal5 127.26  127.26
+   pix_data[48]      output    Metal3 127.26  127.26
+   pix_data[163]     output    Metal5 128.10  128.10
+   pix_data[167]     output    Metal3 128.10  128.10
+   pix_data[224]     output    Metal3 128.94  128.94
+   pix_data[159]     output    Metal3 148.26  148.26
+   pix_data[11]      output    Metal3 154.98  154.98
+   pix_data[160]     output    Metal3 184.38  184.38
+   pix_data[248]     output    Metal3 230.58  230.58
+   pix_data[7]       output    Metal5 230.58  230.58
+   pix_data[145]     output    Metal5 231.42  231.42
+   pix_data[4]       output    Metal3 231.42  231.42
+   pix_data[146]     output    Metal3 232.26  232.26
+   pix_data[194]     output    Metal5 232.26  232.26
+   pix_data[232]     output    Metal3 233.10  233.10
+   pix_data[250]     output    Metal5 233.10  233.10
+   pix_data[137]     output    Metal3 233.94  233.94
+   pix_data[246]     output    Metal5 233.94  233.94
+   pix_data[135]     output    Metal3 234.78  234.78
+   pix_data[179]     output    Metal5 234.78  234.78
+   pix_data[198]     output    Metal5 235.62  235.62
+   pix_data[31]      output    Metal3 235.62  235.62
+   pix_data[10]      output    Metal3 236.46  236.46
+   pix_data[29]      output    Metal5 236.46  236.46
+   pix_data[234]     output    Metal5 237.30  237.30
+   pix_tag[8]        output    Metal3 237.30  237.30
+   pix_data[190]     output    Metal5 238.14  238.14
+   pix_data[225]     output    Metal3 238.14  238.14
+   pix_data[249]     output    Metal5 238.98  238.98
+   pix_data[2]       output    Metal3 238.98  238.98
+   pix_data[178]     output    Metal5 239.82  239.82
+   pix_data[183]     output    Metal3 239.82  239.82
+   pix_data[129]     output    Metal3 240.66  240.66
+   pix_data[243:242] output    Metal5 240.66  241.50
+   pix_data[254]     output    Metal3 241.50  241.50
+   pix_data[157]     output    Metal3 242.34  242.34
+   pix_data[168]     output    Metal5 242.34  242.34
+   pix_data[181]     output    Metal5 243.18  243.18
+   pix_data[3]       output    Metal3 243.18  243.18
+   pix_data[110]     output    Metal3 244.02  244.02
+   pix_data[131]     output    Metal5 244.02  244.02
+   pix_data[132]     output    Metal3 244.86  244.86
+   pix_data[182]     output    Metal5 244.86  244.86
+   pix_data[134]     output    Metal5 245.70  245.70
+   pix_data[240]     output    Metal3 245.70  245.70
+   pix_data[120]     output    Metal5 246.54  246.54
+   pix_data[251]     output    Metal3 246.54  246.54
+   pix_data[130]     output    Metal3 247.38  247.38
+   pix_data[5]       output    Metal5 247.38  247.38
+   pix_data[133]     output    Metal5 248.22  248.22
+   pix_data[162]     output    Metal3 248.22  248.22
+   pix_data[18]      output    Metal3 249.06  249.06
+   pix_data[19]      output    Metal5 249.06  249.06
+   pix_data[172]     output    Metal5 249.90  249.90
+   pix_data[247]     output    Metal3 249.90  249.90
+   pix_data[156]     output    Metal5 250.74  250.74
+   pix_data[244]     output    Metal3 250.74  250.74
+   pix_data[169]     output    Metal3 251.58  251.58
+   pix_data[186]     output    Metal5 251.58  251.58
+   pix_data[188]     output    Metal3 253.26  253.26
+   pix_data[185]     output    Metal3 254.10  254.10
+   pix_data[174]     output    Metal5 257.46  257.46
+   pix_data[245]     output    Metal3 257.46  257.46
+   pix_data[189]     output    Metal3 258.30  258.30
+   pix_data[175]     output    Metal3 265.86  265.86
+   pix_data[84]      output    Metal3 318.78  318.78
+   pix_data[78]      output    Metal3 351.54  351.54
+   pix_data[65]      output    Metal3 362.46  362.46
+   pix_data[121]     output    Metal3 374.22  374.22
+   pix_data[41]      output    Metal3 385.98  385.98
+   pix_data[122]     output    Metal3 394.38  394.38
+   pix_data[62:61]   output    Metal3 403.62  417.06
+   pix_data[118]     output    Metal3 426.30  426.30
+   pix_data[56]      output    Metal3 432.18  432.18
+   pix_data[124]     output    Metal3 441.42  441.42
+   pix_data[60]      output    Metal3 449.82  449.82
+   pix_data[40]      output    Metal3 459.90  459.90
+   pix_data[45]      output    Metal3 469.14  469.14
+   pix_data[59]      output    Metal3 479.22  479.22
+   pix_data[64]      output    Metal3 488.46  488.46
+   pix_data[117]     output    Metal3 495.18  495.18
+   pix_data[75]      output    Metal3 501.90  501.90
+   pix_data[113]     output    Metal3 511.14  511.14
+   pix_data[70]      output    Metal3 515.34  515.34
+   pix_data[112]     output    Metal3 526.26  526.26
+   pix_data[46]      output    Metal3 531.30  531.30
+   pix_data[54]      output    Metal3 539.70  539.70
+   pix_data[44]      output    Metal3 545.58  545.58
+   pix_data[116]     output    Metal3 553.14  553.14
+   pix_data[57]      output    Metal3 554.82  554.82
+   pix_data[67]      output    Metal5 564.90  564.90
+   pix_data[72]      output    Metal3 564.90  564.90
+   pix_data[50]      output    Metal3 577.50  577.50
+   pix_data[63]      output    Metal3 578.34  578.34
+   pix_data[58]      output    Metal3 580.86  580.86
+   pix_tag[17]       output    Metal3 1198.26 1198.26
+   pix_valid         output    Metal3 1199.94 1199.94
+   pix_ready         input     Metal3 1203.30 1203.30
+   pix_tag[10]       output    Metal3 1207.50 1207.50
+   pix_tag[12:11]    output    Metal3 1215.06 1220.94
    pix_tag[18]       output    Metal3 1230.18 1230.18
-   pix_tag[8]        output    Metal5 1230.18 1230.18
-   pix_data[164]     output    Metal5 1231.02 1231.02
-   pix_data[239]     output    Metal3 1231.02 1231.02
-   pix_data[155]     output    Metal5 1231.86 1231.86
-   pix_data[198]     output    Metal3 1231.86 1231.86
-   pix_data[145]     output    Metal3 1232.70 1232.70
-   pix_data[159]     output    Metal5 1232.70 1232.70
-   pix_data[150]     output    Metal5 1233.54 1233.54
-   pix_data[158]     output    Metal3 1233.54 1233.54
-   pix_data[136]     output    Metal3 1234.38 1234.38
-   pix_data[165]     output    Metal5 1234.38 1234.38
-   pix_data[144]     output    Metal3 1235.22 1235.22
-   pix_data[156]     output    Metal5 1235.22 1235.22
-   pix_data[146]     output    Metal5 1236.06 1236.06
-   pix_data[184]     output    Metal3 1236.06 1236.06
-   pix_data[189]     output    Metal5 1236.90 1236.90
-   pix_data[250]     output    Metal3 1236.90 1236.90
-   pix_data[135]     output    Metal3 1237.74 1237.74
-   pix_data[238]     output    Metal5 1237.74 1237.74
-   pix_data[137]     output    Metal5 1238.58 1238.58
-   pix_data[222]     output    Metal3 1238.58 1238.58
-   pix_data[174]     output    Metal5 1239.42 1239.42
-   pix_data[233]     output    Metal3 1239.42 1239.42
-   pix_data[149]     output    Metal5 1240.26 1240.26
-   pix_data[157]     output    Metal3 1240.26 1240.26
-   pix_data[178]     output    Metal3 1241.10 1241.10
-   pix_data[197]     output    Metal5 1241.10 1241.10
-   pix_data[152]     output    Metal3 1241.94 1241.94
-   pix_data[162]     output    Metal5 1241.94 1241.94
-   pix_data[142]     output    Metal3 1242.78 1242.78
-   pix_data[194]     output    Metal5 1242.78 1242.78
-   pix_data[160]     output    Metal5 1243.62 1243.62
-   pix_data[169]     output    Metal3 1243.62 1243.62
-   pix_data[143]     output    Metal5 1244.46 1244.46
-   pix_data[203]     output    Metal3 1244.46 1244.46
-   pix_data[167]     output    Metal5 1245.30 1245.30
-   pix_data[246]     output    Metal3 1245.30 1245.30
-   pix_data[207]     output    Metal5 1246.14 1246.14
-   pix_data[213]     output    Metal3 1246.14 1246.14
-   pix_data[175]     output    Metal5 1246.98 1246.98
-   pix_data[217]     output    Metal3 1246.98 1246.98
-   pix_data[211]     output    Metal5 1247.82 1247.82
-   pix_data[255]     output    Metal3 1247.82 1247.82
-   pix_data[166]     output    Metal5 1248.66 1248.66
-   pix_data[232]     output    Metal3 1248.66 1248.66
-   pix_data[139]     output    Metal5 1249.50 1249.50
-   pix_data[245]     output    Metal3 1249.50 1249.50
-   pix_data[147]     output    Metal5 1250.34 1250.34
-   pix_data[202]     output    Metal3 1250.34 1250.34
-   pix_data[141]     output    Metal5 1251.18 1251.18
-   pix_data[161]     output    Metal3 1251.18 1251.18
-   pix_data[153]     output    Metal5 1252.02 1252.02
-   pix_data[179]     output    Metal3 1252.02 1252.02
-   pix_data[173]     output    Metal3 1252.86 1252.86
-   pix_data[220]     output    Metal5 1252.86 1252.86
-   pix_data[148]     output    Metal3 1253.70 1253.70
-   pix_data[209]     output    Metal5 1253.70 1253.70
-   pix_data[134]     output    Metal3 1254.54 1254.54
-   pix_data[177]     output    Metal5 1254.54 1254.54
-   pix_data[241]     output    Metal5 1255.38 1255.38
-   pix_data[247]     output    Metal3 1255.38 1255.38
-   pix_data[130]     output    Metal3 1256.22 1256.22
-   pix_data[223]     output    Metal5 1256.22 1256.22
-   pix_data[133]     output    Metal3 1257.06 1257.06
-   pix_data[252]     output    Metal5 1257.06 1257.06
-   pix_data[171]     output    Metal3 1257.90 1257.90
-   pix_data[176]     output    Metal5 1257.90 1257.90
-   pix_data[182]     output    Metal5 1258.74 1258.74
-   pix_data[254]     output    Metal3 1258.74 1258.74
-   pix_data[132]     output    Metal5 1259.58 1259.58
-   pix_data[212]     output    Metal3 1259.58 1259.58
-   pix_data[128]     output    Metal3 1260.42 1260.42
-   pix_data[204]     output    Metal5 1260.42 1260.42
-   pix_data[140]     output    Metal5 1261.26 1261.26
-   pix_data[151]     output    Metal3 1261.26 1261.26
-   pix_data[129]     output    Metal3 1262.10 1262.10
-   pix_data[205]     output    Metal5 1262.10 1262.10
-   pix_data[138]     output    Metal5 1262.94 1262.94
-   pix_data[248]     output    Metal3 1262.94 1262.94
-   pix_data[131]     output    Metal3 1263.78 1263.78
-   pix_data[253]     output    Metal5 1263.78 1263.78
-   pix_data[243]     output    Metal3 1264.62 1264.62
-   pix_data[249]     output    Metal5 1264.62 1264.62
-   pix_data[242]     output    Metal5 1265.46 1265.46
-   pix_data[251]     output    Metal3 1265.46 1265.46
-   pix_data[103]     output    Metal5 1266.30 1266.30
-   pix_data[74]      output    Metal3 1266.30 1266.30
-   pix_data[24]      output    Metal3 1267.14 1267.14
-   pix_data[58]      output    Metal5 1267.14 1267.14
-   pix_data[17]      output    Metal5 1267.98 1267.98
-   pix_data[82]      output    Metal3 1267.98 1267.98
-   pix_data[30]      output    Metal3 1268.82 1268.82
-   pix_data[44]      output    Metal5 1268.82 1268.82
-   pix_data[36]      output    Metal5 1269.66 1269.66
-   pix_data[97]      output    Metal3 1269.66 1269.66
-   pix_data[68]      output    Metal5 1270.50 1270.50
-   pix_data[96]      output    Metal3 1270.50 1270.50
-   pix_data[28]      output    Metal5 1271.34 1271.34
-   pix_data[6]       output    Metal3 1271.34 1271.34
-   pix_data[50]      output    Metal3 1272.18 1272.18
-   pix_data[70]      output    Metal5 1272.18 1272.18
-   pix_data[14]      output    Metal5 1273.02 1273.02
-   pix_data[32]      output    Metal3 1273.02 1273.02
-   pix_data[41]      output    Metal5 1273.86 1273.86
-   pix_data[63]      output    Metal3 1273.86 1273.86
-   pix_data[108]     output    Metal5 1274.70 1274.70
-   pix_data[73]      output    Metal3 1274.70 1274.70
-   pix_data[12]      output    Metal3 1275.54 1275.54
-   pix_data[21]      output    Metal5 1275.54 1275.54
-   pix_data[101]     output    Metal3 1276.38 1276.38
-   pix_data[34]      output    Metal5 1276.38 1276.38
-   pix_data[0]       output    Metal3 1277.22 1277.22
-   pix_data[100]     output    Metal5 1277.22 1277.22
-   pix_data[37]      output    Metal3 1278.06 1278.06
-   pix_data[79]      output    Metal5 1278.06 1278.06
-   pix_data[26]      output    Metal3 1278.90 1278.90
-   pix_data[9]       output    Metal5 1278.90 1278.90
-   pix_data[25]      output    Metal3 1279.74 1279.74
-   pix_data[98]      output    Metal5 1279.74 1279.74
-   pix_data[109]     output    Metal5 1280.58 1280.58
-   pix_data[16]      output    Metal3 1280.58 1280.58
-   pix_data[10]      output    Metal5 1281.42 1281.42
-   pix_data[66]      output    Metal3 1281.42 1281.42
-   pix_data[122]     output    Metal5 1282.26 1282.26
-   pix_data[20]      output    Metal3 1282.26 1282.26
-   pix_data[31]      output    Metal3 1283.10 1283.10
-   pix_data[78]      output    Metal5 1283.10 1283.10
-   pix_data[1]       output    Metal3 1283.94 1283.94
-   pix_data[59]      output    Metal5 1283.94 1283.94
-   pix_data[13]      output    Metal3 1284.78 1284.78
-   pix_data[2]       output    Metal5 1284.78 1284.78
-   pix_data[23]      output    Metal3 1285.62 1285.62
-   pix_data[43]      output    Metal5 1285.62 1285.62
-   pix_data[116]     output    Metal3 1286.46 1286.46
-   pix_data[42]      output    Metal5 1286.46 1286.46
-   pix_data[33]      output    Metal5 1287.30 1287.30
-   pix_data[5]       output    Metal3 1287.30 1287.30
-   pix_data[110]     output    Metal3 1288.14 1288.14
-   pix_data[71]      output    Metal5 1288.14 1288.14
-   pix_data[121]     output    Metal5 1288.98 1288.98
-   pix_data[29]      output    Metal3 1288.98 1288.98
-   pix_data[102]     output    Metal3 1289.82 1289.82
-   pix_data[38]      output    Metal5 1289.82 1289.82
-   pix_data[15]      output    Metal3 1290.66 1290.66
-   pix_data[8]       output    Metal5 1290.66 1290.66
-   pix_data[22]      output    Metal3 1291.50 1291.50
-   pix_data[47]      output    Metal5 1291.50 1291.50
-   pix_data[11]      output    Metal5 1292.34 1292.34
-   pix_data[124]     output    Metal3 1292.34 1292.34
-   pix_data[64]      output    Metal5 1293.18 1293.18
-   pix_data[86]      output    Metal3 1293.18 1293.18
-   pix_data[65]      output    Metal3 1294.02 1294.02
-   pix_data[7]       output    Metal5 1294.02 1294.02
-   pix_data[75]      output    Metal5 1294.86 1294.86
-   pix_data[95]      output    Metal3 1294.86 1294.86
-   pix_data[106]     output    Metal3 1295.70 1295.70
-   pix_data[87]      output    Metal5 1295.70 1295.70
-   pix_data[18]      output    Metal5 1296.54 1296.54
-   pix_data[35]      output    Metal3 1296.54 1296.54
-   pix_data[119]     output    Metal5 1297.38 1297.38
-   pix_data[60]      output    Metal3 1297.38 1297.38
-   pix_data[120]     output    Metal5 1298.22 1298.22
-   pix_data[4]       output    Metal3 1298.22 1298.22
-   pix_data[62]      output    Metal5 1299.06 1299.06
-   pix_data[69]      output    Metal3 1299.06 1299.06
-   pix_data[46]      output    Metal5 1299.90 1299.90
-   pix_data[99]      output    Metal3 1299.90 1299.90
-   pix_data[27]      output    Metal5 1300.74 1300.74
-   pix_data[93]      output    Metal3 1300.74 1300.74
-   pix_data[127]     output    Metal3 1301.58 1301.58
-   pix_data[53]      output    Metal5 1301.58 1301.58
-   pix_data[112]     output    Metal5 1302.42 1302.42
-   pix_data[52]      output    Metal3 1302.42 1302.42
-   pix_data[55]      output    Metal5 1303.26 1303.26
-   pix_data[72]      output    Metal3 1303.26 1303.26
-   pix_data[39]      output    Metal3 1304.10 1304.10
-   pix_data[92]      output    Metal5 1304.10 1304.10
-   pix_data[67]      output    Metal3 1304.94 1304.94
-   pix_data[84]      output    Metal5 1304.94 1304.94
-   pix_data[19]      output    Metal3 1305.78 1305.78
-   pix_data[76]      output    Metal5 1305.78 1305.78
-   pix_data[48]      output    Metal5 1306.62 1306.62
-   pix_data[91]      output    Metal3 1306.62 1306.62
-   pix_data[115]     output    Metal5 1307.46 1307.46
-   pix_data[56]      output    Metal3 1307.46 1307.46
-   pix_data[61]      output    Metal3 1308.30 1308.30
-   pix_data[80]      output    Metal5 1308.30 1308.30
-   pix_data[49]      output    Metal5 1309.14 1309.14
-   pix_data[51]      output    Metal3 1309.14 1309.14
-   pix_data[104]     output    Metal5 1309.98 1309.98
-   pix_data[114]     output    Metal3 1309.98 1309.98
-   pix_data[3]       output    Metal5 1310.82 1310.82
-   pix_data[85]      output    Metal3 1310.82 1310.82
-   pix_data[118]     output    Metal3 1311.66 1311.66
-   pix_data[89]      output    Metal5 1311.66 1311.66
-   pix_data[126]     output    Metal5 1312.50 1312.50
-   pix_data[40]      output    Metal3 1312.50 1312.50
-   pix_data[105]     output    Metal3 1313.34 1313.34
-   pix_data[77]      output    Metal5 1313.34 1313.34
-   pix_data[57]      output    Metal3 1314.18 1314.18
-   pix_data[83]      output    Metal5 1314.18 1314.18
-   pix_data[113]     output    Metal5 1315.02 1315.02
-   pix_data[54]      output    Metal3 1315.02 1315.02
-   pix_data[111]     output    Metal3 1315.86 1315.86
-   pix_data[94]      output    Metal5 1315.86 1315.86
-   pix_data[107]     output    Metal3 1316.70 1316.70
-   pix_data[90]      output    Metal5 1316.70 1316.70
-   pix_data[45]      output    Metal3 1317.54 1317.54
-   pix_data[88]      output    Metal5 1317.54 1317.54
-   pix_data[123]     output    Metal3 1318.38 1318.38
-   pix_data[81]      output    Metal5 1318.38 1318.38
-   pix_data[117]     output    Metal5 1319.22 1319.22
-   pix_data[125]     output    Metal3 1319.22 1319.22
+   pix_tag[14]       output    Metal3 1231.02 1231.02
+   pix_tag[19]       output    Metal3 1247.82 1247.82
+   pix_tag[15]       output    Metal3 1260.42 1260.42
+   pix_tag[9]        output    Metal3 1262.94 1262.94
+   pix_tag[13]       output    Metal3 1263.78 1263.78
+   pix_tag[0]        output    Metal3 1315.86 1315.86
+   pix_tag[16]       output    Metal3 1316.70 1316.70
+   pix_tag[6]        output    Metal5 1316.70 1316.70
+   pix_tag[1]        output    Metal5 1317.54 1317.54
+   pix_tag[7]        output    Metal3 1317.54 1317.54
+   pix_tag[4]        output    Metal5 1318.38 1318.38
+   pix_tag[5]        output    Metal3 1318.38 1318.38
+   pix_tag[2]        output    Metal5 1319.22 1319.22
+   pix_tag[3]        output    Metal3 1319.22 1319.22
    ================= ========= ====== ======= =======
 
 .. End of the pin order.
@@ -720,7 +719,7 @@ files hold one extraction with the capacitance scaled, as the sign-off
 command scales its slow and fast corners. The 64 read-data outputs of port A
 of the two return SRAMs are unread and have no wire, so they have no entry.
 
-The read-back on the layout of commit 893867b gave the results below. Each
+The read-back on the layout of commit d0ff260 gave the results below. Each
 check was also seen to fail on a bad view: a model written without
 constraints, an abstract with a supply pin moved to TopMetal2, parasitics
 with a net removed, constraints naming an unknown port, and an unscaled
@@ -734,17 +733,17 @@ parasitic file.
    Abstract against netlist      497 signal pins, equal to the netlist's 497 ports
    Supply pins                   VDD 36 and VSS 37 shapes, on TopMetal1 only
    Clock pins of both models     core_clk and fabric_clk
-   core_clk to pix_valid         2.76 ns slow, 1.10 ns fast
-   fabric_clk to m_axi_arvalid   2.30 ns slow, 0.94 ns fast
+   core_clk to pix_valid         2.85 ns slow, 1.16 ns fast
+   fabric_clk to m_axi_arvalid   2.11 ns slow, 0.89 ns fast
    Ports with timing             146 of 153 inputs and 319 of 344 outputs, the others
                                  held, unread or tied
-   Parasitics with netlist       58,928 nets, none annotated in part
-   func at slow                  setup slack 0.236 ns, hold slack 0.346 ns
-   func at fast                  setup slack 2.742 ns, hold slack 0.116 ns
-   shift at slow                 setup slack 1.060 ns, hold slack 0.346 ns
+   Parasitics with netlist       59,738 nets, none annotated in part
+   func at slow                  setup slack 0.143 ns, hold slack 0.292 ns
+   func at fast                  setup slack 2.655 ns, hold slack 0.102 ns
+   shift at slow                 setup slack 0.384 ns, hold slack 0.292 ns
    ============================= =======================================================
 
 These slacks come from the views and the router's extraction. The sign-off
-command extracts the layout again with another engine and gave 0.171 ns of
-setup slack and 0.096 ns of hold slack on the same layout. LVS with
+command extracts the layout again with another engine and gave 0.136 ns of
+setup slack and 0.102 ns of hold slack on the same layout. LVS with
 ``window_fetch.pwr.v`` has not been run.
