@@ -59,14 +59,14 @@ reason = "Gray pointers of the request FIFO and the completed-burst counts throu
 [[crossing]]
 scheme = "reset"
 from   = ["fabric_rst_n"]
-to     = ["u_fabric_reset_sync.meta", "u_fabric_reset_sync.released", "u_return_buffer.u_fabric_reset_in_core.meta", "u_return_buffer.u_fabric_reset_in_core.q"]
+to     = ["u_fabric_reset_sync.meta", "u_fabric_reset_sync.released", "u_return_buffer.u_fabric_reset_in_core.meta"]
 modes  = ["func"]
 reason = "the fabric reset pin is released through its own two-stage synchronizer, and the core domain samples it in two plain stages that clear its side of the crossing"
 
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
-to     = ["u_core_reset_sync.meta", "u_core_reset_sync.released", "u_return_buffer.u_core_reset_in_fabric.meta", "u_return_buffer.u_core_reset_in_fabric.q"]
+to     = ["u_core_reset_sync.meta", "u_core_reset_sync.released", "u_return_buffer.u_core_reset_in_fabric.meta"]
 modes  = ["func"]
 reason = "the core reset pin is released through its own two-stage synchronizer, and the fabric domain samples it in two plain stages that clear its side of the crossing"
 
