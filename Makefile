@@ -293,6 +293,8 @@ signoff:
 	$(MAKE) own_checks || status=1; \
 	$(MAKE) own_cases || status=1; \
 	$(MAKE) trace_compare || status=1; \
+	$(MAKE) reset_domains || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

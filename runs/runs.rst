@@ -1,10 +1,11 @@
 ..
-   ==== ======= ================ =========== ======== ===== ======== ==== ========== ======================
-   Run  Commit  Stage reached    WNS (ns)    TNS (ns) Hold  Overflow DRC  Area (mm2) Record
-   ==== ======= ================ =========== ======== ===== ======== ==== ========== ======================
-   01   03526b6 synthesis        -1.32 est   --       --    --       --   0.874      01_first_synthesis.rst
-   02   03526b6 global placement --          --       --    --       --   1.136      02_first_placement.rst
-   03   3fdb560 synthesis        +1.30 grant --       --    --       --   0.873      03_advance_loop.rst
-   04   da87610 GDS, sign-off    0.315       0        0.064 0        0    1.201      04_first_signoff.rst
-   05   4225d44 GDS, sign-off    0.619       0        0.053 0        0    1.210      05_final_signoff.rst
-   ==== ======= ================ =========== ======== ===== ======== ==== ========== ======================
+   ==== ======= ================== =========== ======== ===== ======== ==== ========== ======================
+   Run  Commit  Stage reached      WNS (ns)    TNS (ns) Hold  Overflow DRC  Area (mm2) Record
+   ==== ======= ================== =========== ======== ===== ======== ==== ========== ======================
+   01   03526b6 synthesis          -1.32 est   --       --    --       --   0.874      01_first_synthesis.rst
+   02   03526b6 global placement   --          --       --    --       --   1.136      02_first_placement.rst
+   03   3fdb560 synthesis          +1.30 grant --       --    --       --   0.873      03_advance_loop.rst
+   04   da87610 GDS, sign-off      0.315       0        0.064 0        0    1.201      04_first_signoff.rst
+   05   4225d44 GDS, sign-off      0.619       0        0.053 0        0    1.210      05_final_signoff.rst
+   06   d0ff260 GDS, ECO, sign-off 0.136       0        0.102 0        0    1.236      06_second_review.rst
+   ==== ======= ================== =========== ======== ===== ======== ==== ========== ======================
