@@ -405,7 +405,12 @@ A 3:2 die of 2,640 um by 1,760 um (4.646 mm2) with a core from (20.16,
 22.68) to (2,619.84, 1,735.02) um, 4.452 mm2 on the site and row grid, gives
 52.2%. The planned die of 2,300 um by 1,530 um would have been 69% full.
 After freeze, an RTL change needs a reason from a report, a review or a
-failing test, written in its commit.
+failing test, written in its commit. Three followed: the peer-reset
+synchronizers and the pointers' third stage (d698cb4, from the second
+review's case 2 and the reset-domain check), the masked tag lists (867cba6,
+from the failing four-state check), and assertions on the synchronized
+counts (9a9c3b1, from case 1). They added 23 flip-flops, and the outline
+stands, at 54.4% utilization routed.
 
 6.2 Regions
 -----------
