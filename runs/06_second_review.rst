@@ -120,3 +120,16 @@ The project's own checks on d0ff260 gave the results below.
 The core clock's skew at slow rose from 0.297 ns on 893867b to 0.507 ns on
 d0ff260, within the 0.6 ns limit. Its latest sinks are the pixel output's
 skid register behind its clock gate.
+
+5 Noticed and left
+==================
+
+The bench's twelve entries take about 42 s together in Verilator, over the
+40 s that the sign-off command aims at; it prints a note and passes. Run from
+a random two-state start (``+verilator+rand+reset+2``), the ``latency`` and
+``window_hits`` runs stop on a ring assertion or on ``m_axi_rready`` high in
+fabric reset: a synchronized reset that starts at 0 never falls, so the
+registers behind it see no reset edge in a two-state simulator. The
+four-state check and the sign-off's start are not affected. The hand-off
+netlist with supplies has not been through LVS, and the timing models carry a
+minimum period that sta does not report.
