@@ -90,3 +90,9 @@ max = 400
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 12
+
+# Outline fixed at RTL freeze: 3:2 at 52% utilization, 2,640 um x 1,760 um
+[[goal]]
+figure = "die_area_um2"
+min = 4646399
+max = 4646401
