@@ -355,14 +355,13 @@ model:
 # ----------------------------------------------------------------------------
 
 # Every pixel-port transfer of the workload run, with its cycle, must equal
-# the golden trace of the current RTL, and in order, tag and data, the trace
-# of the first RTL that passed the testbench.
+# the trace of the first RTL that passed the testbench (03526b6). That trace
+# is fixed: no target rewrites it.
 TRACE_DIR    = $(BUILD)/trace
-GOLDEN_TRACE = tests/cases/workload.trace.gz
-FIRST_TRACE  = tests/cases/workload_03526b6.trace.gz
+GOLDEN_TRACE = tests/cases/workload_03526b6.trace.gz
 DESIGN_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
 
-.PHONY: trace trace_compare golden_trace
+.PHONY: trace trace_compare
 trace:
 	rm -rf $(TRACE_DIR)
 	mkdir -p $(TRACE_DIR)
@@ -372,10 +371,6 @@ trace:
 trace_compare: trace
 	python3 scripts/trace_compare.py $(TRACE_DIR)/workload.log $(GOLDEN_TRACE) --self-test
 	python3 scripts/trace_compare.py $(TRACE_DIR)/workload.log $(GOLDEN_TRACE)
-	python3 scripts/trace_compare.py $(TRACE_DIR)/workload.log $(FIRST_TRACE) --order
-
-golden_trace: trace
-	python3 scripts/trace_compare.py $(TRACE_DIR)/workload.log $(GOLDEN_TRACE) --write $$(git rev-parse --short HEAD)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(PLACE_DIR) $(FINAL_DIR) $(CHECK_DIR) $(EQ_DIR) $(OWN_DIR) \

@@ -6,6 +6,7 @@
     "rtl/sync_bit.sv",
     "rtl/reset_sync.sv",
     "rtl/gray_sync.sv",
+    "rtl/reset_hold.sv",
     "rtl/sram_1p_256x64.sv",
     "rtl/sram_1p_512x64.sv",
     "rtl/sram_2p_256x32.sv",

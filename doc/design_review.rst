@@ -97,13 +97,15 @@ runs on the RTL of f1600cf.
                                                                               count by its depth. Both hold in every run, and
                                                                               both fired in the workload on a copy whose count
                                                                               wrapped at 24.
-   S2   A reset of one domain asserts asynchronously into   Fixed (d698cb4)   The reset-domain check (``make reset_domains``)
-        the other domain's crossing while that domain's                       reported 27 faulty groups on 192ced2 and passes
+   S2   A reset of one domain asserts asynchronously into   Fixed (d698cb4,   The reset-domain check (``make reset_domains``)
+        the other domain's crossing while that domain's     then reworked)    reported 27 faulty groups on 192ced2 and passes
         address register and burst queue keep running                         since. Each peer reset is sampled by two plain
-                                                                              stages and clears its side at a clock edge, and the
-                                                                              pointers have a third stage. ``reset_phases``
-                                                                              asserts each reset alone at 32 phases of the other
-                                                                              clock with bursts outstanding and passes.
+                                                                              stages and clears its side at a clock edge. The
+                                                                              pointers a side sends are cleared three of its own
+                                                                              cycles into its reset, after the other side has
+                                                                              sampled it. ``reset_phases`` asserts each reset
+                                                                              alone at 32 phases of the other clock with bursts
+                                                                              outstanding and passes.
    S3   A configuration packet moves a window slot's base,  Already handled   A packet is applied only when every earlier
         and a later hit returns the old picture                               partition has left and no window line is
                                                                               outstanding, and it empties both windows.
@@ -134,4 +136,12 @@ at the first three ``fabric_clk`` edges after ``core_rst_n`` falls, since it
 sees the reset only through its two stages. The interface states this, and
 the slave model accepts such bursts only within those edges: it refused a
 copy of the RTL with a third stage on the peer reset. The fix also needs a
-reset of one domain alone to last four cycles of the other domain's clock.
+reset of one domain alone to last four cycles of the other domain's clock and
+three of its own, and each clock's period to be less than twice the other's.
+
+The first form of the fix gave every pointer synchronizer a third stage,
+which moved the workload's transfers by up to 347 cycles against the trace of
+03526b6. The third stage was removed again and the sending side now holds its
+pointers for three of its own cycles into its reset instead, which adds no
+latency in steady state: the workload's trace equals that of 03526b6 cycle for
+cycle.

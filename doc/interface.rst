@@ -322,9 +322,11 @@ fallback unit, and a burst is issued only when its beats are reserved.
 
 Each domain has its own reset, which is asserted asynchronously and released
 through a two-stage synchronizer of that domain. A reset of one domain alone
-is held low for at least four cycles of the other domain's clock, which keeps
-running, because the other domain samples the reset pin to clear its side of
-the crossings. No port accepts a transfer
+is held low for at least four cycles of the other domain's clock and three of
+its own, and both clocks keep running, because the other domain samples the
+reset pin to clear its side of the crossings and the domain clears the
+pointers it sends three of its own cycles into the reset. Each clock's period
+must be less than twice the other's. No port accepts a transfer
 while the logic behind it is in reset: ``cmd_ready`` and ``pix_valid`` are
 low while the core domain is in reset, and ``m_axi_arvalid`` and
 ``m_axi_rready`` are low while the fabric domain is in reset.

@@ -338,10 +338,9 @@ request FIFO's pointers count entries modulo 16 for its 8 entries, and each ring
 publishes a free-running count of completed bursts modulo 32, so every pointer
 that crosses is a Gray count of a power of two and changes one bit a step,
 also where it wraps. The rings' 96 and 64 beat slots are addressed by local
-counters of each side, which never cross. Pointers pass three synchronizer
-stages and data is held stable while its pointer crosses. Status flags cross
-through two-stage synchronizers. Every crossing is bounded at 7.5 ns by the
-constraints.
+counters of each side, which never cross. Pointers and status flags pass
+two synchronizer stages, and data is held stable while its pointer crosses.
+Every crossing is bounded at 7.5 ns by the constraints.
 
 5.3 Resets
 ----------
@@ -352,11 +351,29 @@ resets, but a reset reaches the other domain only as data: two plain stages
 of that domain sample the other reset pin, and their output, ANDed with the
 domain's own synchronized reset, clears that side's pointers, pointer
 synchronizers and status flags at a clock edge. Clearing the flags blocks
-the side's reads and writes in the same cycle, and the pointers' third
-synchronizer stage keeps a pointer that jumps at the other side's reset from
-showing before the flag (design review R5 and the second review's case 2).
-A reset of one domain alone must therefore last at least four cycles of the
-other domain's clock, which keeps running.
+the side's reads and writes in the same cycle (design review R5 and the
+second review's case 2).
+
+The pointers that a domain sends to the other are not cleared at the
+assertion of its own reset. Three plain stages of the domain's own clock
+sample its synchronized reset, and the pointers are cleared when the third
+stage falls, which is more than two and at most four of its own cycles after
+the reset pin falls. The other domain's two stages have sampled the reset
+pin by then, so a pointer that jumps to zero never shows before the flag
+that blocks its reads. A reset of the other domain clears the pointers at
+once, because the other side's synchronizers are already cleared by its own
+reset. This holds under two rules on the clocks and resets, which the
+testbench asserts:
+
+* each clock's period is less than twice the other's (8.696 ns and 7.519 ns),
+  so that two cycles of the sending clock outlast one of the receiving clock;
+* a reset of one domain alone lasts at least four cycles of the other
+  domain's clock and three of its own, which both keep running, so that the
+  other domain samples it and the pointers are cleared before it is released.
+
+The pointers' synchronizers therefore keep two stages, and a crossing adds no
+latency in steady state. The workload's trace equals that of 03526b6 cycle for
+cycle.
 
 A core reset alone clears the queue, the windows, the tables and the
 configuration, and holds ``cmd_ready`` and ``pix_valid`` low. The fabric side
@@ -405,12 +422,13 @@ A 3:2 die of 2,640 um by 1,760 um (4.646 mm2) with a core from (20.16,
 22.68) to (2,619.84, 1,735.02) um, 4.452 mm2 on the site and row grid, gives
 52.2%. The planned die of 2,300 um by 1,530 um would have been 69% full.
 After freeze, an RTL change needs a reason from a report, a review or a
-failing test, written in its commit. Three followed: the peer-reset
+failing test, written in its commit. Four followed: the peer-reset
 synchronizers and the pointers' third stage (d698cb4, from the second
 review's case 2 and the reset-domain check), the masked tag lists (867cba6,
-from the failing four-state check), and assertions on the synchronized
-counts (9a9c3b1, from case 1). They added 23 flip-flops, and the outline
-stands, at 54.4% utilization routed.
+from the failing four-state check), assertions on the synchronized counts
+(9a9c3b1, from case 1), and the delayed clearing of the sent pointers in
+place of the third stage (from the workload trace, which the third stage had
+moved by up to 347 cycles against that of 03526b6). The outline stands.
 
 6.2 Regions
 -----------

@@ -10,6 +10,7 @@ module axi_read_master
   input  logic             fabric_clk,
   input  logic             rst_n,
   input  logic             cross_rst_n,
+  input  logic             pointer_rst_n,
   input  logic             scan_en,
 
   // Request FIFO words, written on core_clk
@@ -63,7 +64,7 @@ module axi_read_master
     return binary ^ (binary >> 1);
   endfunction
 
-  // Fabric-side state behind cross_rst_n
+  // Fabric-side state behind cross_rst_n and pointer_rst_n
   logic [3:0]              read_binary_q;
   logic [3:0]              read_gray_q;
   logic                    ready_q;
@@ -123,8 +124,8 @@ module axi_read_master
   assign read_index        = read_binary_q[2:0];
   assign request_read_gray = read_gray_q;
 
-  always_ff @(posedge fabric_clk or negedge cross_rst_n) begin
-    if (!cross_rst_n) begin
+  always_ff @(posedge fabric_clk or negedge pointer_rst_n) begin
+    if (!pointer_rst_n) begin
       read_binary_q <= '0;
       read_gray_q   <= '0;
     end else if (address_load) begin
@@ -351,8 +352,8 @@ module axi_read_master
   // error flag of all its beats, so the core side never sees part of a burst.
   // A ring's burst records bound its unread bursts to no more than its
   // flags, so a flag is written again only after its burst has been read.
-  always_ff @(posedge fabric_clk or negedge cross_rst_n) begin
-    if (!cross_rst_n) begin
+  always_ff @(posedge fabric_clk or negedge pointer_rst_n) begin
+    if (!pointer_rst_n) begin
       for (int r = 0; r < RINGS; r++) begin
         completed_binary_q[r] <= '0;
         completed_gray_q[r]   <= '0;

@@ -1,5 +1,5 @@
 // ============================================================================
-// gray_sync.sv : three-stage synchronizer of a Gray pointer
+// gray_sync.sv : two-stage synchronizer of a Gray pointer
 // ============================================================================
 
 module gray_sync #(
@@ -11,7 +11,6 @@ module gray_sync #(
   output logic [WIDTH-1:0] binary
 );
 
-  logic [WIDTH-1:0] gray_sampled;
   logic [WIDTH-1:0] gray_synced;
 
   for (genvar i = 0; i < WIDTH; i++) begin : gen_bit
@@ -19,19 +18,8 @@ module gray_sync #(
       .clk   (clk),
       .rst_n (rst_n),
       .d     (gray[i]),
-      .q     (gray_sampled[i])
+      .q     (gray_synced[i])
     );
-  end
-
-  // The third stage holds a pointer back one cycle behind the peer-reset
-  // flag, which has two, so a pointer cleared by the peer's reset is never
-  // seen before the flag.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gray_synced <= '0;
-    end else begin
-      gray_synced <= gray_sampled;
-    end
   end
 
   // Gray to binary

@@ -78,12 +78,14 @@ module return_buffer
 
   // The peer's reset pin is sampled by two plain stages of this domain, so
   // it clears this side's crossing at a clock edge and never while the logic
-  // around it is switching. The pointer synchronizers have one stage more,
-  // so a pointer that jumps at the peer's reset is cleared before it shows.
+  // around it is switching. Each side's outgoing pointers are cleared three
+  // of its own cycles into its own reset, after the peer has sampled it.
   logic fabric_running;
   logic core_running;
   logic core_cross_rst_n;
   logic fabric_cross_rst_n;
+  logic core_pointer_rst_n;
+  logic fabric_pointer_rst_n;
 
   sync_bit u_fabric_reset_in_core (
     .clk   (core_clk),
@@ -102,6 +104,22 @@ module return_buffer
   // Test mode leaves each crossing to its own domain's reset pin
   assign core_cross_rst_n   = core_rst_sync_n & (fabric_running | test_mode);
   assign fabric_cross_rst_n = fabric_rst_sync_n & (core_running | test_mode);
+
+  reset_hold u_core_pointer_reset (
+    .clk          (core_clk),
+    .rst_n        (core_rst_sync_n),
+    .peer_running (fabric_running),
+    .test_mode    (test_mode),
+    .hold_rst_n   (core_pointer_rst_n)
+  );
+
+  reset_hold u_fabric_pointer_reset (
+    .clk          (fabric_clk),
+    .rst_n        (fabric_rst_sync_n),
+    .peer_running (core_running),
+    .test_mode    (test_mode),
+    .hold_rst_n   (fabric_pointer_rst_n)
+  );
 
   // --------------------------------------------------------------------------
   // Fabric side
@@ -125,6 +143,7 @@ module return_buffer
     .fabric_clk         (fabric_clk),
     .rst_n              (fabric_rst_sync_n),
     .cross_rst_n        (fabric_cross_rst_n),
+    .pointer_rst_n      (fabric_pointer_rst_n),
     .scan_en            (scan_en),
     .request_word       (request_word_q),
     .request_len        (request_len_q),
@@ -314,8 +333,8 @@ module return_buffer
     );
   end
 
-  always_ff @(posedge core_clk or negedge core_cross_rst_n) begin
-    if (!core_cross_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_pointer_rst_n) begin
+    if (!core_pointer_rst_n) begin
       write_binary_q <= '0;
       write_gray_q   <= '0;
     end else if (push) begin

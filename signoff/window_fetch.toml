@@ -54,7 +54,7 @@ reason = "one ID is used, so beats return in request order, and the master count
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_return_buffer.u_axi_master.completed_gray_q", "u_return_buffer.u_axi_master.read_gray_q", "u_return_buffer.u_axi_master.ready_q", "u_return_buffer.write_gray_q"]
-reason = "Gray pointers of the request FIFO and the completed-burst counts through three stages, and the fabric side's drained flag through two"
+reason = "Gray pointers of the request FIFO and the completed-burst counts, and the fabric side's drained flag, each through two stages; a side clears the pointers it sends three of its own cycles into its reset, after the other side has sampled the reset"
 
 [[crossing]]
 scheme = "reset"
