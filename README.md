@@ -28,7 +28,7 @@ passed, mutants open).
 | Throughput, B rows alone | reported | 407.7 | d0ff260, run 06 (bench `workload`) |
 | Throughput, 4x4 stretch | reported | 429.8 | d0ff260, run 06 (bench `workload`) |
 | Window-hit latency | at most 12 cycles | 11 | d0ff260, run 06 (bench `latency`) |
-| Workload trace | equal to the golden trace | equal, cycle for cycle, to that of 61dee75, and in order, tag and data to that of 03526b6 | d0ff260, `make trace_compare` |
+| Workload trace | equal, cycle for cycle, to that of 03526b6 | equal, 32,832 transfers | a9da6bb, `make trace_compare` |
 | Setup slack, every mode and corner | at least 0 | 0.136 ns | d0ff260, run 06 |
 | Hold slack, every mode and corner | at least 0 | 0.102 ns | d0ff260, run 06 |
 | Clock insertion, core_clk slow | at most 2.7 ns | 2.317 ns | d0ff260, `make clock_check` |
@@ -65,7 +65,7 @@ measured area at RTL freeze (3fdb560) rather than from the plan.
 | `signoff/` | sign-off configuration, feed points, open items and the specification's locked limits |
 | `doc/` | specification, interface, review, models and integration notes |
 | `runs/` | run table, run records, layout picture, recorded sign-off figures |
-| `tests/cases/` | bad inputs of the checks and the golden traces |
+| `tests/cases/` | bad inputs of the checks and the golden trace |
 
 ## Use
 
@@ -77,7 +77,8 @@ command is
 
 It runs, with a count of passed and failed steps, the sign-off command's
 lock, design, bench, coverage and mutant checks, the comparison of the
-workload's pixel trace with the golden traces, the reset-domain check of the
+workload's pixel trace, cycle for cycle, with that of 03526b6 (the first RTL
+that passed the testbench), the reset-domain check of the
 RTL and its bad input, synthesis and the layout flow through global
 placement, the floorplan and constraint checks and their bad
 inputs, equivalence of the placed netlist with the RTL, and the sign-off
@@ -93,7 +94,7 @@ comparison, the reset-domain check (`reset_domains`) and the hand-off views
 and `finish`, each from a saved database. `make handoff` writes the GDS,
 DEF, netlists, abstract LEF, timing models, parasitics and constraints for
 the chip into `build/handoff/` and reads each one back; the integration
-notes list them. Other targets are `trace`, `golden_trace`, `picture`,
+notes list them. Other targets are `trace`, `picture`,
 `timing`, `feed_points`, `pin_order` and `model` (the Murphi models, outside
 CI; they need the Debian package `rumur`). Build results go to `build/`.
 
