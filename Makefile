@@ -194,6 +194,40 @@ reset_domains:
 	$(RESET_DOMAINS) --single tests/cases/reset_domains_good.sv reset_domains_good
 
 # ----------------------------------------------------------------------------
+# Proofs behind the surviving mutants
+# ----------------------------------------------------------------------------
+
+# Properties of the RTL that the surviving mutants rest on, proved by
+# SymbiYosys from tb/formal. Each must pass on the RTL and fail on a copy
+# edited by its bad case in tests/cases.
+PROOF_DIR = $(abspath $(BUILD))/proofs
+
+proved = cd tb/formal && sby -f --prefix $(PROOF_DIR)/$(1) $(1).sby > $(PROOF_DIR)/$(1).log 2>&1 \
+         && echo "proved: $(1)" || { grep "summary\|ERROR" $(PROOF_DIR)/$(1).log; echo "not proved: $(1)"; false; }
+
+# Arguments: proof, sed script, RTL file it edits
+disproved = rm -rf $(PROOF_DIR)/$(1)_bad && mkdir -p $(PROOF_DIR)/$(1)_bad/tb \
+            && cp -r rtl $(PROOF_DIR)/$(1)_bad/ && cp -r tb/formal $(PROOF_DIR)/$(1)_bad/tb/ \
+            && sed -i -f $(2) $(PROOF_DIR)/$(1)_bad/rtl/$(3) \
+            && ! cmp -s rtl/$(3) $(PROOF_DIR)/$(1)_bad/rtl/$(3) \
+            && { cd $(PROOF_DIR)/$(1)_bad/tb/formal && sby -f --prefix $(PROOF_DIR)/$(1)_bad/out $(1).sby prove \
+                 > $(PROOF_DIR)/$(1)_bad.log 2>&1; test $$? -eq 2; } \
+            && grep -q "failed assertion" $(PROOF_DIR)/$(1)_bad.log \
+            && echo "refused as it must be: $(1) with $(2)" || { tail -5 $(PROOF_DIR)/$(1)_bad.log; \
+                 echo "not refused: $(1) with $(2)"; false; }
+
+.PHONY: mutant_proofs
+mutant_proofs:
+	rm -rf $(PROOF_DIR)
+	mkdir -p $(PROOF_DIR)
+	$(call proved,aligner_hold)
+	$(call proved,aligner_early_byte)
+	$(call proved,chroma_columns)
+	$(call disproved,aligner_hold,tests/cases/aligner_unheld.sed,fallback_fetch.sv)
+	$(call disproved,aligner_early_byte,tests/cases/aligner_unheld.sed,fallback_fetch.sv)
+	$(call disproved,chroma_columns,tests/cases/chroma_column_halved.sed,partition_geometry.sv)
+
+# ----------------------------------------------------------------------------
 # Routed design, checks of the project's own
 # ----------------------------------------------------------------------------
 

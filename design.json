@@ -65,14 +65,14 @@
     "plusargs": [
       "+test=workload",
       "+test=latency,window_hits",
-      "+test=core_reset",
+      "+test=core_reset,reset_ratio",
       "+test=fabric_reset",
       "+test=axi_errors",
       "+test=config_barrier",
       "+test=field_edges",
       "+test=pan",
       "+test=release_race",
-      "+test=bi_fallback",
+      "+test=bi_fallback,fallback_align",
       "+test=protocol_corners",
       "+test=rebase_in_row,row_change_hits,ahead_of_window,reset_phases"
     ]

@@ -266,7 +266,9 @@ of that row (section 3) was read with a response other than OKAY.
 -------------
 
 ``pix_valid`` stays high and ``pix_data`` and ``pix_tag`` stay unchanged
-from the cycle a beat is offered until ``pix_ready`` accepts it.
+from the cycle a beat is offered until ``pix_ready`` accepts it. While
+``pix_valid`` is low, ``pix_data`` and ``pix_tag`` carry no beat and their
+values are not defined.
 ``cmd_ready`` may fall in any cycle. A command word is taken exactly once,
 in the cycle that ``cmd_valid`` and ``cmd_ready`` are both high.
 

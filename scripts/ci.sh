@@ -35,6 +35,9 @@ step() {
 step signoff_function signoff run signoff/window_fetch.toml -j 8 \
      --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci_function"
 
+# Proofs behind the surviving mutants, and their bad cases
+step mutant_proofs make BUILD="$BUILD" mutant_proofs
+
 # The workload's pixel trace against the golden trace
 step trace_compare make BUILD="$BUILD" trace_compare
 

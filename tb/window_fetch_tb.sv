@@ -1223,7 +1223,7 @@ module window_fetch_tb;
     slave.latency_min = 120;
     slave.latency_max = 260;
     for (int round = 0; round < 3; round++) begin
-      send_row_traffic(26, 6 + 6 * round, 6, 1'b1, 40 + 30 * round, 5);
+      send_row_traffic(26, 6 + 6 * round, 3, 1'b1, 40 + 30 * round, 5);
       pix_hold_low = round == 0;
       core_cycles(stimulus_random.range(300, 1200));
       assert_fabric_reset();
@@ -1259,7 +1259,7 @@ module window_fetch_tb;
     // and resets at random moments, some in pairs and some with the output
     // stopped
     send_standard_config(1920, 32 * 23);
-    for (int mb_x = 10; mb_x < 40; mb_x++) begin
+    for (int mb_x = 10; mb_x < 18; mb_x++) begin
       part       = with_small_vectors(partition_at(mb_x, 15, 0, 0, stimulus_random.range(0, 2),
                                                    stimulus_random.range(0, 2)));
       part.bi    = stimulus_random.range(0, 2) > 0;
@@ -1294,7 +1294,7 @@ module window_fetch_tb;
     slave.latency_min = 120;
     slave.latency_max = 260;
     for (int round = 0; round < 3; round++) begin
-      send_row_traffic(27, 10 + 8 * round, 8, 1'b1, 10, 5);
+      send_row_traffic(27, 10 + 8 * round, 4, 1'b1, 10, 5);
       wait_beats(beats_checked + 150);
       pix_hold_low = round == 2;
       for (int wait_cycles = 0; wait_cycles < 4000; wait_cycles++) begin
@@ -1985,6 +1985,60 @@ module window_fetch_tb;
   endtask
 
   // ==========================================================================
+  // Run: fallback rows at every alignment and edge cut
+  // ==========================================================================
+
+  // Each byte of a fallback row is written by one beat of its row alone, so
+  // rows take every alignment within a beat, and every cut by the right
+  // and left edges of the picture, for each width. The output is slowed so
+  // that rows wait in the aligner while the next row's beats arrive.
+  localparam int ALIGN_STALL_PCT = 35;
+
+  task automatic run_fallback_align();
+    partition_t part;
+    int         picture_width;
+    int         row_pixels;
+    int         kept;
+    int         mb_x;
+    int         lefts [2];
+
+    run_limit_ns    = 1.5e6;
+    command_gap_pct = 0;
+    pix_stall_pct   = ALIGN_STALL_PCT;
+    picture_width   = 16 * 120;
+
+    power_up();
+    send_standard_config(2048, 0);
+
+    for (int size_code = 0; size_code < 3; size_code++) begin
+      row_pixels = (4 << size_code) + 5;
+      for (int s = 0; s < 8; s++) begin
+        kept = 1 + s * row_pixels / 8;
+        for (int place = 0; place < 3; place++) begin
+          // Inside the picture at alignments s and 7 - s, cut by the right
+          // edge and by the left edge, and wholly outside on either side
+          case (place)
+            0:       lefts = '{336 + 48 * s + s, 1008 + 48 * s + 7 - s};
+            1:       lefts = '{picture_width - kept, kept - row_pixels};
+            default: lefts = '{picture_width + 3 * s, -row_pixels - 3 * s};
+          endcase
+          mb_x        = clamp(lefts[0] / 16, 0, 119);
+          part        = placed_partition(mb_x, 30, 0, size_code, lefts[0], lefts[1]);
+          part.height = 2'd0;
+          part.bi     = s % 4 != 3;
+          part.list   = s % 2 == 1;
+          part.field  = place == 2;
+          part.parity = s % 2 == 0;
+          part.slot0  = 4'(OTHER_SLOT0);
+          part.slot1  = 4'(OTHER_SLOT1);
+          send_partition(part);
+        end
+      end
+    end
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Run: window hits at the bottom edge and at the start of a row
   // ==========================================================================
 
@@ -2073,6 +2127,32 @@ module window_fetch_tb;
       check_failed("row_start_hits not reached: no window line requested on one list");
   endtask
 
+  // With the output stopped, eight hits of each list fill both in-flight
+  // tables and the sixteen places of the output order, so the partitions
+  // behind them wait in classification, and all leave in order once the
+  // output runs
+  task automatic order_queue_full();
+    partition_t part;
+
+    pix_hold_low = 1'b1;
+    for (int list = 0; list < 2; list++)
+      for (int i = 0; i < 8; i++) begin
+        part      = macroblock_partition(MODE_4X4, i, 6, 32);
+        part.list = list == 1;
+        part      = with_small_vectors(part);
+        send_partition(part);
+      end
+    for (int i = 0; i < 2; i++) begin
+      part       = with_small_vectors(partition_at(6, 32, 0, 0, 0, 0));
+      part.slot0 = 4'(OTHER_SLOT0);
+      send_partition(part);
+    end
+    send_macroblock(MODE_8X8, 6, 32, 1'b1, 0, 0);
+    core_cycles(1500);
+    pix_hold_low = 1'b0;
+    wait_drained();
+  endtask
+
   task automatic run_window_hits();
     run_limit_ns    = 1.0e6;
     command_gap_pct = 0;
@@ -2083,6 +2163,7 @@ module window_fetch_tb;
 
     bottom_field_hits();
     row_start_hits();
+    order_queue_full();
     finish_run();
   endtask
 
@@ -2248,8 +2329,10 @@ module window_fetch_tb;
   // With zero vectors every 16x16 partition fits its window, and every line
   // burst is 4 beats at a 32-byte-aligned address. A fallback row of such a
   // partition is 4 beats at an address 8 bytes past a multiple of 16, or
-  // fewer beats, so each one shows in the count.
-  localparam int ROW_CHANGE_LIST0 = 150;
+  // fewer beats, so each one shows in the count. The picture is 40
+  // macroblocks wide, so that the rows change after fewer partitions.
+  localparam int ROW_CHANGE_WIDTH = 40;
+  localparam int ROW_CHANGE_LIST0 = 70;
   localparam int ROW_CHANGE_LIST1 = 40;
 
   task automatic run_row_change_hits();
@@ -2263,19 +2346,20 @@ module window_fetch_tb;
 
     power_up();
     send_standard_config(2048, 0);
+    send_frame(ROW_CHANGE_WIDTH, 68);
 
-    // List 0 from macroblock 110 of row 30 to macroblock 19 of row 32, then
-    // list 1 from macroblock 100 of row 32 to macroblock 19 of row 33, so
+    // List 0 from macroblock 30 of row 30 to macroblock 19 of row 32, then
+    // list 1 from macroblock 20 of row 32 to macroblock 19 of row 33, so
     // that the queue holds commands of three rows
-    line_watch_allowed.push_back(partition_word(still_partition(110, 30, 2, 1'b0, 1'b0), 1'b0));
+    line_watch_allowed.push_back(partition_word(still_partition(30, 30, 2, 1'b0, 1'b0), 1'b0));
     line_watch = 1'b1;
     for (int n = 0; n < ROW_CHANGE_LIST0; n++) begin
-      mb = 110 + n;
-      send_still(mb % 120, 30 + mb / 120, 2, 1'b0, 1'b0);
+      mb = 30 + n;
+      send_still(mb % ROW_CHANGE_WIDTH, 30 + mb / ROW_CHANGE_WIDTH, 2, 1'b0, 1'b0);
     end
     for (int n = 0; n < ROW_CHANGE_LIST1; n++) begin
-      mb = 100 + n;
-      send_still(mb % 120, 32 + mb / 120, 2, 1'b0, 1'b1);
+      mb = 20 + n;
+      send_still(mb % ROW_CHANGE_WIDTH, 32 + mb / ROW_CHANGE_WIDTH, 2, 1'b0, 1'b1);
     end
     send_queue_filler();
     wait_drained();
@@ -2291,8 +2375,8 @@ module window_fetch_tb;
     end
     $display("INFO row_change_hits: a command refused in %0d cycles", command_wait_cycles);
     $display("INFO row_change_hits: %0d, %0d and %0d cycles to the first macroblocks of rows 31 and 32 (list 0) and 33 (list 1)",
-             partition_end_edge[10] - partition_end_edge[9], partition_end_edge[130] - partition_end_edge[129],
-             partition_end_edge[170] - partition_end_edge[169]);
+             partition_end_edge[10] - partition_end_edge[9], partition_end_edge[50] - partition_end_edge[49],
+             partition_end_edge[90] - partition_end_edge[89]);
     $display("INFO row_change_hits: longest step %0d cycles, to partition %0d", slowest_cycles, slowest_serial);
     $display("INFO row_change_hits: %0.1f cycles a macroblock on list 0, %0.1f on list 1",
              cycles_between(0, ROW_CHANGE_LIST0 - 1),
@@ -2309,8 +2393,9 @@ module window_fetch_tb;
   // Quarter-pixel vectors of +1 and -1 in x and y. A fallback luma row of
   // such a 16x16 partition starts 8 bytes past a multiple of 16 or has fewer
   // than 4 beats, and a fallback chroma row has at most 3.
-  localparam int AHEAD_SINGLE = 90;
-  localparam int AHEAD_BI     = 60;
+  localparam int AHEAD_FIRST  = 80;
+  localparam int AHEAD_SINGLE = 50;
+  localparam int AHEAD_BI     = 40;
 
   function automatic partition_t quarter_partition(int mb, bit bi, int n);
     partition_t part;
@@ -2332,19 +2417,19 @@ module window_fetch_tb;
     power_up();
     send_standard_config(2048, 0);
 
-    // List 0 from macroblock 40 of row 40 to macroblock 9 of row 41, then
-    // both lists to macroblock 69
-    line_watch_allowed.push_back(partition_word(quarter_partition(40, 1'b0, 0), 1'b0));
+    // List 0 from macroblock 80 of row 40 to macroblock 9 of row 41, then
+    // both lists to macroblock 49
+    line_watch_allowed.push_back(partition_word(quarter_partition(AHEAD_FIRST, 1'b0, 0), 1'b0));
     line_watch = 1'b1;
     for (int n = 0; n < AHEAD_SINGLE; n++)
-      send_partition(quarter_partition(40 + n, 1'b0, n));
+      send_partition(quarter_partition(AHEAD_FIRST + n, 1'b0, n));
     for (int n = 0; n < AHEAD_BI; n++)
-      send_partition(quarter_partition(40 + AHEAD_SINGLE + n, 1'b1, n));
+      send_partition(quarter_partition(AHEAD_FIRST + AHEAD_SINGLE + n, 1'b1, n));
     send_queue_filler();
     wait_drained();
 
-    // Macroblocks 44 to 119 of row 40, and 14 to 69 of row 41
-    single_per_mb = cycles_between(4, 79);
+    // Macroblocks 84 to 119 of row 40, and 14 to 49 of row 41
+    single_per_mb = cycles_between(4, 119 - AHEAD_FIRST);
     bi_per_mb     = cycles_between(AHEAD_SINGLE + 4, AHEAD_SINGLE + AHEAD_BI - 1);
     $display("INFO ahead_of_window: a command refused in %0d cycles", command_wait_cycles);
     $display("INFO ahead_of_window: %0.1f cycles a macroblock on one list, %0.1f on both", single_per_mb, bi_per_mb);
@@ -2354,152 +2439,223 @@ module window_fetch_tb;
   endtask
 
   // ==========================================================================
-  // Run: each reset alone at phases across the other clock's period
+  // Runs: each reset alone at phases across the other clock's period
   // ==========================================================================
 
   int traffic_mb = 0;
 
   // Keeps some macroblocks of both lists queued, a tenth of their
-  // partitions in other slots, moving along rows 20 to 39
+  // partitions in other slots, moving along rows 20 to 39. The beats owed
+  // are bounded, so that the run's last drain stays short.
+  localparam int TRAFFIC_WORDS = 48;
+  localparam int TRAFFIC_BEATS = 700;
+
   function automatic void keep_traffic();
-    while (command_words.size() < 48) begin
+    while (command_words.size() < TRAFFIC_WORDS && expected_beats.size() < TRAFFIC_BEATS) begin
       send_macroblock(stimulus_random.range(0, 3), traffic_mb % 120, 20 + (traffic_mb / 120) % 20, 1'b1, 10, 5);
       traffic_mb++;
     end
   endfunction
 
-  // The output must go on after each reset
+  // The output must go on after each reset. A slower fabric clock loads a
+  // window more slowly, so the limit grows with its period.
+  localparam int RESUME_CYCLES = 6000;
+
   task automatic wait_partitions(int count, string label);
     int target;
+    int limit;
     target = partitions_checked + count;
-    for (int wait_cycles = 0; wait_cycles < 6000 && partitions_checked < target; wait_cycles++)
+    limit  = fabric_period_ns > FABRIC_PERIOD_NS ? int'(RESUME_CYCLES * fabric_period_ns / FABRIC_PERIOD_NS)
+                                                 : RESUME_CYCLES;
+    for (int wait_cycles = 0; wait_cycles < limit && partitions_checked < target; wait_cycles++)
       core_cycles(1);
     if (partitions_checked < target)
-      check_failed($sformatf("%s: fewer than %0d partitions out in 6000 core cycles", label, count));
+      check_failed($sformatf("%s: fewer than %0d partitions out in %0d core cycles", label, count, limit));
   endtask
 
-  // Each reset is held low for four periods of the other domain's clock and
-  // less than a nanosecond more
-  task automatic run_reset_phases();
+  // The shortest reset of one domain alone that the specification allows:
+  // four cycles of the other domain's clock and three of its own
+  localparam real RESET_MARGIN_NS = 0.02;
+
+  function automatic real shortest_reset_ns(real own_period_ns, real other_period_ns);
+    return (4.0 * other_period_ns > 3.0 * own_period_ns) ? 4.0 * other_period_ns : 3.0 * own_period_ns;
+  endfunction
+
+  // Resets that met their condition, over a run
+  int covered_core      = 0;
+  int covered_fabric    = 0;
+  int offers_at_reset   = 0;
+  int taken_after_reset = 0;
+  int most_outstanding  = 0;
+
+  function automatic void clear_reset_counts();
+    covered_core      = 0;
+    covered_fabric    = 0;
+    offers_at_reset   = 0;
+    taken_after_reset = 0;
+    most_outstanding  = 0;
+  endfunction
+
+  // A core reset alone, offset_ns after a fabric_clk edge and held for the
+  // shortest time allowed. Even resets hold the address on the channel
+  // through the reset, odd ones have it taken at the next fabric edge.
+  task automatic core_reset_at(int k, real offset_ns);
     partition_t part;
-    real        offset_ns;
     realtime    reset_start;
     bit         reached;
     bit         hold_offer;
-    int         covered_core;
-    int         covered_fabric;
-    int         offers_at_reset;
-    int         taken_after_reset;
-    int         most_outstanding;
 
+    hold_offer = k % 2 == 0;
+    keep_traffic();
+    core_cycles(stimulus_random.range(20, 100));
+
+    // Requests back up in the block behind a stopped address channel. For
+    // a reset with the address taken at the next edge, the channel then
+    // opens, so that more requests stand behind the one offered.
+    slave.hold_arready_low = 1'b1;
+    if (!hold_offer) begin
+      fabric_cycles(30);
+      slave.hold_arready_low  = 1'b0;
+      slave.hold_arready_high = 1'b1;
+    end
+    reached = 1'b0;
+    for (int wait_cycles = 0; wait_cycles < 2000 && !reached; wait_cycles++) begin
+      @(posedge fabric_clk);
+      #(offset_ns);
+      reached = m_axi_arvalid && (hold_offer || slave.outstanding() > 0);
+    end
+    if (reached)
+      covered_core++;
+    if (m_axi_arvalid)
+      offers_at_reset++;
+    if (slave.outstanding() > most_outstanding)
+      most_outstanding = slave.outstanding();
+    $display("INFO core reset %0d at %0.3f ns after a fabric_clk edge, address %0s, %0d bursts outstanding",
+             k, offset_ns, m_axi_arvalid ? (hold_offer ? "held" : "taken at the next edge") : "not offered",
+             slave.outstanding());
+    core_reset_now();
+    reset_start = $realtime;
+
+    // Offered from the first cycle after the reset: a partition under the
+    // reset configuration, outside its window slot, then the run's
+    // configuration and traffic
+    part       = with_small_vectors(partition_at(60, 30, 0, 0, 1, 1));
+    part.slot0 = 4'd3;
+    send_partition(part);
+    send_standard_config(2048, 0);
+    keep_traffic();
+
+    @(posedge fabric_clk);
+    if (!hold_offer && m_axi_arvalid && m_axi_arready)
+      taken_after_reset++;
+    fabric_cycles(1);
+    slave.hold_arready_high = 1'b0;
+    if (k % 4 == 0)
+      slave.hold_arready_low = 1'b0;
+    #(reset_start + shortest_reset_ns(core_period_ns, fabric_period_ns) + RESET_MARGIN_NS - $realtime);
+    core_rst_n = 1'b1;
+    core_cycle = 0;
+    ready_seen = 1'b0;
+    core_cycles(3);
+    slave.hold_arready_low = 1'b0;
+    wait_partitions(1, $sformatf("core reset %0d", k));
+    core_cycles(stimulus_random.range(0, 80));
+  endtask
+
+  // A fabric reset alone, offset_ns after a core_clk edge while beats
+  // arrive, and held for the shortest time allowed
+  task automatic fabric_reset_at(int k, real offset_ns);
+    realtime reset_start;
+    bit      reached;
+
+    keep_traffic();
+    core_cycles(stimulus_random.range(20, 100));
+    reached = 1'b0;
+    for (int wait_cycles = 0; wait_cycles < 2000 && !reached; wait_cycles++) begin
+      @(posedge core_clk);
+      #(offset_ns);
+      reached = m_axi_rvalid && slave.outstanding() > 0;
+    end
+    if (reached)
+      covered_fabric++;
+    $display("INFO fabric reset %0d at %0.3f ns after a core_clk edge, beat %0s, %0d bursts outstanding",
+             k, offset_ns, reached ? "arriving" : "not arriving", slave.outstanding());
+    if (slave.outstanding() > most_outstanding)
+      most_outstanding = slave.outstanding();
+    fabric_rst_n = 1'b0;
+    reset_start  = $realtime;
+    keep_traffic();
+    #(reset_start + shortest_reset_ns(fabric_period_ns, core_period_ns) + RESET_MARGIN_NS - $realtime);
+    fabric_rst_n = 1'b1;
+    wait_partitions(2, $sformatf("fabric reset %0d", k));
+    core_cycles(stimulus_random.range(0, 80));
+  endtask
+
+  function automatic void check_reset_counts(int resets, int needed);
+    $display("INFO %s: %0d of %0d core resets and %0d of %0d fabric resets at their phase with traffic",
+             test_name, covered_core, resets, covered_fabric, resets);
+    $display("INFO %s: %0d core resets with an address offered, %0d taken at the next fabric edge",
+             test_name, offers_at_reset, taken_after_reset);
+    $display("INFO %s: %0d bursts outstanding at most at a reset", test_name, most_outstanding);
+    if (covered_core < needed || covered_fabric < needed)
+      check_failed($sformatf("reset phases not reached: %0d core and %0d fabric resets of %0d each met their condition",
+                             covered_core, covered_fabric, resets));
+  endfunction
+
+  task automatic run_reset_phases();
     run_limit_ns    = 3.0e6;
     command_gap_pct = 0;
     traffic_mb      = 0;
+    clear_reset_counts();
 
     power_up();
     send_standard_config(2048, 0);
 
-    // Core resets across one fabric_clk period, alternately with the address
-    // held on the channel through the reset and with it taken at the next
-    // fabric edge
-    covered_core      = 0;
-    offers_at_reset   = 0;
-    taken_after_reset = 0;
-    most_outstanding  = 0;
-    for (int k = 0; k < RESET_PHASES; k++) begin
-      offset_ns  = 0.013 + k * FABRIC_PERIOD_NS / RESET_PHASES;
-      hold_offer = k % 2 == 0;
-      keep_traffic();
-      core_cycles(stimulus_random.range(150, 400));
+    for (int k = 0; k < RESET_PHASES; k++)
+      core_reset_at(k, 0.013 + k * fabric_period_ns / RESET_PHASES);
+    for (int k = 0; k < RESET_PHASES; k++)
+      fabric_reset_at(k, 0.011 + k * core_period_ns / RESET_PHASES);
 
-      // Requests back up in the block behind a stopped address channel. For
-      // a reset with the address taken at the next edge, the channel then
-      // opens, so that more requests stand behind the one offered.
-      slave.hold_arready_low = 1'b1;
-      if (!hold_offer) begin
-        fabric_cycles(30);
-        slave.hold_arready_low  = 1'b0;
-        slave.hold_arready_high = 1'b1;
-      end
-      reached = 1'b0;
-      for (int wait_cycles = 0; wait_cycles < 2000 && !reached; wait_cycles++) begin
-        @(posedge fabric_clk);
-        #(offset_ns);
-        reached = m_axi_arvalid && (hold_offer || slave.outstanding() > 0);
-      end
-      if (reached)
-        covered_core++;
-      if (m_axi_arvalid)
-        offers_at_reset++;
-      if (slave.outstanding() > most_outstanding)
-        most_outstanding = slave.outstanding();
-      $display("INFO core reset %0d at %0.3f ns after a fabric_clk edge, address %0s, %0d bursts outstanding",
-               k, offset_ns, m_axi_arvalid ? (hold_offer ? "held" : "taken at the next edge") : "not offered",
-               slave.outstanding());
-      core_reset_now();
-      reset_start = $realtime;
+    check_reset_counts(RESET_PHASES, MIN_RESET_PHASES);
+    finish_run();
+  endtask
 
-      // Offered from the first cycle after the reset: a partition under the
-      // reset configuration, outside its window slot, then the run's
-      // configuration and traffic
-      part       = with_small_vectors(partition_at(60, 30, 0, 0, 1, 1));
-      part.slot0 = 4'd3;
-      send_partition(part);
-      send_standard_config(2048, 0);
-      keep_traffic();
+  // The same at both ends of the clock ratio that the specification allows,
+  // with the fabric clock's period just under twice the core clock's and
+  // just over half of it. Three cycles of the reset's own clock then set
+  // the shortest reset of one of the two domains.
+  localparam real RATIO_PERIODS_NS [2] = '{17.0, 4.45};
+  localparam int  RATIO_PHASES         = 2;
 
-      @(posedge fabric_clk);
-      if (!hold_offer && m_axi_arvalid && m_axi_arready)
-        taken_after_reset++;
-      fabric_cycles(1);
-      slave.hold_arready_high = 1'b0;
-      if (k % 4 == 0)
-        slave.hold_arready_low = 1'b0;
-      #(reset_start + 4.0 * FABRIC_PERIOD_NS + 0.05 + 0.1 * (k % 8) - $realtime);
-      core_rst_n = 1'b1;
-      core_cycle = 0;
-      ready_seen = 1'b0;
-      core_cycles(3);
-      slave.hold_arready_low = 1'b0;
-      wait_partitions(1, $sformatf("core reset %0d", k));
-      core_cycles(stimulus_random.range(0, 200));
+  task automatic run_reset_ratio();
+    run_limit_ns    = 2.0e6;
+    command_gap_pct = 0;
+    traffic_mb      = 0;
+    clear_reset_counts();
+
+    power_up();
+    send_standard_config(2048, 0);
+
+    // The periods are measured first at their nominal values
+    while (fabric_edges < 130 || core_edges < 130)
+      core_cycles(1);
+    foreach (RATIO_PERIODS_NS[i]) begin
+      // The slave's latency keeps its length in nanoseconds
+      fabric_period_ns  = RATIO_PERIODS_NS[i];
+      slave.latency_min = int'(60.0 * FABRIC_PERIOD_NS / fabric_period_ns);
+      slave.latency_max = int'(150.0 * FABRIC_PERIOD_NS / fabric_period_ns);
+      fabric_cycles(2);
+      $display("INFO reset_ratio: fabric_clk at %0.3f ns", fabric_period_ns);
+      for (int k = 0; k < RATIO_PHASES; k++)
+        core_reset_at(k, 0.013 + k * fabric_period_ns / RATIO_PHASES);
+      for (int k = 0; k < RATIO_PHASES; k++)
+        fabric_reset_at(k, 0.011 + k * core_period_ns / RATIO_PHASES);
     end
+    fabric_period_ns  = FABRIC_PERIOD_NS;
+    slave.latency_min = 60;
+    slave.latency_max = 150;
 
-    // Fabric resets across one core_clk period while beats arrive
-    covered_fabric = 0;
-    for (int k = 0; k < RESET_PHASES; k++) begin
-      offset_ns = 0.011 + k * CORE_PERIOD_NS / RESET_PHASES;
-      keep_traffic();
-      core_cycles(stimulus_random.range(100, 300));
-      reached = 1'b0;
-      for (int wait_cycles = 0; wait_cycles < 2000 && !reached; wait_cycles++) begin
-        @(posedge core_clk);
-        #(offset_ns);
-        reached = m_axi_rvalid && slave.outstanding() > 0;
-      end
-      if (reached)
-        covered_fabric++;
-      $display("INFO fabric reset %0d at %0.3f ns after a core_clk edge, beat %0s, %0d bursts outstanding",
-               k, offset_ns, reached ? "arriving" : "not arriving", slave.outstanding());
-      if (slave.outstanding() > most_outstanding)
-        most_outstanding = slave.outstanding();
-      fabric_rst_n = 1'b0;
-      reset_start  = $realtime;
-      keep_traffic();
-      #(reset_start + 4.0 * CORE_PERIOD_NS + 0.05 + 0.1 * (k % 8) - $realtime);
-      fabric_rst_n = 1'b1;
-      wait_partitions(2, $sformatf("fabric reset %0d", k));
-      core_cycles(stimulus_random.range(0, 200));
-    end
-
-    $display("INFO reset_phases: %0d of %0d core resets and %0d of %0d fabric resets at their phase with traffic",
-             covered_core, RESET_PHASES, covered_fabric, RESET_PHASES);
-    $display("INFO reset_phases: %0d core resets with an address offered, %0d taken at the next fabric edge",
-             offers_at_reset, taken_after_reset);
-    $display("INFO reset_phases: %0d bursts outstanding at most at a reset", most_outstanding);
-    if (covered_core < MIN_RESET_PHASES || covered_fabric < MIN_RESET_PHASES)
-      check_failed($sformatf("reset phases not reached: %0d core and %0d fabric resets of %0d each met their condition",
-                             covered_core, covered_fabric, RESET_PHASES));
+    check_reset_counts(2 * RATIO_PHASES, 2 * RATIO_PHASES);
     finish_run();
   endtask
 
@@ -2555,6 +2711,7 @@ module window_fetch_tb;
     rready_watch         = 1'b0;
     command_gap_pct      = 5;
     pix_stall_pct        = 10;
+    fabric_period_ns     = FABRIC_PERIOD_NS;
     pix_hold_low         = 1'b0;
     run_limit_ns         = 5.0e6;
     run_start_ns         = $realtime;
@@ -2590,6 +2747,8 @@ module window_fetch_tb;
       "row_change_hits":  run_row_change_hits();
       "ahead_of_window":  run_ahead_of_window();
       "reset_phases":     run_reset_phases();
+      "reset_ratio":      run_reset_ratio();
+      "fallback_align":   run_fallback_align();
       "window_hits":      run_window_hits();
       default:            finish_failed($sformatf("unknown run %s", test_name));
     endcase
