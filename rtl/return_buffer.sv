@@ -87,16 +87,18 @@ module return_buffer
   logic core_pointer_rst_n;
   logic fabric_pointer_rst_n;
 
+  // These stages have no reset of their own, so that the sent pointers'
+  // hold in reset_hold still sees a running peer during this domain's reset.
   sync_bit u_fabric_reset_in_core (
     .clk   (core_clk),
-    .rst_n (core_rst_sync_n),
+    .rst_n (1'b1),
     .d     (fabric_rst_n),
     .q     (fabric_running)
   );
 
   sync_bit u_core_reset_in_fabric (
     .clk   (fabric_clk),
-    .rst_n (fabric_rst_sync_n),
+    .rst_n (1'b1),
     .d     (core_rst_n),
     .q     (core_running)
   );
