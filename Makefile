@@ -374,4 +374,59 @@ trace_compare: trace
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(PLACE_DIR) $(FINAL_DIR) $(CHECK_DIR) $(EQ_DIR) $(OWN_DIR) \
-	       $(HANDOFF_DIR) $(HANDOFF_WORK) $(BUILD)/signoff/early $(STAMPS)
+	       $(HANDOFF_DIR) $(HANDOFF_WORK) $(BUILD)/signoff/early $(STAMPS) $(BENCH_CASE_DIR) $(JITTER_DIR)
+
+# ----------------------------------------------------------------------------
+# Clock and reset rules of the testbench
+# ----------------------------------------------------------------------------
+
+# The testbench's rule checker must refuse a reset phase run whose resets are
+# one period of the other clock short, and a core clock of more than twice
+# the fabric clock's period.
+BENCH_CASE_DIR = $(BUILD)/bench_cases
+BENCH_CASE_LOG = $(BENCH_CASE_DIR)/case.log
+
+# A copy of a file with a sed script applied, which must change it
+edited_copy = sed -f $(1) $(2) > $(3) && ! cmp -s $(2) $(3) || { echo "$(1) changes nothing in $(2)"; false; }
+
+# A bench run from a file list that must end in BENCH FAIL with the message given
+bench_refused = { $(SIM_COMMAND) $(1) > $(BENCH_CASE_LOG) 2>&1 || true; } && grep -q "^BENCH FAIL" $(BENCH_CASE_LOG) \
+                && grep -q "$(2)" $(BENCH_CASE_LOG) && echo "refused as it must be: $(2)" \
+                || { tail -20 $(BENCH_CASE_LOG); echo "not refused: $(2)"; false; }
+
+# File list of the bench with another copy of the testbench top
+bench_list = printf '%s\n' $(patsubst tb/window_fetch_tb.sv,$(2),$(DESIGN_FILES)) $(KIT_SIM_MODELS) > $(1)
+
+.PHONY: reset_rules_cases
+reset_rules_cases:
+	rm -rf $(BENCH_CASE_DIR)
+	mkdir -p $(BENCH_CASE_DIR)
+	$(call edited_copy,tests/cases/reset_phases_short_core.sed,tb/window_fetch_tb.sv,$(BENCH_CASE_DIR)/short_core_tb.sv)
+	$(call bench_list,$(BENCH_CASE_DIR)/short_core.f,$(BENCH_CASE_DIR)/short_core_tb.sv)
+	$(call bench_refused,$(BENCH_CASE_DIR)/short_core.f +test=reset_phases +period_ns=8.695,core_rst_n alone low for .* less than 4 fabric_clk periods)
+	$(call edited_copy,tests/cases/reset_phases_short_fabric.sed,tb/window_fetch_tb.sv,$(BENCH_CASE_DIR)/short_fabric_tb.sv)
+	$(call bench_list,$(BENCH_CASE_DIR)/short_fabric.f,$(BENCH_CASE_DIR)/short_fabric_tb.sv)
+	$(call bench_refused,$(BENCH_CASE_DIR)/short_fabric.f +test=reset_phases +period_ns=8.695,fabric_rst_n alone low for .* less than 4 core_clk periods)
+	$(call bench_list,$(BENCH_CASE_DIR)/bench.f,tb/window_fetch_tb.sv)
+	$(call bench_refused,$(BENCH_CASE_DIR)/bench.f +test=latency +period_ns=15.1,differ by a factor of two or more)
+
+# ----------------------------------------------------------------------------
+# Crossing resets with synchronizer jitter
+# ----------------------------------------------------------------------------
+
+# Every first synchronizer stage of the return buffer keeps its old value at
+# random where its input changed within the window before the edge. The
+# three reset runs must pass on the RTL and fail at least once on a copy
+# that clears the crossing pointers at the reset's assertion.
+JITTER_DIR = $(BUILD)/crossing_jitter
+
+.PHONY: crossing_jitter
+crossing_jitter:
+	rm -rf $(JITTER_DIR)
+	mkdir -p $(JITTER_DIR)
+	$(call edited_copy,tests/cases/reset_hold_at_once.sed,rtl/reset_hold.sv,$(JITTER_DIR)/reset_hold.sv)
+	printf '%s\n' $(DESIGN_FILES) tb/crossing_jitter.sv $(KIT_SIM_MODELS) > $(JITTER_DIR)/rtl.f
+	printf '%s\n' $(patsubst rtl/reset_hold.sv,$(JITTER_DIR)/reset_hold.sv,$(DESIGN_FILES)) tb/crossing_jitter.sv \
+	        $(KIT_SIM_MODELS) > $(JITTER_DIR)/bad.f
+	JITTER_SIM="$(SIM_COMMAND)" JITTER_SEEDS="1 2 3 4" JITTER_JOBS=2 \
+	scripts/crossing_jitter.sh $(JITTER_DIR) $(JITTER_DIR)/rtl.f $(JITTER_DIR)/bad.f | tee $(JITTER_DIR)/summary.txt

@@ -57,6 +57,7 @@
     "files": [
       "tb/window_fetch_tb_pkg.sv",
       "tb/axi_read_slave.sv",
+      "tb/reset_rules.sv",
       "tb/window_fetch_tb.sv"
     ],
     "inc": [],

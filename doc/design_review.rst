@@ -98,14 +98,16 @@ runs on the RTL of f1600cf.
                                                                               both fired in the workload on a copy whose count
                                                                               wrapped at 24.
    S2   A reset of one domain asserts asynchronously into   Fixed (d698cb4,   The reset-domain check (``make reset_domains``)
-        the other domain's crossing while that domain's     then reworked)    reported 27 faulty groups on 192ced2 and passes
-        address register and burst queue keep running                         since. Each peer reset is sampled by two plain
-                                                                              stages and clears its side at a clock edge. The
-                                                                              pointers a side sends are cleared three of its own
-                                                                              cycles into its reset, after the other side has
-                                                                              sampled it. ``reset_phases`` asserts each reset
-                                                                              alone at 32 phases of the other clock with bursts
-                                                                              outstanding and passes.
+        the other domain's crossing while that domain's     then reworked);   reported 27 faulty groups on 192ced2 and passes
+        address register and burst queue keep running       open on a9da6bb   since. Each peer reset is sampled by two plain
+                                                                              stages and clears its side at a clock edge.
+                                                                              ``reset_phases`` asserts each reset alone at 32
+                                                                              phases of the other clock with bursts
+                                                                              outstanding and passes. The pointers a side
+                                                                              sends are meant to be cleared three of its own
+                                                                              cycles into its reset, but on a9da6bb they are
+                                                                              cleared at once, and ``make crossing_jitter``
+                                                                              fails (section 3.1).
    S3   A configuration packet moves a window slot's base,  Already handled   A packet is applied only when every earlier
         and a later hit returns the old picture                               partition has left and no window line is
                                                                               outstanding, and it empties both windows.
@@ -138,10 +140,53 @@ the slave model accepts such bursts only within those edges: it refused a
 copy of the RTL with a third stage on the peer reset. The fix also needs a
 reset of one domain alone to last four cycles of the other domain's clock and
 three of its own, and each clock's period to be less than twice the other's.
+The testbench checks both rules in every run (``tb/reset_rules.sv``), and
+``make reset_rules_cases`` shows it refusing ``reset_phases`` with its core or
+its fabric resets one period of the other clock short, and a 15.1 ns core
+clock.
 
 The first form of the fix gave every pointer synchronizer a third stage,
 which moved the workload's transfers by up to 347 cycles against the trace of
-03526b6. The third stage was removed again and the sending side now holds its
-pointers for three of its own cycles into its reset instead, which adds no
-latency in steady state: the workload's trace equals that of 03526b6 cycle for
-cycle.
+03526b6. The third stage was removed again, and the sending side was given a
+hold of its pointers for three of its own cycles into its reset instead, which
+adds no latency in steady state: the workload's trace equals that of 03526b6
+cycle for cycle. Section 3.1 shows that the hold does not act on a9da6bb.
+
+3.1 Crossing resets under synchronizer jitter
+---------------------------------------------
+
+In zero-delay simulation a pointer and the peer-reset flag always arrive after
+exactly two stages, so a race between them cannot show. The jitter check
+(``make crossing_jitter``) binds a model to every first synchronizer stage of
+the return buffer: the two peer-reset samplers, each bit of the five Gray
+pointer synchronizers, the ready flag and the first stage of each pointer
+hold. Where a stage's input changed less than 1 ns before the capturing edge,
+the stage keeps its old value for that edge with a probability of one half.
+The model forces the stages from the testbench side, so the RTL is simulated
+as it is.
+
+The check runs ``reset_phases``, ``core_reset`` and ``fabric_reset`` with
+jitter seeds 1 to 4, on the RTL and on a copy whose pointer hold is the
+domain's reset ANDed with the peer flag at once
+(``tests/cases/reset_hold_at_once.sed``). The RTL must pass every run and the
+copy must fail at least one. The table gives the result on the RTL of a9da6bb.
+
+.. table:: Reset runs with synchronizer jitter, ``make crossing_jitter`` on a9da6bb
+
+   ========================= ============ ===============================================
+   Copy                      Runs passed  Failing runs
+   ========================= ============ ===============================================
+   RTL                       10 of 12     ``fabric_reset`` with seeds 2 and 3, on beat
+                                          mismatches
+   Copy without the hold     10 of 12     the same
+   ========================= ============ ===============================================
+
+Every run's log is the same on both, line for line. The flag that the hold
+ANDs in (``fabric_running`` in the core domain, ``core_running`` in the fabric
+domain) comes from a sampler that the domain's own synchronized reset clears,
+so the hold output falls as soon as the reset is asserted and the three stages
+of ``reset_hold`` never act. The pointers are cleared at the assertion, as
+they were before the hold, and a fabric reset that falls within the window
+before a core clock edge can show the cleared completed-burst counts to the
+core side one edge before the flag that blocks its reads. The check fails in
+CI until the hold is repaired, and ``signoff/pending`` lists the miss.

@@ -41,6 +41,12 @@ step trace_compare make BUILD="$BUILD" trace_compare
 # Reset domains of the RTL, and the check's bad and good cases
 step reset_domains make BUILD="$BUILD" reset_domains
 
+# Clock and reset rules of the testbench against their bad inputs
+step reset_rules_cases make BUILD="$BUILD" reset_rules_cases
+
+# Reset runs with synchronizer jitter, on the RTL and on the bad copy
+step crossing_jitter make BUILD="$BUILD" crossing_jitter
+
 # Synthesis and layout through global placement, held to the floorplan
 step place make BUILD="$BUILD" place
 step check_floorplan make BUILD="$BUILD" check_floorplan

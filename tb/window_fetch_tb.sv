@@ -64,6 +64,8 @@ module window_fetch_tb;
     forever #(fabric_period_ns / 2.0) fabric_clk = ~fabric_clk;
   end
 
+  reset_rules u_reset_rules (.core_clk, .fabric_clk, .core_rst_n, .fabric_rst_n);
+
   // ==========================================================================
   // Device under test
   // ==========================================================================

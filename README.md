@@ -39,6 +39,7 @@ passed, mutants open).
 | DRC, LVS, antennas, router markers | none | none | d0ff260, run 06 |
 | Clock-domain crossings | each listed, with its structure | 7 of 7 | 921239a, run 06 |
 | Reset domains | every asynchronous reset from its own domain | pass | d0ff260, `make reset_domains` |
+| Crossing resets under synchronizer jitter | every reset run passes | 10 of 12 pass, `fabric_reset` fails with seeds 2 and 3 (`doc/design_review.rst` section 3.1) | a9da6bb, `make crossing_jitter` |
 | Coverage, lines and branches | at least 90% | 100% and 98.1% | d0ff260, run 06 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 24 of 30, 18 of 20 | d0ff260, run 06 |
 | Cells as placed | plan 31,000, ceiling 62,000 | 59,042 routed | d0ff260, run 06 |
@@ -78,11 +79,14 @@ command is
 It runs, with a count of passed and failed steps, the sign-off command's
 lock, design, bench, coverage and mutant checks, the comparison of the
 workload's pixel trace, cycle for cycle, with that of 03526b6 (the first RTL
-that passed the testbench), the reset-domain check of the
-RTL and its bad input, synthesis and the layout flow through global
-placement, the floorplan and constraint checks and their bad
-inputs, equivalence of the placed netlist with the RTL, and the sign-off
-command's early checks. `.ci/run` installs what it needs and calls it.
+that passed the testbench), the reset-domain check of the RTL and its bad
+input, the testbench's clock and reset rules against their bad inputs
+(`reset_rules_cases`), the reset runs with synchronizer jitter on the RTL and
+on a copy without the pointer hold (`crossing_jitter`), synthesis and the
+layout flow through global placement, the floorplan and constraint checks and
+their bad inputs, equivalence of the placed netlist with the RTL, and the
+sign-off command's early checks. `.ci/run` installs what it needs and calls
+it.
 
 `make signoff` rebuilds everything from a clean tree to GDS and runs the
 whole sign-off, the clock check (`clock_check`), the scan shift through all
