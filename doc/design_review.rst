@@ -98,16 +98,15 @@ runs on the RTL of f1600cf.
                                                                               both fired in the workload on a copy whose count
                                                                               wrapped at 24.
    S2   A reset of one domain asserts asynchronously into   Fixed (d698cb4,   The reset-domain check (``make reset_domains``)
-        the other domain's crossing while that domain's     then reworked);   reported 27 faulty groups on 192ced2 and passes
-        address register and burst queue keep running       open on a9da6bb   since. Each peer reset is sampled by two plain
-                                                                              stages and clears its side at a clock edge.
-                                                                              ``reset_phases`` asserts each reset alone at 32
-                                                                              phases of the other clock with bursts
-                                                                              outstanding and passes. The pointers a side
-                                                                              sends are meant to be cleared three of its own
-                                                                              cycles into its reset, but on a9da6bb they are
-                                                                              cleared at once, and ``make crossing_jitter``
-                                                                              fails (section 3.1).
+        the other domain's crossing while that domain's     reworked in       reported 27 faulty groups on 192ced2 and passes
+        address register and burst queue keep running       a9da6bb and       since. Each peer reset is sampled by two plain
+                                                            f6e91cb)          stages and clears its side at a clock edge. The
+                                                                              pointers a side sends are cleared three of its own
+                                                                              cycles into its reset. ``reset_phases`` asserts
+                                                                              each reset alone at 32 phases of the other clock
+                                                                              with bursts outstanding and passes, and
+                                                                              ``make crossing_jitter`` passes on the RTL and
+                                                                              fails on a copy without the hold (section 3.1).
    S3   A configuration packet moves a window slot's base,  Already handled   A packet is applied only when every earlier
         and a later hit returns the old picture                               partition has left and no window line is
                                                                               outstanding, and it empties both windows.
@@ -169,24 +168,27 @@ The check runs ``reset_phases``, ``core_reset`` and ``fabric_reset`` with
 jitter seeds 1 to 4, on the RTL and on a copy whose pointer hold is the
 domain's reset ANDed with the peer flag at once
 (``tests/cases/reset_hold_at_once.sed``). The RTL must pass every run and the
-copy must fail at least one. The table gives the result on the RTL of a9da6bb.
+copy must fail at least one. The table gives the results on the RTL of
+a9da6bb, whose hold did not act, and on that of f6e91cb.
 
-.. table:: Reset runs with synchronizer jitter, ``make crossing_jitter`` on a9da6bb
+.. table:: Reset runs with synchronizer jitter, ``make crossing_jitter``
 
-   ========================= ============ ===============================================
-   Copy                      Runs passed  Failing runs
-   ========================= ============ ===============================================
-   RTL                       10 of 12     ``fabric_reset`` with seeds 2 and 3, on beat
-                                          mismatches
-   Copy without the hold     10 of 12     the same
-   ========================= ============ ===============================================
+   ============================ ============ ============================================
+   Copy                         Runs passed  Failing runs
+   ============================ ============ ============================================
+   RTL of a9da6bb               10 of 12     ``fabric_reset`` with seeds 2 and 3, on beat
+                                             mismatches
+   Copy of a9da6bb, no hold     10 of 12     the same, line for line
+   RTL of f6e91cb               12 of 12     none
+   Copy of f6e91cb, no hold     10 of 12     ``fabric_reset`` with seeds 2 and 4, on beat
+                                             mismatches
+   ============================ ============ ============================================
 
-Every run's log is the same on both, line for line. The flag that the hold
-ANDs in (``fabric_running`` in the core domain, ``core_running`` in the fabric
-domain) comes from a sampler that the domain's own synchronized reset clears,
-so the hold output falls as soon as the reset is asserted and the three stages
-of ``reset_hold`` never act. The pointers are cleared at the assertion, as
-they were before the hold, and a fabric reset that falls within the window
-before a core clock edge can show the cleared completed-burst counts to the
-core side one edge before the flag that blocks its reads. The check fails in
-CI until the hold is repaired, and ``signoff/pending`` lists the miss.
+On a9da6bb the flag that the hold ANDs in (``fabric_running`` in the core
+domain, ``core_running`` in the fabric domain) came from a sampler that the
+domain's own synchronized reset cleared, so the hold output fell as soon as
+the reset was asserted and the three stages of ``reset_hold`` never acted. A
+fabric reset that fell within the window before a core clock edge could then
+show the cleared completed-burst counts to the core side one edge before the
+flag that blocks its reads. In f6e91cb the two samplers have no reset of their
+own, so the flag follows only the peer's pin and the hold acts.

@@ -39,7 +39,7 @@ passed, mutants open).
 | DRC, LVS, antennas, router markers | none | none | d0ff260, run 06 |
 | Clock-domain crossings | each listed, with its structure | 7 of 7 | 921239a, run 06 |
 | Reset domains | every asynchronous reset from its own domain | pass | d0ff260, `make reset_domains` |
-| Crossing resets under synchronizer jitter | every reset run passes | 10 of 12 pass, `fabric_reset` fails with seeds 2 and 3 (`doc/design_review.rst` section 3.1) | a9da6bb, `make crossing_jitter` |
+| Crossing resets under synchronizer jitter | every reset run passes, and a copy without the pointer hold fails | 12 of 12 pass; the copy fails 2 of 12 | f6e91cb, `make crossing_jitter` |
 | Coverage, lines and branches | at least 90% | 100% and 98.1% | d0ff260, run 06 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 24 of 30, 18 of 20 | d0ff260, run 06 |
 | Cells as placed | plan 31,000, ceiling 62,000 | 59,042 routed | d0ff260, run 06 |
