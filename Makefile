@@ -374,7 +374,7 @@ trace_compare: trace
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(PLACE_DIR) $(FINAL_DIR) $(CHECK_DIR) $(EQ_DIR) $(OWN_DIR) \
-	       $(HANDOFF_DIR) $(HANDOFF_WORK) $(BUILD)/signoff/early $(STAMPS) $(BENCH_CASE_DIR) $(JITTER_DIR)
+	       $(HANDOFF_DIR) $(HANDOFF_WORK) $(BUILD)/signoff/early $(STAMPS) $(BENCH_CASE_DIR) $(JITTER_DIR) $(BUILD)/eco
 
 # ----------------------------------------------------------------------------
 # Clock and reset rules of the testbench
@@ -430,3 +430,47 @@ crossing_jitter:
 	        $(KIT_SIM_MODELS) > $(JITTER_DIR)/bad.f
 	JITTER_SIM="$(SIM_COMMAND)" JITTER_SEEDS="1 2 3 4" JITTER_JOBS=2 \
 	scripts/crossing_jitter.sh $(JITTER_DIR) $(JITTER_DIR)/rtl.f $(JITTER_DIR)/bad.f | tee $(JITTER_DIR)/summary.txt
+
+# ----------------------------------------------------------------------------
+# ECO revision
+# ----------------------------------------------------------------------------
+
+# The ECO revision is the base's RTL and bench with the patches of eco/
+# applied in name order to a copy, so that the base stays as it is. A patch
+# that does not apply exactly stops the build.
+ECO_DIR     = $(BUILD)/eco
+ECO_TREE    = $(ECO_DIR)/tree
+ECO_BENCH   = $(ECO_DIR)/bench
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_RUNS    = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['plusargs']))")
+
+.PHONY: eco_tree eco_bench
+eco_tree:
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	cp -r rtl tb $(ECO_TREE)/
+	for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(ECO_TREE) < $$patch; \
+	done
+
+# Every run of the bench on the patched tree. A run passes when the simulator
+# exits without error and the last line of the bench's output is BENCH PASS.
+eco_bench: eco_tree
+	rm -rf $(ECO_BENCH)
+	mkdir -p $(ECO_BENCH)
+	printf '%s\n' $(addprefix $(ECO_TREE)/,$(DESIGN_FILES)) $(KIT_SIM_MODELS) > $(ECO_BENCH)/files.f
+	status=0; \
+	for run in $(ECO_RUNS); do \
+	  log=$(ECO_BENCH)/$$(echo $${run#+} | tr '=,' '__').log; \
+	  result=0; \
+	  $(SIM_COMMAND) $(ECO_BENCH)/files.f $$run +period_ns=8.695 > $$log 2> $${log%.log}.err || result=$$?; \
+	  if [ $$result -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    echo "PASS $$run"; \
+	  else \
+	    echo "FAIL $$run, see $$log"; \
+	    status=1; \
+	  fi; \
+	  grep -h '^FIGURE' $$log || true; \
+	done; \
+	exit $$status

@@ -10,11 +10,12 @@ LIMIT_SECONDS ?= 300
 RUMUR_FLAGS = --deadlock-detection stuck --pack-state off --quiet
 CFLAGS      = -std=c11 -O2 -mcx16
 
-MODELS = messages advance_cycle advance_cycle_plan
+MODELS = messages advance_cycle advance_cycle_plan advance_cycle_eco
 
 FAULTS = messages_shared_ring messages_no_reservation messages_list_major \
          messages_demand_newest messages_early_restart messages_stage_any_row \
-         advance_no_stage advance_one_column advance_equal_compare advance_late_demand
+         advance_no_stage advance_one_column advance_equal_compare advance_late_demand \
+         advance_eco_same_cycle
 
 .PHONY: all check-faults clean
 .NOTPARALLEL:
@@ -34,6 +35,8 @@ messages.source                      = messages.m
 advance_cycle.source                 = advance_cycle.m
 advance_cycle_plan.source            = advance_cycle.m
 advance_cycle_plan.constants         = RELEASE_WITH_WRITE=false COLUMN_WAIT=false
+advance_cycle_eco.source             = advance_cycle.m
+advance_cycle_eco.constants          = LOADER_PRIORITY=true PARTS=2
 
 messages_shared_ring.source          = messages.m
 messages_shared_ring.constants       = FAULT=1
@@ -66,6 +69,9 @@ advance_equal_compare.expect         = direct and restructured release checks di
 advance_late_demand.source           = advance_cycle.m
 advance_late_demand.constants        = FAULT=4
 advance_late_demand.expect           = liveness property .* violated
+advance_eco_same_cycle.source        = advance_cycle.m
+advance_eco_same_cycle.constants     = FAULT=5 LOADER_PRIORITY=true
+advance_eco_same_cycle.expect        = a bank port carries a read and a write in one cycle
 
 # Fault variants run on one thread, so that the first error found is always the same
 $(addprefix $(BUILD)/,$(addsuffix .c,$(FAULTS))): override THREADS = 1

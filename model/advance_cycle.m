@@ -10,12 +10,17 @@ const
   FAULT_ONE_COLUMN    : 2;
   FAULT_EQUAL_COMPARE : 3;
   FAULT_LATE_DEMAND   : 4;
+  FAULT_SAME_CYCLE    : 5;
 
   -- Controller as written: the release goes with the first write of the next
   -- pair, and a partition right of the window waits in classification.
   -- Both false gives the plan's form.
   RELEASE_WITH_WRITE  : true;
   COLUMN_WAIT         : true;
+
+  -- Functional ECO: while the loader lags the demand column by two or more
+  -- columns, the read engine is held every fourth cycle to free the banks.
+  LOADER_PRIORITY     : false;
 
   -- Offer one-column rectangles too (about five times the states)
   NARROW_PARTS        : false;
@@ -77,6 +82,11 @@ var
   req_col     : Column;
   req_phase   : Phase;
   req_last    : boolean;
+
+  -- Functional ECO: lag phase, read hold register, the cycle after a hold
+  phase       : 0..3;
+  holding     : boolean;
+  freed       : boolean;
 
   -- Loader: lines reserved, beats returned, beats moved to the buffers
   next_line   : LineCount;
@@ -290,6 +300,49 @@ begin
   end;
 end;
 
+-- Lowest pair that a bank is still writing
+function LoadedPair(): 0..PAIRS;
+var lowest: 0..PAIRS;
+begin
+  lowest := PAIRS;
+  for b: BankId do
+    if b = CHROMA then
+      if written[b] / 4 < lowest then
+        lowest := written[b] / 4;
+      end;
+    elsif written[b] / 2 < lowest then
+      lowest := written[b] / 2;
+    end;
+  end;
+  return lowest;
+end;
+
+-- Two or more columns up to the demand column are not yet written
+function LoaderLags(): boolean;
+begin
+  return LOADER_PRIORITY & demand > 2 * LoadedPair();
+end;
+
+-- A bank has a beat of a pair inside the window waiting
+function WriteWaits(): boolean;
+begin
+  return exists b: BankId do
+    buffered[b] > 0 & InWindow(BankColumn(b, written[b]))
+  end;
+end;
+
+-- The head entry's next read has its column written
+function ReadReady(): boolean;
+begin
+  if count = 0 | (req_valid & req_last) | read_done then
+    return false;
+  end;
+  if isundefined(read_col) then
+    return Available(LUMA, table[0].left);
+  end;
+  return Available(read_phase, read_col);
+end;
+
 function LoaderIdle(): boolean;
 begin
   if taken < arrived | arrived < next_line * 4 then
@@ -324,6 +377,9 @@ begin
   demand      := AHEAD;
   count       := 0;
   req_valid   := false;
+  phase       := 0;
+  holding     := false;
+  freed       := false;
   next_line   := 0;
   arrived     := 0;
   taken       := 0;
@@ -359,6 +415,8 @@ ruleset choice: Choice; beat_in: boolean; read_go: boolean; order_ready: boolean
       column        : Column;
       take          : boolean;
       b             : BankId;
+      lags          : boolean;
+      waits         : boolean;
   begin
 
     -- Release check, direct and restructured
@@ -368,6 +426,15 @@ ruleset choice: Choice; beat_in: boolean; read_go: boolean; order_ready: boolean
     cover "release held by a left column on the odd column of the oldest pair" NeedsRelease() & held & ((stage_valid & stage.left = 2 * oldest + 1) | (exists i: 0..INFLIGHT-1 do i < count & table[i].left = 2 * oldest + 1 end));
     cover "release held by a miss left of the oldest pair" NeedsRelease() & stage_valid & stage.left / 2 < oldest;
     cover "partition waits in classification for the advance" COLUMN_WAIT -> Waits();
+
+    -- Loader priority, from the registered demand column and written pairs
+    lags  := LoaderLags();
+    waits := WriteWaits();
+    cover "lag one column short of the threshold" LOADER_PRIORITY -> (demand = 2 * LoadedPair() & count > 0);
+    cover "lag at the threshold" LOADER_PRIORITY -> (demand = 2 * LoadedPair() + 1 & count > 0);
+    cover "third lag cycle with no beat waiting" LOADER_PRIORITY -> (lags & phase = 2 & !waits);
+    cover "read engine held with a read ready" LOADER_PRIORITY -> (holding & read_go & ReadReady());
+    assert freed -> !req_valid "a read in the cycle after a hold";
 
     -- Bank reads
     pop := false;
@@ -386,7 +453,7 @@ ruleset choice: Choice; beat_in: boolean; read_go: boolean; order_ready: boolean
     release := !RELEASE_WITH_WRITE & NeedsRelease() & !held;
     for bank: BankId do
       write[bank] := false;
-      if !ReadUses(bank) & buffered[bank] > 0 then
+      if (!ReadUses(bank) | (FAULT = FAULT_SAME_CYCLE & holding)) & buffered[bank] > 0 then
         column := BankColumn(bank, written[bank]);
         if InWindow(column) then
           write[bank] := true;
@@ -395,6 +462,7 @@ ruleset choice: Choice; beat_in: boolean; read_go: boolean; order_ready: boolean
           release := true;
         end;
         if write[bank] then
+          assert !ReadUses(bank) "a bank port carries a read and a write in one cycle";
           CheckOwnership(column);
           if bank = CHROMA then
             chroma[column % SLOTS][written[bank] % 2] := column;
@@ -410,9 +478,10 @@ ruleset choice: Choice; beat_in: boolean; read_go: boolean; order_ready: boolean
     cover "release in the cycle a partition is classified" release & classify;
     cover "loader write beside a read" req_valid & exists bank: BankId do write[bank] end;
     cover "loader write held by a read on its bank" req_valid & exists bank: BankId do ReadUses(bank) & buffered[bank] > 0 & InWindow(BankColumn(bank, written[bank])) end;
+    cover "loader write in a cycle taken from the read engine" LOADER_PRIORITY -> (freed & count > 0 & exists bank: BankId do write[bank] end);
 
     -- Read engine issues the next request from the head entry
-    if count > 0 & !pop & !read_done & read_go then
+    if count > 0 & !pop & !read_done & read_go & !(holding & FAULT != FAULT_SAME_CYCLE) then
       if isundefined(read_col) then
         read_col := table[0].left;
         read_phase := LUMA;
@@ -505,6 +574,16 @@ ruleset choice: Choice; beat_in: boolean; read_go: boolean; order_ready: boolean
     -- Oldest pair advances
     if release then
       oldest := oldest + 1;
+    end;
+
+    -- Lag phase counts the cycles of an unbroken lag, and the hold follows
+    -- its third cycle
+    freed   := holding & FAULT != FAULT_SAME_CYCLE;
+    holding := lags & phase = 2 & waits;
+    if lags then
+      phase := (phase + 1) % 4;
+    else
+      phase := 0;
     end;
 
     -- Stage takes the next descriptor

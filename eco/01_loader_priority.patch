@@ -1,0 +1,126 @@
+diff --git a/rtl/advance_ctrl.sv b/rtl/advance_ctrl.sv
+index ca0e2c5..9dd3991 100644
+--- a/rtl/advance_ctrl.sv
++++ b/rtl/advance_ctrl.sv
+@@ -42,6 +42,7 @@ module advance_ctrl
+   // Reads
+   input  logic [2:0]        read_en,
+   input  logic [8:0]        read_addr [3],
++  output logic              read_hold,
+ 
+   // Banks
+   output logic [2:0]        bank_en,
+@@ -359,6 +360,33 @@ module advance_ctrl
+     end
+   end
+ 
++  // ==========================================================================
++  // Loader priority
++  // ==========================================================================
++
++  logic       loader_lags;
++  logic       write_waits;
++  logic [1:0] lag_phase;
++
++  // The loader lags by two or more columns when the demand column lies right
++  // of the even column of the lowest pair still being written.
++  assign loader_lags = window_valid & ({1'b0, demand} > {loaded_pair, 1'b0});
++  assign write_waits = |(write_valid & ~needs_advance);
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      lag_phase <= 2'd0;
++      read_hold <= 1'b0;
++    end else begin
++      if (window_flush | ~loader_lags) begin
++        lag_phase <= 2'd0;
++      end else begin
++        lag_phase <= lag_phase + 2'd1;
++      end
++      read_hold <= loader_lags & ~window_flush & (lag_phase == 2'd2) & write_waits;
++    end
++  end
++
+   // ==========================================================================
+   // Window state
+   // ==========================================================================
+@@ -573,6 +601,14 @@ module advance_ctrl
+   assert property (@(posedge clk) disable iff (!rst_n)
+     restart_now |-> (table_valid == '0) && !advance);
+ 
++  // A hold leaves every bank of the list without a read in the next cycle,
++  // and holds are at least four cycles apart
++  assert property (@(posedge clk) disable iff (!rst_n)
++    read_hold |=> (read_en == '0));
++
++  assert property (@(posedge clk) disable iff (!rst_n)
++    read_hold |=> !read_hold [*3]);
++
+   // A partition waiting for columns lies right of the oldest pair
+   assert property (@(posedge clk) disable iff (!rst_n)
+     (front_valid & column_wait) |-> (front.left_pair > oldest_pair));
+diff --git a/rtl/read_align.sv b/rtl/read_align.sv
+index 38ba077..4d7634d 100644
+--- a/rtl/read_align.sv
++++ b/rtl/read_align.sv
+@@ -37,6 +37,7 @@ module read_align
+   output logic [2:0]        read_en,
+   output logic [8:0]        read_addr [3],
+   input  logic [63:0]       bank_rdata [3],
++  input  logic              read_hold,
+ 
+   // Error flags
+   input  logic              flag_valid,
+@@ -231,7 +232,7 @@ module read_align
+   assign part_end   = phase_chroma & row_end & last_read;
+ 
+   // Read engine wait condition
+-  assign read_wait = ~head_valid | ~head_loaded | (first_read & (rows_in_flight >= FLIGHT'(ROW_DEPTH)));
++  assign read_wait = ~head_valid | ~head_loaded | (first_read & (rows_in_flight >= FLIGHT'(ROW_DEPTH))) | read_hold;
+   assign issue     = ~read_wait;
+   assign queue_pop = issue & part_end;
+ 
+diff --git a/rtl/window_fetch.sv b/rtl/window_fetch.sv
+index 2395fdc..bc0002f 100644
+--- a/rtl/window_fetch.sv
++++ b/rtl/window_fetch.sv
+@@ -321,6 +321,7 @@ module window_fetch
+   logic [6:0]        part_right_pair [2];
+   logic [1:0]        read_done;
+   logic [6:0]        loaded_pair [2];
++  logic [1:0]        read_hold;
+ 
+   advance_ctrl #(
+     .LIST (0)
+@@ -350,6 +351,7 @@ module window_fetch
+     .write_grant         (write_grant[0]),
+     .read_en             (read_en[0]),
+     .read_addr           (read_addr[0]),
++    .read_hold           (read_hold[0]),
+     .bank_en             (bank_en[0]),
+     .bank_we             (bank_we[0]),
+     .bank_addr           (bank_addr[0]),
+@@ -403,6 +405,7 @@ module window_fetch
+     .write_grant         (write_grant[1]),
+     .read_en             (read_en[1]),
+     .read_addr           (read_addr[1]),
++    .read_hold           (read_hold[1]),
+     .bank_en             (bank_en[1]),
+     .bank_we             (bank_we[1]),
+     .bank_addr           (bank_addr[1]),
+@@ -455,6 +458,7 @@ module window_fetch
+     .read_en             (read_en[0]),
+     .read_addr           (read_addr[0]),
+     .bank_rdata          (bank_rdata[0]),
++    .read_hold           (read_hold[0]),
+     .flag_valid          (flag_valid[0]),
+     .flag_chroma         (flag_chroma[0]),
+     .flag_row            (flag_row[0]),
+@@ -494,6 +498,7 @@ module window_fetch
+     .read_en             (read_en[1]),
+     .read_addr           (read_addr[1]),
+     .bank_rdata          (bank_rdata[1]),
++    .read_hold           (read_hold[1]),
+     .flag_valid          (flag_valid[1]),
+     .flag_chroma         (flag_chroma[1]),
+     .flag_row            (flag_row[1]),
