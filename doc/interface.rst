@@ -374,3 +374,50 @@ In functional mode ``scan_en`` and ``test_mode`` are held at 0. With
 shifts along its chain, and every clock gate is open. Chains 0 to 5 hold
 only ``core_clk`` flip-flops and chains 6 and 7 only ``fabric_clk``
 flip-flops.
+
+9 ECO revision
+==============
+
+The ECO revision (specification, section 7) has the ports, command words,
+rectangles, output order, data, tags, handshakes and reset rules of
+sections 1 to 8. Inside the block, while a list's loader lags its demand
+column by two or more columns, the list's read engine is held one cycle in
+four so that its banks take loader writes. What this changes at the ports is
+given below.
+
+.. table:: Differences between the revisions at the ports
+
+   ================= ================================================================
+   Port              ECO revision against the base
+   ================= ================================================================
+   Pixel port        The same beats, in the same order, with the same ``pix_data``
+                     and ``pix_tag``. Only the cycles in which ``pix_valid`` offers
+                     each beat may differ.
+   Command port      The same words are taken, in the same order. The cycles in
+                     which ``cmd_ready`` is high may differ, as the queue drains at
+                     another pace.
+   AXI read master   The rules of section 6 hold. The timing of requests, the
+                     interleaving of the two lists' line requests and fallback rows,
+                     and the number of lines a loader fetches before a window
+                     restart may differ, as they can in the base with another DRAM
+                     latency.
+   Clock, reset and  No difference.
+   test ports
+   ================= ================================================================
+
+A trace of the pixel port's transfers is therefore compared between the
+revisions in order, tag and data, and not cycle by cycle. In a run in which
+no list's loader lags by two or more columns while one of its write buffers
+holds a beat of a pair inside the window, no read is held and both revisions
+give the same traces, cycle for cycle, at every port.
+
+The window-hit latency limit of section 5 holds in the ECO revision: a hold
+delays a row's reads by at most one cycle, and a window hit presents its
+first beat at most 12 cycles after its command's handshake.
+
+The lag's phase counter belongs to the core domain. A core reset clears it,
+a fabric reset alone leaves it counting, and a configuration packet clears
+it when the packet is applied (specification, section 7.3). The reset rules
+of section 7 are unchanged, including a transfer offered from the first
+cycle after either reset, and so is the configuration barrier of section
+2.2.

@@ -32,7 +32,8 @@ exhaustively and checks ownership, data, order and progress.
    ``advance_cycle.m`` in-flight table, oldest pair, the      no slot is written while a partition in flight or
                        partition in classification, grant per in classification reads it, every read gets its
                        bank port, write buffers, registered   column, the direct and restructured release checks
-                       read requests                          agree every cycle, the loader and every partition
+                       read requests, and the ECO's lag phase agree every cycle, no bank port carries a read and a
+                       and read hold                          write in one cycle, the loader and every partition
                                                               complete
    =================== ====================================== ===================================================
 
@@ -150,13 +151,26 @@ classification until the window has advanced. The plan form decides the
 release one cycle ahead of that write and sends such a partition to the
 fallback unit. In each cycle the following happens.
 
+A third constant, ``LOADER_PRIORITY``, adds the functional ECO of the
+specification's section 7 to the design form. The model then keeps the lag
+phase and the read hold register. The lag is taken from the demand column and
+the lowest pair that a bank is still writing, in the same cycle and not one
+cycle late as the advance controller's ``loaded_pair``. The hold is set after
+a cycle with the lag, phase 2 and a beat of a pair inside the window in a
+write buffer, and in a cycle with the hold the read engine registers no read.
+The hold only removes read issues, which the free input for room in the
+aligner can remove in any cycle, so every state of the ECO variant, less its
+own three registers, is a state of the design form. The variant checks the
+hold's own rules and progress with the holds in place.
+
 1. The release check is evaluated twice, as the minimum over the table and
    the stage compared with the oldest pair (direct), and as one compare a
    candidate (restructured). A candidate holds the oldest pair when its left
    column lies in it or left of it.
 2. The read registered in the previous cycle is done and its data checked.
 3. Each bank without a read writes the head of its write buffer if that
-   column lies in the window. A write of the next pair needs the oldest pair
+   column lies in the window, and every write checks that its bank has no
+   read in that cycle. A write of the next pair needs the oldest pair
    released, in the same cycle (design form) or decided one cycle before
    (plan form).
 4. The stage is classified against the registered oldest pair unless the
@@ -164,11 +178,12 @@ fallback unit. In each cycle the following happens.
    form a partition right of the window but within the demand column waits
    in the stage for the advance.
 5. The read engine registers its next read if that column's beats have been
-   written, and the table drops its head after the head's last read.
+   written and no hold is set, and the table drops its head after the head's
+   last read.
 6. The demand column follows the partition in the stage, the write buffers
    take the ring head, the ring takes a returned beat, and the loader
    reserves its next line up to the demand column and one pair beyond the
-   window.
+   window. In the ECO variant the lag phase and the hold are updated.
 
 3.2 Sizes
 ---------
@@ -201,13 +216,25 @@ everywhere. That run of the design form, made once by hand on two threads,
 reached 1,138,343 states and found no error in 564 s. It is past the time
 limit and is not part of ``make -C model all``.
 
+The ECO variant in ``make -C model all`` offers two partitions instead of
+three. With three, a run made once by hand on two threads (model of f939cbc)
+reached 889,521 states, fired 9,437,042 rules and found no error, with every
+cover statement reached, in 406 s, past the time limit. The third partition
+adds the cases in which a partition waits in classification behind a full
+in-flight table while the read engine is held. The design form's run keeps
+three partitions, and every state of the ECO variant, less its own
+registers, is one of its states (section 3.1).
+
 4 Results
 =========
 
 The runs below are those of ``make -C model all`` on the shared development
 machine, two threads, with the rules fired and the verifier's own time. The
 whole target, with generation and compilation, took 4 min 59 s, and an
-earlier run 5 min 15 s, as the machine's load varies.
+earlier run 5 min 15 s, as the machine's load varies. The ECO variant was
+added at f939cbc, where the whole target with its four runs took 5 min 47 s
+and gave the same figures for the first three runs, with 3 s, 103 s and
+167 s.
 
 .. table:: Model runs
 
@@ -219,6 +246,8 @@ earlier run 5 min 15 s, as the machine's load varies.
                            for columns (design form)
    ``advance_cycle_plan``  release a cycle ahead, misses  302,393   3,621,515   169 s   pass
                            beyond the window (plan form)
+   ``advance_cycle_eco``   design form with the ECO's     207,804   1,542,389   53 s    pass
+                           read hold, two partitions
    ======================= ============================== ========= =========== ======= ======
 
 Every cover statement was reached in each run. They include a loader line
@@ -226,7 +255,11 @@ waiting in its ring for the oldest pair, a beat returned while another ring
 is full, a bi-predicted fallback row, full tables, the release held by a
 partition in classification, by a left column on the odd column of the
 oldest pair and by a miss left of the oldest pair, a release in the cycle a
-partition is classified, and a loader write held by a read on its bank.
+partition is classified, and a loader write held by a read on its bank. The
+ECO variant's own covers are a lag one column short of the threshold and at
+it with a partition in flight, a third lag cycle with no beat waiting, the
+read engine held with a read ready, and a loader write in the cycle after a
+hold.
 
 5 Findings and decisions
 ========================
@@ -298,7 +331,10 @@ design as checked.
 Each fault variant below is a constant of its model, set by
 ``make -C model check-faults``, and each gave the counterexample shown, with
 the states explored and the length of the trace. The whole target took
-4 min 4 s. The last column is the bench run that covers the case or should
+4 min 4 s, and 3 min 25 s at f939cbc with the ECO's variant added. The
+state variables that the ECO adds change the order in which the verifier
+meets states, so from f939cbc on ``advance_late_demand`` gives a trace of 18
+steps over the same states. The last column is the bench run that covers the case or should
 be added.
 
 .. table:: Fault variants and bench runs
@@ -345,10 +381,15 @@ be added.
    (equality compares)            classification. The minimum holds the                      classification with the fallback table full
                                   release and the equality compares do not.                  while the loader waits to release, and
                                                                                              compare with the golden trace
-   ``advance_late_demand``        A partition right of the window waits for     88,495    22 new ``wait_for_columns``: after a pause, a
+   ``advance_late_demand``        A partition right of the window waits for     88,495    18 new ``wait_for_columns``: after a pause, a
    (demand at classification)     columns, and the demand column, raised only                partition whose right column lies beyond the
                                   at classification, stops the loader short of               window but within four columns of its
                                   the pair it needs. No progress.                            macroblock
+   ``advance_eco_same_cycle``     The loader lags from the start. A luma read   29,049     9 the bank read assertions of the ECO's
+   (the hold taken by the grant,  of a loaded column is registered in the                    advance controller (a hold leaves the
+   ECO variant)                   cycle the hold is set, and in the next cycle               list's banks without a read in the next
+                                  the grant gives the odd luma bank to the                   cycle), on every run of ``make eco_bench``
+                                  loader's next beat while that read uses it.
    ============================== ============================================ ======= ===== ============================================
 
 7 Not covered
@@ -372,7 +413,11 @@ testbench must cover.
   responses.
 * The return buffer's single read a cycle, its prefetch registers and the
   clock crossing. The rings drain independently in the message model.
-* Throughput and the functional ECO's grant one cycle in four. The cycle
-  model grants a loader write only on a bank without a read.
+* Throughput, and the gain of the functional ECO. The ECO variant checks the
+  hold's rules and progress with two partitions, and three only in the run
+  made by hand (section 3.2). It measures the lag without the one-cycle
+  delay of ``loaded_pair``, and leaves out ``window_valid``, the clear of the
+  phase counter by a configuration packet and its behaviour at resets, which
+  the testbench must cover.
 * Only one list is modelled cycle by cycle. The message model joins the two
   lists only through bi-predicted partitions, the rings and the output.

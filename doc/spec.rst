@@ -475,3 +475,215 @@ for the chip. The block's supply pins are on TopMetal1, and static IR drop is
 judged with feed points where the chip's TopMetal2 straps cross them, at the
 pitch given in the integration notes. The drop must stay within 2% of the
 supply on each rail.
+
+7 ECO revision
+==============
+
+7.1 Change
+----------
+
+The block is delivered in two revisions. The base revision is the design of
+sections 1 to 6. The ECO revision changes one rule of the advance loop of
+section 2.4. While a list's loader lags the demand column by two or more
+columns, that list's read engine is held one cycle in four, and in the cycle
+after each hold the list's three bank ports carry loader writes alone. In
+the base revision a loader write is granted only in a cycle in which its bank
+has no read. The ECO revision is built from the base RTL with the patches in
+``eco/``, and everything not named in this section is the same in both
+revisions.
+
+The change raises throughput on streams with large motion or many small
+partitions. In the base revision such a stretch keeps a list's banks reading
+in most cycles, so the write buffers fill, the list's ring stops draining and
+the read engine later waits for columns that are not yet loaded. The ECO
+revision changes the pacing of the pixel port (interface specification,
+section 9), which is why the base revision is kept unchanged.
+
+7.2 Lag
+-------
+
+Each advance controller measures its loader's lag from the three registers
+below. All three exist in the base revision.
+
+.. table:: Registers of the lag
+
+   ================ ====== ==================================================================
+   Register         Width  Content
+   ================ ====== ==================================================================
+   ``window_valid`` 1      the list's window is started; cleared by core reset and by a
+                           configuration packet, set by a window start
+   ``demand``       7      the demand column of section 2.2, as registered at the last edge
+   ``loaded_pair``  7      the lowest pair that any of the list's three banks is still
+                           writing, registered one cycle after the banks' pair counters
+   ================ ====== ==================================================================
+
+The lag ``L`` is the number of columns, up to and including the demand
+column, that are not yet written in all three banks:
+
+    ``L = demand - 2 * loaded_pair + 1``
+
+The lag condition holds in a cycle when ``window_valid`` is set and ``L`` is
+2 or more, which is the compare ``demand > 2 * loaded_pair``. Because a pair
+is written as a whole, ``L`` takes each value as follows.
+
+.. table:: Lag at and around the threshold
+
+   ================================== =========== ===============
+   Demand column                      L           Lag condition
+   ================================== =========== ===============
+   ``2 * loaded_pair - 1`` or less    0 or less   false
+   ``2 * loaded_pair``                1           false
+   ``2 * loaded_pair + 1``            2           true
+   ``2 * loaded_pair + 2`` or more    3 or more   true
+   ================================== =========== ===============
+
+The lag condition starts to hold in one of two ways. A window start loads
+``demand`` with the starting partition's demand column and ``loaded_pair``
+with the window's first pair, so a window started at macroblock column 3 or
+more, with the demand column inside the picture, starts with a lag of 8 or 9
+columns. Within a window, ``demand`` moves right when a partition of the
+window's slot and row with a further demand column is in classification, and
+the condition holds from the cycle after that edge if ``L`` then reaches 2. The condition stops holding
+from the second cycle after the cycle in which the last of the three banks
+writes the last beat of the pair that holds column ``demand - 1``, since
+``loaded_pair`` follows the banks' pair counters one cycle late. It is false
+from the cycle after a configuration packet is applied, and after a core
+reset, until the next window start.
+
+7.3 Phase counter and read hold
+-------------------------------
+
+Each advance controller adds the two registers below.
+
+.. table:: Registers of the ECO revision
+
+   ============== ====== ===== ================================================================
+   Register       Width  Reset Content
+   ============== ====== ===== ================================================================
+   ``lag_phase``  2      0     cycles of the present lag, modulo 4
+   ``read_hold``  1      0     the list's read engine registers no read in this cycle
+   ============== ====== ===== ================================================================
+
+At each rising edge of ``core_clk`` they are updated as follows.
+
+* ``lag_phase`` is cleared when the lag condition did not hold in the cycle
+  that ends, or a configuration packet was applied in it
+  (``window_flush``). Otherwise it is incremented modulo 4. In cycle ``k``
+  of an unbroken lag, counted from 0, it is therefore ``k`` modulo 4.
+* ``read_hold`` is set when, in the cycle that ends, the lag condition held,
+  no configuration packet was applied, ``lag_phase`` was 2, and at least one
+  of the list's three write buffers held a beat of a pair inside the window
+  (a bank whose pair counter is not the pair beyond the window). It is
+  cleared at every other edge.
+
+In a cycle with ``read_hold`` set the read engine registers no read, as in
+a cycle in which its aligner has no room, and it issues that read in a later
+cycle by the base's rules. In the following cycle none of the list's banks has a read, so
+the unchanged grant gives every bank whose write buffer holds a beat to the
+loader. A beat of the pair beyond the window still needs the release of
+section 2.4. With an unbroken lag and a beat waiting, the holds fall in
+cycles 3, 7, 11 and so on of the lag, and the loader has the ports alone in
+cycles 4, 8, 12 and so on. Holds are at least four cycles apart, so the read
+engine keeps at least three cycles in four. Two assertions in each advance
+controller check that a hold leaves the list's banks without a read in the
+next cycle and that holds are at least four cycles apart.
+
+The counter and the hold are core-domain registers and follow the events
+below.
+
+.. table:: Phase counter at resets and configuration
+
+   ============================= =========================================================
+   Event                         Effect
+   ============================= =========================================================
+   Core reset, alone or with     ``lag_phase`` and ``read_hold`` are cleared when
+   the fabric reset              ``core_rst_n`` falls and stay clear until the core
+                                 domain's reset synchronizer releases. ``window_valid``
+                                 is clear after the reset, so both stay 0 until a window
+                                 starts with a lag, and the counter then counts from 0.
+   Fabric reset alone            No effect. The counter counts on while the lag holds.
+                                 No beats arrive, so the write buffers empty and the holds
+                                 stop once no beat of a pair inside the window waits.
+   Configuration packet applied  Both are 0 from the cycle after the packet is applied.
+                                 The window is emptied, so they stay 0 until the next
+                                 window start. The barrier of section 2.6 leaves no read
+                                 to hold.
+   Window start for a new row    No effect on the counter, which counts on if the lag
+                                 holds before and after the start. A window starts only
+                                 with an empty in-flight table, so no read is held.
+   ============================= =========================================================
+
+7.4 Decision a cycle ahead
+--------------------------
+
+A read's bank address and enable are registered one cycle before the SRAM
+access (section 3.5, edge ``t+5``), and its data are captured at a fixed
+latency. A grant that gave the port to the loader in the access cycle itself
+would meet a read already registered, which would then need a replay in the
+aligner. The ECO revision therefore decides the port one cycle ahead, from
+registers, and holds the read engine. The grant of each bank, the overwrite
+check and the direct form of section 2.4 are unchanged, and the assertion
+that compares the two forms holds in both revisions. The cycle model's
+variant that takes the port in the access cycle gives the collision as its
+counterexample (Window fetch unit: protocol models, section 6).
+
+7.5 Logic and timing
+--------------------
+
+The logic sits in each advance controller beside its grant: an 8-bit
+magnitude compare of ``demand`` with twice ``loaded_pair``, the 2-bit counter
+with its clear, and the hold register with its terms. The hold's terms reuse
+the grant's compares of each bank's pair counter with the pair beyond the
+window (``needs_advance``). The read engine gains one term in its wait
+condition. The lag compare ends at the controller's own registers and the
+wire to the read engine starts at the hold register, so the
+grant-and-advance path of section 2.4 gains no gate. The six new flip-flops
+join the ``core_clk`` scan chains.
+
+The cell counts below are from synthesis at the slow corner with the base's
+settings and two threads, of the patched tree made by ``make eco_tree`` at
+f939cbc and of the base at 6821187.
+
+.. table:: Cells added by the ECO
+
+   ======================================= ======== ======== ======
+   Synthesis                               Base     ECO      Added
+   ======================================= ======== ======== ======
+   One advance controller alone            2,144    2,173    29
+   Whole block, u_advance_l0               1,759    1,807    48
+   Whole block, u_advance_l1               1,779    1,801    22
+   Whole block, flip-flops                 12,480   12,486   6
+   Whole block, all cells                  40,567   40,655   88
+   ======================================= ======== ======== ======
+
+The controller synthesized alone adds 29 cells (three of them flip-flops)
+and 406 um2, so the two controllers add 58 cells, besides one term in each
+read engine's wait condition. In the whole block the timing repair places
+buffers differently in every unit, and 67 of the 88 added cells are buffers
+and inverters.
+
+7.6 Throughput
+--------------
+
+The bench's runs on the patched tree (``make eco_bench`` at f939cbc) and
+the same runs on the base at 6821187 give the figures below.
+
+.. table:: Throughput and latency of both revisions
+
+   ======================================= ======= ======= ==========
+   Figure                                  Base    ECO     Limit
+   ======================================= ======= ======= ==========
+   Workload, cycles a macroblock           369.0   357.8   400
+   B rows alone, cycles a macroblock       407.7   397.8   reported
+   4x4 stretch, cycles a macroblock        429.8   440.1   reported
+   Window-hit latency, cycles              11      11      12
+   ======================================= ======= ======= ==========
+
+The 4x4 stretch is slower in the ECO revision, because its reads are held
+while the loader catches up. A hold delays a row's reads by at most one
+cycle, since a row takes at most two reads and holds are four cycles apart,
+so a window hit presents its first beat at most one cycle later than in the
+base and stays within the 12 cycles of section 3.5.
+
+The testbench's reference model gives the data and tags of every beat, which
+the ECO does not change, so it serves both revisions as it is.
