@@ -1,5 +1,5 @@
 diff --git a/rtl/advance_ctrl.sv b/rtl/advance_ctrl.sv
-index ca0e2c5..9dd3991 100644
+index ca0e2c5..010e3ab 100644
 --- a/rtl/advance_ctrl.sv
 +++ b/rtl/advance_ctrl.sv
 @@ -42,6 +42,7 @@ module advance_ctrl
@@ -54,7 +54,7 @@ index ca0e2c5..9dd3991 100644
 +    read_hold |=> (read_en == '0));
 +
 +  assert property (@(posedge clk) disable iff (!rst_n)
-+    read_hold |=> !read_hold [*3]);
++    read_hold |-> !$past(read_hold) && !$past(read_hold, 2) && !$past(read_hold, 3));
 +
    // A partition waiting for columns lies right of the oldest pair
    assert property (@(posedge clk) disable iff (!rst_n)
