@@ -73,7 +73,7 @@
       "+test=field_edges",
       "+test=pan",
       "+test=release_race",
-      "+test=bi_fallback",
+      "+test=bi_fallback,high_motion",
       "+test=protocol_corners",
       "+test=rebase_in_row,row_change_hits,ahead_of_window,reset_phases"
     ]

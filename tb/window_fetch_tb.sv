@@ -2506,6 +2506,74 @@ module window_fetch_tb;
   endtask
 
   // ==========================================================================
+  // Run: high-motion B rows
+  // ==========================================================================
+
+  // Bi-predicted macroblocks of random modes with vectors of up to 40 pixels
+  // across and 16 down. Both lists load every pair while their banks read in
+  // most cycles, so the loaders lag the demand column by two or more columns
+  // through most of the stretch. The figure leaves out the first macroblocks,
+  // which wait for the windows to start.
+  localparam int MOTION_FIRST_MB    = 6;
+  localparam int MOTION_MACROBLOCKS = 48;
+  localparam int MOTION_WARM_UP     = 4;
+
+  function automatic partition_t motion_partition(int mode, int i, int mb_x, int mb_y);
+    partition_t part;
+    int         vector_x;
+    int         vector_y;
+
+    part    = macroblock_partition(mode, i, mb_x, mb_y);
+    part.bi = 1'b1;
+    for (int list = 0; list < 2; list++) begin
+      vector_x = stimulus_random.range(-160, 160);
+      vector_y = stimulus_random.range(-64, 64);
+      if (list == 0) begin
+        part.mv_x0 = 14'(vector_x);
+        part.mv_y0 = 12'(vector_y);
+      end else begin
+        part.mv_x1 = 14'(vector_x);
+        part.mv_y1 = 12'(vector_y);
+      end
+    end
+    return part;
+  endfunction
+
+  task automatic run_high_motion();
+    int  mode;
+    int  serial;
+    int  warm_last;
+    real cycles_per_mb;
+
+    run_limit_ns    = 1.0e6;
+    command_gap_pct = 0;
+    pix_stall_pct   = 5;
+
+    power_up();
+    send_standard_config(2048, 0);
+
+    serial    = 0;
+    warm_last = 0;
+    for (int mb = 0; mb < MOTION_MACROBLOCKS; mb++) begin
+      mode = stimulus_random.range(0, 4);
+      for (int i = 0; i < partition_count(mode); i++) begin
+        send_partition(motion_partition(mode, i, MOTION_FIRST_MB + mb, 36));
+        serial++;
+      end
+      if (mb == MOTION_WARM_UP - 1)
+        warm_last = serial - 1;
+    end
+    wait_drained();
+
+    cycles_per_mb = real'(partition_end_edge[serial - 1] - partition_end_edge[warm_last]) /
+                    real'(MOTION_MACROBLOCKS - MOTION_WARM_UP);
+    $display("INFO high_motion: %0d partitions, %0d window lines on list 0 and %0d on list 1, %0d fallback beats",
+             serial, line_requests[0], line_requests[1], fallback_beats);
+    $display("FIGURE high_motion_cycles_per_macroblock %0.1f", cycles_per_mb);
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2593,6 +2661,7 @@ module window_fetch_tb;
       "ahead_of_window":  run_ahead_of_window();
       "reset_phases":     run_reset_phases();
       "window_hits":      run_window_hits();
+      "high_motion":      run_high_motion();
       default:            finish_failed($sformatf("unknown run %s", test_name));
     endcase
   endtask
