@@ -437,14 +437,17 @@ crossing_jitter:
 
 # The ECO revision is the base's RTL and bench with the patches of eco/
 # applied in name order to a copy, so that the base stays as it is. A patch
-# that does not apply exactly stops the build.
-ECO_DIR     = $(BUILD)/eco
-ECO_TREE    = $(ECO_DIR)/tree
-ECO_BENCH   = $(ECO_DIR)/bench
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_RUNS    = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['plusargs']))")
+# that does not apply exactly stops the build. The copy's design.json names
+# its files and the base's run list with the ECO's runs added to four entries.
+ECO_DIR         = $(BUILD)/eco
+ECO_TREE        = $(ECO_DIR)/tree
+ECO_BENCH       = $(ECO_DIR)/bench
+ECO_TRACE       = $(ECO_DIR)/trace
+ECO_PATCHES     = $(sort $(wildcard eco/*.patch))
+ECO_RUN_ENTRIES = latency:eco_latency_phases core_reset:eco_resets config_barrier:eco_barrier \
+                  protocol_corners:eco_lag_threshold
 
-.PHONY: eco_tree eco_bench
+.PHONY: eco_tree eco_bench eco_trace
 eco_tree:
 	rm -rf $(ECO_TREE)
 	mkdir -p $(ECO_TREE)
@@ -453,24 +456,50 @@ eco_tree:
 	  echo "applying $$patch"; \
 	  patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(ECO_TREE) < $$patch; \
 	done
+	python3 scripts/eco_design.py design.json $(ECO_TREE) $(ECO_RUN_ENTRIES) > $(ECO_TREE)/design.json
 
-# Every run of the bench on the patched tree. A run passes when the simulator
-# exits without error and the last line of the bench's output is BENCH PASS.
+# File lists: the base, the ECO revision with its lag registers observed, and
+# the base RTL under the ECO's bench
+eco_lists = printf '%s\n' $(DESIGN_FILES) $(KIT_SIM_MODELS) > $(1)/base.f && \
+            printf '%s\n' +define+OBSERVE_LAG $(addprefix $(ECO_TREE)/,$(DESIGN_FILES)) $(KIT_SIM_MODELS) > $(1)/eco.f && \
+            printf '%s\n' $(patsubst tb/%,$(ECO_TREE)/tb/%,$(DESIGN_FILES)) $(KIT_SIM_MODELS) > $(1)/base_eco_bench.f
+
+# Every run of the revision's list on the patched tree, then the lag one
+# column short of the threshold, whose pixel-port transfers must come in the
+# same cycles as with the base RTL
 eco_bench: eco_tree
 	rm -rf $(ECO_BENCH)
 	mkdir -p $(ECO_BENCH)
-	printf '%s\n' $(addprefix $(ECO_TREE)/,$(DESIGN_FILES)) $(KIT_SIM_MODELS) > $(ECO_BENCH)/files.f
-	status=0; \
-	for run in $(ECO_RUNS); do \
-	  log=$(ECO_BENCH)/$$(echo $${run#+} | tr '=,' '__').log; \
-	  result=0; \
-	  $(SIM_COMMAND) $(ECO_BENCH)/files.f $$run +period_ns=8.695 > $$log 2> $${log%.log}.err || result=$$?; \
-	  if [ $$result -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
-	    echo "PASS $$run"; \
-	  else \
-	    echo "FAIL $$run, see $$log"; \
-	    status=1; \
-	  fi; \
-	  grep -h '^FIGURE' $$log || true; \
-	done; \
-	exit $$status
+	$(call eco_lists,$(ECO_BENCH))
+	python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['bench']['plusargs']))" \
+	        $(ECO_TREE)/design.json \
+	| while read -r run; do \
+	    echo "$$(echo $${run#+} | tr '=, ' '___') $(ECO_BENCH)/eco.f $$run +period_ns=8.695"; \
+	  done > $(ECO_BENCH)/jobs.txt
+	echo "threshold_base $(ECO_BENCH)/base_eco_bench.f +test=eco_lag_threshold +trace +period_ns=8.695" >> $(ECO_BENCH)/jobs.txt
+	echo "threshold_eco $(ECO_BENCH)/eco.f +test=eco_lag_threshold +trace +period_ns=8.695" >> $(ECO_BENCH)/jobs.txt
+	SIM_COMMAND="$(SIM_COMMAND)" SIM_JOBS=4 scripts/sim_jobs.sh $(ECO_BENCH) $(ECO_BENCH)/jobs.txt
+	same=$$(sed -n 's/^INFO eco_lag_threshold: the lag stays one column short until core cycle //p' \
+	        $(ECO_BENCH)/threshold_base.log); \
+	python3 scripts/trace_delta.py eco_lag_threshold $(ECO_BENCH)/threshold_base.log $(ECO_BENCH)/threshold_eco.log \
+	        --same-before "$${same:?the base run printed no end of the short lag}"
+
+# Pixel-port traces of the workload and the high-motion stretch on both
+# revisions: the same transfers in order, tag and data, the moves, and the
+# throughput. The base's workload must still equal the golden trace.
+eco_trace: eco_tree
+	rm -rf $(ECO_TRACE)
+	mkdir -p $(ECO_TRACE)
+	$(call eco_lists,$(ECO_TRACE))
+	for run in workload high_motion; do \
+	  for revision in base eco; do \
+	    echo "$${revision}_$$run $(ECO_TRACE)/$$revision.f +test=$$run +trace +period_ns=8.695"; \
+	  done; \
+	done > $(ECO_TRACE)/jobs.txt
+	SIM_COMMAND="$(SIM_COMMAND)" SIM_JOBS=4 scripts/sim_jobs.sh $(ECO_TRACE) $(ECO_TRACE)/jobs.txt
+	python3 scripts/trace_compare.py $(ECO_TRACE)/base_workload.log $(GOLDEN_TRACE)
+	python3 scripts/trace_delta.py workload $(ECO_TRACE)/base_workload.log --self-test
+	python3 scripts/trace_delta.py workload $(ECO_TRACE)/base_workload.log $(ECO_TRACE)/eco_workload.log
+	python3 scripts/trace_delta.py high_motion $(ECO_TRACE)/base_high_motion.log $(ECO_TRACE)/eco_high_motion.log \
+	        --faster high_motion_cycles_per_macroblock
+	grep -H '^INFO lag over the whole simulation' $(ECO_TRACE)/eco_*.log
