@@ -278,6 +278,60 @@ final_picture: $(STAMPS)/finish.$(FINISH_HASH)
 include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
+# Functional ECO on the routed base
+# ----------------------------------------------------------------------------
+
+ECO_THREADS = 4
+
+# Grant slack, clock leaves, scan segments and free sites at each advance
+# controller of the routed base
+ROOM_DIR = $(BUILD)/eco_room
+
+.PHONY: eco_room
+eco_room: $(STAMPS)/finish.$(FINISH_HASH)
+	rm -rf $(ROOM_DIR)
+	mkdir -p $(ROOM_DIR)
+	ROOM_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEFS)" ROOM_LIBS="$(KIT_CELL_SLOW_LIB) $(KIT_MACRO_SLOW_LIBS)" \
+	ROOM_DEF=$(FINAL_DIR)/$(TOP).def ROOM_SDC=constraints/$(TOP).sdc ROOM_RULES=$(KIT_RC_RULES) ROOM_OUT=$(ROOM_DIR) \
+	openroad -no_splash -threads $(ECO_THREADS) -exit scripts/eco_room.tcl > $(ROOM_DIR)/room.log 2>&1 \
+	    || { tail -n 20 $(ROOM_DIR)/room.log; false; }
+	sed -n '/^Summary/,$$p' $(ROOM_DIR)/room.rpt
+
+# The change is a gate-level edit of the base's routed database, written by
+# hand as kit cells and connections. The revision's flow results sit beside
+# the base's under a flow variant of their own, and its finish is the base's.
+ECO_VARIANT ?= eco_rev
+ECO_CHANGE  ?= eco/grant_change.tcl
+ECO_REV_DIR     ?= $(BUILD)/eco_rev
+ECO_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)
+ECO_ORFS     = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS)
+ECO_REV_HASH := $(call content_hash,flow/eco_functional.tcl flow/eco_query.tcl $(ECO_CHANGE),$(FINISH_HASH) $(ECO_CHANGE))
+
+.PHONY: eco_rev eco_cases
+eco_rev: $(STAMPS)/$(ECO_VARIANT).$(ECO_REV_HASH)
+
+$(STAMPS)/$(ECO_VARIANT).$(ECO_REV_HASH): $(STAMPS)/finish.$(FINISH_HASH) $(ECO_CHANGE)
+	rm -rf $(ECO_RESULTS) $(ECO_REV_DIR) $(STAMPS)/$(ECO_VARIANT).*
+	mkdir -p $(ECO_RESULTS) $(ECO_REV_DIR)/final
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc
+	ECO_CHANGE=$(abspath $(ECO_CHANGE)) ECO_REPORT=$(abspath $(ECO_REV_DIR))/eco.rpt \
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_eco_functional
+	cp $(ECO_RESULTS)/6_0_base.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_ORFS) do-finish do-gds
+	cp $(ECO_RESULTS)/6_final.def $(ECO_REV_DIR)/final/$(TOP).def
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_REV_DIR)/final/$(TOP).gds
+	cp $(ECO_RESULTS)/6_final.v   $(ECO_REV_DIR)/final/$(TOP).v
+	tail -n 1 $(ECO_REV_DIR)/eco.rpt
+	touch $@
+
+# The ECO stage must refuse a change that touches the clock tree.
+eco_cases: $(STAMPS)/finish.$(FINISH_HASH)
+	mkdir -p $(CHECK_DIR)
+	$(call refused,$(MAKE) --no-print-directory eco_rev ECO_CHANGE=tests/cases/eco_clock_resized.tcl \
+	        ECO_VARIANT=eco_case ECO_REV_DIR=$(BUILD)/eco_case,FAULT: .* moved or changed)
+
+# ----------------------------------------------------------------------------
 # Sign-off from a clean checkout
 # ----------------------------------------------------------------------------
 
@@ -374,7 +428,7 @@ trace_compare: trace
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(PLACE_DIR) $(FINAL_DIR) $(CHECK_DIR) $(EQ_DIR) $(OWN_DIR) \
-	       $(HANDOFF_DIR) $(HANDOFF_WORK) $(BUILD)/signoff/early $(STAMPS) $(BENCH_CASE_DIR) $(JITTER_DIR) $(BUILD)/eco
+	       $(HANDOFF_DIR) $(HANDOFF_WORK) $(BUILD)/signoff/early $(STAMPS) $(BENCH_CASE_DIR) $(JITTER_DIR) $(BUILD)/eco $(ROOM_DIR) $(ECO_REV_DIR) $(BUILD)/eco_case
 
 # ----------------------------------------------------------------------------
 # Clock and reset rules of the testbench
