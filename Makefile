@@ -163,6 +163,8 @@ check_cases: $(STAMPS)/place.$(PLACE_HASH)
 	mkdir -p $(CHECK_DIR)
 	$(call refused,$(CHECK_FLOORPLAN) --def tests/cases/macro_turned.def --config flow/config.mk,u_bank_l0_odd is turned R90)
 	$(call refused,$(CHECK_FLOORPLAN) --def tests/cases/pin_wrong_edge.def --config flow/config.mk,pin cmd_valid is on the east edge)
+	python3 scripts/def_edit.py --edits tests/cases/pin_bits_swapped.edit $(PLACE_DIR)/$(TOP).def $(CHECK_DIR)/pin_bits_swapped.def
+	$(call refused,$(CHECK_FLOORPLAN) --def $(CHECK_DIR)/pin_bits_swapped.def --config flow/config.mk,pix_data\[65\] at .* lies south of pix_data\[64\])
 	$(call refused,$(CHECK_FLOORPLAN) --def $(PLACE_DIR)/$(TOP).def --config tests/cases/top_metal2.mk,MAX_ROUTING_LAYER is TopMetal2)
 	$(call refused,$(CHECK_FLOORPLAN) --def tests/cases/missing.def --config flow/config.mk,input tests/cases/missing.def is missing)
 	$(call refused,CHECK_DEF=tests/cases/macro_turned.def CHECK_SDC=tests/cases/unconstrained_outputs.sdc \

@@ -466,6 +466,11 @@ bank addresses) were counted in the plan. A 250 um spine gives over 600 vertical
 Metal5 together at the kit's pitches, where an 80 um spine gave about 200
 (design review R9).
 
+The pixel output is held in a placement region 200 um wide along the east
+edge, from y 490 to 1,570 um, so that its output and skid registers stand
+behind the pixel pins. Section 4 of the integration notes gives the pin
+order of every edge.
+
 6.3 Layers and grid
 -------------------
 

@@ -56,6 +56,11 @@ report_tns -digits 3
 global_route -start_incremental
 remove_fillers
 
+# Slew and capacitance are repaired on the extracted wires too, because the
+# estimates before routing once let an a221oi_1 drive a 180 um net whose
+# slew was 2.74 ns at sign-off, against the limit of 2.51 ns.
+repair_design -verbose
+
 # A margin of 0.1 ns covers the change of the wires that are routed again.
 repair_timing -setup -setup_margin 0.1 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
@@ -80,5 +85,6 @@ puts "eco: after repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,5 +1,5 @@
 # ============================================================================
-# regions.tcl : keep-outs around the macros and the advance regions
+# regions.tcl : keep-outs, advance regions and the pixel output region
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -200,4 +200,22 @@ foreach {list spine_side} {l0 east l1 west} {
 
   utl::info FLW 922 [format "advance_%s: %d cells, %.0f um2 in %.0f x %.0f um at (%.1f, %.1f)" \
     $list [llength $members] $area [expr {$x2 - $x1}] [expr {$y2 - $y1}] $x1 $y1]
+}
+
+# ----------------------------------------------------------------------------
+# Pixel output
+# ----------------------------------------------------------------------------
+
+# The merge, skid and output registers are kept along the east edge behind
+# the pixel pins. Placed freely, list 0's output registers sat beside its
+# aligner, about 2 mm from their pins. The region is 200 um wide, because
+# across the whole east strip it crowded list 1's aligner out to the west.
+set strip_west [expr {$core_x2 - 200.0}]
+set region [odb::dbRegion_create $block pixel_output]
+odb::dbBox_create $region [um $strip_west] [um 490.0] [um $core_x2] [um 1570.0]
+set group [odb::dbGroup_create $region pixel_output]
+foreach inst [$block getInsts] {
+  if {[string match "u_pixel_output.*" [$inst getName]]} {
+    $group addInst $inst
+  }
 }

@@ -30,6 +30,28 @@ LUMA_CHANNEL = 120.0
 SPINE = 250.0
 CORNER_REACH = 330.0
 
+# Designed pin order by edge: layer, pitch in um, the stretch of the edge in
+# um, and the buses in their order along it, west to east on the north and
+# south edges and south to north on the east and west edges. A bus runs from
+# its first bit to its last.
+PIN_ORDER = {
+    "south": ("Metal4", 9.60, (35.0, 245.0), [
+        ("core_clk",), ("fabric_clk",), ("core_rst_n",), ("fabric_rst_n",), ("scan_en",), ("test_mode",),
+        ("scan_in", 0, 7), ("scan_out", 0, 7)]),
+    "west": ("Metal3", 3.78, (1095.0, 1350.0), [
+        ("cmd_data", 0, 63), ("cmd_valid",), ("cmd_ready",)]),
+    "east": ("Metal3", 3.78, (510.0, 1565.0), [
+        ("pix_data", 128, 255), ("pix_tag", 0, 19), ("pix_valid",), ("pix_ready",), ("pix_data", 0, 127)]),
+    "north": ("Metal4", 8.64, (755.0, 1885.0), [
+        ("m_axi_rdata", 0, 31),
+        ("m_axi_rid", 0, 3), ("m_axi_rresp", 0, 1), ("m_axi_rlast",), ("m_axi_rvalid",), ("m_axi_rready",),
+        ("m_axi_arvalid",), ("m_axi_arready",), ("m_axi_arid", 0, 3), ("m_axi_araddr", 0, 31),
+        ("m_axi_arlen", 0, 7), ("m_axi_arsize", 0, 2), ("m_axi_arburst", 0, 1), ("m_axi_arcache", 0, 3),
+        ("m_axi_arprot", 0, 2),
+        ("m_axi_rdata", 32, 63)]),
+}
+PITCH_TOLERANCE = 0.005
+
 CHAINS = {"core_clk": [0, 1, 2, 3, 4, 5], "fabric_clk": [6, 7]}
 CORNER_PORTS = ("core_clk", "fabric_clk", "core_rst_n", "fabric_rst_n", "scan_en", "test_mode",
                 "scan_in", "scan_out")
@@ -416,6 +438,65 @@ def check_pins(design, report):
     print(f"pins {len(signal_pins)} signal, {len(design.pins) - len(signal_pins)} supply")
 
 
+def designed_order(buses):
+    names = []
+    for bus in buses:
+        if len(bus) == 1:
+            names.append(bus[0])
+            continue
+        name, first, last = bus
+        step = 1 if last >= first else -1
+        names += [f"{name}[{bit}]" for bit in range(first, last + step, step)]
+    return names
+
+
+def check_pin_order(design, report):
+    designed = set()
+    for edge, (layer, pitch, stretch, buses) in PIN_ORDER.items():
+        across = edge in ("north", "south")
+        behind = "west of" if across else "south of"
+        names = designed_order(buses)
+        designed.update(names)
+
+        places = []
+        for name in names:
+            pin = design.pins.get(name)
+            if pin is None or pin[2] is None:
+                report.fail(f"pin {name} of the {edge} edge's order is missing or not placed")
+                continue
+            net, layers, location, special = pin
+            if pin_edge(design, location) != edge:
+                report.fail(f"pin {name} is on the {pin_edge(design, location)} edge, not the {edge} edge as designed")
+                continue
+            position = location[0] if across else location[1]
+            if set(layers) != {layer}:
+                report.fail(f"pin {name} is on {'/'.join(sorted(set(layers)))}, not {layer} as designed")
+            if not stretch[0] <= position <= stretch[1]:
+                report.fail(f"pin {name} at {position:.2f} um lies outside the {edge} edge's stretch "
+                            f"of {stretch[0]:.0f} to {stretch[1]:.0f} um")
+            places.append((name, position))
+        if len(places) < 2:
+            report.fail(f"the {edge} edge holds {len(places)} of its {len(names)} designed pins")
+            continue
+
+        inversions = [(first, second) for first, second in zip(places, places[1:]) if second[1] <= first[1]]
+        for (first, first_place), (second, second_place) in inversions:
+            report.fail(f"{second} at {second_place:.2f} um lies {behind} {first} at {first_place:.2f} um, "
+                        f"against the designed order")
+
+        positions = sorted(place for name, place in places)
+        gaps = [second - first for first, second in zip(positions, positions[1:])]
+        if min(gaps) < pitch - PITCH_TOLERANCE or max(gaps) > pitch + PITCH_TOLERANCE:
+            report.fail(f"pins on the {edge} edge stand {min(gaps):.2f} to {max(gaps):.2f} um apart, "
+                        f"not evenly at {pitch:.2f} um")
+        print(f"pin order {edge}: {len(places)} pins on {layer} from {positions[0]:.2f} to {positions[-1]:.2f} um, "
+              f"{len(inversions)} out of order")
+
+    for name, (net, layers, location, special) in sorted(design.pins.items()):
+        if not special and name not in designed:
+            report.fail(f"pin {name} has no place in the designed order")
+
+
 def check_layers(design, settings, report):
     if settings.get("MIN_ROUTING_LAYER") != "Metal2":
         report.fail(f"MIN_ROUTING_LAYER is {settings.get('MIN_ROUTING_LAYER')}, not Metal2")
@@ -647,6 +728,7 @@ def main():
         check_macros(design, report)
         check_keep_outs(design, report, arguments.legal)
         check_pins(design, report)
+        check_pin_order(design, report)
         check_layers(design, settings, report)
         check_regions(design, report)
         check_scan(design, report)

@@ -62,14 +62,16 @@ def table(edge, order, pins):
     rows = runs(pins)
     lines = [f"On the {edge} edge, from {order}, the pins lie as follows.", "",
              f".. table:: Pins on the {edge} edge", ""]
-    header = ("Pins", "Direction", "Layer", "From um", "To um")
+    header = ("Pins", "Direction", "Layer", "From um", "To um", "Pitch um")
     cells = []
     for row in rows:
         name = row["base"] if row["first"] is None else (
             f"{row['base']}[{row['first']}]" if row["first"] == row["last"]
             else f"{row['base']}[{row['first']}:{row['last']}]")
-        cells.append((name, row["direction"], row["layer"], f"{row['start']:.2f}", f"{row['end']:.2f}"))
-    widths = [max(len(header[index]), *(len(cell[index]) for cell in cells)) for index in range(5)]
+        count = 1 if row["first"] is None else abs(row["last"] - row["first"]) + 1
+        pitch = f"{(row['end'] - row['start']) / (count - 1):.2f}" if count > 1 else ""
+        cells.append((name, row["direction"], row["layer"], f"{row['start']:.2f}", f"{row['end']:.2f}", pitch))
+    widths = [max(len(header[index]), *(len(cell[index]) for cell in cells)) for index in range(len(header))]
     rule = "   " + " ".join("=" * width for width in widths)
     lines.append(rule)
     lines.append("   " + " ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip())
