@@ -559,3 +559,21 @@ eco_trace: eco_tree
 	python3 scripts/trace_delta.py high_motion $(ECO_TRACE)/base_high_motion.log $(ECO_TRACE)/eco_high_motion.log \
 	        --faster high_motion_cycles_per_macroblock
 	grep -H '^INFO lag over the whole simulation' $(ECO_TRACE)/eco_*.log
+
+# The workload run on the patched tree with a counter of the read holds bound
+# into the testbench. It gives the holds, the reads they delay and the loader
+# writes of the cycles they free.
+ECO_HOLDS = $(ECO_DIR)/holds
+
+.PHONY: eco_holds
+eco_holds: eco_tree
+	rm -rf $(ECO_HOLDS)
+	mkdir -p $(ECO_HOLDS)
+	printf '%s\n' $(addprefix $(ECO_TREE)/,$(DESIGN_FILES)) scripts/eco_hold_count.sv $(KIT_SIM_MODELS) \
+	        > $(ECO_HOLDS)/files.f
+	$(SIM_COMMAND) $(ECO_HOLDS)/files.f +test=workload +period_ns=8.695 > $(ECO_HOLDS)/workload.log 2>&1 \
+	        || { tail -20 $(ECO_HOLDS)/workload.log; false; }
+	grep -q '^BENCH PASS' $(ECO_HOLDS)/workload.log || { tail -20 $(ECO_HOLDS)/workload.log; false; }
+	grep -h '^FIGURE' $(ECO_HOLDS)/workload.log
+	[ "$$(grep -c '^HOLDS list' $(ECO_HOLDS)/workload.log)" -eq 2 ] || { echo "hold counts missing"; false; }
+	grep -h '^HOLDS list' $(ECO_HOLDS)/workload.log

@@ -381,8 +381,9 @@ flip-flops.
 The ECO revision (specification, section 7) has the ports, command words,
 rectangles, output order, data, tags, handshakes and reset rules of
 sections 1 to 8. Inside the block, while a list's loader lags its demand
-column by two or more columns, the list's read engine is held one cycle in
-four so that its banks take loader writes. What this changes at the ports is
+column by two or more columns and a read keeps one of its beats waiting, the
+list's read engine is held for one cycle in four so that its banks take
+loader writes. What this changes at the ports is
 given below.
 
 .. table:: Differences between the revisions at the ports
@@ -407,9 +408,9 @@ given below.
 
 A trace of the pixel port's transfers is therefore compared between the
 revisions in order, tag and data, and not cycle by cycle. In a run in which
-no list's loader lags by two or more columns while one of its write buffers
-holds a beat of a pair inside the window, no read is held and both revisions
-give the same traces, cycle for cycle, at every port.
+no list's loader lags by two or more columns while a read of that list keeps
+a beat of a pair inside the window waiting, no read is held and both
+revisions give the same traces, cycle for cycle, at every port.
 
 The window-hit latency limit of section 5 holds in the ECO revision: a hold
 delays a row's reads by at most one cycle, and a window hit presents its

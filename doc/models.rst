@@ -156,8 +156,9 @@ specification's section 7 to the design form. The model then keeps the lag
 phase and the read hold register. The lag is taken from the demand column and
 the lowest pair that a bank is still writing, in the same cycle and not one
 cycle late as the advance controller's ``loaded_pair``. The hold is set after
-a cycle with the lag, phase 2 and a beat of a pair inside the window in a
-write buffer, and in a cycle with the hold the read engine registers no read.
+a cycle with the lag, phase 2 and a read that keeps a beat of a pair inside
+the window waiting in its bank's write buffer, and in a cycle with the hold
+the read engine registers no read.
 The hold only removes read issues, which the free input for room in the
 aligner can remove in any cycle, so every state of the ECO variant, less its
 own three registers, is a state of the design form. The variant checks the
@@ -234,7 +235,9 @@ whole target, with generation and compilation, took 4 min 59 s, and an
 earlier run 5 min 15 s, as the machine's load varies. The ECO variant was
 added at f939cbc, where the whole target with its four runs took 5 min 47 s
 and gave the same figures for the first three runs, with 3 s, 103 s and
-167 s.
+167 s. Its figures below are those of ``make -C model
+check-advance_cycle_eco`` once the hold was limited to beats that a read
+keeps waiting.
 
 .. table:: Model runs
 
@@ -246,7 +249,7 @@ and gave the same figures for the first three runs, with 3 s, 103 s and
                            for columns (design form)
    ``advance_cycle_plan``  release a cycle ahead, misses  302,393   3,621,515   169 s   pass
                            beyond the window (plan form)
-   ``advance_cycle_eco``   design form with the ECO's     207,804   1,542,389   53 s    pass
+   ``advance_cycle_eco``   design form with the ECO's     173,385   1,277,487   55 s    pass
                            read hold, two partitions
    ======================= ============================== ========= =========== ======= ======
 
@@ -257,9 +260,9 @@ partition in classification, by a left column on the odd column of the
 oldest pair and by a miss left of the oldest pair, a release in the cycle a
 partition is classified, and a loader write held by a read on its bank. The
 ECO variant's own covers are a lag one column short of the threshold and at
-it with a partition in flight, a third lag cycle with no beat waiting, the
-read engine held with a read ready, and a loader write in the cycle after a
-hold.
+it with a partition in flight, a third lag cycle with no beat waiting and
+one with a beat waiting only on a bank without a read, the read engine held
+with a read ready, and a loader write in the cycle after a hold.
 
 5 Findings and decisions
 ========================
@@ -385,11 +388,14 @@ be added.
    (demand at classification)     columns, and the demand column, raised only                partition whose right column lies beyond the
                                   at classification, stops the loader short of               window but within four columns of its
                                   the pair it needs. No progress.                            macroblock
-   ``advance_eco_same_cycle``     The loader lags from the start. A luma read   29,049     9 the bank read assertions of the ECO's
-   (the hold taken by the grant,  of a loaded column is registered in the                    advance controller (a hold leaves the
-   ECO variant)                   cycle the hold is set, and in the next cycle               list's banks without a read in the next
-                                  the grant gives the odd luma bank to the                   cycle), on every run of ``make eco_bench``
-                                  loader's next beat while that read uses it.
+   ``advance_eco_same_cycle``     A partition on columns 2 and 3 raises the    312,228    25 the bank read assertions of the ECO's
+   (the hold taken by the grant,  demand column to 4 while the chroma bank                   advance controller (a hold leaves the
+   ECO variant)                   still writes pair 1. In the third lag cycle                list's banks without a read in the next
+                                  a chroma read keeps a chroma beat waiting                  cycle), on every run of ``make eco_bench``
+                                  and the hold is set. In the hold cycle the
+                                  grant gives the even luma bank to the
+                                  loader's next beat while the luma read
+                                  registered before uses it.
    ============================== ============================================ ======= ===== ============================================
 
 7 Not covered

@@ -490,8 +490,9 @@ supply on each rail.
 The block is delivered in two revisions. The base revision is the design of
 sections 1 to 6. The ECO revision changes one rule of the advance loop of
 section 2.4. While a list's loader lags the demand column by two or more
-columns, that list's read engine is held one cycle in four, and in the cycle
-after each hold the list's three bank ports carry loader writes alone. In
+columns and a read keeps one of its beats waiting, that list's read engine is
+held for one cycle in four, and in the cycle after each hold the list's three
+bank ports carry loader writes alone. In
 the base revision a loader write is granted only in a cycle in which its bank
 has no read. The ECO revision is built from the base RTL with the patches in
 ``eco/``, and everything not named in this section is the same in both
@@ -576,22 +577,56 @@ At each rising edge of ``core_clk`` they are updated as follows.
   (``window_flush``). Otherwise it is incremented modulo 4. In cycle ``k``
   of an unbroken lag, counted from 0, it is therefore ``k`` modulo 4.
 * ``read_hold`` is set when, in the cycle that ends, the lag condition held,
-  no configuration packet was applied, ``lag_phase`` was 2, and at least one
-  of the list's three write buffers held a beat of a pair inside the window
-  (a bank whose pair counter is not the pair beyond the window). It is
-  cleared at every other edge.
+  no configuration packet was applied, ``lag_phase`` was 2, and a read kept a
+  loader beat waiting. That is, for at least one bank ``read_en`` was set and
+  the bank's write buffer held a beat of a pair inside the window (the bank's
+  pair counter is not the pair beyond the window). It is cleared at every
+  other edge.
 
 In a cycle with ``read_hold`` set the read engine registers no read, as in
 a cycle in which its aligner has no room, and it issues that read in a later
-cycle by the base's rules. In the following cycle none of the list's banks has a read, so
-the unchanged grant gives every bank whose write buffer holds a beat to the
-loader. A beat of the pair beyond the window still needs the release of
-section 2.4. With an unbroken lag and a beat waiting, the holds fall in
-cycles 3, 7, 11 and so on of the lag, and the loader has the ports alone in
-cycles 4, 8, 12 and so on. Holds are at least four cycles apart, so the read
-engine keeps at least three cycles in four. Two assertions in each advance
-controller check that a hold leaves the list's banks without a read in the
-next cycle and that holds are at least four cycles apart.
+cycle by the base's rules. In the following cycle none of the list's banks
+has a read, so the unchanged grant gives every bank whose write buffer holds
+a beat to the loader. A beat of the pair beyond the window still needs the
+release of section 2.4. The table below follows one hold, where cycle ``k``
+is the cycle in which ``lag_phase`` is 2.
+
+.. table:: Cycles of one hold
+
+   ========= ============= ============= ==========================================================
+   Cycle     ``lag_phase`` ``read_hold`` Reads and bank ports
+   ========= ============= ============= ==========================================================
+   ``k``     2             0             The read registered at edge ``k-1`` has its banks. An
+                                         in-window beat waits on one of them, so the hold is set
+                                         at edge ``k``.
+   ``k+1``   3             1             The read registered at edge ``k`` has its banks. The read
+                                         engine registers no read.
+   ``k+2``   0             0             No bank has a read. Every bank whose write buffer holds a
+                                         beat is granted to the loader.
+   ========= ============= ============= ==========================================================
+
+The read that a hold removes from cycle ``k+2`` would be chosen by the read
+engine in cycle ``k+1``, after the hold is registered, so no register gives
+its banks when the hold is decided. The hold is therefore decided on the read
+of cycle ``k``, the latest one registered. A beat that this read keeps
+waiting was refused its port in cycle ``k``. Every chroma read uses the
+chroma bank and most luma reads use both luma banks, so within the luma or
+the chroma rows of a partition the read of cycle ``k+1`` mostly takes the
+same bank. The beat then waits through cycle ``k+1`` as well and is written
+in cycle ``k+2``.
+Where the engine turns between luma and chroma rows, or registers no read at
+edge ``k``, the base's grant writes the beat in cycle ``k+1`` and cycle
+``k+2`` carries only the beats that have reached the buffers since. A beat
+that waits only on a bank without a read sets no hold, because the base's
+grant writes it in that cycle.
+
+With an unbroken lag and a read keeping a beat waiting in every cycle, the
+holds fall in cycles 3, 7, 11 and so on of the lag, and the loader has the
+ports alone in cycles 4, 8, 12 and so on. Holds are at least four cycles
+apart, so the read engine keeps at least three cycles in four. Two
+assertions in each advance controller check that a hold leaves the list's
+banks without a read in the next cycle and that holds are at least four
+cycles apart.
 
 The counter and the hold are core-domain registers and follow the events
 below.
@@ -639,7 +674,7 @@ The logic sits in each advance controller beside its grant: an 8-bit
 magnitude compare of ``demand`` with twice ``loaded_pair``, the 2-bit counter
 with its clear, and the hold register with its terms. The hold's terms reuse
 the grant's compares of each bank's pair counter with the pair beyond the
-window (``needs_advance``). The read engine gains one term in its wait
+window (``needs_advance``) and the grant's read enables (``read_en``). The read engine gains one term in its wait
 condition. The lag compare ends at the controller's own registers and the
 wire to the read engine starts at the hold register, so the
 grant-and-advance path of section 2.4 gains no gate. The six new flip-flops
@@ -670,25 +705,25 @@ and inverters.
 7.6 Throughput
 --------------
 
-The bench's runs on the patched tree (``make eco_bench`` at f939cbc) and
-the same runs on the base at 6821187 give the figures below.
+The bench's runs on the patched tree (``make eco_bench``, with the patch
+committed beside this table) and the same runs on the base RTL and
+testbench of 47d6186 give the figures below.
 
 .. table:: Throughput and latency of both revisions
 
    ======================================= ======= ======= ==========
    Figure                                  Base    ECO     Limit
    ======================================= ======= ======= ==========
-   Workload, cycles a macroblock           369.0   357.8   400
-   B rows alone, cycles a macroblock       407.7   397.8   reported
-   4x4 stretch, cycles a macroblock        429.8   440.1   reported
+   Workload, cycles a macroblock           368.0   357.4   400
+   B rows alone, cycles a macroblock       407.4   397.7   reported
+   4x4 stretch, cycles a macroblock        430.1   430.5   reported
    Window-hit latency, cycles              11      11      12
    ======================================= ======= ======= ==========
 
-The 4x4 stretch is slower in the ECO revision, because its reads are held
-while the loader catches up. A hold delays a row's reads by at most one
-cycle, since a row takes at most two reads and holds are four cycles apart,
-so a window hit presents its first beat at most one cycle later than in the
-base and stays within the 12 cycles of section 3.5.
+The 4x4 stretch gains nothing from the change. A hold delays a row's reads
+by at most one cycle, since a row takes at most two reads and holds are four
+cycles apart, so a window hit presents its first beat at most one cycle
+later than in the base and stays within the 12 cycles of section 3.5.
 
 The testbench's reference model gives the data and tags of every beat, which
 the ECO does not change, so it serves both revisions as it is.

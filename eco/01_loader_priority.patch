@@ -1,5 +1,5 @@
 diff --git a/rtl/advance_ctrl.sv b/rtl/advance_ctrl.sv
-index ca0e2c5..010e3ab 100644
+index ca0e2c5..2e628aa 100644
 --- a/rtl/advance_ctrl.sv
 +++ b/rtl/advance_ctrl.sv
 @@ -42,6 +42,7 @@ module advance_ctrl
@@ -10,7 +10,7 @@ index ca0e2c5..010e3ab 100644
  
    // Banks
    output logic [2:0]        bank_en,
-@@ -359,6 +360,33 @@ module advance_ctrl
+@@ -359,6 +360,37 @@ module advance_ctrl
      end
    end
  
@@ -19,13 +19,17 @@ index ca0e2c5..010e3ab 100644
 +  // ==========================================================================
 +
 +  logic       loader_lags;
-+  logic       write_waits;
++  logic       write_blocked;
 +  logic [1:0] lag_phase;
 +
 +  // The loader lags by two or more columns when the demand column lies right
 +  // of the even column of the lowest pair still being written.
 +  assign loader_lags = window_valid & ({1'b0, demand} > {loaded_pair, 1'b0});
-+  assign write_waits = |(write_valid & ~needs_advance);
++
++  // The read that a hold displaces is chosen only after the hold is
++  // registered, so the hold is taken where this cycle's read keeps an
++  // in-window beat of its own bank waiting.
++  assign write_blocked = |(write_valid & ~needs_advance & read_en);
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -37,14 +41,14 @@ index ca0e2c5..010e3ab 100644
 +      end else begin
 +        lag_phase <= lag_phase + 2'd1;
 +      end
-+      read_hold <= loader_lags & ~window_flush & (lag_phase == 2'd2) & write_waits;
++      read_hold <= loader_lags & ~window_flush & (lag_phase == 2'd2) & write_blocked;
 +    end
 +  end
 +
    // ==========================================================================
    // Window state
    // ==========================================================================
-@@ -573,6 +601,14 @@ module advance_ctrl
+@@ -573,6 +605,14 @@ module advance_ctrl
    assert property (@(posedge clk) disable iff (!rst_n)
      restart_now |-> (table_valid == '0) && !advance);
  

@@ -23,38 +23,11 @@ revision takes its design from that file.
 
 .. table:: ECO runs and the entries that carry them
 
-   ====================== ================================ ===================================================
-   Run                    Entry                            Case
-   ====================== ================================ ===================================================
-   ``eco_lag_threshold``  ``protocol_corners``             lag one column short of the threshold, then at it
-   ``eco_resets``         ``core_reset``                   each reset alone with the phase counter mid-count
-   ``eco_barrier``        ``config_barrier``               configuration packets with the counter mid-count
-   ``eco_latency_phases`` ``latency,window_hits``          a window hit taken at each phase of a lag
-   ====================== ================================ ===================================================
-
-The runs judge the ports as the base's runs do. Where ``OBSERVE_LAG`` is
-defined, the testbench also reads ``window_valid``, ``demand``,
-``loaded_pair``, ``lag_phase`` and ``read_hold`` of both advance
-controllers, checks the phase counter and the hold against the rules of
-section 7.3 of the specification in every cycle of every run, and times the
-resets and the latency probes by the phase counter. The netlists and the
-base RTL do not have these registers, so the sign-off command runs the same
-runs without the define.
-
-``make eco_bench`` runs every entry of the revision's ``design.json`` on the
-patched tree with ``OBSERVE_LAG`` defined, four at a time, and prints each
-run's result and figures. It then runs ``eco_lag_threshold`` with the base
-RTL under the ECO's testbench and with the patched RTL, and requires every
-pixel-port transfer before the end of the stretch one column short of the
-threshold in the same cycle in both.
-
-``make eco_trace`` runs the workload and the high-motion stretch
-(``high_motion``) with ``+trace`` on both revisions. ``scripts/trace_delta.py``
-requires the same transfers in order, tag and data, and reports the number of
-transfers that move, the first that moves, the largest shift and each
-revision's figures. The ECO revision's ``high_motion_cycles_per_macroblock``
-must be below the base's, and the base's workload trace must still equal the
-golden trace of ``tests/cases/``.
+   ====================== ================================ ============================================
+``make eco_holds`` runs the workload on the patched tree with a counter bound
+into the testbench (``scripts/eco_hold_count.sv``), which prints for each list
+the read holds, the reads they delayed and the loader writes of the cycles
+they freed.
 
 2 Patches
 =========

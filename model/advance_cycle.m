@@ -331,6 +331,14 @@ begin
   end;
 end;
 
+-- A read of this cycle keeps such a beat of its own bank waiting
+function WriteBlocked(): boolean;
+begin
+  return exists b: BankId do
+    ReadUses(b) & buffered[b] > 0 & InWindow(BankColumn(b, written[b]))
+  end;
+end;
+
 -- The head entry's next read has its column written
 function ReadReady(): boolean;
 begin
@@ -416,7 +424,7 @@ ruleset choice: Choice; beat_in: boolean; read_go: boolean; order_ready: boolean
       take          : boolean;
       b             : BankId;
       lags          : boolean;
-      waits         : boolean;
+      blocked       : boolean;
   begin
 
     -- Release check, direct and restructured
@@ -428,11 +436,12 @@ ruleset choice: Choice; beat_in: boolean; read_go: boolean; order_ready: boolean
     cover "partition waits in classification for the advance" COLUMN_WAIT -> Waits();
 
     -- Loader priority, from the registered demand column and written pairs
-    lags  := LoaderLags();
-    waits := WriteWaits();
+    lags    := LoaderLags();
+    blocked := WriteBlocked();
     cover "lag one column short of the threshold" LOADER_PRIORITY -> (demand = 2 * LoadedPair() & count > 0);
     cover "lag at the threshold" LOADER_PRIORITY -> (demand = 2 * LoadedPair() + 1 & count > 0);
-    cover "third lag cycle with no beat waiting" LOADER_PRIORITY -> (lags & phase = 2 & !waits);
+    cover "third lag cycle with no beat waiting" LOADER_PRIORITY -> (lags & phase = 2 & !WriteWaits());
+    cover "third lag cycle with a beat waiting only on a bank without a read" LOADER_PRIORITY -> (lags & phase = 2 & WriteWaits() & !blocked);
     cover "read engine held with a read ready" LOADER_PRIORITY -> (holding & read_go & ReadReady());
     assert freed -> !req_valid "a read in the cycle after a hold";
 
@@ -579,7 +588,7 @@ ruleset choice: Choice; beat_in: boolean; read_go: boolean; order_ready: boolean
     -- Lag phase counts the cycles of an unbroken lag, and the hold follows
     -- its third cycle
     freed   := holding & FAULT != FAULT_SAME_CYCLE;
-    holding := lags & phase = 2 & waits;
+    holding := lags & phase = 2 & blocked;
     if lags then
       phase := (phase + 1) % 4;
     else
