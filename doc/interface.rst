@@ -418,7 +418,8 @@ first beat at most 12 cycles after its command's handshake.
 
 The lag's phase counter belongs to the core domain. A core reset clears it,
 a fabric reset alone leaves it counting, and a configuration packet clears
-it when the packet is applied (specification, section 7.3). The reset rules
+it by ending the window, from the second cycle after the packet is applied
+(specification, section 7.3). The reset rules
 of section 7 are unchanged, including a transfer offered from the first
 cycle after either reset, and so is the configuration barrier of section
 2.2.

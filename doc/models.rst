@@ -422,8 +422,8 @@ testbench must cover.
 * Throughput, and the gain of the functional ECO. The ECO variant checks the
   hold's rules and progress with two partitions, and three only in the run
   made by hand (section 3.2). It measures the lag without the one-cycle
-  delay of ``loaded_pair``, and leaves out ``window_valid``, the clear of the
-  phase counter by a configuration packet and its behaviour at resets, which
-  the testbench must cover.
+  delay of ``loaded_pair``, and leaves out ``window_valid``, with it the end
+  of the lag at a configuration packet, and the counter's behaviour at
+  resets, which the testbench must cover.
 * Only one list is modelled cycle by cycle. The message model joins the two
   lists only through bi-predicted partitions, the rings and the output.

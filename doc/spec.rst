@@ -573,15 +573,13 @@ Each advance controller adds the two registers below.
 At each rising edge of ``core_clk`` they are updated as follows.
 
 * ``lag_phase`` is cleared when the lag condition did not hold in the cycle
-  that ends, or a configuration packet was applied in it
-  (``window_flush``). Otherwise it is incremented modulo 4. In cycle ``k``
-  of an unbroken lag, counted from 0, it is therefore ``k`` modulo 4.
+  that ends, and is otherwise incremented modulo 4. In cycle ``k`` of an
+  unbroken lag, counted from 0, it is therefore ``k`` modulo 4.
 * ``read_hold`` is set when, in the cycle that ends, the lag condition held,
-  no configuration packet was applied, ``lag_phase`` was 2, and a read kept a
-  loader beat waiting. That is, for at least one bank ``read_en`` was set and
-  the bank's write buffer held a beat of a pair inside the window (the bank's
-  pair counter is not the pair beyond the window). It is cleared at every
-  other edge.
+  ``lag_phase`` was 2, and a read kept a loader beat waiting. That is, for at
+  least one bank ``read_en`` was set and the bank's write buffer held a beat
+  of a pair inside the window (the bank's pair counter is not the pair beyond
+  the window). It is cleared at every other edge.
 
 In a cycle with ``read_hold`` set the read engine registers no read, as in
 a cycle in which its aligner has no room, and it issues that read in a later
@@ -644,14 +642,20 @@ below.
    Fabric reset alone            No effect. The counter counts on while the lag holds.
                                  No beats arrive, so the write buffers empty and the holds
                                  stop once no beat of a pair inside the window waits.
-   Configuration packet applied  Both are 0 from the cycle after the packet is applied.
-                                 The window is emptied, so they stay 0 until the next
-                                 window start. The barrier of section 2.6 leaves no read
-                                 to hold.
+   Configuration packet applied  ``window_valid`` is clear from the cycle after the packet
+                                 is applied, so the counter is 0 from the second cycle
+                                 after. The barrier of section 2.6 leaves no partition in
+                                 the block, so no read keeps a beat waiting and no hold
+                                 is set. Both stay 0 until the next window start.
    Window start for a new row    No effect on the counter, which counts on if the lag
                                  holds before and after the start. A window starts only
                                  with an empty in-flight table, so no read is held.
    ============================= =========================================================
+
+The counter and the hold have no term for the configuration packet
+(``window_flush``). The cleared ``window_valid`` ends the lag one cycle
+after the packet, and in that cycle no read is left to keep a beat waiting,
+so such a term would change no hold.
 
 7.4 Decision a cycle ahead
 --------------------------

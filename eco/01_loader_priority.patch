@@ -1,5 +1,5 @@
 diff --git a/rtl/advance_ctrl.sv b/rtl/advance_ctrl.sv
-index ca0e2c5..2e628aa 100644
+index ca0e2c5..8af5354 100644
 --- a/rtl/advance_ctrl.sv
 +++ b/rtl/advance_ctrl.sv
 @@ -42,6 +42,7 @@ module advance_ctrl
@@ -36,12 +36,12 @@ index ca0e2c5..2e628aa 100644
 +      lag_phase <= 2'd0;
 +      read_hold <= 1'b0;
 +    end else begin
-+      if (window_flush | ~loader_lags) begin
-+        lag_phase <= 2'd0;
-+      end else begin
++      if (loader_lags) begin
 +        lag_phase <= lag_phase + 2'd1;
++      end else begin
++        lag_phase <= 2'd0;
 +      end
-+      read_hold <= loader_lags & ~window_flush & (lag_phase == 2'd2) & write_blocked;
++      read_hold <= loader_lags & (lag_phase == 2'd2) & write_blocked;
 +    end
 +  end
 +
