@@ -152,16 +152,17 @@ release one cycle ahead of that write and sends such a partition to the
 fallback unit. In each cycle the following happens.
 
 A third constant, ``LOADER_PRIORITY``, adds the functional ECO of the
-specification's section 7 to the design form. The model then keeps the lag
-phase and the read hold register. The lag is taken from the demand column and
-the lowest pair that a bank is still writing, in the same cycle and not one
-cycle late as the advance controller's ``loaded_pair``. The hold is set after
+specification's section 7 to the design form. The model then keeps the
+lowest pair that a bank is still writing as a register, loaded one cycle
+after the writes as the advance controller's ``loaded_pair`` is, and the lag
+phase and the read hold register. The lag is taken from the demand column
+and that register. The hold is set after
 a cycle with the lag, phase 2 and a read that keeps a beat of a pair inside
 the window waiting in its bank's write buffer, and in a cycle with the hold
 the read engine registers no read.
 The hold only removes read issues, which the free input for room in the
 aligner can remove in any cycle, so every state of the ECO variant, less its
-own three registers, is a state of the design form. The variant checks the
+own registers, is a state of the design form. The variant checks the
 hold's own rules and progress with the holds in place.
 
 1. The release check is evaluated twice, as the minimum over the table and
@@ -218,9 +219,12 @@ reached 1,138,343 states and found no error in 564 s. It is past the time
 limit and is not part of ``make -C model all``.
 
 The ECO variant in ``make -C model all`` offers two partitions instead of
-three. With three, a run made once by hand on two threads (model of f939cbc)
-reached 889,521 states, fired 9,437,042 rules and found no error, with every
-cover statement reached, in 406 s, past the time limit. The third partition
+three. With three, a run made once by hand on two threads reached 827,718
+states, fired 8,705,266 rules and found no error, with every cover statement
+reached, in 373 s, past the time limit. It was made with the hold limited to
+beats that a read keeps waiting and the lag taken from the registered lowest
+pair (``make -C model check-advance_cycle_eco`` with ``PARTS=3`` and a limit
+of 1,500 s). The third partition
 adds the cases in which a partition waits in classification behind a full
 in-flight table while the read engine is held. The design form's run keeps
 three partitions, and every state of the ECO variant, less its own
@@ -237,7 +241,7 @@ added at f939cbc, where the whole target with its four runs took 5 min 47 s
 and gave the same figures for the first three runs, with 3 s, 103 s and
 167 s. Its figures below are those of ``make -C model
 check-advance_cycle_eco`` once the hold was limited to beats that a read
-keeps waiting.
+keeps waiting and the lag was taken from the registered lowest pair.
 
 .. table:: Model runs
 
@@ -249,7 +253,7 @@ keeps waiting.
                            for columns (design form)
    ``advance_cycle_plan``  release a cycle ahead, misses  302,393   3,621,515   169 s   pass
                            beyond the window (plan form)
-   ``advance_cycle_eco``   design form with the ECO's     173,385   1,277,487   55 s    pass
+   ``advance_cycle_eco``   design form with the ECO's     189,752   1,400,851   53 s    pass
                            read hold, two partitions
    ======================= ============================== ========= =========== ======= ======
 
@@ -260,7 +264,8 @@ partition in classification, by a left column on the odd column of the
 oldest pair and by a miss left of the oldest pair, a release in the cycle a
 partition is classified, and a loader write held by a read on its bank. The
 ECO variant's own covers are a lag one column short of the threshold and at
-it with a partition in flight, a third lag cycle with no beat waiting and
+it with a partition in flight, the lag taken in the cycle after its pair was
+written, a third lag cycle with no beat waiting and
 one with a beat waiting only on a bank without a read, the read engine held
 with a read ready, and a loader write in the cycle after a hold.
 
@@ -388,7 +393,7 @@ be added.
    (demand at classification)     columns, and the demand column, raised only                partition whose right column lies beyond the
                                   at classification, stops the loader short of               window but within four columns of its
                                   the pair it needs. No progress.                            macroblock
-   ``advance_eco_same_cycle``     A partition on columns 2 and 3 raises the    312,228    25 the bank read assertions of the ECO's
+   ``advance_eco_same_cycle``     A partition on columns 2 and 3 raises the    345,032    25 the bank read assertions of the ECO's
    (the hold taken by the grant,  demand column to 4 while the chroma bank                   advance controller (a hold leaves the
    ECO variant)                   still writes pair 1. In the third lag cycle                list's banks without a read in the next
                                   a chroma read keeps a chroma beat waiting                  cycle), on every run of ``make eco_bench``
@@ -421,9 +426,8 @@ testbench must cover.
   clock crossing. The rings drain independently in the message model.
 * Throughput, and the gain of the functional ECO. The ECO variant checks the
   hold's rules and progress with two partitions, and three only in the run
-  made by hand (section 3.2). It measures the lag without the one-cycle
-  delay of ``loaded_pair``, and leaves out ``window_valid``, with it the end
-  of the lag at a configuration packet, and the counter's behaviour at
+  made by hand (section 3.2). It leaves out ``window_valid``, with it the
+  end of the lag at a configuration packet, and the counter's behaviour at
   resets, which the testbench must cover.
 * Only one list is modelled cycle by cycle. The message model joins the two
   lists only through bi-predicted partitions, the rings and the output.

@@ -523,14 +523,17 @@ below. All three exist in the base revision.
                            writing, registered one cycle after the banks' pair counters
    ================ ====== ==================================================================
 
-The lag ``L`` is the number of columns, up to and including the demand
-column, that are not yet written in all three banks:
+The lag ``L`` is taken from these registers as they stand in the cycle:
 
     ``L = demand - 2 * loaded_pair + 1``
 
-The lag condition holds in a cycle when ``window_valid`` is set and ``L`` is
-2 or more, which is the compare ``demand > 2 * loaded_pair``. Because a pair
-is written as a whole, ``L`` takes each value as follows.
+It counts the columns from the first column of pair ``loaded_pair`` up to
+and including the demand column, which are the columns not yet written in
+all three banks as the banks' pair counters stood one cycle before. The
+read engine tests a partition's columns against the same register, so the
+lag and the reads see the same columns as loaded. The lag condition holds in
+a cycle when ``window_valid`` is set and ``L`` is 2 or more, which is the
+compare ``demand > 2 * loaded_pair``. ``L`` takes each value as follows.
 
 .. table:: Lag at and around the threshold
 
@@ -543,18 +546,31 @@ is written as a whole, ``L`` takes each value as follows.
    ``2 * loaded_pair + 2`` or more    3 or more   true
    ================================== =========== ===============
 
+Columns are loaded in pairs, so ``L`` is 2 only while the demand column is
+the odd column of pair ``loaded_pair``. With an even demand column the
+condition first holds at ``L`` = 3.
+
+When the last of the three banks writes the last beat of a pair in cycle
+``f``, its pair counter moves at edge ``f`` and ``loaded_pair`` at edge
+``f+1``. ``L`` therefore still counts that pair in cycle ``f+1`` and is 2
+less from cycle ``f+2`` on. In cycle ``f+1`` the lag condition can hold with
+one column or none left to write, and the phase counter and the hold follow
+it there as in any other cycle. The rule is the registered one, so a
+testbench model that predicts the cycles of the holds must take
+``loaded_pair`` one cycle after the pair counters in the same way.
+
 The lag condition starts to hold in one of two ways. A window start loads
 ``demand`` with the starting partition's demand column and ``loaded_pair``
 with the window's first pair, so a window started at macroblock column 3 or
 more, with the demand column inside the picture, starts with a lag of 8 or 9
 columns. Within a window, ``demand`` moves right when a partition of the
 window's slot and row with a further demand column is in classification, and
-the condition holds from the cycle after that edge if ``L`` then reaches 2. The condition stops holding
-from the second cycle after the cycle in which the last of the three banks
-writes the last beat of the pair that holds column ``demand - 1``, since
-``loaded_pair`` follows the banks' pair counters one cycle late. It is false
-from the cycle after a configuration packet is applied, and after a core
-reset, until the next window start.
+the condition holds from the cycle after that edge if ``L`` then reaches 2.
+The condition stops holding from cycle ``f+2``, where ``f`` is the cycle in
+which the last of the three banks writes the last beat of the pair that
+holds column ``demand - 1``. It is false from the cycle after a
+configuration packet is applied, and after a core reset, until the next
+window start.
 
 7.3 Phase counter and read hold
 -------------------------------

@@ -83,7 +83,9 @@ var
   req_phase   : Phase;
   req_last    : boolean;
 
-  -- Functional ECO: lag phase, read hold register, the cycle after a hold
+  -- Functional ECO: lowest pair still written as registered, lag phase,
+  -- read hold register, the cycle after a hold
+  loaded      : 0..PAIRS;
   phase       : 0..3;
   holding     : boolean;
   freed       : boolean;
@@ -317,10 +319,11 @@ begin
   return lowest;
 end;
 
--- Two or more columns up to the demand column are not yet written
+-- Two or more columns up to the demand column are not yet written, as the
+-- registered lowest pair gives them
 function LoaderLags(): boolean;
 begin
-  return LOADER_PRIORITY & demand > 2 * LoadedPair();
+  return LOADER_PRIORITY & demand > 2 * loaded;
 end;
 
 -- A bank has a beat of a pair inside the window waiting
@@ -385,6 +388,7 @@ begin
   demand      := AHEAD;
   count       := 0;
   req_valid   := false;
+  loaded      := 0;
   phase       := 0;
   holding     := false;
   freed       := false;
@@ -425,6 +429,7 @@ ruleset choice: Choice; beat_in: boolean; read_go: boolean; order_ready: boolean
       b             : BankId;
       lags          : boolean;
       blocked       : boolean;
+      lowest        : 0..PAIRS;
   begin
 
     -- Release check, direct and restructured
@@ -435,11 +440,13 @@ ruleset choice: Choice; beat_in: boolean; read_go: boolean; order_ready: boolean
     cover "release held by a miss left of the oldest pair" NeedsRelease() & stage_valid & stage.left / 2 < oldest;
     cover "partition waits in classification for the advance" COLUMN_WAIT -> Waits();
 
-    -- Loader priority, from the registered demand column and written pairs
+    -- Loader priority, from the registered demand column and lowest pair
     lags    := LoaderLags();
     blocked := WriteBlocked();
-    cover "lag one column short of the threshold" LOADER_PRIORITY -> (demand = 2 * LoadedPair() & count > 0);
-    cover "lag at the threshold" LOADER_PRIORITY -> (demand = 2 * LoadedPair() + 1 & count > 0);
+    lowest  := LoadedPair();
+    cover "lag one column short of the threshold" LOADER_PRIORITY -> (demand = 2 * loaded & count > 0);
+    cover "lag at the threshold" LOADER_PRIORITY -> (demand = 2 * loaded + 1 & count > 0);
+    cover "lag taken in the cycle after its pair was written" LOADER_PRIORITY -> (lags & demand <= 2 * lowest);
     cover "third lag cycle with no beat waiting" LOADER_PRIORITY -> (lags & phase = 2 & !WriteWaits());
     cover "third lag cycle with a beat waiting only on a bank without a read" LOADER_PRIORITY -> (lags & phase = 2 & WriteWaits() & !blocked);
     cover "read engine held with a read ready" LOADER_PRIORITY -> (holding & read_go & ReadReady());
@@ -589,6 +596,9 @@ ruleset choice: Choice; beat_in: boolean; read_go: boolean; order_ready: boolean
     -- its third cycle
     freed   := holding & FAULT != FAULT_SAME_CYCLE;
     holding := lags & phase = 2 & blocked;
+    if LOADER_PRIORITY then
+      loaded := lowest;
+    end;
     if lags then
       phase := (phase + 1) % 4;
     else
