@@ -121,6 +121,10 @@ bank has a write buffer of at least one line's share of beats (two luma
 beats, four chroma beats), so a bank that is busy reading does not stop its
 list's ring from draining.
 
+The ECO revision of section 7 keeps this grant as it is. It gives the loader
+more port cycles by holding the read engine for a cycle, which each advance
+controller decides one cycle ahead (section 7.4).
+
 The decision resolves in one cycle because the interpolator's schedule
 assumes cycle-exact issue. In its direct form the path runs from the
 in-flight left edges through a minimum over nine values, a compare with the
@@ -673,32 +677,49 @@ The counter and the hold have no term for the configuration packet
 after the packet, and in that cycle no read is left to keep a beat waiting,
 so such a term would change no hold.
 
-7.4 Decision a cycle ahead
---------------------------
+7.4 Place in the grant path
+---------------------------
 
-A read's bank address and enable are registered one cycle before the SRAM
-access (section 3.5, edge ``t+5``), and its data are captured at a fixed
-latency. A grant that gave the port to the loader in the access cycle itself
-would meet a read already registered, which would then need a replay in the
-aligner. The ECO revision therefore decides the port one cycle ahead, from
-registers, and holds the read engine. The grant of each bank, the overwrite
-check and the direct form of section 2.4 are unchanged, and the assertion
-that compares the two forms holds in both revisions. The cycle model's
-variant that takes the port in the access cycle gives the collision as its
-counterexample (Window fetch unit: protocol models, section 6).
+The ECO's logic sits in each advance controller beside the grant and reads
+the grant's own inputs: the read enables (``read_en``), the write buffers'
+valid flags (``write_valid``) and the compares with the pair beyond the
+window (``needs_advance``). Its output reaches the grant through the read
+engine. A hold removes the read that the engine would have registered for
+cycle ``k+2`` of section 7.3, so in that cycle the grant's read-idle term
+(``~read_en``) is true on every bank, and the grant gives each bank with a
+waiting beat to the loader by its base rule. The change therefore enters the
+grant where the base has its read-idle condition, as the architecture plans
+it (Reference window fetch unit: architecture, section 10), but it is decided
+one cycle ahead and applied at the read engine's wait condition, not as a
+term of the grant itself. There are two reasons for this.
+
+* A read's bank address and enable are registered one cycle before the SRAM
+  access (section 3.5, edge ``t+5``), and its data are captured at a fixed
+  latency. A grant term that gave the port to the loader in the access cycle
+  would meet a read already registered, which would then need a replay in
+  the aligner. The cycle model's variant that takes the port in the access
+  cycle gives the collision as its counterexample (Window fetch unit:
+  protocol models, section 6).
+* The grant and the release decision resolve in one cycle (section 2.4) and
+  drive the enables and addresses of three SRAMs. A term inside them would
+  lengthen the paths from the controller's registers to the macro pins. The
+  lag compare, the counter and the hold instead end at the controller's own
+  registers, and the wire to the read engine starts at the hold register.
+
+The grant of each bank, the overwrite check and the direct form of section
+2.4 are unchanged, and the assertion that compares the two forms holds in
+both revisions. The grant-and-advance path gains no gate. Its nets
+``read_en``, ``write_valid`` and ``needs_advance`` of each bank gain one load
+each.
 
 7.5 Logic and timing
 --------------------
 
-The logic sits in each advance controller beside its grant: an 8-bit
-magnitude compare of ``demand`` with twice ``loaded_pair``, the 2-bit counter
-with its clear, and the hold register with its terms. The hold's terms reuse
-the grant's compares of each bank's pair counter with the pair beyond the
-window (``needs_advance``) and the grant's read enables (``read_en``). The read engine gains one term in its wait
-condition. The lag compare ends at the controller's own registers and the
-wire to the read engine starts at the hold register, so the
-grant-and-advance path of section 2.4 gains no gate. The six new flip-flops
-join the ``core_clk`` scan chains.
+The logic of each advance controller is an 8-bit magnitude compare of
+``demand`` with twice ``loaded_pair``, the 2-bit counter with its clear, and
+the hold register with its terms, which reuse ``needs_advance`` and
+``read_en`` of section 7.4. The read engine gains one term in its wait
+condition. The six new flip-flops join the ``core_clk`` scan chains.
 
 The cell counts below are from synthesis at the slow corner with the base's
 settings and two threads, of the patched tree made by ``make eco_tree`` at
