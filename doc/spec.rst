@@ -768,3 +768,31 @@ later than in the base and stays within the 12 cycles of section 3.5.
 
 The testbench's reference model gives the data and tags of every beat, which
 the ECO does not change, so it serves both revisions as it is.
+
+7.7 Pixel-port traces
+---------------------
+
+The base revision's workload trace must equal the golden trace of the
+workload cycle for cycle (``make trace_compare``). The ECO revision moves
+transfers in time, so its workload trace is compared with the same golden
+trace in order, tag and data only, and not cycle for cycle. The table below
+gives that comparison for the workload run of the patched tree at bea14f8,
+made once with the testbench's trace output and compared outside make, which
+has no target for the ECO's trace yet. The base at 47d6186 passes
+``make trace_compare``.
+
+.. table:: ECO workload trace against the golden trace
+
+   ============================================ ==========================
+   Figure                                       Value
+   ============================================ ==========================
+   Transfers, equal in order, tag and data      32,832 of 32,832
+   Transfers in another cycle                   32,808
+   First transfer in another cycle              the 11th, cycle 761
+                                                instead of 760
+   Largest shift, earlier                       3,835 cycles
+   Largest shift, later                         41 cycles
+   Last transfer                                cycle 128,666 instead of
+                                                132,485
+   ============================================ ==========================
+
