@@ -721,34 +721,37 @@ the hold register with its terms, which reuse ``needs_advance`` and
 ``read_en`` of section 7.4. The read engine gains one term in its wait
 condition. The six new flip-flops join the ``core_clk`` scan chains.
 
-The cell counts below are from synthesis at the slow corner with the base's
-settings and two threads, of the patched tree made by ``make eco_tree`` at
-f939cbc and of the base at 6821187.
+The cell counts below are from synthesis at the slow corner on two threads.
+The ECO's logic of one list, with the read engine's extra wait term, was cut
+out of the patch at bea14f8 as a module of its own and synthesized alone.
+The whole block was synthesized with the base's settings from the patched
+tree of bea14f8 (``make eco_tree``) and from the base at 47d6186.
 
 .. table:: Cells added by the ECO
 
    ======================================= ======== ======== ======
    Synthesis                               Base     ECO      Added
    ======================================= ======== ======== ======
-   One advance controller alone            2,144    2,173    29
-   Whole block, u_advance_l0               1,759    1,807    48
-   Whole block, u_advance_l1               1,779    1,801    22
-   Whole block, flip-flops                 12,480   12,486   6
-   Whole block, all cells                  40,567   40,655   88
+   ECO logic of one list alone             0        31       31
+   Whole block, flip-flops                 12,463   12,469   6
+   Whole block, u_advance_l0               1,791    1,788    -3
+   Whole block, u_advance_l1               1,791    1,801    10
+   Whole block, all cells                  40,801   40,664   -137
    ======================================= ======== ======== ======
 
-The controller synthesized alone adds 29 cells (three of them flip-flops)
-and 406 um2, so the two controllers add 58 cells, besides one term in each
-read engine's wait condition. In the whole block the timing repair places
-buffers differently in every unit, and 67 of the 88 added cells are buffers
-and inverters.
+The logic of one list is 31 cells, three of them flip-flops, and 410 um2,
+within the limit of 80 gates a controller, so the two lists add 62 cells. In
+the whole block the timing repair places buffers differently in every unit
+(7,086 buffers in the base, 6,816 in the ECO revision), so only the six
+added flip-flops of that synthesis measure the change. The layout ECO adds
+the logic to the routed base and counts its own cells.
 
 7.6 Throughput
 --------------
 
-The bench's runs on the patched tree (``make eco_bench``, with the patch
-committed beside this table) and the same runs on the base RTL and
-testbench of 47d6186 give the figures below.
+The bench's runs on the patched tree (``make eco_bench`` at bea14f8) and
+the same runs on the base RTL and testbench of 47d6186 give the figures
+below.
 
 .. table:: Throughput and latency of both revisions
 
