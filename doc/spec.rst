@@ -496,11 +496,10 @@ sections 1 to 6. The ECO revision changes one rule of the advance loop of
 section 2.4. While a list's loader lags the demand column by two or more
 columns and a read keeps one of its beats waiting, that list's read engine is
 held for one cycle in four, and in the cycle after each hold the list's three
-bank ports carry loader writes alone. In
-the base revision a loader write is granted only in a cycle in which its bank
-has no read. The ECO revision is built from the base RTL with the patches in
-``eco/``, and everything not named in this section is the same in both
-revisions.
+bank ports carry loader writes alone. In the base revision a loader write is
+granted only in a cycle in which its bank has no read. The ECO revision is
+built from the base RTL with the patches in ``eco/``, and everything not
+named in this section is the same in both revisions.
 
 The change raises throughput on streams with large motion or many small
 partitions. In the base revision such a stretch keeps a list's banks reading
@@ -631,12 +630,11 @@ waiting was refused its port in cycle ``k``. Every chroma read uses the
 chroma bank and most luma reads use both luma banks, so within the luma or
 the chroma rows of a partition the read of cycle ``k+1`` mostly takes the
 same bank. The beat then waits through cycle ``k+1`` as well and is written
-in cycle ``k+2``.
-Where the engine turns between luma and chroma rows, or registers no read at
-edge ``k``, the base's grant writes the beat in cycle ``k+1`` and cycle
-``k+2`` carries only the beats that have reached the buffers since. A beat
-that waits only on a bank without a read sets no hold, because the base's
-grant writes it in that cycle.
+in cycle ``k+2``. Where the engine turns between luma and chroma rows, or
+registers no read at edge ``k``, the base's grant writes the beat in cycle
+``k+1``, and cycle ``k+2`` carries only the beats that have reached the
+buffers since. A beat that waits only on a bank without a read sets no hold,
+because the base's grant writes it in that cycle.
 
 With an unbroken lag and a read keeping a beat waiting in every cycle, the
 holds fall in cycles 3, 7, 11 and so on of the lag, and the loader has the
