@@ -192,3 +192,116 @@ fabric reset that fell within the window before a core clock edge could then
 show the cleared completed-burst counts to the core side one edge before the
 flag that blocks its reads. In f6e91cb the two samplers have no reset of their
 own, so the flag follows only the peer's pin and the hold acts.
+
+4 Review of the functional ECO
+==============================
+
+An independent review of the functional ECO's plan (specification, section
+7), given only the requirements and the plan, worked nine cases through it,
+and the plan and the patch were fixed after it. The table gives each case,
+its severity, the fix or the reason for none, and the test or run that
+covers it. The runs ``eco_lag_threshold``, ``eco_resets``, ``eco_barrier``,
+``eco_latency_phases`` and ``high_motion`` belong to the ECO revision's
+bench and have no results here yet. Every run of ``make eco_bench`` named
+below passes on the patch of bea14f8.
+
+.. table:: Cases of the ECO review
+
+   ==== ======== ============================================== ============================================== ==============================================
+   No.  Severity Failing case                                   Fix, or reason for none                        Covered by
+   ==== ======== ============================================== ============================================== ==============================================
+   E1   low      The last beat of a pair is written in cycle f, None in the logic. The lag rule is stated      bench ``eco_lag_threshold`` (one column short
+                 and ``loaded_pair`` moves only at edge f+1. In against the registered ``loaded_pair``, which  and at the threshold); cycle model
+                 cycle f+1 the lag condition can hold with one  the read engine also uses (specification,      ``advance_cycle_eco``, cover of a lag taken in
+                 column or none left to write, so a hold set in section 7.2), and the cycle model takes the    the cycle after its pair was written
+                 that cycle frees the ports at a lag of 1 or    lag from the same register.
+                 less.
+   E2   low      A hold in the cycle that ends at t+5 or t+6    None needed. Holds are four cycles apart, so a bench ``eco_latency_phases`` (lag active, each
+                 moves a window hit's first beat from t+11 to   row's reads slip by one cycle at most, and     of the four phases, 12-cycle limit); the
+                 t+12, the limit. The latency run measured 11   order, tags and data do not change.            controller's assertions that a hold leaves the
+                 with no lag, so 12 was never reached in a run.                                                banks without a read and that holds are four
+                                                                                                               cycles apart, in every run of
+                                                                                                               ``make eco_bench``
+   E3   low      A chroma beat of the last pair inside the      Removed by the fix of E7, since a beat now     cycle model ``advance_cycle_eco`` (progress
+                 window sets holds while the luma beats wait    sets a hold only while a read keeps it         with holds, cover of a beat waiting only on a
+                 for a release that a partition reading luma    waiting. There is no deadlock in either form,  bank without a read); bench ``pan`` and
+                 rows of the oldest pair pins. The holds delay  because every hold needs a waiting beat inside ``release_race`` in ``make eco_bench``
+                 that partition and so the release, and gain    the window.
+                 nothing, as the chroma bank has no read.
+   E4   none     A core reset or a fabric reset alone in        None needed. A core reset clears the counter   bench ``eco_resets`` (each reset alone with
+                 mid-traffic, with ``lag_phase`` mid-count.     and the hold, and the window stays invalid     the counter mid-count, an access in the first
+                                                                until its next start. A fabric reset alone     cycle after each reset ends); the reset-domain
+                                                                leaves them counting, and the holds stop once  check on the patched tree of bea14f8, run once
+                                                                no read keeps a beat waiting. The six new      by hand: pass, with 12,231 ``core_clk``
+                                                                flip-flops take the core domain's synchronized flip-flops against 12,225 in the base
+                                                                reset.
+   E5   none     A configuration packet applied with            None needed, as the barrier leaves no          bench ``eco_barrier`` (packet with the counter
+                 ``lag_phase`` mid-count.                       partition in the block. The packet's own term  mid-count); ``config_barrier`` and
+                                                                in the counter and the hold duplicated         ``rebase_in_row`` in ``make eco_bench``
+                                                                ``window_valid`` and was dropped in bea14f8
+                                                                (specification, section 7.3).
+   E6   low      The plan took "inside the grant path" as a     Specification sections 2.4 and 7.4 describe    the assertion that compares the grant with its
+                 hold decided a cycle ahead, where the          the hold as decided in the controller a cycle  direct form, in every run of
+                 architecture's plan has a term at the grant's  ahead and applied at the read engine, with the ``make eco_bench``; the ECO revision's
+                 read-idle condition. The grant's inputs gain   grant unchanged, and give the reasons. The     sign-off timing, not yet run
+                 loads, and the controller synthesized alone    layout ECO leaves the base's cells in place,
+                 cut the estimated slack of its classification  so that estimate does not carry over. The
+                 path from 0.13 to 0.005 ns.                    routed slack of the loaded nets and of the
+                                                                classification path into the read engine's
+                                                                queue is left to the ECO's run record.
+   E7   medium   The hold tested every write buffer of the      The hold is set only where the registered read ``make eco_holds``; the workload run in
+                 list. While list 0 reads luma rows of 4x4      of the phase-2 cycle keeps a beat inside the   ``make eco_bench``; bench ``high_motion``
+                 partitions, a chroma beat at phase 2 set a     window waiting on its own bank (8fc70ce). The  (``FIGURE high_motion_cycles_per_macroblock``
+                 hold although the chroma bank had no read and  4x4 stretch takes 430.5, and the workload's    in both revisions)
+                 wrote the beat anyway, so one luma read in     holds fall from 33,422 to 9,416 (section 4.1).
+                 four was lost and no loader beat gained. The
+                 4x4 stretch took 440.0 cycles a macroblock
+                 against 430.1 in the base.
+   E8   low      The plan quoted a whole-block synthesis (88    Specification section 7.5 gives the logic      the ECO stage's count of added and moved
+                 cells added) in which units outside the change alone, 31 cells a list and 62 for both. The    cells, the clock check and the scan-shift
+                 also moved. The free-running clock leaves near leaves, the scan links and their hold buffers  check of the ECO revision, none run yet
+                 the controllers are at the fanout limit of 8   are left to the layout ECO.
+                 but for seven slots (list 0: one each on
+                 leaves 212, 241 and 242; list 1: two on 211,
+                 one on the shared 208). The 150-cell budget
+                 gave no estimate for hold buffers on the
+                 twelve new scan links.
+   E9   low      The ECO moves transfers, so the base's         Specification section 7.7 compares the ECO's   that comparison, made once by hand at bea14f8;
+                 cycle-exact comparison with the golden trace   trace in order, tag and data. At bea14f8 all   make has no target for the ECO's traces yet
+                 fails at the first one that moves, and the     32,832 workload transfers are equal and 32,808
+                 plan named no trace check for the ECO          of them move.
+                 revision.
+   ==== ======== ============================================== ============================================== ==============================================
+
+4.1 Hold limited to a read's bank
+---------------------------------
+
+The fix of E7 was measured with ``make eco_holds``, which runs the workload
+on the patched tree with a counter bound into the testbench. A read counts
+as delayed when the read engine would have registered it in the hold cycle.
+The table below compares the patch of 47d6186, whose hold tested every write
+buffer, with that of bea14f8, and the base's workload run at 47d6186.
+
+.. table:: Holds and throughput of the workload, ``make eco_holds``
+
+   ============================================== ================== ====================== ======
+   Figure                                         Hold on any bank   Hold on a read's bank  Base
+   ============================================== ================== ====================== ======
+   Holds, list 0 and list 1                       21,839 and 11,583  6,060 and 3,356        none
+   Reads delayed by a hold                        9,176 and 5,241    5,164 and 2,793        none
+   Beats written in the cycles after holds        24,458 and 11,703  9,391 and 4,536        none
+   of them on a bank read in the hold cycle       10,256 and 5,704   6,852 and 3,579        none
+   Cycles after holds without a write             1,593 and 1,433    178 and 207            none
+   Workload, cycles a macroblock                  357.4              357.4                  368.0
+   B rows alone, cycles a macroblock              397.9              397.7                  407.4
+   4x4 stretch, cycles a macroblock               440.0              430.5                  430.1
+   ============================================== ================== ====================== ======
+
+The narrowed hold keeps the workload and the B rows at the same pace with
+fewer than a third of the holds, and the 4x4 stretch returns to within 0.4
+cycles a macroblock of the base. The freed cycles without a write fall from
+3,026 to 385. A freed cycle can still be without a write where the read
+engine turns between luma and chroma rows right after the hold is decided,
+since the beat is then written by the base's grant a cycle earlier
+(specification, section 7.3). The 4x4 stretch still gains nothing from the
+change.
