@@ -239,9 +239,10 @@ whole target, with generation and compilation, took 4 min 59 s, and an
 earlier run 5 min 15 s, as the machine's load varies. The ECO variant was
 added at f939cbc, where the whole target with its four runs took 5 min 47 s
 and gave the same figures for the first three runs, with 3 s, 103 s and
-167 s. Its figures below are those of ``make -C model
-check-advance_cycle_eco`` once the hold was limited to beats that a read
-keeps waiting and the lag was taken from the registered lowest pair.
+167 s. Once the ECO's hold was limited to beats that a read keeps waiting
+and its lag was taken from the registered lowest pair, the whole target took
+5 min 12 s, again with the same figures for the first three runs (5 s, 95 s
+and 153 s). The ECO variant's row below is from that run.
 
 .. table:: Model runs
 
@@ -253,7 +254,7 @@ keeps waiting and the lag was taken from the registered lowest pair.
                            for columns (design form)
    ``advance_cycle_plan``  release a cycle ahead, misses  302,393   3,621,515   169 s   pass
                            beyond the window (plan form)
-   ``advance_cycle_eco``   design form with the ECO's     189,752   1,400,851   53 s    pass
+   ``advance_cycle_eco``   design form with the ECO's     189,752   1,400,851   49 s    pass
                            read hold, two partitions
    ======================= ============================== ========= =========== ======= ======
 
@@ -339,10 +340,11 @@ design as checked.
 Each fault variant below is a constant of its model, set by
 ``make -C model check-faults``, and each gave the counterexample shown, with
 the states explored and the length of the trace. The whole target took
-4 min 4 s, and 3 min 25 s at f939cbc with the ECO's variant added. The
-state variables that the ECO adds change the order in which the verifier
-meets states, so from f939cbc on ``advance_late_demand`` gives a trace of 18
-steps over the same states. The last column is the bench run that covers the case or should
+4 min 4 s, 3 min 25 s at f939cbc with the ECO's variant added, and 2 min
+53 s once the ECO's lag took the registered lowest pair. The state variables
+that the ECO adds change the order in which the verifier meets states, so
+``advance_late_demand`` gives a trace of 18 steps at f939cbc and of 19 steps
+since the registered lowest pair was added, over the same states. The last column is the bench run that covers the case or should
 be added.
 
 .. table:: Fault variants and bench runs
@@ -389,7 +391,7 @@ be added.
    (equality compares)            classification. The minimum holds the                      classification with the fallback table full
                                   release and the equality compares do not.                  while the loader waits to release, and
                                                                                              compare with the golden trace
-   ``advance_late_demand``        A partition right of the window waits for     88,495    18 new ``wait_for_columns``: after a pause, a
+   ``advance_late_demand``        A partition right of the window waits for     88,495    19 new ``wait_for_columns``: after a pause, a
    (demand at classification)     columns, and the demand column, raised only                partition whose right column lies beyond the
                                   at classification, stops the loader short of               window but within four columns of its
                                   the pair it needs. No progress.                            macroblock
