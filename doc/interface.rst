@@ -383,8 +383,7 @@ rectangles, output order, data, tags, handshakes and reset rules of
 sections 1 to 8. Inside the block, while a list's loader lags its demand
 column by two or more columns and a read keeps one of its beats waiting, the
 list's read engine is held for one cycle in four so that its banks take
-loader writes. What this changes at the ports is
-given below.
+loader writes. What this changes at the ports is given below.
 
 .. table:: Differences between the revisions at the ports
 
@@ -419,7 +418,6 @@ first beat at most 12 cycles after its command's handshake.
 The lag's phase counter belongs to the core domain. A core reset clears it,
 a fabric reset alone leaves it counting, and a configuration packet clears
 it by ending the window, from the second cycle after the packet is applied
-(specification, section 7.3). The reset rules
-of section 7 are unchanged, including a transfer offered from the first
-cycle after either reset, and so is the configuration barrier of section
-2.2.
+(specification, section 7.3). The reset rules of section 7 are unchanged,
+including a transfer offered from the first cycle after either reset, and so
+is the configuration barrier of section 2.2.
