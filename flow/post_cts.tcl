@@ -131,6 +131,9 @@ foreach entry $::sram_clock_pins {
   utl::info FLW 952 [format "%s/%s gets %s beside %s, %.0f um away" $inst_name $pin_name \
     [[$buffer getMaster] getName] [$leaf_buffer getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+
+# Spare leaf loads for the functional ECO
+source [file join [file dirname [info script]] clock_spare.tcl]
 global_connect
 
 # ----------------------------------------------------------------------------
