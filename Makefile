@@ -520,11 +520,23 @@ eco_lists = printf '%s\n' $(DESIGN_FILES) $(KIT_SIM_MODELS) > $(1)/base.f && \
             printf '%s\n' +define+OBSERVE_LAG $(addprefix $(ECO_TREE)/,$(DESIGN_FILES)) $(KIT_SIM_MODELS) > $(1)/eco.f && \
             printf '%s\n' $(patsubst tb/%,$(ECO_TREE)/tb/%,$(DESIGN_FILES)) $(KIT_SIM_MODELS) > $(1)/base_eco_bench.f
 
+# A copy of the patched tree with one RTL file edited by a case, which the
+# lag observer must refuse. Arguments: the case, the file, the run and the
+# message.
+ECO_CASES   = $(ECO_DIR)/cases
+eco_refused = mkdir -p $(ECO_CASES)/$(1) && \
+              $(call edited_copy,tests/cases/$(1).sed,$(ECO_TREE)/rtl/$(2),$(ECO_CASES)/$(1)/$(2)) && \
+              sed 's|^$(ECO_TREE)/rtl/$(2)$$|$(ECO_CASES)/$(1)/$(2)|' $(ECO_BENCH)/eco.f > $(ECO_CASES)/$(1)/files.f && \
+              { $(SIM_COMMAND) $(ECO_CASES)/$(1)/files.f +test=$(3) +period_ns=8.695 > $(ECO_CASES)/$(1)/run.log 2>&1 || true; } \
+              && grep -q "^BENCH FAIL" $(ECO_CASES)/$(1)/run.log && grep -q "$(4)" $(ECO_CASES)/$(1)/run.log \
+              && echo "refused as it must be: $(1), $(4)" \
+              || { tail -20 $(ECO_CASES)/$(1)/run.log; echo "not refused: $(1)"; false; }
+
 # Every run of the revision's list on the patched tree, then the lag one
 # column short of the threshold, whose pixel-port transfers must come in the
-# same cycles as with the base RTL
+# same cycles as with the base RTL, and the observer's bad inputs
 eco_bench: eco_tree
-	rm -rf $(ECO_BENCH)
+	rm -rf $(ECO_BENCH) $(ECO_CASES)
 	mkdir -p $(ECO_BENCH)
 	$(call eco_lists,$(ECO_BENCH))
 	python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['bench']['plusargs']))" \
@@ -539,6 +551,9 @@ eco_bench: eco_tree
 	        $(ECO_BENCH)/threshold_base.log); \
 	python3 scripts/trace_delta.py eco_lag_threshold $(ECO_BENCH)/threshold_base.log $(ECO_BENCH)/threshold_eco.log \
 	        --same-before "$${same:?the base run printed no end of the short lag}"
+	$(call eco_refused,eco_hold_any_bank,advance_ctrl.sv,eco_lag_threshold,read_hold 1. expected 0)
+	$(call eco_refused,eco_phase_flush,advance_ctrl.sv,eco_barrier,lag_phase 0. expected [1-3])
+	$(call eco_refused,eco_hold_no_wait,read_align.sv,eco_lag_threshold,read_en [01]* in the cycle after a hold)
 
 # Pixel-port traces of the workload and the high-motion stretch on both
 # revisions: the same transfers in order, tag and data, the moves, and the

@@ -1,17 +1,17 @@
 diff --git a/tb/window_fetch_tb.sv b/tb/window_fetch_tb.sv
 --- a/tb/window_fetch_tb.sv
 +++ b/tb/window_fetch_tb.sv
-@@ -2573,6 +2573,613 @@ module window_fetch_tb;
-     finish_run();
+@@ -2574,6 +2574,682 @@
    endtask
  
-+  // ==========================================================================
+   // ==========================================================================
 +  // Lag registers of the ECO revision
 +  // ==========================================================================
 +
-+  // The registers of the lag are read by hierarchical reference only with
-+  // OBSERVE_LAG defined. The same runs also run on netlists and, for the
-+  // pacing comparison, on the base RTL, neither of which has these names.
++  // The registers of the lag and the bank ports' signals around them are read
++  // by hierarchical reference only with OBSERVE_LAG defined. The same runs
++  // also run on netlists and, for the pacing comparison, on the base RTL,
++  // neither of which has these names.
 +`ifdef OBSERVE_LAG
 +  localparam bit LAG_VIEW = 1'b1;
 +`else
@@ -23,6 +23,11 @@ diff --git a/tb/window_fetch_tb.sv b/tb/window_fetch_tb.sv
 +  logic [6:0] view_loaded_pair  [2];
 +  logic [1:0] view_lag_phase    [2];
 +  logic       view_read_hold    [2];
++  logic [6:0] view_oldest_pair  [2];
++  logic [6:0] view_bank_pair    [2][3];
++  logic [2:0] view_read_en      [2];
++  logic [2:0] view_write_valid  [2];
++  logic [2:0] view_write_grant  [2];
 +
 +`ifdef OBSERVE_LAG
 +  assign view_window_valid[0] = dut.u_advance_l0.window_valid;
@@ -30,17 +35,36 @@ diff --git a/tb/window_fetch_tb.sv b/tb/window_fetch_tb.sv
 +  assign view_loaded_pair[0]  = dut.u_advance_l0.loaded_pair;
 +  assign view_lag_phase[0]    = dut.u_advance_l0.lag_phase;
 +  assign view_read_hold[0]    = dut.u_advance_l0.read_hold;
++  assign view_oldest_pair[0]  = dut.u_advance_l0.oldest_pair;
++  assign view_bank_pair[0][0] = dut.u_advance_l0.bank_pair[0];
++  assign view_bank_pair[0][1] = dut.u_advance_l0.bank_pair[1];
++  assign view_bank_pair[0][2] = dut.u_advance_l0.bank_pair[2];
++  assign view_read_en[0]      = dut.u_advance_l0.read_en;
++  assign view_write_valid[0]  = dut.u_advance_l0.write_valid;
++  assign view_write_grant[0]  = dut.u_advance_l0.write_grant;
 +  assign view_window_valid[1] = dut.u_advance_l1.window_valid;
 +  assign view_demand[1]       = dut.u_advance_l1.demand;
 +  assign view_loaded_pair[1]  = dut.u_advance_l1.loaded_pair;
 +  assign view_lag_phase[1]    = dut.u_advance_l1.lag_phase;
 +  assign view_read_hold[1]    = dut.u_advance_l1.read_hold;
++  assign view_oldest_pair[1]  = dut.u_advance_l1.oldest_pair;
++  assign view_bank_pair[1][0] = dut.u_advance_l1.bank_pair[0];
++  assign view_bank_pair[1][1] = dut.u_advance_l1.bank_pair[1];
++  assign view_bank_pair[1][2] = dut.u_advance_l1.bank_pair[2];
++  assign view_read_en[1]      = dut.u_advance_l1.read_en;
++  assign view_write_valid[1]  = dut.u_advance_l1.write_valid;
++  assign view_write_grant[1]  = dut.u_advance_l1.write_grant;
 +`else
 +  assign view_window_valid = '{1'b0, 1'b0};
 +  assign view_demand       = '{7'd0, 7'd0};
 +  assign view_loaded_pair  = '{7'd0, 7'd0};
 +  assign view_lag_phase    = '{2'd0, 2'd0};
 +  assign view_read_hold    = '{1'b0, 1'b0};
++  assign view_oldest_pair  = '{7'd0, 7'd0};
++  assign view_bank_pair    = '{'{7'd0, 7'd0, 7'd0}, '{7'd0, 7'd0, 7'd0}};
++  assign view_read_en      = '{3'd0, 3'd0};
++  assign view_write_valid  = '{3'd0, 3'd0};
++  assign view_write_grant  = '{3'd0, 3'd0};
 +`endif
 +
 +  // ==========================================================================
@@ -54,6 +78,8 @@ diff --git a/tb/window_fetch_tb.sv b/tb/window_fetch_tb.sv
 +    int     columns_before;
 +    int     columns;
 +    int     first_hold;
++    int     hold_columns;
++    int     phases_passed;
 +  } lag_start_t;
 +
 +  // Last sample of each list, taken at the falling edge of core_clk
@@ -61,6 +87,8 @@ diff --git a/tb/window_fetch_tb.sv b/tb/window_fetch_tb.sv
 +  logic [1:0] last_phase       [2] = '{2'd0, 2'd0};
 +  bit         last_valid       [2] = '{1'b0, 1'b0};
 +  int         last_columns     [2] = '{0, 0};
++  bit         last_waiting     [2] = '{1'b0, 1'b0};
++  bit         last_hold        [2] = '{1'b0, 1'b0};
 +  int         lag_run          [2] = '{-1, -1};
 +  int         since_hold       [2] = '{4, 4};
 +  bit         core_reset_seen  = 1'b0;
@@ -87,20 +115,34 @@ diff --git a/tb/window_fetch_tb.sv b/tb/window_fetch_tb.sv
 +    return view_window_valid[list] && lag_columns(list) >= 2;
 +  endfunction
 +
-+  // The phase counter and the hold follow the lag condition of the cycle
-+  // before. A configuration packet shows as window_valid falling outside a
-+  // core reset, since nothing else clears it.
++  // Banks whose write buffer holds a beat of a pair inside the window, that
++  // is, whose pair counter is not the pair beyond the window
++  function automatic logic [2:0] beats_in_window(int list);
++    logic [2:0] kept;
++    for (int bank = 0; bank < 3; bank++)
++      kept[bank] = view_bank_pair[list][bank] != 7'(view_oldest_pair[list] + 7'd4);
++    return view_write_valid[list] & kept;
++  endfunction
++
++  // The phase counter follows the lag condition of the cycle before, and the
++  // hold follows the lag, the phase and a read keeping an in-window beat of
++  // its own bank waiting in the cycle before. A configuration packet shows
++  // as window_valid falling outside a core reset, since nothing else clears
++  // it, and ends the lag one cycle later with no term of its own.
 +  function automatic void observe_lag(int list);
 +    bit         lag;
 +    bit         flushed;
-+    bit         counting;
++    bit         waiting;
++    bit         hold_due;
 +    logic [1:0] expected;
++    logic [2:0] left_waiting;
 +    int         slot;
 +
 +    lag      = lag_now(list);
 +    flushed  = last_valid[list] && !view_window_valid[list] && !core_reset_seen;
-+    counting = last_lag[list] && !flushed;
-+    expected = counting ? last_phase[list] + 2'd1 : 2'd0;
++    waiting  = |(beats_in_window(list) & view_read_en[list]);
++    expected = last_lag[list] ? last_phase[list] + 2'd1 : 2'd0;
++    hold_due = last_lag[list] && last_phase[list] == 2'd2 && last_waiting[list];
 +    slot     = int'(core_edges % LAG_LOG_CYCLES);
 +
 +    if (!core_rst_n || core_reset_seen) begin
@@ -109,38 +151,56 @@ diff --git a/tb/window_fetch_tb.sv b/tb/window_fetch_tb.sv
 +                               view_lag_phase[list], view_read_hold[list]));
 +    end else begin
 +      if (view_lag_phase[list] !== expected)
-+        check_failed($sformatf("list %0d: lag_phase %0d, expected %0d (lag %0b, phase %0d and flush %0b the cycle before)",
-+                               list, view_lag_phase[list], expected, last_lag[list], last_phase[list], flushed));
-+      if (view_read_hold[list] === 1'bx)
-+        check_failed($sformatf("list %0d: read_hold unknown", list));
-+      if (view_read_hold[list]) begin
-+        if (!counting || last_phase[list] != 2'd2)
-+          check_failed($sformatf("list %0d: read_hold set after a cycle with lag %0b, phase %0d, flush %0b",
-+                                 list, last_lag[list], last_phase[list], flushed));
++        check_failed($sformatf("list %0d: lag_phase %0d, expected %0d (lag %0b and phase %0d the cycle before)",
++                               list, view_lag_phase[list], expected, last_lag[list], last_phase[list]));
++      if (view_read_hold[list] !== hold_due)
++        check_failed($sformatf("list %0d: read_hold %0b, expected %0b (lag %0b, phase %0d and a read keeping an in-window beat waiting %0b the cycle before)",
++                               list, view_read_hold[list], hold_due, last_lag[list], last_phase[list],
++                               last_waiting[list]));
++      if (view_read_hold[list] === 1'b1) begin
 +        if (since_hold[list] < 4)
 +          check_failed($sformatf("list %0d: holds %0d cycles apart", list, since_hold[list]));
 +        if (holds_banned)
 +          check_failed($sformatf("list %0d: read held with the lag at %0d columns", list, lag_columns(list)));
++        if (flushed)
++          check_failed($sformatf("list %0d: read held as a configuration packet is applied", list));
 +      end
++
++      // The cycle after a hold has no read, and every in-window beat is written
++      left_waiting = beats_in_window(list) & ~view_write_grant[list];
++      if (last_hold[list] && view_read_en[list] !== 3'b000)
++        check_failed($sformatf("list %0d: read_en %03b in the cycle after a hold", list, view_read_en[list]));
++      if (last_hold[list] && left_waiting !== 3'b000)
++        check_failed($sformatf("list %0d: in-window beats left waiting on banks %03b in the cycle after a hold",
++                               list, left_waiting));
 +    end
 +
 +    if (flushed)
 +      flush_phases.push_back(last_lag[list] ? int'(last_phase[list]) : -1);
 +
-+    if (view_read_hold[list]) begin
++    if (lag_run[list] >= 0 && last_phase[list] == 2'd2 && lag_starts[list].size() > 0
++        && lag_starts[list][$].first_hold < 0) begin
++      if (view_read_hold[list] === 1'b1) begin
++        lag_starts[list][$].first_hold   = lag_run[list] + 1;
++        lag_starts[list][$].hold_columns = last_columns[list];
++      end else begin
++        lag_starts[list][$].phases_passed++;
++      end
++    end
++
++    if (view_read_hold[list] === 1'b1) begin
 +      hold_cycles[list]++;
 +      total_holds[list]++;
 +      since_hold[list] = 1;
-+      if (lag_run[list] >= 0 && lag_starts[list].size() > 0 && lag_starts[list][$].first_hold < 0)
-+        lag_starts[list][$].first_hold = lag_run[list] + 1;
 +    end else if (since_hold[list] < 4) begin
 +      since_hold[list]++;
 +    end
 +
-+    if (lag && !counting) begin
++    if (lag && !last_lag[list]) begin
 +      lag_run[list] = 0;
 +      lag_starts[list].push_back('{cycle: core_cycle, columns_before: last_valid[list] ? last_columns[list] : 0,
-+                                   columns: lag_columns(list), first_hold: -1});
++                                   columns: lag_columns(list), first_hold: -1, hold_columns: -1,
++                                   phases_passed: 0});
 +    end else if (lag) begin
 +      lag_run[list]++;
 +    end else begin
@@ -163,6 +223,8 @@ diff --git a/tb/window_fetch_tb.sv b/tb/window_fetch_tb.sv
 +    last_phase[list]      = view_lag_phase[list];
 +    last_valid[list]      = view_window_valid[list];
 +    last_columns[list]    = lag_columns(list);
++    last_waiting[list]    = waiting;
++    last_hold[list]       = view_read_hold[list] === 1'b1;
 +  endfunction
 +
 +  always @(negedge core_rst_n)
@@ -312,7 +374,10 @@ diff --git a/tb/window_fetch_tb.sv b/tb/window_fetch_tb.sv
 +    $display("INFO eco_lag_threshold: the lag stays one column short until core cycle %0d", core_cycle);
 +
 +    // Demand column 18 over pair 9, then 19 while pair 9 is still being
-+    // written: the lag reaches two columns with the banks reading
++    // written: the lag reaches two columns with the banks reading. The first
++    // hold waits for a cycle of phase 2 in which a read keeps an in-window
++    // beat of its own bank waiting, so the run asks for a hold at two
++    // columns and not for a given cycle.
 +    short_before  = short_cycles;
 +    starts_before = '{lag_starts[0].size(), lag_starts[1].size()};
 +    send_column_reads(14, 36, 12, 16);
@@ -323,17 +388,20 @@ diff --git a/tb/window_fetch_tb.sv b/tb/window_fetch_tb.sv
 +    for (int list = 0; list < 2; list++) begin
 +      found = 1'b0;
 +      for (int n = starts_before[list]; n < lag_starts[list].size(); n++) begin
-+        $display("INFO eco_lag_threshold: list %0d lag from core cycle %0d, %0d columns after %0d, first hold in its cycle %0d",
++        $display("INFO eco_lag_threshold: list %0d lag from core cycle %0d, %0d columns after %0d, first hold in its cycle %0d at %0d columns, after %0d cycles of phase 2 without a hold",
 +                 list, lag_starts[list][n].cycle, lag_starts[list][n].columns, lag_starts[list][n].columns_before,
-+                 lag_starts[list][n].first_hold);
++                 lag_starts[list][n].first_hold, lag_starts[list][n].hold_columns,
++                 lag_starts[list][n].phases_passed);
 +        if (n == starts_before[list]) begin
 +          found = 1'b1;
 +          if (lag_starts[list][n].columns_before != 1 || lag_starts[list][n].columns != 2)
 +            check_failed($sformatf("list %0d: lag began at %0d columns after %0d, expected 2 after 1", list,
 +                                   lag_starts[list][n].columns, lag_starts[list][n].columns_before));
-+          if (lag_starts[list][n].first_hold != 3)
-+            check_failed($sformatf("list %0d: first hold in cycle %0d of the lag, expected cycle 3", list,
-+                                   lag_starts[list][n].first_hold));
++          if (lag_starts[list][n].first_hold < 0)
++            check_failed($sformatf("list %0d: no hold in the lag at the threshold", list));
++          else if (lag_starts[list][n].hold_columns != 2)
++            check_failed($sformatf("list %0d: first hold at a lag of %0d columns, expected 2", list,
++                                   lag_starts[list][n].hold_columns));
 +        end
 +      end
 +      if (LAG_VIEW && !found)
@@ -612,10 +680,11 @@ diff --git a/tb/window_fetch_tb.sv b/tb/window_fetch_tb.sv
 +    finish_run();
 +  endtask
 +
-   // ==========================================================================
++  // ==========================================================================
    // Run selection
    // ==========================================================================
-@@ -2662,6 +3269,10 @@ module window_fetch_tb;
+ 
+@@ -2662,6 +3338,10 @@
        "reset_phases":     run_reset_phases();
        "window_hits":      run_window_hits();
        "high_motion":      run_high_motion();

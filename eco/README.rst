@@ -23,7 +23,64 @@ revision takes its design from that file.
 
 .. table:: ECO runs and the entries that carry them
 
-   ====================== ================================ ============================================
+   ====================== ================================ ===================================================
+   Run                    Entry                            Case
+   ====================== ================================ ===================================================
+   ``eco_lag_threshold``  ``protocol_corners``             lag one column short of the threshold, then at it
+   ``eco_resets``         ``core_reset``                   each reset alone with the phase counter mid-count
+   ``eco_barrier``        ``config_barrier``               configuration packets with the counter mid-count
+   ``eco_latency_phases`` ``latency,window_hits``          a window hit taken at each phase of a lag
+   ====================== ================================ ===================================================
+
+The runs judge the ports as the base's runs do. Where ``OBSERVE_LAG`` is
+defined, the testbench also reads ``window_valid``, ``demand``,
+``loaded_pair``, ``lag_phase`` and ``read_hold`` of both advance
+controllers, with the oldest pair, each bank's pair counter, read enable,
+write buffer valid flag and write grant. In every cycle of every run it
+checks the phase counter and the hold against the rules of section 7.3 of
+the specification, with the lag taken from the registered ``loaded_pair``.
+The counter must count on exactly where the lag held in the cycle before,
+and the hold must be set exactly where the lag held at phase 2 and a read
+kept a beat of a pair inside the window waiting on its own bank. In the
+cycle after a hold no bank may have a read, and every bank whose write
+buffer holds such a beat must be granted to the loader. The resets and the
+latency probes are timed by the phase counter. The netlists and the base
+RTL do not have these registers, so the sign-off command runs the same runs
+without the define.
+
+A lag that starts at the threshold has its first hold at the first cycle of
+phase 2 in which a read keeps such a beat waiting, which need not be cycle 3
+of the lag. ``eco_lag_threshold`` therefore requires a hold within the lag
+that starts at two columns, decided at two columns, and no hold while the
+lag is one column short.
+
+``make eco_bench`` runs every entry of the revision's ``design.json`` on the
+patched tree with ``OBSERVE_LAG`` defined, four at a time, and prints each
+run's result and figures. It then runs ``eco_lag_threshold`` with the base
+RTL under the ECO's testbench and with the patched RTL, and requires every
+pixel-port transfer before the end of the stretch one column short of the
+threshold in the same cycle in both. Last, it runs three copies of the
+patched tree with one line changed by a case in ``tests/cases/``, each of
+which the observer must refuse.
+
+.. table:: Bad inputs of the lag observer
+
+   ============================= ======================= =====================================================
+   Case                          Run                     Change
+   ============================= ======================= =====================================================
+   ``eco_hold_any_bank.sed``     ``eco_lag_threshold``   hold on any in-window beat, read or not
+   ``eco_phase_flush.sed``       ``eco_barrier``         phase counter cleared by a configuration packet
+   ``eco_hold_no_wait.sed``      ``eco_lag_threshold``   hold ignored by the read engine
+   ============================= ======================= =====================================================
+
+``make eco_trace`` runs the workload and the high-motion stretch
+(``high_motion``) with ``+trace`` on both revisions. ``scripts/trace_delta.py``
+requires the same transfers in order, tag and data, and reports the number of
+transfers that move, the first that moves, the largest shift and each
+revision's figures. The ECO revision's ``high_motion_cycles_per_macroblock``
+must be below the base's, and the base's workload trace must still equal the
+golden trace of ``tests/cases/``.
+
 ``make eco_holds`` runs the workload on the patched tree with a counter bound
 into the testbench (``scripts/eco_hold_count.sv``), which prints for each list
 the read holds, the reads they delayed and the loader writes of the cycles
