@@ -202,8 +202,9 @@ and the plan and the patch were fixed after it. The table gives each case,
 its severity, the fix or the reason for none, and the test or run that
 covers it. The runs ``eco_lag_threshold``, ``eco_resets``, ``eco_barrier``,
 ``eco_latency_phases`` and ``high_motion`` belong to the ECO revision's
-bench and have no results here yet. Every run of ``make eco_bench`` named
-below passes on the patch of bea14f8.
+bench (``eco/02_bench.patch``). Every run of ``make eco_bench`` named below,
+and ``make eco_trace``, passes on main after the bench was brought to the
+revised rules (the commit that follows 706dc12).
 
 .. table:: Cases of the ECO review
 
@@ -231,14 +232,14 @@ below passes on the patch of bea14f8.
    E4   none     A core reset or a fabric reset alone in        None needed. A core reset clears the counter   bench ``eco_resets`` (each reset alone with
                  mid-traffic, with ``lag_phase`` mid-count.     and the hold, and the window stays invalid     the counter mid-count, an access in the first
                                                                 until its next start. A fabric reset alone     cycle after each reset ends); the reset-domain
-                                                                leaves them counting, and the holds stop once  check on the patched tree of bea14f8, run once
+                                                                leaves them counting, and the holds stop once  check on the patched tree of fd8d889, run once
                                                                 no read keeps a beat waiting. The six new      by hand: pass, with 12,231 ``core_clk``
                                                                 flip-flops take the core domain's synchronized flip-flops against 12,225 in the base
                                                                 reset.
    E5   none     A configuration packet applied with            None needed, as the barrier leaves no          bench ``eco_barrier`` (packet with the counter
                  ``lag_phase`` mid-count.                       partition in the block. The packet's own term  mid-count); ``config_barrier`` and
                                                                 in the counter and the hold duplicated         ``rebase_in_row`` in ``make eco_bench``
-                                                                ``window_valid`` and was dropped in bea14f8
+                                                                ``window_valid`` and was dropped in fd8d889
                                                                 (specification, section 7.3).
    E6   low      The plan took "inside the grant path" as a     Specification sections 2.4 and 7.4 describe    the assertion that compares the grant with its
                  hold decided a cycle ahead, where the          the hold as decided in the controller a cycle  direct form, in every run of
@@ -251,7 +252,7 @@ below passes on the patch of bea14f8.
                                                                 queue is left to the ECO's run record.
    E7   medium   The hold tested every write buffer of the      The hold is set only where the registered read ``make eco_holds``; the workload run in
                  list. While list 0 reads luma rows of 4x4      of the phase-2 cycle keeps a beat inside the   ``make eco_bench``; bench ``high_motion``
-                 partitions, a chroma beat at phase 2 set a     window waiting on its own bank (8fc70ce). The  (``FIGURE high_motion_cycles_per_macroblock``
+                 partitions, a chroma beat at phase 2 set a     window waiting on its own bank (2aba8a8). The  (``FIGURE high_motion_cycles_per_macroblock``
                  hold although the chroma bank had no read and  4x4 stretch takes 430.5, and the workload's    in both revisions)
                  wrote the beat anyway, so one luma read in     holds fall from 33,422 to 9,416 (section 4.1).
                  four was lost and no loader beat gained. The
@@ -266,8 +267,8 @@ below passes on the patch of bea14f8.
                  one on the shared 208). The 150-cell budget
                  gave no estimate for hold buffers on the
                  twelve new scan links.
-   E9   low      The ECO moves transfers, so the base's         Specification section 7.7 compares the ECO's   that comparison, made once by hand at bea14f8;
-                 cycle-exact comparison with the golden trace   trace in order, tag and data. At bea14f8 all   make has no target for the ECO's traces yet
+   E9   low      The ECO moves transfers, so the base's         Specification section 7.7 compares the ECO's   ``make eco_trace`` (workload and
+                 cycle-exact comparison with the golden trace   trace in order, tag and data. At fd8d889 all   ``high_motion`` on both revisions)
                  fails at the first one that moves, and the     32,832 workload transfers are equal and 32,808
                  plan named no trace check for the ECO          of them move.
                  revision.
@@ -280,7 +281,7 @@ The fix of E7 was measured with ``make eco_holds``, which runs the workload
 on the patched tree with a counter bound into the testbench. A read counts
 as delayed when the read engine would have registered it in the hold cycle.
 The table below compares the patch of 47d6186, whose hold tested every write
-buffer, with that of bea14f8, and the base's workload run at 47d6186.
+buffer, with that of fd8d889, and the base's workload run at 47d6186.
 
 .. table:: Holds and throughput of the workload, ``make eco_holds``
 

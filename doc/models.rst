@@ -237,7 +237,7 @@ The runs below are those of ``make -C model all`` on the shared development
 machine, two threads, with the rules fired and the verifier's own time. The
 whole target, with generation and compilation, took 4 min 59 s, and an
 earlier run 5 min 15 s, as the machine's load varies. The ECO variant was
-added at f939cbc, where the whole target with its four runs took 5 min 47 s
+added at abb83bf, where the whole target with its four runs took 5 min 47 s
 and gave the same figures for the first three runs, with 3 s, 103 s and
 167 s. Once the ECO's hold was limited to beats that a read keeps waiting
 and its lag was taken from the registered lowest pair, the whole target took
@@ -340,10 +340,10 @@ design as checked.
 Each fault variant below is a constant of its model, set by
 ``make -C model check-faults``, and each gave the counterexample shown, with
 the states explored and the length of the trace. The whole target took
-4 min 4 s, 3 min 25 s at f939cbc with the ECO's variant added, and 2 min
+4 min 4 s, 3 min 25 s at abb83bf with the ECO's variant added, and 2 min
 53 s once the ECO's lag took the registered lowest pair. The state variables
 that the ECO adds change the order in which the verifier meets states, so
-``advance_late_demand`` gives a trace of 18 steps at f939cbc and of 19 steps
+``advance_late_demand`` gives a trace of 18 steps at abb83bf and of 19 steps
 since the registered lowest pair was added, over the same states. The last column is the bench run that covers the case or should
 be added.
 

@@ -721,9 +721,9 @@ condition. The six new flip-flops join the ``core_clk`` scan chains.
 
 The cell counts below are from synthesis at the slow corner on two threads.
 The ECO's logic of one list, with the read engine's extra wait term, was cut
-out of the patch at bea14f8 as a module of its own and synthesized alone.
+out of the patch at fd8d889 as a module of its own and synthesized alone.
 The whole block was synthesized with the base's settings from the patched
-tree of bea14f8 (``make eco_tree``) and from the base at 47d6186.
+tree of fd8d889 (``make eco_tree``) and from the base at 47d6186.
 
 .. table:: Cells added by the ECO
 
@@ -747,7 +747,7 @@ the logic to the routed base and counts its own cells.
 7.6 Throughput
 --------------
 
-The bench's runs on the patched tree (``make eco_bench`` at bea14f8) and
+The bench's runs on the patched tree (``make eco_bench`` at fd8d889) and
 the same runs on the base RTL and testbench of 47d6186 give the figures
 below.
 
@@ -777,9 +777,10 @@ The base revision's workload trace must equal the golden trace of the
 workload cycle for cycle (``make trace_compare``). The ECO revision moves
 transfers in time, so its workload trace is compared with the same golden
 trace in order, tag and data only, and not cycle for cycle. The table below
-gives that comparison for the workload run of the patched tree at bea14f8,
-made once with the testbench's trace output and compared outside make, which
-has no target for the ECO's trace yet. The base at 47d6186 passes
+gives that comparison for the workload run of the patched tree at fd8d889.
+``make eco_trace`` repeats it for the workload and ``high_motion`` on both
+revisions with ``scripts/trace_delta.py``, which also requires the ECO's
+``high_motion`` figure to be below the base's. The base at 47d6186 passes
 ``make trace_compare``.
 
 .. table:: ECO workload trace against the golden trace
