@@ -204,7 +204,7 @@ covers it. The runs ``eco_lag_threshold``, ``eco_resets``, ``eco_barrier``,
 ``eco_latency_phases`` and ``high_motion`` belong to the ECO revision's
 bench (``eco/02_bench.patch``). Every run of ``make eco_bench`` named below,
 and ``make eco_trace``, passes on main after the bench was brought to the
-revised rules (the commit that follows 706dc12).
+revised rules (8d8d072).
 
 .. table:: Cases of the ECO review
 
