@@ -276,9 +276,6 @@ final_picture: $(STAMPS)/finish.$(FINISH_HASH)
 	IMAGE_PNG=$(FINAL_DIR)/$(TOP).png IMAGE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash -exit scripts/layout_image.tcl
 
-# Views for the chip, each read back
-include flow/handoff.mk
-
 # ----------------------------------------------------------------------------
 # Functional ECO on the routed base
 # ----------------------------------------------------------------------------
@@ -334,6 +331,13 @@ eco_cases: $(STAMPS)/finish.$(FINISH_HASH)
 	        ECO_VARIANT=eco_case ECO_REV_DIR=$(BUILD)/eco_case,FAULT: .* moved or changed)
 
 # ----------------------------------------------------------------------------
+# Views of both revisions for the chip, each read back
+# ----------------------------------------------------------------------------
+
+# Included after the ECO stage, whose stamp the ECO revision's views wait for
+include flow/handoff.mk
+
+# ----------------------------------------------------------------------------
 # Sign-off from a clean checkout
 # ----------------------------------------------------------------------------
 
@@ -351,6 +355,7 @@ signoff:
 	$(MAKE) trace_compare || status=1; \
 	$(MAKE) reset_domains || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff_cases || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -14,11 +14,106 @@ Reference window fetch unit: integration notes
 with nine SRAM macros and its own power grid. Signals are routed on Metal1 to
 Metal5, and the grid uses Metal5 and TopMetal1. TopMetal2 is left to the
 chip, which routes over the block on it and feeds the block's supplies from
-it. ``make handoff`` writes the block's views for the chip, listed in section
-7. The figures below are those of the routed layout of commit d0ff260 with
-extracted parasitics.
+it. The block is delivered in two revisions, described in section 2, and
+``make handoff`` writes the views of both for the chip, as listed in
+section 9. Each figure below names the layout and the run that gave it.
 
-2 Clocks and insertion delay
+2 Revisions
+===========
+
+2.1 Base and ECO revisions
+--------------------------
+
+The base revision is the design of sections 1 to 6 of the specification. The
+ECO revision changes one rule of its advance loop (specification, section 7).
+While a list's loader lags its demand column by two or more columns and a
+read keeps one of its beats waiting, the list's read engine is held for one
+cycle in four, so that its banks take loader writes. The change is made as a
+gate-level ECO on the base's routed database, which keeps the outline, the
+macros, the clock trees, the power grid and the pins where they are. The
+differences are given in the table below.
+
+.. table:: ECO revision against the base
+
+   ============================ ===================================================
+   Item                         ECO revision against the base
+   ============================ ===================================================
+   Outline, macros, power grid  The same, and so are the feed points of section 7.
+   Pins and pin order           The same, compared by ``make handoff``.
+   Clock trees                  The same buffers. Six flip-flops are added on
+                                existing ``core_clk`` leaves, whose nets are
+                                routed again to reach them.
+   Logic                        A lag compare, a 2-bit phase counter and a hold
+                                register in each advance controller, and one
+                                term in each read engine's wait condition.
+   Scan chains                  The six added flip-flops join the ``core_clk``
+                                chains (section 5).
+   Pixel port                   The same transfers in the same order, with the
+                                same ``pix_data`` and ``pix_tag``. Only the cycle
+                                of each transfer may differ.
+   Command port                 The same words are taken in the same order.
+                                The cycles in which ``cmd_ready`` is high may
+                                differ.
+   AXI read master              The port's rules hold. The timing and
+                                interleaving of requests, and the lines a
+                                loader fetches before a window restart, may
+                                differ.
+   Clock, reset and test ports  No difference.
+   ============================ ===================================================
+
+The interface specification gives the ports' behaviour in its section 9.
+
+2.2 Choosing a revision
+-----------------------
+
+The chip takes one revision when it is assembled, and nothing on the block's
+pins selects between them. Each revision has its own set of views, in
+``build/handoff/base/`` and ``build/handoff/eco/`` (section 9). The chip
+must take the GDS, both netlists, the abstract, the timing models, the
+parasitics and the constraints from one folder together, because the
+netlists and the timing differ. Its timing is closed with that folder's
+models, and its clock tree is balanced to that revision's mean arrival
+(section 3).
+
+The two abstracts have the same size, pins, pin shapes and obstructions, so
+a floorplan, a power grid and routing made for one revision serve the other
+unchanged. ``make handoff`` lists the signal pins of each revision's routed
+DEF with their layers and places (``window_fetch.pins``) and fails unless
+the two lists are equal. The comparison's bad input
+``tests/cases/pin_moved.edit`` moves ``pix_valid`` one Metal3 track south in
+the base's DEF, and ``make handoff_cases`` sees the comparison refuse it.
+
+2.3 Pixel-port pacing
+---------------------
+
+``make eco_trace`` runs the workload and the high-motion stretch with the
+testbench's trace on both revisions, and ``scripts/trace_delta.py`` compares
+the pixel-port traces of the two. Every transfer must be equal in order, tag
+and data, and the base's workload trace must equal the golden trace cycle
+for cycle. The run on commit 8d8d072 passed and gave the figures below.
+
+.. table:: Pixel-port traces of the ECO revision against the base (make eco_trace, 8d8d072)
+
+   =================================== ======================= =======================
+   Figure                              workload                high_motion
+   =================================== ======================= =======================
+   Transfers equal in order, tag and   32,832 of 32,832        4,428 of 4,428
+   data
+   Transfers in another cycle          32,808                  4,426
+   First transfer in another cycle     the 11th, cycle 761     the 2nd, cycle 1,753
+                                       instead of 760          instead of 1,752
+   Shift of a transfer                 3,835 cycles earlier    659 cycles earlier
+                                       to 41 later             to 44 later
+   Last transfer                       cycle 128,666 instead   cycle 22,370 instead
+                                       of 132,485              of 22,880
+   Cycles a macroblock, base           368.0                   420.8
+   Cycles a macroblock, ECO revision   357.4                   408.4
+   =================================== ======================= =======================
+
+Both revisions meet the specification's 400 cycles a macroblock on the
+workload.
+
+3 Clocks and insertion delay
 ============================
 
 Both clocks enter at the southwest corner. Each runs as a buffered trunk from
@@ -26,70 +121,115 @@ its pin to the centre of its loads, and is balanced from there over every
 register and SRAM clock pin of its domain. The two domains are asynchronous,
 so the chip need not balance them against each other. The chip balances its
 own tree to the mean arrival in the table below, because the port budgets of
-section 6 count from it.
+section 8 count from it.
 
 The insertion delays and skews below are measured from the clock pin to every
 register and SRAM clock pin, with the routed wires extracted and without the
-variation derates that the timing checks add, on the layout of commit
-d0ff260 (``make clock_check``).
+variation derates that the timing checks add (``make clock_check``). They
+are those of the base revision at commit 8d8d072, laid out with
+``make finish NUM_CORES=4``. The flow's own setting is eight threads, so the
+signed-off layout differs from this one in detail.
 
-.. table:: Clock insertion delay
+.. table:: Clock insertion delay of the base revision (make clock_check, 8d8d072 at four threads)
 
    ============ ======= ======= ========= ======== ============ ==================
    Clock        Corner  Sinks   Insertion Skew     Mean arrival SRAM clock pins
    ============ ======= ======= ========= ======== ============ ==================
-   core_clk     slow    11,947  2.317 ns  0.507 ns 1.964 ns     1.810 to 2.131 ns
-   core_clk     fast    11,947  1.188 ns  0.286 ns 0.974 ns     0.904 to 1.093 ns
-   fabric_clk   slow    544     1.671 ns  0.163 ns 1.616 ns     1.508 to 1.594 ns
-   fabric_clk   fast    544     0.817 ns  0.081 ns 0.785 ns     0.736 to 0.807 ns
+   core_clk     slow    11,931  2.166 ns  0.306 ns 1.972 ns     1.866 to 1.936 ns
+   core_clk     fast    11,931  1.113 ns  0.200 ns 0.968 ns     0.926 to 0.998 ns
+   fabric_clk   slow    543     1.488 ns  0.107 ns 1.416 ns     1.383 to 1.404 ns
+   fabric_clk   fast    543     0.709 ns  0.043 ns 0.683 ns     0.670 to 0.685 ns
    ============ ======= ======= ========= ======== ============ ==================
 
 The limits are 2.7 ns of insertion delay and 0.6 ns of skew in each domain at
-both corners, SRAM clock pins included. ``make clock_check`` measures them on
-the routed layout. In shift mode both clocks run at 40 ns on the same trees.
+both corners, SRAM clock pins included. In shift mode both clocks run at
+40 ns on the same trees. The ECO revision keeps every clock buffer and hangs
+its six flip-flops on existing ``core_clk`` leaves, so its trees can differ
+from the base's only at those leaves. Its figures have not been measured
+here.
 
-3 Reset and scan pins
-=====================
+4 Resets
+========
 
-All the pins of this section stand together at the southwest corner, beside
-the clock pins, on Metal4. Their functions are given in the table below.
+Each domain has its own reset, asserted asynchronously and released through
+a two-stage synchronizer of its own clock. The other domain samples each
+reset pin to clear its side of the crossings, and a domain clears the
+pointers that it sends three of its own cycles into its reset, so both
+clocks must run through every reset. Both revisions have the same rules,
+which the chip must meet. They are given in the table below.
 
-.. table:: Reset and scan pins
+.. table:: Reset rules
+
+   ======================== ==========================================================
+   Rule                     Requirement
+   ======================== ==========================================================
+   ``core_rst_n`` alone     low for at least four ``fabric_clk`` cycles and three
+                            ``core_clk`` cycles, with both clocks running
+   ``fabric_rst_n`` alone   low for at least four ``core_clk`` cycles and three
+                            ``fabric_clk`` cycles, with both clocks running
+   Clock periods            each clock's period less than twice the other's
+                            (8.695 ns and 7.518 ns in functional mode)
+   AXI port                 reset with ``fabric_rst_n``, dropping every read that
+                            is outstanding at the reset
+   Both resets together     the block starts as after power-up
+   ======================== ==========================================================
+
+The AXI port must drop its outstanding reads because the block uses one ID
+and could not tell the beats of a burst issued before a fabric reset from
+those of the bursts that it issues again after it. A core reset alone holds
+``cmd_ready`` and ``pix_valid`` low, and ``cmd_ready`` rises no later than
+the fourth ``core_clk`` edge after ``core_rst_n`` rises. A fabric reset
+alone holds ``m_axi_arvalid`` and ``m_axi_rready`` low and loses no output.
+
+The reset and test pins stand together at the southwest corner, beside the
+clock pins, on Metal4. Their functions are given in the table below.
+
+.. table:: Reset and test pins
 
    ================ ========= ==========================================================
    Pin              Direction Function
    ================ ========= ==========================================================
-   core_rst_n       input     core domain reset, low, asserted asynchronously and
-                              released through a two-stage synchronizer on core_clk;
-                              alone, at least four fabric_clk cycles long
-   fabric_rst_n     input     fabric domain reset, the same on fabric_clk; alone, at
-                              least four core_clk cycles long, and it must also reset
-                              the AXI port the block reads from
+   core_rst_n       input     core domain reset, active low
+   fabric_rst_n     input     fabric domain reset, active low
    scan_en          input     scan shift; 0 in functional mode, disables every SRAM
    test_mode        input     1 in shift mode; the resets then come from their pins
    scan_in[7:0]     input     scan chain inputs
    scan_out[7:0]    output    scan chain outputs
    ================ ========= ==========================================================
 
-The scan chains are stitched by location after placement, one clock each, and
-none ends on the first stage of a synchronizer. The chip's tester shifts them
-at 25 MHz with ``scan_en`` and ``test_mode`` high and both resets released.
-Their lengths are given in the table below.
+5 Scan chains
+=============
 
-.. table:: Scan chains
+The chip's tester shifts the chains at 25 MHz with ``scan_en`` and
+``test_mode`` high and both resets released. Chains 0 to 5 hold ``core_clk``
+flip-flops and chains 6 and 7 ``fabric_clk`` flip-flops, so no chain mixes
+clocks and none needs a lockup latch. The chains are stitched by location
+after placement, and none ends on the first stage of a synchronizer.
 
-   ========== ============ ===============
-   Chain      Clock        Flip-flops
-   ========== ============ ===============
-   0, 2, 4    core_clk     1,986 each
-   1, 3, 5    core_clk     1,987 each
-   6, 7       fabric_clk   269 each
-   ========== ============ ===============
+Each revision's ``window_fetch.scan`` (section 9) lists every chain from its
+``scan_in`` pin to its ``scan_out`` pin, one flip-flop a line in shift order.
+The hand-off step follows each chain through the routed database and fails
+where one does not end at its own ``scan_out`` pin. The ECO stage stitches
+each of its six flip-flops into the ``core_clk`` chain segment nearest to
+it, between two neighbours of the base, so the base's flip-flops keep their
+order and the ``fabric_clk`` chains are unchanged. The chain lengths are
+given in the table below.
 
-``make scan_shift`` flushes a pattern through all eight chains of the routed
-netlist.
+.. table:: Scan chains (make handoff_base, 8d8d072 at four threads)
 
-4 Pin order
+   ========== ============ ============ =========================================
+   Chain      Clock        Base         ECO revision
+   ========== ============ ============ =========================================
+   0 to 5     core_clk     1,987 each   11,928 in all, each chain's length in the
+                                        revision's ``window_fetch.scan``
+   6          fabric_clk   270          270
+   7          fabric_clk   271          271
+   ========== ============ ============ =========================================
+
+``make scan_shift`` flushes a pattern through all eight chains of the base's
+routed netlist.
+
+6 Pin order
 ===========
 
 Pins lie on the edges that their interfaces face: commands on the west, the
@@ -154,7 +294,8 @@ order after its neighbour, with all the pins of the edge evenly at the
 pitch, and every signal pin must belong to one of the orders. The check's bad
 input ``tests/cases/pin_bits_swapped.edit`` swaps ``pix_data[64]`` and
 ``pix_data[65]`` in the placed DEF, and ``make check_cases`` sees the check
-refuse it.
+refuse it. The ECO revision has the same pins at the same places
+(section 2.2).
 
 The pin order of the routed layout is listed below by edge, with each pin's
 centre along its edge. ``make pin_order`` writes these tables from the
@@ -232,7 +373,7 @@ On the east edge, from south to north, the pins lie as follows.
 
 .. End of the pin order.
 
-5 Supplies and feed points
+7 Supplies and feed points
 ==========================
 
 ``VDD`` and ``VSS`` are the block's only supplies, at 1.2 V. Their pins are
@@ -242,7 +383,8 @@ upright sides of the core ring. The chip feeds the block from TopMetal2 straps
 that cross these pins level, each net's straps 300 um apart. ``VDD`` straps
 lie a quarter of that pitch above the lower end of the pins and ``VSS``
 straps half a pitch above those, so each net has six strap rows, with 216
-feed points on ``VDD`` and 222 on ``VSS``.
+feed points on ``VDD`` and 222 on ``VSS``. The ECO revision keeps the grid,
+so its pins and feed points are the base's.
 
 The pitch was chosen from the block's own static drop with the feed points at
 each crossing, measured on a trial layout of the planned 2,300 um by
@@ -263,13 +405,23 @@ the block's.
    ========== ============ ============
 
 These drops rest on the typical corner with an estimated activity of
-127 mW. On the final layout and the workload's activity of 56.5 mW, the sign-off
-command reads a worst drop of 0.089% (1.07 mV) with the feed points at 300 um
-(run 05). The
-specification's limit is 2% per rail. ``make feed_points`` writes the feed
-points of the routed layout for the sign-off configuration.
+127 mW. Each revision's own drop is read by the sign-off command with the
+feed points at 300 um and the power of the workload, as given in the table
+below. The specification's limit is 2% per rail.
 
-6 Port budgets
+.. table:: Worst static drop of each revision
+
+   ============ ========================= ========== ==============
+   Revision     Layout and run            Power      Worst drop
+   ============ ========================= ========== ==============
+   Base         d0ff260, run 06           57.0 mW    0.144%
+   ECO          not run
+   ============ ========================= ========== ==============
+
+``make feed_points`` writes the feed points of the routed layout for the
+sign-off configuration.
+
+8 Port budgets
 ==============
 
 Every port is timed against the mean clock arrival at the block's registers,
@@ -296,72 +448,143 @@ The shift budgets are 40% of the 40 ns shift period. The resets carry only a
 directions, and the least input and output delay is 0 ns, which the block's
 hold repair covers.
 
-7 Hand-off views
+9 Hand-off views
 ================
 
-``make handoff`` writes the block's views for the chip into ``build/handoff/``
-from the finished layout and reads each one back before it marks them built.
-They are listed in the table below.
+9.1 Views
+---------
 
-.. table:: Hand-off views
+``make handoff`` writes each revision's views for the chip into a folder of
+its own, ``build/handoff/base/`` from the finished base layout and
+``build/handoff/eco/`` from the ECO stage's layout (``make eco_rev``), and
+reads each view back before it marks them built. Both folders are written
+by the same recipe and hold the files listed in the table below. The ECO
+revision's views wait for its layout, so ``make handoff`` fails while that
+layout cannot be built. ``make handoff_base`` writes the base's views alone.
 
-   ====================== ================================================ ==============================================
-   File                   Content                                          How made
-   ====================== ================================================ ==============================================
-   window_fetch.gds       merged layout, SRAM cells included               the flow's GDS merge, copied
-   window_fetch.def       routed layout                                    the flow's last step, copied
-   window_fetch.v         routed netlist without fill and decap cells      the router, from the routed database
-   window_fetch.pwr.v     the same netlist with VDD and VSS connected      the router, for the chip's LVS
-   window_fetch.lef       abstract with signal pins, supply pins and       the router, every used layer obstructed
-                          obstructions
-   window_fetch_slow.lib  timing model at 1.08 V and 125 C, func mode      the router, slow libraries and parasitics only
-   window_fetch_fast.lib  timing model at 1.32 V and -40 C, func mode      the router, fast libraries and parasitics only
-   window_fetch_slow.spef parasitics, capacitance 1.12 times nominal       the router's extraction with the kit's rules
-   window_fetch_fast.spef parasitics, capacitance 0.88 times nominal       the same extraction
-   window_fetch_func.sdc  functional constraints as the block reads them   the router, from constraints/window_fetch.sdc
-   window_fetch_shift.sdc shift constraints as the block reads them        the same, with MODE set to shift
-   ====================== ================================================ ==============================================
+.. table:: Hand-off views of each revision
 
-The abstract's signal pins are the ports of section 4, and ``VDD`` and
-``VSS`` have pins on TopMetal1 only, the straps and ring sides of section 5.
+   ============================ ================================================ ==============================================
+   File                         Content                                          How made
+   ============================ ================================================ ==============================================
+   window_fetch.gds             merged layout, SRAM cells included               the flow's GDS merge, copied
+   window_fetch.def             routed layout                                    the flow's last step, copied
+   window_fetch.v               routed netlist without fill and decap cells      the router, from the routed database
+   window_fetch.pwr.v           the same netlist with VDD and VSS connected      the router, for the chip's LVS
+   window_fetch.lef             abstract with signal pins, supply pins and       the router, every used layer obstructed
+                                obstructions
+   window_fetch_slow.lib        timing model at 1.08 V and 125 C, func mode      the router, slow libraries and parasitics only
+   window_fetch_fast.lib        timing model at 1.32 V and -40 C, func mode      the router, fast libraries and parasitics only
+   window_fetch_shift_slow.lib  timing model at 1.08 V and 125 C, shift mode     the router, slow libraries and parasitics only
+   window_fetch_shift_fast.lib  timing model at 1.32 V and -40 C, shift mode     the router, fast libraries and parasitics only
+   window_fetch_slow.spef       parasitics, capacitance 1.12 times nominal       the router's extraction with the kit's rules
+   window_fetch_fast.spef       parasitics, capacitance 0.88 times nominal       the same extraction
+   window_fetch_func.sdc        functional constraints as the block reads them   the router, from constraints/window_fetch.sdc
+   window_fetch_shift.sdc       shift constraints as the block reads them        the same, with MODE set to shift
+   window_fetch.pins            signal pins by edge, with layer and place        ``scripts/pin_order.py``, from the routed DEF
+   window_fetch.scan            scan chains in shift order                       the router, from the routed database
+   signoff/                     the revision's sign-off configuration and the    copied from ``signoff/window_fetch.toml`` or
+                                files that it includes                           ``signoff/window_fetch_eco.toml``
+   ============================ ================================================ ==============================================
+
+The abstract's signal pins are the ports of section 6, and ``VDD`` and
+``VSS`` have pins on TopMetal1 only, the straps and ring sides of section 7.
 Metal1 to Metal5 and TopMetal1 are obstructed over the whole block, and
 TopMetal2 is left open for the chip.
 
 Each timing model is written in a session of its own, with only its corner's
 libraries and parasitics loaded, because with both corners loaded the fast
 model took the slow corner's minimum period. The models are written from the
-functional constraints without driving cells and include the clock tree, so
-the chip sees the insertion delays of section 2 at the clock pins. Shift
-mode has no model. The kit's extraction rules are nominal, so both parasitic
-files hold one extraction with the capacitance scaled, as the sign-off
-command scales its slow and fast corners. The 64 read-data outputs of port A
-of the two return SRAMs are unread and have no wire, so they have no entry.
+block's constraints without driving cells and include the clock tree, so
+the chip sees the insertion delays of section 3 at the clock pins. The shift
+models are written in the same way from the shift constraints. They have
+the same arcs as the functional models, because the timer keeps the checks
+of both data inputs of the kit's scan flip-flops whatever ``scan_en``
+holds. They differ most at the reset pins, which reach the flip-flops
+directly in test mode: the check of ``core_rst_n`` against ``core_clk``
+differs by up to 4.5 ns between the base's slow models.
 
-The read-back on the layout of commit d0ff260 gave the results below. Each
-check was also seen to fail on a bad view: a model written without
-constraints, an abstract with a supply pin moved to TopMetal2, parasitics
-with a net removed, constraints naming an unknown port, and an unscaled
-parasitic file.
+The kit's extraction rules are nominal, so both parasitic files hold one
+extraction with the capacitance scaled, as the sign-off command scales its
+slow and fast corners. The 64 read-data outputs of port A of the two return
+SRAMs are unread and have no wire, so they have no entry.
 
-.. table:: Read-back of the views
+The sign-off configuration named for a revision is copied with every file
+that it includes, at its path below the project's root, and the step fails
+if one of them is missing. The ECO revision's configuration is
+``signoff/window_fetch_eco.toml``.
+
+9.2 Read-back
+-------------
+
+Each view is read back by a tool other than the one that wrote it. The
+abstract is read against the netlist without supplies. Both netlists are
+linked on the kit's LEF, and the one with supplies must have every power pin
+on ``VDD``, every ground pin on ``VSS`` and the same signal connections as
+the other. The GDS must have one top cell with the DEF's outline, the
+DEF's cells in the same numbers, none of them empty, and a label on every
+pin. Each copy of the sign-off configuration must equal its source, which
+must read as a configuration. The base's views of commit 8d8d072, laid out
+at four threads, gave the results below (``make handoff_base``).
+
+.. table:: Read-back of the base's views (make handoff_base, 8d8d072 at four threads)
 
    ============================= =======================================================
    Check                         Result
    ============================= =======================================================
+   Merged layout                 one top cell, 2,640 by 1,760 um as the DEF's die,
+                                 219,821 cells of 63 kinds as in the DEF, 9 SRAMs,
+                                 a label on each of the 499 pins
    Abstract against netlist      497 signal pins, equal to the netlist's 497 ports
    Supply pins                   VDD 36 and VSS 37 shapes, on TopMetal1 only
-   Clock pins of both models     core_clk and fabric_clk
-   core_clk to pix_valid         2.85 ns slow, 1.16 ns fast
-   fabric_clk to m_axi_arvalid   2.11 ns slow, 0.89 ns fast
-   Ports with timing             146 of 153 inputs and 319 of 344 outputs, the others
-                                 held, unread or tied
-   Parasitics with netlist       59,738 nets, none annotated in part
-   func at slow                  setup slack 0.143 ns, hold slack 0.292 ns
-   func at fast                  setup slack 2.655 ns, hold slack 0.102 ns
-   shift at slow                 setup slack 0.384 ns, hold slack 0.292 ns
+   Netlist with supplies         56,700 instances, 56,709 power pins on VDD and
+                                 56,700 ground pins on VSS, signal connections
+                                 equal to those of ``window_fetch.v``
+   Clock pins of the four models core_clk and fabric_clk
+   core_clk to pix_valid         2.84 ns slow, 1.15 ns fast (func)
+   fabric_clk to m_axi_arvalid   1.95 ns slow, 0.82 ns fast (func)
+   core_clk to scan_out[0]       2.51 ns slow, 1.04 ns fast (shift)
+   fabric_clk to scan_out[6]     2.23 ns slow, 0.94 ns fast (shift)
+   Ports with timing             146 of 153 inputs and 319 of 344 outputs in each
+                                 model, the others held, unread or tied
+   Parasitics with netlist       57,394 nets, none annotated in part
+   func at slow                  setup slack 0.483 ns, hold slack 0.293 ns
+   func at fast                  setup slack 2.790 ns, hold slack 0.110 ns
+   shift at slow                 setup slack 1.410 ns, hold slack 0.293 ns
+   Scan chains                   eight, each ending at its own scan_out pin
+   Sign-off configuration        three files, each equal to its source
    ============================= =======================================================
 
 These slacks come from the views and the router's extraction. The sign-off
-command extracts the layout again with another engine and gave 0.136 ns of
-setup slack and 0.102 ns of hold slack on the same layout. LVS with
-``window_fetch.pwr.v`` has not been run.
+command extracts the layout again with another engine. On the layout of
+d0ff260 it gave 0.136 ns of setup slack and 0.102 ns of hold slack (run 06),
+where that layout's views gave 0.143 ns and 0.102 ns.
+
+The ECO revision's own views have not been written, because its layout is
+not yet built. The ECO folder was written once with the base's own layout
+standing in for the ECO's (``make handoff`` with the ECO's variables
+pointed at the base's results and configuration). Every read-back then
+passed with the figures above, and the two pin lists were equal. Without the
+stand-in, ``make handoff`` stopped at the missing ECO change
+(``eco/grant_change.tcl``), and with only the layout stood in, at the
+missing ``signoff/window_fetch_eco.toml``.
+
+Each check was seen to fail once on a bad view. Earlier, these were a model
+written without constraints, an abstract with a supply pin moved to
+TopMetal2, parasitics with a net removed, constraints naming an unknown
+port and an unscaled parasitic file. For the checks added with the second
+revision, they were a netlist with one supply pin on ``VSS``, a netlist with
+one signal connection changed, a DEF with one fill cell removed, a changed
+copy of the configuration and a database with ``scan_out[3]`` cut from its
+chain, each made by hand, and the moved pin of ``make handoff_cases``.
+
+9.3 LVS of the netlist with supplies
+------------------------------------
+
+``window_fetch.pwr.v`` has not been run through LVS. The sign-off command's
+LVS check extracts the GDS and compares it with the routed database that
+the configuration names, and takes no netlist, so the netlist cannot be
+given to it. The netlist is written from that same routed database, and its
+read-back holds its supplies and signal connections to those of the
+netlist without supplies. The chip's own LVS, which reads it, is the first
+to compare it with a layout.

@@ -472,7 +472,7 @@ Metal5 together at the kit's pitches, where an 80 um spine gave about 200
 
 The pixel output is held in a placement region 200 um wide along the east
 edge, from y 490 to 1,570 um, so that its output and skid registers stand
-behind the pixel pins. Section 4 of the integration notes gives the pin
+behind the pixel pins. Section 6 of the integration notes gives the pin
 order of every edge.
 
 6.3 Layers and grid

@@ -30,6 +30,50 @@ if {$::env(HANDOFF_STEP) eq "layout"} {
   # Abstract with each used layer obstructed
   write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
 
+  # Scan chains in shift order, each followed from its scan_in pin to its
+  # scan_out pin
+  source [file join [file dirname [info script]] eco_query.tcl]
+  proc chain_output {net} {
+    set frontier [list $net]
+    for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
+      set next {}
+      foreach current $frontier {
+        foreach bterm [$current getBTerms] {
+          if {[string match {scan_out\[*\]} [$bterm getName]]} {
+            return [$bterm getName]
+          }
+        }
+        foreach iterm [$current getITerms] {
+          if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+            lappend next [[output_of [$iterm getInst]] getNet]
+          }
+        }
+      }
+      set frontier $next
+    }
+    return ""
+  }
+
+  set scan [open $::env(HANDOFF_SCAN) w]
+  dict for {index chain} [scan_chains] {
+    if {![llength $chain]} {
+      error "scan_in\[$index\] reaches no flip-flop"
+    }
+    set clock [lindex [clock_source [[[lindex $chain 0] findITerm CLK] getNet]] 0]
+    set output [chain_output [[[lindex $chain end] findITerm Q] getNet]]
+    if {$output ne "scan_out\[$index\]"} {
+      error "scan chain $index ends at '$output', not at scan_out\[$index\]"
+    }
+    puts "scan chain $index: $clock, [llength $chain] flip-flops"
+    puts $scan "chain $index $clock [llength $chain] scan_in\[$index\] $output"
+    # Names as the netlists give them, without the database's escapes
+    set position 0
+    foreach flop $chain {
+      puts $scan "  [incr position] [string map {\\ {}} [$flop getName]]"
+    }
+  }
+  close $scan
+
   # The kit's rules are nominal, and each corner's copy is scaled from
   # this extraction.
   define_process_corner -ext_model_index 0 X

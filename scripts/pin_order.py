@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# pin_order.py : signal pin order by edge, into the integration notes
+# pin_order.py : signal pin order by edge, as tables or a list
 # ============================================================================
 
 import argparse
@@ -83,11 +83,22 @@ def table(edge, order, pins):
     return lines
 
 
+def listing(by_edge):
+    lines = []
+    for edge, _ in EDGES:
+        for position, name, direction, layer in sorted(by_edge[edge]):
+            lines.append(f"{edge} {position:.3f} {name} {direction} {layer}")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--doc", required=True)
+    parser.add_argument("--doc")
+    parser.add_argument("--list")
     args = parser.parse_args()
+    if not args.doc and not args.list:
+        sys.exit("pin_order: give --doc, --list or both")
 
     die, pins = read_pins(args.def_path)
     if not pins:
@@ -98,6 +109,14 @@ def main():
         position = x if edge in ("south", "north") else y
         by_edge[edge].append((position, name, direction, layer))
 
+    # One line a pin, edge by edge in the order of the tables
+    if args.list:
+        with open(args.list, "w") as text:
+            text.write("\n".join(listing(by_edge)) + "\n")
+        print(f"pin_order: {len(pins)} signal pins listed in {args.list}")
+
+    if not args.doc:
+        return
     generated = [BEGIN, ""]
     for edge, order in EDGES:
         if not by_edge[edge]:

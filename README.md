@@ -96,9 +96,11 @@ comparison, the reset-domain check (`reset_domains`) and the hand-off views
 (`handoff`). The flow runs `synth`, `floorplan`, `place`, `cts`, `route`,
 `eco` (setup and hold repair on the routed database with extracted wires)
 and `finish`, each from a saved database. `make handoff` writes the GDS,
-DEF, netlists, abstract LEF, timing models, parasitics and constraints for
-the chip into `build/handoff/` and reads each one back; the integration
-notes list them. Other targets are `trace`, `picture`,
+DEF, netlists, abstract LEF, timing models, parasitics, constraints, pin and
+scan lists and sign-off configuration of each revision for the chip into
+`build/handoff/base/` and `build/handoff/eco/`, reads each one back and
+requires the two revisions' pins to be equal; the integration notes list
+them. Other targets are `trace`, `picture`,
 `timing`, `feed_points`, `pin_order` and `model` (the Murphi models, outside
 CI; they need the Debian package `rumur`). Build results go to `build/`.
 
