@@ -163,6 +163,8 @@ check_cases: $(STAMPS)/place.$(PLACE_HASH)
 	mkdir -p $(CHECK_DIR)
 	$(call refused,$(CHECK_FLOORPLAN) --def tests/cases/macro_turned.def --config flow/config.mk,u_bank_l0_odd is turned R90)
 	$(call refused,$(CHECK_FLOORPLAN) --def tests/cases/pin_wrong_edge.def --config flow/config.mk,pin cmd_valid is on the east edge)
+	python3 scripts/def_edit.py --edits tests/cases/pin_bits_swapped.edit $(PLACE_DIR)/$(TOP).def $(CHECK_DIR)/pin_bits_swapped.def
+	$(call refused,$(CHECK_FLOORPLAN) --def $(CHECK_DIR)/pin_bits_swapped.def --config flow/config.mk,pix_data\[65\] at .* lies south of pix_data\[64\])
 	$(call refused,$(CHECK_FLOORPLAN) --def $(PLACE_DIR)/$(TOP).def --config tests/cases/top_metal2.mk,MAX_ROUTING_LAYER is TopMetal2)
 	$(call refused,$(CHECK_FLOORPLAN) --def tests/cases/missing.def --config flow/config.mk,input tests/cases/missing.def is missing)
 	$(call refused,CHECK_DEF=tests/cases/macro_turned.def CHECK_SDC=tests/cases/unconstrained_outputs.sdc \
@@ -308,7 +310,65 @@ final_picture: $(STAMPS)/finish.$(FINISH_HASH)
 	IMAGE_PNG=$(FINAL_DIR)/$(TOP).png IMAGE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash -exit scripts/layout_image.tcl
 
-# Views for the chip, each read back
+# ----------------------------------------------------------------------------
+# Functional ECO on the routed base
+# ----------------------------------------------------------------------------
+
+ECO_THREADS = 4
+
+# Grant slack, clock leaves, scan segments and free sites at each advance
+# controller of the routed base
+ROOM_DIR = $(BUILD)/eco_room
+
+.PHONY: eco_room
+eco_room: $(STAMPS)/finish.$(FINISH_HASH)
+	rm -rf $(ROOM_DIR)
+	mkdir -p $(ROOM_DIR)
+	ROOM_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEFS)" ROOM_LIBS="$(KIT_CELL_SLOW_LIB) $(KIT_MACRO_SLOW_LIBS)" \
+	ROOM_DEF=$(FINAL_DIR)/$(TOP).def ROOM_SDC=constraints/$(TOP).sdc ROOM_RULES=$(KIT_RC_RULES) ROOM_OUT=$(ROOM_DIR) \
+	openroad -no_splash -threads $(ECO_THREADS) -exit scripts/eco_room.tcl > $(ROOM_DIR)/room.log 2>&1 \
+	    || { tail -n 20 $(ROOM_DIR)/room.log; false; }
+	sed -n '/^Summary/,$$p' $(ROOM_DIR)/room.rpt
+
+# The change is a gate-level edit of the base's routed database, written by
+# hand as kit cells and connections. The revision's flow results sit beside
+# the base's under a flow variant of their own, and its finish is the base's.
+ECO_VARIANT ?= eco_rev
+ECO_CHANGE  ?= eco/grant_change.tcl
+ECO_REV_DIR     ?= $(BUILD)/eco_rev
+ECO_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)
+ECO_ORFS     = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS)
+ECO_REV_HASH := $(call content_hash,flow/eco_functional.tcl flow/eco_query.tcl $(ECO_CHANGE),$(FINISH_HASH) $(ECO_CHANGE))
+
+.PHONY: eco_rev eco_cases
+eco_rev: $(STAMPS)/$(ECO_VARIANT).$(ECO_REV_HASH)
+
+$(STAMPS)/$(ECO_VARIANT).$(ECO_REV_HASH): $(STAMPS)/finish.$(FINISH_HASH) $(ECO_CHANGE)
+	rm -rf $(ECO_RESULTS) $(ECO_REV_DIR) $(STAMPS)/$(ECO_VARIANT).*
+	mkdir -p $(ECO_RESULTS) $(ECO_REV_DIR)/final
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc
+	ECO_CHANGE=$(abspath $(ECO_CHANGE)) ECO_REPORT=$(abspath $(ECO_REV_DIR))/eco.rpt \
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_eco_functional
+	cp $(ECO_RESULTS)/6_0_base.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_ORFS) do-finish do-gds
+	cp $(ECO_RESULTS)/6_final.def $(ECO_REV_DIR)/final/$(TOP).def
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_REV_DIR)/final/$(TOP).gds
+	cp $(ECO_RESULTS)/6_final.v   $(ECO_REV_DIR)/final/$(TOP).v
+	tail -n 1 $(ECO_REV_DIR)/eco.rpt
+	touch $@
+
+# The ECO stage must refuse a change that touches the clock tree.
+eco_cases: $(STAMPS)/finish.$(FINISH_HASH)
+	mkdir -p $(CHECK_DIR)
+	$(call refused,$(MAKE) --no-print-directory eco_rev ECO_CHANGE=tests/cases/eco_clock_resized.tcl \
+	        ECO_VARIANT=eco_case ECO_REV_DIR=$(BUILD)/eco_case,FAULT: .* moved or changed)
+
+# ----------------------------------------------------------------------------
+# Views of both revisions for the chip, each read back
+# ----------------------------------------------------------------------------
+
+# Included after the ECO stage, whose stamp the ECO revision's views wait for
 include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
@@ -329,6 +389,7 @@ signoff:
 	$(MAKE) trace_compare || status=1; \
 	$(MAKE) reset_domains || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff_cases || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -408,4 +469,165 @@ trace_compare: trace
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(PLACE_DIR) $(FINAL_DIR) $(CHECK_DIR) $(EQ_DIR) $(OWN_DIR) \
-	       $(HANDOFF_DIR) $(HANDOFF_WORK) $(BUILD)/signoff/early $(STAMPS)
+	       $(HANDOFF_DIR) $(HANDOFF_WORK) $(BUILD)/signoff/early $(STAMPS) $(BENCH_CASE_DIR) $(JITTER_DIR) $(BUILD)/eco $(ROOM_DIR) $(ECO_REV_DIR) $(BUILD)/eco_case
+
+# ----------------------------------------------------------------------------
+# Clock and reset rules of the testbench
+# ----------------------------------------------------------------------------
+
+# The testbench's rule checker must refuse a reset phase run whose resets are
+# one period of the other clock short, and a core clock of more than twice
+# the fabric clock's period.
+BENCH_CASE_DIR = $(BUILD)/bench_cases
+BENCH_CASE_LOG = $(BENCH_CASE_DIR)/case.log
+
+# A copy of a file with a sed script applied, which must change it
+edited_copy = sed -f $(1) $(2) > $(3) && ! cmp -s $(2) $(3) || { echo "$(1) changes nothing in $(2)"; false; }
+
+# A bench run from a file list that must end in BENCH FAIL with the message given
+bench_refused = { $(SIM_COMMAND) $(1) > $(BENCH_CASE_LOG) 2>&1 || true; } && grep -q "^BENCH FAIL" $(BENCH_CASE_LOG) \
+                && grep -q "$(2)" $(BENCH_CASE_LOG) && echo "refused as it must be: $(2)" \
+                || { tail -20 $(BENCH_CASE_LOG); echo "not refused: $(2)"; false; }
+
+# File list of the bench with another copy of the testbench top
+bench_list = printf '%s\n' $(patsubst tb/window_fetch_tb.sv,$(2),$(DESIGN_FILES)) $(KIT_SIM_MODELS) > $(1)
+
+.PHONY: reset_rules_cases
+reset_rules_cases:
+	rm -rf $(BENCH_CASE_DIR)
+	mkdir -p $(BENCH_CASE_DIR)
+	$(call edited_copy,tests/cases/reset_phases_short_core.sed,tb/window_fetch_tb.sv,$(BENCH_CASE_DIR)/short_core_tb.sv)
+	$(call bench_list,$(BENCH_CASE_DIR)/short_core.f,$(BENCH_CASE_DIR)/short_core_tb.sv)
+	$(call bench_refused,$(BENCH_CASE_DIR)/short_core.f +test=reset_phases +period_ns=8.695,core_rst_n alone low for .* less than 4 fabric_clk periods)
+	$(call edited_copy,tests/cases/reset_phases_short_fabric.sed,tb/window_fetch_tb.sv,$(BENCH_CASE_DIR)/short_fabric_tb.sv)
+	$(call bench_list,$(BENCH_CASE_DIR)/short_fabric.f,$(BENCH_CASE_DIR)/short_fabric_tb.sv)
+	$(call bench_refused,$(BENCH_CASE_DIR)/short_fabric.f +test=reset_phases +period_ns=8.695,fabric_rst_n alone low for .* less than 4 core_clk periods)
+	$(call bench_list,$(BENCH_CASE_DIR)/bench.f,tb/window_fetch_tb.sv)
+	$(call bench_refused,$(BENCH_CASE_DIR)/bench.f +test=latency +period_ns=15.1,differ by a factor of two or more)
+
+# ----------------------------------------------------------------------------
+# Crossing resets with synchronizer jitter
+# ----------------------------------------------------------------------------
+
+# Every first synchronizer stage of the return buffer keeps its old value at
+# random where its input changed within the window before the edge. The
+# three reset runs must pass on the RTL and fail at least once on a copy
+# that clears the crossing pointers at the reset's assertion.
+JITTER_DIR = $(BUILD)/crossing_jitter
+
+.PHONY: crossing_jitter
+crossing_jitter:
+	rm -rf $(JITTER_DIR)
+	mkdir -p $(JITTER_DIR)
+	$(call edited_copy,tests/cases/reset_hold_at_once.sed,rtl/reset_hold.sv,$(JITTER_DIR)/reset_hold.sv)
+	printf '%s\n' $(DESIGN_FILES) tb/crossing_jitter.sv $(KIT_SIM_MODELS) > $(JITTER_DIR)/rtl.f
+	printf '%s\n' $(patsubst rtl/reset_hold.sv,$(JITTER_DIR)/reset_hold.sv,$(DESIGN_FILES)) tb/crossing_jitter.sv \
+	        $(KIT_SIM_MODELS) > $(JITTER_DIR)/bad.f
+	JITTER_SIM="$(SIM_COMMAND)" JITTER_SEEDS="1 2 3 4" JITTER_JOBS=2 \
+	scripts/crossing_jitter.sh $(JITTER_DIR) $(JITTER_DIR)/rtl.f $(JITTER_DIR)/bad.f | tee $(JITTER_DIR)/summary.txt
+
+# ----------------------------------------------------------------------------
+# ECO revision
+# ----------------------------------------------------------------------------
+
+# The ECO revision is the base's RTL and bench with the patches of eco/
+# applied in name order to a copy, so that the base stays as it is. A patch
+# that does not apply exactly stops the build. The copy's design.json names
+# its files and the base's run list with the ECO's runs added to four entries.
+ECO_DIR         = $(BUILD)/eco
+ECO_TREE        = $(ECO_DIR)/tree
+ECO_BENCH       = $(ECO_DIR)/bench
+ECO_TRACE       = $(ECO_DIR)/trace
+ECO_PATCHES     = $(sort $(wildcard eco/*.patch))
+ECO_RUN_ENTRIES = latency:eco_latency_phases core_reset:eco_resets config_barrier:eco_barrier \
+                  protocol_corners:eco_lag_threshold
+
+.PHONY: eco_tree eco_bench eco_trace
+eco_tree:
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	cp -r rtl tb $(ECO_TREE)/
+	for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(ECO_TREE) < $$patch; \
+	done
+	python3 scripts/eco_design.py design.json $(ECO_TREE) $(ECO_RUN_ENTRIES) > $(ECO_TREE)/design.json
+
+# File lists: the base, the ECO revision with its lag registers observed, and
+# the base RTL under the ECO's bench
+eco_lists = printf '%s\n' $(DESIGN_FILES) $(KIT_SIM_MODELS) > $(1)/base.f && \
+            printf '%s\n' +define+OBSERVE_LAG $(addprefix $(ECO_TREE)/,$(DESIGN_FILES)) $(KIT_SIM_MODELS) > $(1)/eco.f && \
+            printf '%s\n' $(patsubst tb/%,$(ECO_TREE)/tb/%,$(DESIGN_FILES)) $(KIT_SIM_MODELS) > $(1)/base_eco_bench.f
+
+# A copy of the patched tree with one RTL file edited by a case, which the
+# lag observer must refuse. Arguments: the case, the file, the run and the
+# message.
+ECO_CASES   = $(ECO_DIR)/cases
+eco_refused = mkdir -p $(ECO_CASES)/$(1) && \
+              $(call edited_copy,tests/cases/$(1).sed,$(ECO_TREE)/rtl/$(2),$(ECO_CASES)/$(1)/$(2)) && \
+              sed 's|^$(ECO_TREE)/rtl/$(2)$$|$(ECO_CASES)/$(1)/$(2)|' $(ECO_BENCH)/eco.f > $(ECO_CASES)/$(1)/files.f && \
+              { $(SIM_COMMAND) $(ECO_CASES)/$(1)/files.f +test=$(3) +period_ns=8.695 > $(ECO_CASES)/$(1)/run.log 2>&1 || true; } \
+              && grep -q "^BENCH FAIL" $(ECO_CASES)/$(1)/run.log && grep -q "$(4)" $(ECO_CASES)/$(1)/run.log \
+              && echo "refused as it must be: $(1), $(4)" \
+              || { tail -20 $(ECO_CASES)/$(1)/run.log; echo "not refused: $(1)"; false; }
+
+# Every run of the revision's list on the patched tree, then the lag one
+# column short of the threshold, whose pixel-port transfers must come in the
+# same cycles as with the base RTL, and the observer's bad inputs
+eco_bench: eco_tree
+	rm -rf $(ECO_BENCH) $(ECO_CASES)
+	mkdir -p $(ECO_BENCH)
+	$(call eco_lists,$(ECO_BENCH))
+	python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['bench']['plusargs']))" \
+	        $(ECO_TREE)/design.json \
+	| while read -r run; do \
+	    echo "$$(echo $${run#+} | tr '=, ' '___') $(ECO_BENCH)/eco.f $$run +period_ns=8.695"; \
+	  done > $(ECO_BENCH)/jobs.txt
+	echo "threshold_base $(ECO_BENCH)/base_eco_bench.f +test=eco_lag_threshold +trace +period_ns=8.695" >> $(ECO_BENCH)/jobs.txt
+	echo "threshold_eco $(ECO_BENCH)/eco.f +test=eco_lag_threshold +trace +period_ns=8.695" >> $(ECO_BENCH)/jobs.txt
+	SIM_COMMAND="$(SIM_COMMAND)" SIM_JOBS=4 scripts/sim_jobs.sh $(ECO_BENCH) $(ECO_BENCH)/jobs.txt
+	same=$$(sed -n 's/^INFO eco_lag_threshold: the lag stays one column short until core cycle //p' \
+	        $(ECO_BENCH)/threshold_base.log); \
+	python3 scripts/trace_delta.py eco_lag_threshold $(ECO_BENCH)/threshold_base.log $(ECO_BENCH)/threshold_eco.log \
+	        --same-before "$${same:?the base run printed no end of the short lag}"
+	$(call eco_refused,eco_hold_any_bank,advance_ctrl.sv,eco_lag_threshold,read_hold 1. expected 0)
+	$(call eco_refused,eco_phase_flush,advance_ctrl.sv,eco_barrier,lag_phase 0. expected [1-3])
+	$(call eco_refused,eco_hold_no_wait,read_align.sv,eco_lag_threshold,read_en [01]* in the cycle after a hold)
+
+# Pixel-port traces of the workload and the high-motion stretch on both
+# revisions: the same transfers in order, tag and data, the moves, and the
+# throughput. The base's workload must still equal the golden trace.
+eco_trace: eco_tree
+	rm -rf $(ECO_TRACE)
+	mkdir -p $(ECO_TRACE)
+	$(call eco_lists,$(ECO_TRACE))
+	for run in workload high_motion; do \
+	  for revision in base eco; do \
+	    echo "$${revision}_$$run $(ECO_TRACE)/$$revision.f +test=$$run +trace +period_ns=8.695"; \
+	  done; \
+	done > $(ECO_TRACE)/jobs.txt
+	SIM_COMMAND="$(SIM_COMMAND)" SIM_JOBS=4 scripts/sim_jobs.sh $(ECO_TRACE) $(ECO_TRACE)/jobs.txt
+	python3 scripts/trace_compare.py $(ECO_TRACE)/base_workload.log $(GOLDEN_TRACE)
+	python3 scripts/trace_delta.py workload $(ECO_TRACE)/base_workload.log --self-test
+	python3 scripts/trace_delta.py workload $(ECO_TRACE)/base_workload.log $(ECO_TRACE)/eco_workload.log
+	python3 scripts/trace_delta.py high_motion $(ECO_TRACE)/base_high_motion.log $(ECO_TRACE)/eco_high_motion.log \
+	        --faster high_motion_cycles_per_macroblock
+	grep -H '^INFO lag over the whole simulation' $(ECO_TRACE)/eco_*.log
+
+# The workload run on the patched tree with a counter of the read holds bound
+# into the testbench. It gives the holds, the reads they delay and the loader
+# writes of the cycles they free.
+ECO_HOLDS = $(ECO_DIR)/holds
+
+.PHONY: eco_holds
+eco_holds: eco_tree
+	rm -rf $(ECO_HOLDS)
+	mkdir -p $(ECO_HOLDS)
+	printf '%s\n' $(addprefix $(ECO_TREE)/,$(DESIGN_FILES)) scripts/eco_hold_count.sv $(KIT_SIM_MODELS) \
+	        > $(ECO_HOLDS)/files.f
+	$(SIM_COMMAND) $(ECO_HOLDS)/files.f +test=workload +period_ns=8.695 > $(ECO_HOLDS)/workload.log 2>&1 \
+	        || { tail -20 $(ECO_HOLDS)/workload.log; false; }
+	grep -q '^BENCH PASS' $(ECO_HOLDS)/workload.log || { tail -20 $(ECO_HOLDS)/workload.log; false; }
+	grep -h '^FIGURE' $(ECO_HOLDS)/workload.log
+	[ "$$(grep -c '^HOLDS list' $(ECO_HOLDS)/workload.log)" -eq 2 ] || { echo "hold counts missing"; false; }
+	grep -h '^HOLDS list' $(ECO_HOLDS)/workload.log

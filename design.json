@@ -57,6 +57,7 @@
     "files": [
       "tb/window_fetch_tb_pkg.sv",
       "tb/axi_read_slave.sv",
+      "tb/reset_rules.sv",
       "tb/window_fetch_tb.sv"
     ],
     "inc": [],
@@ -69,10 +70,10 @@
       "+test=fabric_reset",
       "+test=axi_errors",
       "+test=config_barrier",
-      "+test=field_edges",
+      "+test=field_edges,fallback_align",
       "+test=pan",
       "+test=release_race",
-      "+test=bi_fallback,fallback_align",
+      "+test=bi_fallback,high_motion",
       "+test=protocol_corners",
       "+test=rebase_in_row,row_change_hits,ahead_of_window,reset_phases"
     ]

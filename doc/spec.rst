@@ -121,6 +121,10 @@ bank has a write buffer of at least one line's share of beats (two luma
 beats, four chroma beats), so a bank that is busy reading does not stop its
 list's ring from draining.
 
+The ECO revision of section 7 keeps this grant as it is. It gives the loader
+more port cycles by holding the read engine for a cycle, which each advance
+controller decides one cycle ahead (section 7.4).
+
 The decision resolves in one cycle because the interpolator's schedule
 assumes cycle-exact issue. In its direct form the path runs from the
 in-flight left edges through a minimum over nine values, a compare with the
@@ -466,6 +470,11 @@ bank addresses) were counted in the plan. A 250 um spine gives over 600 vertical
 Metal5 together at the kit's pitches, where an 80 um spine gave about 200
 (design review R9).
 
+The pixel output is held in a placement region 200 um wide along the east
+edge, from y 490 to 1,570 um, so that its output and skid registers stand
+behind the pixel pins. Section 6 of the integration notes gives the pin
+order of every edge.
+
 6.3 Layers and grid
 -------------------
 
@@ -475,3 +484,317 @@ for the chip. The block's supply pins are on TopMetal1, and static IR drop is
 judged with feed points where the chip's TopMetal2 straps cross them, at the
 pitch given in the integration notes. The drop must stay within 2% of the
 supply on each rail.
+
+7 ECO revision
+==============
+
+7.1 Change
+----------
+
+The block is delivered in two revisions. The base revision is the design of
+sections 1 to 6. The ECO revision changes one rule of the advance loop of
+section 2.4. While a list's loader lags the demand column by two or more
+columns and a read keeps one of its beats waiting, that list's read engine is
+held for one cycle in four, and in the cycle after each hold the list's three
+bank ports carry loader writes alone. In the base revision a loader write is
+granted only in a cycle in which its bank has no read. The ECO revision is
+built from the base RTL with the patches in ``eco/``, and everything not
+named in this section is the same in both revisions.
+
+The change raises throughput on streams with large motion or many small
+partitions. In the base revision such a stretch keeps a list's banks reading
+in most cycles, so the write buffers fill, the list's ring stops draining and
+the read engine later waits for columns that are not yet loaded. The ECO
+revision changes the pacing of the pixel port (interface specification,
+section 9), which is why the base revision is kept unchanged.
+
+7.2 Lag
+-------
+
+Each advance controller measures its loader's lag from the three registers
+below. All three exist in the base revision.
+
+.. table:: Registers of the lag
+
+   ================ ====== ==================================================================
+   Register         Width  Content
+   ================ ====== ==================================================================
+   ``window_valid`` 1      the list's window is started; cleared by core reset and by a
+                           configuration packet, set by a window start
+   ``demand``       7      the demand column of section 2.2, as registered at the last edge
+   ``loaded_pair``  7      the lowest pair that any of the list's three banks is still
+                           writing, registered one cycle after the banks' pair counters
+   ================ ====== ==================================================================
+
+The lag ``L`` is taken from these registers as they stand in the cycle:
+
+    ``L = demand - 2 * loaded_pair + 1``
+
+It counts the columns from the first column of pair ``loaded_pair`` up to
+and including the demand column, which are the columns not yet written in
+all three banks as the banks' pair counters stood one cycle before. The
+read engine tests a partition's columns against the same register, so the
+lag and the reads see the same columns as loaded. The lag condition holds in
+a cycle when ``window_valid`` is set and ``L`` is 2 or more, which is the
+compare ``demand > 2 * loaded_pair``. ``L`` takes each value as follows.
+
+.. table:: Lag at and around the threshold
+
+   ================================== =========== ===============
+   Demand column                      L           Lag condition
+   ================================== =========== ===============
+   ``2 * loaded_pair - 1`` or less    0 or less   false
+   ``2 * loaded_pair``                1           false
+   ``2 * loaded_pair + 1``            2           true
+   ``2 * loaded_pair + 2`` or more    3 or more   true
+   ================================== =========== ===============
+
+Columns are loaded in pairs, so ``L`` is 2 only while the demand column is
+the odd column of pair ``loaded_pair``. With an even demand column the
+condition first holds at ``L`` = 3.
+
+When the last of the three banks writes the last beat of a pair in cycle
+``f``, its pair counter moves at edge ``f`` and ``loaded_pair`` at edge
+``f+1``. ``L`` therefore still counts that pair in cycle ``f+1`` and is 2
+less from cycle ``f+2`` on. In cycle ``f+1`` the lag condition can hold with
+one column or none left to write, and the phase counter and the hold follow
+it there as in any other cycle. The rule is the registered one, so a
+testbench model that predicts the cycles of the holds must take
+``loaded_pair`` one cycle after the pair counters in the same way.
+
+The lag condition starts to hold in one of two ways. A window start loads
+``demand`` with the starting partition's demand column and ``loaded_pair``
+with the window's first pair, so a window started at macroblock column 3 or
+more, with the demand column inside the picture, starts with a lag of 8 or 9
+columns. Within a window, ``demand`` moves right when a partition of the
+window's slot and row with a further demand column is in classification, and
+the condition holds from the cycle after that edge if ``L`` then reaches 2.
+The condition stops holding from cycle ``f+2``, where ``f`` is the cycle in
+which the last of the three banks writes the last beat of the pair that
+holds column ``demand - 1``. It is false from the cycle after a
+configuration packet is applied, and after a core reset, until the next
+window start.
+
+7.3 Phase counter and read hold
+-------------------------------
+
+Each advance controller adds the two registers below.
+
+.. table:: Registers of the ECO revision
+
+   ============== ====== ===== ================================================================
+   Register       Width  Reset Content
+   ============== ====== ===== ================================================================
+   ``lag_phase``  2      0     cycles of the present lag, modulo 4
+   ``read_hold``  1      0     the list's read engine registers no read in this cycle
+   ============== ====== ===== ================================================================
+
+At each rising edge of ``core_clk`` they are updated as follows.
+
+* ``lag_phase`` is cleared when the lag condition did not hold in the cycle
+  that ends, and is otherwise incremented modulo 4. In cycle ``k`` of an
+  unbroken lag, counted from 0, it is therefore ``k`` modulo 4.
+* ``read_hold`` is set when, in the cycle that ends, the lag condition held,
+  ``lag_phase`` was 2, and a read kept a loader beat waiting. That is, for at
+  least one bank ``read_en`` was set and the bank's write buffer held a beat
+  of a pair inside the window (the bank's pair counter is not the pair beyond
+  the window). It is cleared at every other edge.
+
+In a cycle with ``read_hold`` set the read engine registers no read, as in
+a cycle in which its aligner has no room, and it issues that read in a later
+cycle by the base's rules. In the following cycle none of the list's banks
+has a read, so the unchanged grant gives every bank whose write buffer holds
+a beat to the loader. A beat of the pair beyond the window still needs the
+release of section 2.4. The table below follows one hold, where cycle ``k``
+is the cycle in which ``lag_phase`` is 2.
+
+.. table:: Cycles of one hold
+
+   ========= ============= ============= ==========================================================
+   Cycle     ``lag_phase`` ``read_hold`` Reads and bank ports
+   ========= ============= ============= ==========================================================
+   ``k``     2             0             The read registered at edge ``k-1`` has its banks. An
+                                         in-window beat waits on one of them, so the hold is set
+                                         at edge ``k``.
+   ``k+1``   3             1             The read registered at edge ``k`` has its banks. The read
+                                         engine registers no read.
+   ``k+2``   0             0             No bank has a read. Every bank whose write buffer holds a
+                                         beat is granted to the loader.
+   ========= ============= ============= ==========================================================
+
+The read that a hold removes from cycle ``k+2`` would be chosen by the read
+engine in cycle ``k+1``, after the hold is registered, so no register gives
+its banks when the hold is decided. The hold is therefore decided on the read
+of cycle ``k``, the latest one registered. A beat that this read keeps
+waiting was refused its port in cycle ``k``. Every chroma read uses the
+chroma bank and most luma reads use both luma banks, so within the luma or
+the chroma rows of a partition the read of cycle ``k+1`` mostly takes the
+same bank. The beat then waits through cycle ``k+1`` as well and is written
+in cycle ``k+2``. Where the engine turns between luma and chroma rows, or
+registers no read at edge ``k``, the base's grant writes the beat in cycle
+``k+1``, and cycle ``k+2`` carries only the beats that have reached the
+buffers since. A beat that waits only on a bank without a read sets no hold,
+because the base's grant writes it in that cycle.
+
+With an unbroken lag and a read keeping a beat waiting in every cycle, the
+holds fall in cycles 3, 7, 11 and so on of the lag, and the loader has the
+ports alone in cycles 4, 8, 12 and so on. Holds are at least four cycles
+apart, so the read engine keeps at least three cycles in four. Two
+assertions in each advance controller check that a hold leaves the list's
+banks without a read in the next cycle and that holds are at least four
+cycles apart.
+
+The counter and the hold are core-domain registers and follow the events
+below.
+
+.. table:: Phase counter at resets and configuration
+
+   ============================= =========================================================
+   Event                         Effect
+   ============================= =========================================================
+   Core reset, alone or with     ``lag_phase`` and ``read_hold`` are cleared when
+   the fabric reset              ``core_rst_n`` falls and stay clear until the core
+                                 domain's reset synchronizer releases. ``window_valid``
+                                 is clear after the reset, so both stay 0 until a window
+                                 starts with a lag, and the counter then counts from 0.
+   Fabric reset alone            No effect. The counter counts on while the lag holds.
+                                 No beats arrive, so the write buffers empty and the holds
+                                 stop once no beat of a pair inside the window waits.
+   Configuration packet applied  ``window_valid`` is clear from the cycle after the packet
+                                 is applied, so the counter is 0 from the second cycle
+                                 after. The barrier of section 2.6 leaves no partition in
+                                 the block, so no read keeps a beat waiting and no hold
+                                 is set. Both stay 0 until the next window start.
+   Window start for a new row    No effect on the counter, which counts on if the lag
+                                 holds before and after the start. A window starts only
+                                 with an empty in-flight table, so no read is held.
+   ============================= =========================================================
+
+The counter and the hold have no term for the configuration packet
+(``window_flush``). The cleared ``window_valid`` ends the lag one cycle
+after the packet, and in that cycle no read is left to keep a beat waiting,
+so such a term would change no hold.
+
+7.4 Place in the grant path
+---------------------------
+
+The ECO's logic sits in each advance controller beside the grant and reads
+the grant's own inputs: the read enables (``read_en``), the write buffers'
+valid flags (``write_valid``) and the compares with the pair beyond the
+window (``needs_advance``). Its output reaches the grant through the read
+engine. A hold removes the read that the engine would have registered for
+cycle ``k+2`` of section 7.3, so in that cycle the grant's read-idle term
+(``~read_en``) is true on every bank, and the grant gives each bank with a
+waiting beat to the loader by its base rule. The change therefore enters the
+grant where the base has its read-idle condition, as the architecture plans
+it (Reference window fetch unit: architecture, section 10), but it is decided
+one cycle ahead and applied at the read engine's wait condition, not as a
+term of the grant itself. There are two reasons for this.
+
+* A read's bank address and enable are registered one cycle before the SRAM
+  access (section 3.5, edge ``t+5``), and its data are captured at a fixed
+  latency. A grant term that gave the port to the loader in the access cycle
+  would meet a read already registered, which would then need a replay in
+  the aligner. The cycle model's variant that takes the port in the access
+  cycle gives the collision as its counterexample (Window fetch unit:
+  protocol models, section 6).
+* The grant and the release decision resolve in one cycle (section 2.4) and
+  drive the enables and addresses of three SRAMs. A term inside them would
+  lengthen the paths from the controller's registers to the macro pins. The
+  lag compare, the counter and the hold instead end at the controller's own
+  registers, and the wire to the read engine starts at the hold register.
+
+The grant of each bank, the overwrite check and the direct form of section
+2.4 are unchanged, and the assertion that compares the two forms holds in
+both revisions. The grant-and-advance path gains no gate. Its nets
+``read_en``, ``write_valid`` and ``needs_advance`` of each bank gain one load
+each.
+
+7.5 Logic and timing
+--------------------
+
+The logic of each advance controller is an 8-bit magnitude compare of
+``demand`` with twice ``loaded_pair``, the 2-bit counter with its clear, and
+the hold register with its terms, which reuse ``needs_advance`` and
+``read_en`` of section 7.4. The read engine gains one term in its wait
+condition. The six new flip-flops join the ``core_clk`` scan chains.
+
+The cell counts below are from synthesis at the slow corner on two threads.
+The ECO's logic of one list, with the read engine's extra wait term, was cut
+out of the patch at fd8d889 as a module of its own and synthesized alone.
+The whole block was synthesized with the base's settings from the patched
+tree of fd8d889 (``make eco_tree``) and from the base at 47d6186.
+
+.. table:: Cells added by the ECO
+
+   ======================================= ======== ======== ======
+   Synthesis                               Base     ECO      Added
+   ======================================= ======== ======== ======
+   ECO logic of one list alone             0        31       31
+   Whole block, flip-flops                 12,463   12,469   6
+   Whole block, u_advance_l0               1,791    1,788    -3
+   Whole block, u_advance_l1               1,791    1,801    10
+   Whole block, all cells                  40,801   40,664   -137
+   ======================================= ======== ======== ======
+
+The logic of one list is 31 cells, three of them flip-flops, and 410 um2,
+within the limit of 80 gates a controller, so the two lists add 62 cells. In
+the whole block the timing repair places buffers differently in every unit
+(7,086 buffers in the base, 6,816 in the ECO revision), so only the six
+added flip-flops of that synthesis measure the change. The layout ECO adds
+the logic to the routed base and counts its own cells.
+
+7.6 Throughput
+--------------
+
+The bench's runs on the patched tree (``make eco_bench`` at fd8d889) and
+the same runs on the base RTL and testbench of 47d6186 give the figures
+below.
+
+.. table:: Throughput and latency of both revisions
+
+   ======================================= ======= ======= ==========
+   Figure                                  Base    ECO     Limit
+   ======================================= ======= ======= ==========
+   Workload, cycles a macroblock           368.0   357.4   400
+   B rows alone, cycles a macroblock       407.4   397.7   reported
+   4x4 stretch, cycles a macroblock        430.1   430.5   reported
+   Window-hit latency, cycles              11      11      12
+   ======================================= ======= ======= ==========
+
+The 4x4 stretch gains nothing from the change. A hold delays a row's reads
+by at most one cycle, since a row takes at most two reads and holds are four
+cycles apart, so a window hit presents its first beat at most one cycle
+later than in the base and stays within the 12 cycles of section 3.5.
+
+The testbench's reference model gives the data and tags of every beat, which
+the ECO does not change, so it serves both revisions as it is.
+
+7.7 Pixel-port traces
+---------------------
+
+The base revision's workload trace must equal the golden trace of the
+workload cycle for cycle (``make trace_compare``). The ECO revision moves
+transfers in time, so its workload trace is compared with the same golden
+trace in order, tag and data only, and not cycle for cycle. The table below
+gives that comparison for the workload run of the patched tree at fd8d889.
+``make eco_trace`` repeats it for the workload and ``high_motion`` on both
+revisions with ``scripts/trace_delta.py``, which also requires the ECO's
+``high_motion`` figure to be below the base's. The base at 47d6186 passes
+``make trace_compare``.
+
+.. table:: ECO workload trace against the golden trace
+
+   ============================================ ==========================
+   Figure                                       Value
+   ============================================ ==========================
+   Transfers, equal in order, tag and data      32,832 of 32,832
+   Transfers in another cycle                   32,808
+   First transfer in another cycle              the 11th, cycle 761
+                                                instead of 760
+   Largest shift, earlier                       3,835 cycles
+   Largest shift, later                         41 cycles
+   Last transfer                                cycle 128,666 instead of
+                                                132,485
+   ============================================ ==========================
+

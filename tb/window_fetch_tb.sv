@@ -64,6 +64,8 @@ module window_fetch_tb;
     forever #(fabric_period_ns / 2.0) fabric_clk = ~fabric_clk;
   end
 
+  reset_rules u_reset_rules (.core_clk, .fabric_clk, .core_rst_n, .fabric_rst_n);
+
   // ==========================================================================
   // Device under test
   // ==========================================================================
@@ -1257,7 +1259,8 @@ module window_fetch_tb;
 
     // Mostly fallback partitions, some with rows across a 4 KB boundary,
     // and resets at random moments, some in pairs and some with the output
-    // stopped
+    // stopped. Each reset lasts five fabric cycles or more, which is over
+    // the four core cycles that the interface asks for.
     send_standard_config(1920, 32 * 23);
     for (int mb_x = 10; mb_x < 18; mb_x++) begin
       part       = with_small_vectors(partition_at(mb_x, 15, 0, 0, stimulus_random.range(0, 2),
@@ -1277,12 +1280,12 @@ module window_fetch_tb;
       pix_hold_low = stimulus_random.percent(40);
       core_cycles(stimulus_random.range(0, 200));
       assert_fabric_reset();
-      fabric_cycles(stimulus_random.range(3, 30));
+      fabric_cycles(stimulus_random.range(4, 30));
       release_fabric_reset();
       if (stimulus_random.percent(30)) begin
         fabric_cycles(stimulus_random.range(2, 80));
         assert_fabric_reset();
-        fabric_cycles(stimulus_random.range(3, 30));
+        fabric_cycles(stimulus_random.range(4, 30));
         release_fabric_reset();
       end
       core_cycles(stimulus_random.range(0, 100));
@@ -2660,6 +2663,74 @@ module window_fetch_tb;
   endtask
 
   // ==========================================================================
+  // Run: high-motion B rows
+  // ==========================================================================
+
+  // Bi-predicted macroblocks of random modes with vectors of up to 40 pixels
+  // across and 16 down. Both lists load every pair while their banks read in
+  // most cycles, so the loaders lag the demand column by two or more columns
+  // through most of the stretch. The figure leaves out the first macroblocks,
+  // which wait for the windows to start.
+  localparam int MOTION_FIRST_MB    = 6;
+  localparam int MOTION_MACROBLOCKS = 48;
+  localparam int MOTION_WARM_UP     = 4;
+
+  function automatic partition_t motion_partition(int mode, int i, int mb_x, int mb_y);
+    partition_t part;
+    int         vector_x;
+    int         vector_y;
+
+    part    = macroblock_partition(mode, i, mb_x, mb_y);
+    part.bi = 1'b1;
+    for (int list = 0; list < 2; list++) begin
+      vector_x = stimulus_random.range(-160, 160);
+      vector_y = stimulus_random.range(-64, 64);
+      if (list == 0) begin
+        part.mv_x0 = 14'(vector_x);
+        part.mv_y0 = 12'(vector_y);
+      end else begin
+        part.mv_x1 = 14'(vector_x);
+        part.mv_y1 = 12'(vector_y);
+      end
+    end
+    return part;
+  endfunction
+
+  task automatic run_high_motion();
+    int  mode;
+    int  serial;
+    int  warm_last;
+    real cycles_per_mb;
+
+    run_limit_ns    = 1.0e6;
+    command_gap_pct = 0;
+    pix_stall_pct   = 5;
+
+    power_up();
+    send_standard_config(2048, 0);
+
+    serial    = 0;
+    warm_last = 0;
+    for (int mb = 0; mb < MOTION_MACROBLOCKS; mb++) begin
+      mode = stimulus_random.range(0, 4);
+      for (int i = 0; i < partition_count(mode); i++) begin
+        send_partition(motion_partition(mode, i, MOTION_FIRST_MB + mb, 36));
+        serial++;
+      end
+      if (mb == MOTION_WARM_UP - 1)
+        warm_last = serial - 1;
+    end
+    wait_drained();
+
+    cycles_per_mb = real'(partition_end_edge[serial - 1] - partition_end_edge[warm_last]) /
+                    real'(MOTION_MACROBLOCKS - MOTION_WARM_UP);
+    $display("INFO high_motion: %0d partitions, %0d window lines on list 0 and %0d on list 1, %0d fallback beats",
+             serial, line_requests[0], line_requests[1], fallback_beats);
+    $display("FIGURE high_motion_cycles_per_macroblock %0.1f", cycles_per_mb);
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2750,6 +2821,7 @@ module window_fetch_tb;
       "reset_ratio":      run_reset_ratio();
       "fallback_align":   run_fallback_align();
       "window_hits":      run_window_hits();
+      "high_motion":      run_high_motion();
       default:            finish_failed($sformatf("unknown run %s", test_name));
     endcase
   endtask

@@ -39,6 +39,7 @@ passed, mutants open).
 | DRC, LVS, antennas, router markers | none | none | d0ff260, run 06 |
 | Clock-domain crossings | each listed, with its structure | 7 of 7 | 921239a, run 06 |
 | Reset domains | every asynchronous reset from its own domain | pass | d0ff260, `make reset_domains` |
+| Crossing resets under synchronizer jitter | every reset run passes, and a copy without the pointer hold fails | 12 of 12 pass; the copy fails 2 of 12 | f6e91cb, `make crossing_jitter` |
 | Coverage, lines and branches | at least 90% | 100% and 98.1% | d0ff260, run 06 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 24 of 30, 18 of 20 | d0ff260, run 06 |
 | Cells as placed | plan 31,000, ceiling 62,000 | 59,042 routed | d0ff260, run 06 |
@@ -78,11 +79,14 @@ command is
 It runs, with a count of passed and failed steps, the sign-off command's
 lock, design, bench, coverage and mutant checks, the comparison of the
 workload's pixel trace, cycle for cycle, with that of 03526b6 (the first RTL
-that passed the testbench), the reset-domain check of the
-RTL and its bad input, synthesis and the layout flow through global
-placement, the floorplan and constraint checks and their bad
-inputs, equivalence of the placed netlist with the RTL, and the sign-off
-command's early checks. `.ci/run` installs what it needs and calls it.
+that passed the testbench), the reset-domain check of the RTL and its bad
+input, the testbench's clock and reset rules against their bad inputs
+(`reset_rules_cases`), the reset runs with synchronizer jitter on the RTL and
+on a copy without the pointer hold (`crossing_jitter`), synthesis and the
+layout flow through global placement, the floorplan and constraint checks and
+their bad inputs, equivalence of the placed netlist with the RTL, and the
+sign-off command's early checks. `.ci/run` installs what it needs and calls
+it.
 
 `make signoff` rebuilds everything from a clean tree to GDS and runs the
 whole sign-off, the clock check (`clock_check`), the scan shift through all
@@ -92,9 +96,11 @@ comparison, the reset-domain check (`reset_domains`) and the hand-off views
 (`handoff`). The flow runs `synth`, `floorplan`, `place`, `cts`, `route`,
 `eco` (setup and hold repair on the routed database with extracted wires)
 and `finish`, each from a saved database. `make handoff` writes the GDS,
-DEF, netlists, abstract LEF, timing models, parasitics and constraints for
-the chip into `build/handoff/` and reads each one back; the integration
-notes list them. Other targets are `trace`, `picture`,
+DEF, netlists, abstract LEF, timing models, parasitics, constraints, pin and
+scan lists and sign-off configuration of each revision for the chip into
+`build/handoff/base/` and `build/handoff/eco/`, reads each one back and
+requires the two revisions' pins to be equal; the integration notes list
+them. Other targets are `trace`, `picture`,
 `timing`, `feed_points`, `pin_order` and `model` (the Murphi models, outside
 CI; they need the Debian package `rumur`). Build results go to `build/`.
 
