@@ -1225,7 +1225,7 @@ module window_fetch_tb;
     slave.latency_min = 120;
     slave.latency_max = 260;
     for (int round = 0; round < 3; round++) begin
-      send_row_traffic(26, 6 + 6 * round, 3, 1'b1, 40 + 30 * round, 5);
+      send_row_traffic(26, 6 + 6 * round, 6, 1'b1, 40 + 30 * round, 5);
       pix_hold_low = round == 0;
       core_cycles(stimulus_random.range(300, 1200));
       assert_fabric_reset();
@@ -1259,10 +1259,9 @@ module window_fetch_tb;
 
     // Mostly fallback partitions, some with rows across a 4 KB boundary,
     // and resets at random moments, some in pairs and some with the output
-    // stopped. Each reset lasts five fabric cycles or more, which is over
-    // the four core cycles that the interface asks for.
+    // stopped
     send_standard_config(1920, 32 * 23);
-    for (int mb_x = 10; mb_x < 18; mb_x++) begin
+    for (int mb_x = 10; mb_x < 40; mb_x++) begin
       part       = with_small_vectors(partition_at(mb_x, 15, 0, 0, stimulus_random.range(0, 2),
                                                    stimulus_random.range(0, 2)));
       part.bi    = stimulus_random.range(0, 2) > 0;
@@ -1280,12 +1279,12 @@ module window_fetch_tb;
       pix_hold_low = stimulus_random.percent(40);
       core_cycles(stimulus_random.range(0, 200));
       assert_fabric_reset();
-      fabric_cycles(stimulus_random.range(4, 30));
+      fabric_cycles(stimulus_random.range(3, 30));
       release_fabric_reset();
       if (stimulus_random.percent(30)) begin
         fabric_cycles(stimulus_random.range(2, 80));
         assert_fabric_reset();
-        fabric_cycles(stimulus_random.range(4, 30));
+        fabric_cycles(stimulus_random.range(3, 30));
         release_fabric_reset();
       end
       core_cycles(stimulus_random.range(0, 100));
