@@ -22,7 +22,10 @@ row. The ports, packets and visible behaviour are given in the interface
 specification, which is the reference for verification.
 
 The block is implemented flat in IHP SG13G2 as the level ``window_fetch``,
-with about 31,000 cells and nine SRAM macros as placed. It has two clock
+with nine SRAM macros. The requirements estimate about 31,000 cells as
+placed. With ``REF_SLOTS`` at 8 the block as built has 40,792 cells as
+synthesized and 56,691 as placed, scan flip-flops, the clock trees and
+repair buffers included (run 08), under the ceiling of 62,000. It has two clock
 domains, ``core_clk`` at 115 MHz and ``fabric_clk`` at 133 MHz, which are
 asynchronous.
 

@@ -8,4 +8,6 @@
    04   da87610 GDS, sign-off      0.315       0        0.064 0        0    1.201      04_first_signoff.rst
    05   4225d44 GDS, sign-off      0.619       0        0.053 0        0    1.210      05_final_signoff.rst
    06   d0ff260 GDS, ECO, sign-off 0.136       0        0.102 0        0    1.236      06_second_review.rst
+   07   a9da6bb ECO room, stage    0.504       0        0.134 0        0    --         07_eco_room.rst
+   08   0bfa22c GDS, ECO, sign-off 0.471       0        0.099 0        0    1.219      08_base_closure.rst
    ==== ======= ================== =========== ======== ===== ======== ==== ========== ======================
