@@ -8,6 +8,7 @@ TOP        = window_fetch
 
 include flow/kit.mk
 include tools/tools.mk
+include tools/equivalence.mk
 
 RTL_FILES ?= rtl/wf_pkg.sv $(filter-out rtl/wf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
@@ -43,17 +44,21 @@ SYNTH_DIR = $(BUILD)/synth
 .PHONY: synth
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
 
+# Netlist, equivalence reference and cells by unit of an RTL file list.
+# Arguments: output folder, RTL files.
+synthesize = SYNTH_OUT=$(1) REF_SLOTS=$(REF_SLOTS) RTL_FILES="$(2)" SYNTH_SDC=constraints/flow.sdc \
+             KIT_CELL_SLOW_LIB="$(KIT_CELL_SLOW_LIB)" KIT_MACRO_SLOW_LIBS="$(KIT_MACRO_SLOW_LIBS)" \
+             KIT_TECH_LEF="$(KIT_TECH_LEF)" KIT_CELL_LEF="$(KIT_CELL_LEF)" KIT_MACRO_LEFS="$(KIT_MACRO_LEFS)" \
+             $(SYNTH_COMMAND) 2>&1 | tee $(1)/synth.log && \
+             $(REFERENCE_COMMAND) -G REF_SLOTS=$(REF_SLOTS) --findings $(1)/reference.findings \
+                     -o $(1)/reference.v $(2) > $(1)/reference.log 2>&1 && \
+             python3 scripts/unit_cells.py $(1)/$(TOP).json $(TOP) --liberty $(KIT_CELL_SLOW_LIB) > $(1)/unit_cells.rpt && \
+             cat $(1)/unit_cells.rpt
+
 $(STAMPS)/synth.$(SYNTH_HASH):
 	rm -rf $(SYNTH_DIR) $(STAMPS)/synth.*
 	mkdir -p $(SYNTH_DIR) $(STAMPS)
-	SYNTH_OUT=$(SYNTH_DIR) REF_SLOTS=$(REF_SLOTS) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/flow.sdc \
-	KIT_CELL_SLOW_LIB="$(KIT_CELL_SLOW_LIB)" KIT_MACRO_SLOW_LIBS="$(KIT_MACRO_SLOW_LIBS)" \
-	KIT_TECH_LEF="$(KIT_TECH_LEF)" KIT_CELL_LEF="$(KIT_CELL_LEF)" KIT_MACRO_LEFS="$(KIT_MACRO_LEFS)" \
-	$(SYNTH_COMMAND) 2>&1 | tee $(SYNTH_DIR)/synth.log
-	$(REFERENCE_COMMAND) -G REF_SLOTS=$(REF_SLOTS) --findings $(SYNTH_DIR)/reference.findings \
-	        -o $(SYNTH_DIR)/reference.v $(RTL_FILES) > $(SYNTH_DIR)/reference.log 2>&1
-	python3 scripts/unit_cells.py $(SYNTH_DIR)/$(TOP).json $(TOP) --liberty $(KIT_CELL_SLOW_LIB) > $(SYNTH_DIR)/unit_cells.rpt
-	cat $(SYNTH_DIR)/unit_cells.rpt
+	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -253,24 +258,33 @@ reset_files = printf '%s\n' $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $(1) scripts/r
 .PHONY: own_checks clock_check scan_shift reset_x own_cases
 own_checks: clock_check scan_shift reset_x
 
+# Arguments of each check: routed DEF or netlist, output folder
+define clock_checked
+rm -rf $(2)
+mkdir -p $(2)
+$(CLOCK_SLOW) CLOCK_DEF=$(1) CLOCK_SDC=constraints/$(TOP).sdc CLOCK_OUT=$(2) \
+$(CLOCK_CHECK) > $(2)/slow.log 2>&1 || { grep -v '^\[' $(2)/slow.log; false; }
+$(CLOCK_FAST) CLOCK_DEF=$(1) CLOCK_SDC=constraints/$(TOP).sdc CLOCK_OUT=$(2) \
+$(CLOCK_CHECK) > $(2)/fast.log 2>&1 || { grep -v '^\[' $(2)/fast.log; false; }
+grep -h "insertion\|clock pins\|clock_check" $(2)/slow.log $(2)/fast.log
+endef
+
+define reset_checked
+rm -rf $(2)
+mkdir -p $(2)
+$(call reset_files,$(1),$(2)/files.f)
+$(FOUR_STATE_SIM) -f $(2)/files.f --top reset_x_tb 2>&1 | tee $(2)/reset_x.log
+grep -q "reset_x_tb: PASS" $(2)/reset_x.log
+endef
+
 clock_check: $(STAMPS)/finish.$(FINISH_HASH)
-	rm -rf $(OWN_DIR)/clock
-	mkdir -p $(OWN_DIR)/clock
-	$(CLOCK_SLOW) CLOCK_DEF=$(FINAL_DIR)/$(TOP).def CLOCK_SDC=constraints/$(TOP).sdc CLOCK_OUT=$(OWN_DIR)/clock \
-	$(CLOCK_CHECK) > $(OWN_DIR)/clock/slow.log 2>&1 || { grep -v '^\[' $(OWN_DIR)/clock/slow.log; false; }
-	$(CLOCK_FAST) CLOCK_DEF=$(FINAL_DIR)/$(TOP).def CLOCK_SDC=constraints/$(TOP).sdc CLOCK_OUT=$(OWN_DIR)/clock \
-	$(CLOCK_CHECK) > $(OWN_DIR)/clock/fast.log 2>&1 || { grep -v '^\[' $(OWN_DIR)/clock/fast.log; false; }
-	grep -h "insertion\|clock pins\|clock_check" $(OWN_DIR)/clock/slow.log $(OWN_DIR)/clock/fast.log
+	$(call clock_checked,$(FINAL_DIR)/$(TOP).def,$(OWN_DIR)/clock)
 
 scan_shift: $(STAMPS)/finish.$(FINISH_HASH)
 	$(SCAN_SHIFT) $(FINAL_NETLIST) $(OWN_DIR)/scan_shift
 
 reset_x: $(STAMPS)/finish.$(FINISH_HASH)
-	rm -rf $(OWN_DIR)/reset_x
-	mkdir -p $(OWN_DIR)/reset_x
-	$(call reset_files,$(FINAL_NETLIST),$(OWN_DIR)/reset_x/files.f)
-	$(FOUR_STATE_SIM) -f $(OWN_DIR)/reset_x/files.f --top reset_x_tb 2>&1 | tee $(OWN_DIR)/reset_x/reset_x.log
-	grep -q "reset_x_tb: PASS" $(OWN_DIR)/reset_x/reset_x.log
+	$(call reset_checked,$(FINAL_NETLIST),$(OWN_DIR)/reset_x)
 
 # Each check must refuse its bad input in tests/cases with the message given.
 own_cases: $(STAMPS)/finish.$(FINISH_HASH)
@@ -358,11 +372,15 @@ $(STAMPS)/$(ECO_VARIANT).$(ECO_REV_HASH): $(STAMPS)/finish.$(FINISH_HASH) $(ECO_
 	tail -n 1 $(ECO_REV_DIR)/eco.rpt
 	touch $@
 
-# The ECO stage must refuse a change that touches the clock tree.
+# The ECO stage must refuse a change that touches the clock tree, and the
+# revision's equivalence a change that differs from the patched RTL.
 eco_cases: $(STAMPS)/finish.$(FINISH_HASH)
 	mkdir -p $(CHECK_DIR)
 	$(call refused,$(MAKE) --no-print-directory eco_rev ECO_CHANGE=tests/cases/eco_clock_resized.tcl \
 	        ECO_VARIANT=eco_case ECO_REV_DIR=$(BUILD)/eco_case,FAULT: .* moved or changed)
+	$(call refused,$(MAKE) --no-print-directory eco_equivalence ECO_CHANGE=tests/cases/eco_hold_phase_one.tcl \
+	        ECO_VARIANT=eco_case ECO_REV_DIR=$(BUILD)/eco_case ECO_EXPORT_DIR=$(BUILD)/eco_case/export \
+	        ECO_EQ_DIR=$(BUILD)/eco_case/equivalence,u_advance_l0.read_hold.*:data)
 
 # ----------------------------------------------------------------------------
 # Views of both revisions for the chip, each read back
@@ -396,24 +414,31 @@ signoff:
 # Equivalence of the placed netlist with the RTL
 # ----------------------------------------------------------------------------
 
-EQ_DIR = $(BUILD)/equivalence
+EQ_DIR     = $(BUILD)/equivalence
+EQ_THREADS = 8
 
 comma := ,
 EQ_LIBERTY = [$(subst ' ','$(comma) ',$(patsubst %,'%',$(KIT_CELL_SLOW_LIB) $(KIT_MACRO_SLOW_LIBS)))]
 
 # The reference is written from the same RTL as the netlist, during synthesis.
 # Where its findings name unknown values, an x of the RTL may match anything.
+# Arguments: job folder, synthesis folder, netlist, threads.
+define prove_equal
+rm -rf $(1)
+mkdir -p $(1)/in
+cp $(2)/reference.v $(2)/reference.v.boxes $(1)/in/
+cp $(3) $(1)/in/netlist.v
+cp -r $(2)/stages $(1)/in/stages
+golden_x=$$(grep -qE '^(x|undriven|full_case|parallel_case)\b' $(2)/reference.findings \
+            && echo dont_care || echo free); \
+sed -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@THREADS@|$(4)|" \
+    $(EQUIVALENCE_JOB) > $(1)/job.yaml
+cd $$(realpath $(1)) && $(EQUIVALENCE_COMMAND) 2>&1 | tee equivalence.log
+endef
+
 .PHONY: equivalence
 equivalence: $(STAMPS)/place.$(PLACE_HASH)
-	rm -rf $(EQ_DIR)
-	mkdir -p $(EQ_DIR)/in
-	cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(EQ_DIR)/in/
-	cp $(PLACE_DIR)/$(TOP)_no_scan_out.v $(EQ_DIR)/in/netlist.v
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	golden_x=$$(grep -qE '^(x|undriven|full_case|parallel_case)\b' $(SYNTH_DIR)/reference.findings \
-	            && echo dont_care || echo free); \
-	sed -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@GOLDEN_X@|$$golden_x|" $(EQUIVALENCE_JOB) > $(EQ_DIR)/job.yaml
-	cd $$(realpath $(EQ_DIR)) && $(EQUIVALENCE_COMMAND) 2>&1 | tee equivalence.log
+	$(call prove_equal,$(EQ_DIR),$(SYNTH_DIR),$(PLACE_DIR)/$(TOP)_no_scan_out.v,$(EQ_THREADS))
 
 # ----------------------------------------------------------------------------
 # Continuous integration and other folders
@@ -631,3 +656,81 @@ eco_holds: eco_tree
 	grep -h '^FIGURE' $(ECO_HOLDS)/workload.log
 	[ "$$(grep -c '^HOLDS list' $(ECO_HOLDS)/workload.log)" -eq 2 ] || { echo "hold counts missing"; false; }
 	grep -h '^HOLDS list' $(ECO_HOLDS)/workload.log
+
+# ----------------------------------------------------------------------------
+# ECO revision, synthesis and equivalence
+# ----------------------------------------------------------------------------
+
+# The patched tree is synthesized as the base is, for the sign-off command's
+# equivalence and as the reference of the routed revision's proof.
+ECO_SYNTH_DIR  = $(ECO_DIR)/synth
+ECO_RTL_FILES  = $(addprefix $(ECO_TREE)/,$(RTL_FILES))
+ECO_SYNTH_HASH := $(call content_hash,$(ECO_PATCHES) scripts/eco_design.py,$(SYNTH_HASH))
+
+.PHONY: eco_synth eco_equivalence
+eco_synth: $(STAMPS)/eco_synth.$(ECO_SYNTH_HASH)
+
+$(STAMPS)/eco_synth.$(ECO_SYNTH_HASH):
+	rm -rf $(ECO_SYNTH_DIR) $(STAMPS)/eco_synth.*
+	$(MAKE) --no-print-directory eco_tree
+	mkdir -p $(ECO_SYNTH_DIR) $(STAMPS)
+	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
+	touch $@
+
+# The revision's routed netlist is proven against the patched RTL in two
+# steps, through the patched tree's synthesized netlist: the RTL against
+# that netlist, as the base's placed netlist is proven, and that netlist
+# against the routed one register by register, since the ECO's registers
+# keep synthesis's names. The single proof of the routed netlist against the
+# RTL ends undecided on the base's routed netlist too, where timing repair
+# has rebuilt logic that the synthesis stages no longer describe. Both
+# copies lose the scan outputs, which the reference lacks.
+ECO_EXPORT_DIR ?= $(ECO_DIR)/export
+ECO_EQ_DIR     ?= $(ECO_DIR)/equivalence
+
+# Arguments: job folder, synthesis folder, first netlist, second netlist,
+# threads.
+define prove_same_registers
+rm -rf $(1)
+mkdir -p $(1)/in
+cp $(3) $(1)/in/synthesized.v
+cp $(4) $(1)/in/netlist.v
+cp $(2)/reference.v.boxes $(1)/in/
+sed -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@THREADS@|$(5)|" $(NETLIST_EQUIVALENCE_JOB) > $(1)/job.yaml
+cd $$(realpath $(1)) && $(EQUIVALENCE_COMMAND) 2>&1 | tee equivalence.log
+endef
+
+eco_equivalence: $(STAMPS)/eco_synth.$(ECO_SYNTH_HASH) $(STAMPS)/$(ECO_VARIANT).$(ECO_REV_HASH)
+	rm -rf $(ECO_EXPORT_DIR) $(ECO_EQ_DIR)
+	mkdir -p $(ECO_EXPORT_DIR) $(ECO_EQ_DIR)
+	EXPORT_DB=$(ECO_RESULTS)/6_final.odb EXPORT_DEF=$(ECO_EXPORT_DIR)/$(TOP).def \
+	EXPORT_NETLIST=$(ECO_EXPORT_DIR)/$(TOP).v EXPORT_EQUIVALENCE_NETLIST=$(ECO_EXPORT_DIR)/$(TOP)_no_scan_out.v \
+	$(EXPORT_COMMAND) > $(ECO_EXPORT_DIR)/export.log 2>&1 || { tail -20 $(ECO_EXPORT_DIR)/export.log; false; }
+	DROP_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEFS)" DROP_LIBS="$(KIT_CELL_SLOW_LIB) $(KIT_MACRO_SLOW_LIBS)" \
+	DROP_NETLIST=$(ECO_SYNTH_DIR)/$(TOP).v DROP_OUTPUT=$(ECO_EXPORT_DIR)/$(TOP)_synthesized_no_scan_out.v \
+	$(SCAN_OUT_DROP_COMMAND) > $(ECO_EXPORT_DIR)/drop.log 2>&1 || { tail -20 $(ECO_EXPORT_DIR)/drop.log; false; }
+	$(call prove_equal,$(ECO_EQ_DIR)/rtl,$(ECO_SYNTH_DIR),$(ECO_EXPORT_DIR)/$(TOP)_synthesized_no_scan_out.v,$(ECO_THREADS))
+	$(call prove_same_registers,$(ECO_EQ_DIR)/layout,$(ECO_SYNTH_DIR),$(ECO_EXPORT_DIR)/$(TOP)_synthesized_no_scan_out.v,\
+	        $(ECO_EXPORT_DIR)/$(TOP)_no_scan_out.v,$(ECO_THREADS))
+
+# ----------------------------------------------------------------------------
+# ECO revision, checks of the project's own
+# ----------------------------------------------------------------------------
+
+# The base's checks on the revision's routed files: the new flip-flops among
+# the clock sinks, every chain with its added flip-flops, and the new
+# registers through reset
+ECO_OWN_DIR = $(ECO_DIR)/own
+ECO_FINAL   = $(ECO_REV_DIR)/final
+
+.PHONY: eco_own_checks eco_clock_check eco_scan_shift eco_reset_x
+eco_own_checks: eco_clock_check eco_scan_shift eco_reset_x
+
+eco_clock_check: $(STAMPS)/$(ECO_VARIANT).$(ECO_REV_HASH)
+	$(call clock_checked,$(ECO_FINAL)/$(TOP).def,$(ECO_OWN_DIR)/clock)
+
+eco_scan_shift: $(STAMPS)/$(ECO_VARIANT).$(ECO_REV_HASH)
+	$(SCAN_SHIFT) $(ECO_FINAL)/$(TOP).v $(ECO_OWN_DIR)/scan_shift
+
+eco_reset_x: $(STAMPS)/$(ECO_VARIANT).$(ECO_REV_HASH)
+	$(call reset_checked,$(ECO_FINAL)/$(TOP).v,$(ECO_OWN_DIR)/reset_x)

@@ -107,3 +107,44 @@ The change itself is specified in section 7 of the specification and
 section 9 of the interface specification. A further patch is added as its own
 file with the next number, and its diff is taken against the tree that the
 patches before it give.
+
+3 Gate-level change
+===================
+
+``grant_change.tcl`` writes the logic of ``01_loader_priority.patch`` as kit
+cells on the base's routed database, for both advance controllers.
+``make eco_rev`` runs it within ``flow/eco_functional.tcl``, which places the
+new cells, clocks the new flip-flops from existing leaves, gives them the
+controller's reset, stitches them into the scan chains and routes the touched
+nets. The script names no instance of the base. Registers are found by their
+RTL names, ``write_valid`` and ``~needs_advance`` of each bank by the truth
+table of a net over the registers that drive it, and ``read_wait`` behind the
+data input of the read engine's ``issue_valid`` register. The new flip-flops
+carry the names that synthesis gives the patched RTL's registers
+(``u_advance_l0.lag_phase[0]$_DFF_PP0_``). The cells of one list are given in
+the table below.
+
+.. table:: Cells of the change in one list
+
+   ===================== ================================================ =======
+   Part                  Cells                                            Count
+   ===================== ================================================ =======
+   Lag compare           6 ``xnor2``, 6 ``mux2``, ``nor2b``, ``and2``     14
+   Phase counter         ``nor2b``, ``xor2``, ``and2``, 2 flip-flops      5
+   Read hold             3 ``and3``, ``or3``, ``nor2b``, ``and3``,        7
+                         flip-flop
+   Polarity              an inverter where the base has only the          3 or 4
+                         complement of ``write_valid`` or
+                         ``~needs_advance``
+   Read engine's wait    ``or2`` between ``read_wait`` and its loads      1
+   ===================== ================================================ =======
+
+``make eco_synth`` synthesizes the patched tree as the base is synthesized,
+into ``build/eco/synth``. ``make eco_equivalence`` proves the revision's routed
+netlist against the patched RTL in two steps: the RTL against that
+synthesized netlist, then the synthesized netlist against the routed one with
+registers paired by name. ``make eco_cases`` checks that the proof refuses a
+change whose hold is decided at the wrong phase
+(``tests/cases/eco_hold_phase_one.tcl``). ``make eco_clock_check``,
+``eco_scan_shift`` and ``eco_reset_x`` run the base's own checks on the
+revision's routed files.

@@ -128,23 +128,6 @@ proc grant_centre {controller} {
   centre [box_of $registers]
 }
 
-# Output net of a register, by its RTL name with the bit in brackets
-# (u_advance_l0.next_pair[1]); the netlist escapes the brackets and may add
-# a suffix after a dollar sign.
-proc register_q {name} {
-  set found {}
-  foreach inst [$::block getInsts] {
-    set plain [string map {\\ ""} [$inst getName]]
-    if {($plain eq $name || [string first "$name\$" $plain] == 0) && [is_register $inst]} {
-      lappend found $inst
-    }
-  }
-  if {[llength $found] != 1} {
-    error "eco: [llength $found] registers are named $name"
-  }
-  [[lindex $found 0] findITerm Q] getNet
-}
-
 proc pin_net {inst_name pin} {
   set inst [$::block findInst $inst_name]
   if {$inst eq "NULL"} {
@@ -428,6 +411,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The macros' halos are hard placement blockages that reach over the ends
+# of the rows beside them, where only fill stands in the base.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  dict for {y row} $rows {
+    if {$y + $row_height > [$box yMin] && $y < [$box yMax]} {
+      dict lappend taken $y [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
 # Nearest legal origin for a cell of a given width to a point, within
 # 40 rows and without a gap of one site beside it: {x y orient}
 proc free_spot {width height point} {
@@ -519,7 +515,7 @@ foreach inst $changed {
 }
 
 filler_placement $::env(FILL_CELLS)
-check_placement
+check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Routing of the touched nets
@@ -542,6 +538,7 @@ if {![design_is_routed]} {
 extract_corners 6_0_eco_after
 report_slack "after the change"
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+  report_checks -path_delay min_max -group_path_count 3 -fields {fanout cap} -digits 3
   error "eco: the routed change misses setup or hold"
 }
 

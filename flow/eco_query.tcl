@@ -55,6 +55,35 @@ proc is_register {inst} {
   expr {[$master isBlock] || [string match sg13g2_sdf* [$master getName]] || [string match sg13g2_df* [$master getName]]}
 }
 
+# Register of an RTL name with the bit in brackets (u_advance_l0.next_pair[1]).
+# The netlist escapes the brackets and may add a suffix after a dollar sign.
+# The names are indexed at the first call, before the change adds any.
+proc register_inst {name} {
+  if {![info exists ::register_index]} {
+    set ::register_index [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![is_register $inst]} continue
+      set plain [lindex [split [string map {\\ ""} [$inst getName]] \$] 0]
+      dict lappend ::register_index $plain $inst
+    }
+  }
+  set found [expr {[dict exists $::register_index $name] ? [dict get $::register_index $name] : {}}]
+  if {[llength $found] != 1} {
+    error "eco: [llength $found] registers are named $name"
+  }
+  lindex $found 0
+}
+
+proc register_q {name} {
+  [[register_inst $name] findITerm Q] getNet
+}
+
+# A register that resets to 1 on a cell that only clears holds the
+# complement of its RTL value.
+proc register_inverted {inst} {
+  expr {[regexp {\$_DFFE?_[PN][PN]1} [$inst getName]] && [$inst findITerm SET_B] eq "NULL"}
+}
+
 proc is_fill {inst} {
   string match sg13g2_fill_* [[$inst getMaster] getName]
 }
@@ -274,6 +303,183 @@ proc nearest_segment {chains point clock} {
       set previous $flop
       incr position
     }
+  }
+  return $best
+}
+
+# ----------------------------------------------------------------------------
+# Logic of the netlist
+# ----------------------------------------------------------------------------
+
+# Output function of a cell as a Tcl expression over words that hold one bit
+# a trial. Pins read as $value(PIN), a constant 1 as $mask.
+proc output_expression {master pin} {
+  set key $master/$pin
+  if {![info exists ::output_expressions($key)]} {
+    set port [lindex [get_lib_pins */$key] 0]
+    set function [expr {$port eq "" ? "" : [$port function]}]
+    set operators [dict create ! ~ * & & & + | | | ^ ^ ( ( ) ) 0 0 1 {$mask}]
+    set expression ""
+    foreach token [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*|[01]|[!*&+|^()]} $function] {
+      if {[dict exists $operators $token]} {
+        append expression [dict get $operators $token]
+      } else {
+        append expression "\$value($token)"
+      }
+    }
+    set ::output_expressions($key) $expression
+  }
+  return $::output_expressions($key)
+}
+
+# Value of a net over every trial, or "" where it depends on anything but the
+# nets given values
+proc net_word {net values mask} {
+  upvar $values value_of
+  if {[dict exists $value_of $net]} {
+    return [dict get $value_of $net]
+  }
+  dict set value_of $net ""
+  set driver [driver_of $net]
+  if {$driver eq "" || [is_register [$driver getInst]]} {
+    return ""
+  }
+  set inst [$driver getInst]
+  set expression [output_expression [[$inst getMaster] getName] [[$driver getMTerm] getName]]
+  if {$expression eq ""} {
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set word [net_word [$iterm getNet] value_of $mask]
+    if {$word eq ""} {
+      return ""
+    }
+    set value([[$iterm getMTerm] getName]) $word
+  }
+  set word [expr "($expression) & \$mask"]
+  dict set value_of $net $word
+  return $word
+}
+
+# The net that equals an expression of registers, found among the nets that
+# those registers drive through logic alone: {net inverted}. Each register
+# bus is given by its RTL name and the variable that holds it in the
+# expression, and every value of its bits is tried. Of several such nets,
+# one of the same polarity is taken first, then the one with a cell nearest
+# to the point where the new load goes.
+proc equivalent_net {buses expression point} {
+  set depth 12
+  set variables {}
+  set registers {}
+  foreach {variable bus} $buses {
+    set width 0
+    while {![catch {register_inst "$bus\[$width\]"} inst]} {
+      lappend registers $inst
+      incr width
+    }
+    if {$width == 0} {
+      lappend registers [register_inst $bus]
+      set width 1
+    }
+    lappend variables $variable $width
+  }
+  set bits [lmap inst $registers { [$inst findITerm Q] getNet }]
+  set count [llength $bits]
+  if {$count > 16} {
+    error "eco: $count register bits are too many to try every value"
+  }
+  set trials [expr {1 << $count}]
+  set mask   [expr {(1 << $trials) - 1}]
+
+  # Truth table of each register bit, and of the expression
+  set values [dict create]
+  set index 0
+  foreach inst $registers net $bits {
+    set span [expr {1 << $index}]
+    set word [expr {((1 << $span) - 1) << $span}]
+    for {set length [expr {2 * $span}]} {$length < $trials} {set length [expr {2 * $length}]} {
+      set word [expr {$word | ($word << $length)}]
+    }
+    if {[register_inverted $inst]} {
+      set word [expr {$word ^ $mask}]
+    }
+    dict set values $net $word
+    incr index
+  }
+  set wanted 0
+  set lambda [list [dict keys $variables] [list expr $expression]]
+  for {set trial 0} {$trial < $trials} {incr trial} {
+    set arguments {}
+    set shift 0
+    foreach {variable width} $variables {
+      lappend arguments [expr {($trial >> $shift) & ((1 << $width) - 1)}]
+      incr shift $width
+    }
+    if {[apply $lambda {*}$arguments]} {
+      set wanted [expr {$wanted | (1 << $trial)}]
+    }
+  }
+
+  # Nets downstream of the registers, nearest first
+  set found {}
+  set front $bits
+  set seen [dict create]
+  for {set level 0} {$level < $depth && [llength $front]} {incr level} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [is_register $inst]} continue
+        set output [output_of $inst]
+        if {$output eq "" || [$output getNet] eq "NULL" || [dict exists $seen [$output getNet]]} continue
+        set candidate [$output getNet]
+        dict set seen $candidate 1
+        lappend next $candidate
+        set word [net_word $candidate values $mask]
+        if {$word eq ""} continue
+        if {$word == $wanted} {
+          lappend found [list $candidate 0]
+        } elseif {$word == ($wanted ^ $mask)} {
+          lappend found [list $candidate 1]
+        }
+      }
+    }
+    set front $next
+  }
+  if {![llength $found]} {
+    error "eco: no net equals $expression of $buses"
+  }
+
+  set best ""
+  foreach candidate $found {
+    lassign $candidate net inverted
+    set rank [expr {$inverted * 1e6 + [net_distance [concat $point $point] $net]}]
+    if {$best eq "" || $rank < [lindex $best 0]} {
+      set best [list $rank $net $inverted]
+    }
+  }
+  lrange $best 1 2
+}
+
+# A net, or the copy of it behind buffers, with a cell nearest to a point
+proc nearest_copy {net point} {
+  set best  $net
+  set front [list $net]
+  while {[llength $front]} {
+    set next {}
+    foreach current $front {
+      if {[net_distance [concat $point $point] $current] < [net_distance [concat $point $point] $best]} {
+        set best $current
+      }
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          lappend next [[output_of $inst] getNet]
+        }
+      }
+    }
+    set front $next
   }
   return $best
 }
