@@ -393,18 +393,27 @@ include flow/handoff.mk
 # Sign-off from a clean checkout
 # ----------------------------------------------------------------------------
 
-# Everything is built again, then judged by the sign-off command, the checks
-# above and the comparison of the workload's pixel trace with the golden one.
-# Every step runs, and any failure fails the target.
+# Both revisions are built again, the base from the RTL and the ECO revision
+# on the base's routed database, then each is judged by the sign-off command
+# and by the checks of the project's own: clock check, scan shift, four-state
+# reset check and their bad inputs, the trace comparisons, the reset-domain
+# check, the ECO's proof and bench, and the hand-off views of both with their
+# read-back. Every step runs, and any failure fails the target.
 .PHONY: signoff
 signoff:
 	$(MAKE) clean
 	$(MAKE) finish
+	$(MAKE) eco_rev eco_synth
 	status=0; \
 	signoff run signoff/$(TOP).toml -j 8 || status=1; \
+	signoff run signoff/$(TOP)_eco.toml -j 8 || status=1; \
 	$(MAKE) own_checks || status=1; \
 	$(MAKE) own_cases || status=1; \
+	$(MAKE) eco_own_checks || status=1; \
+	$(MAKE) eco_equivalence || status=1; \
 	$(MAKE) trace_compare || status=1; \
+	$(MAKE) eco_bench || status=1; \
+	$(MAKE) eco_trace || status=1; \
 	$(MAKE) reset_domains || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff_cases || status=1; \

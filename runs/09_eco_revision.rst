@@ -1,10 +1,10 @@
 ..
    ==========================================================================
-   08_eco_logic.rst : the functional ECO on the routed base
+   09_eco_revision.rst : the functional ECO on the routed base
    ==========================================================================
 
 =============================================
-Run 08: the functional ECO on the routed base
+Run 09: the functional ECO on the routed base
 =============================================
 
 1 Runs
