@@ -1,7 +1,7 @@
 diff --git a/tb/window_fetch_tb.sv b/tb/window_fetch_tb.sv
 --- a/tb/window_fetch_tb.sv
 +++ b/tb/window_fetch_tb.sv
-@@ -2574,6 +2574,682 @@
+@@ -2730,6 +2730,682 @@
    endtask
  
    // ==========================================================================
@@ -684,8 +684,8 @@ diff --git a/tb/window_fetch_tb.sv b/tb/window_fetch_tb.sv
    // Run selection
    // ==========================================================================
  
-@@ -2662,6 +3338,10 @@
-       "reset_phases":     run_reset_phases();
+@@ -2821,6 +3497,10 @@
+       "fallback_align":   run_fallback_align();
        "window_hits":      run_window_hits();
        "high_motion":      run_high_motion();
 +      "eco_lag_threshold": run_eco_lag_threshold();

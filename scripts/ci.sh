@@ -50,6 +50,11 @@ step reset_rules_cases make BUILD="$BUILD" reset_rules_cases
 # Reset runs with synchronizer jitter, on the RTL and on the bad copy
 step crossing_jitter make BUILD="$BUILD" crossing_jitter
 
+# ECO revision: its bench with the lag observer and bad copies, and the
+# pixel traces of both revisions
+step eco_bench make BUILD="$BUILD" eco_bench
+step eco_trace make BUILD="$BUILD" eco_trace
+
 # Synthesis and layout through global placement, held to the floorplan
 step place make BUILD="$BUILD" place
 step check_floorplan make BUILD="$BUILD" check_floorplan
