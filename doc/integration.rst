@@ -126,11 +126,10 @@ section 8 count from it.
 The insertion delays and skews below are measured from the clock pin to every
 register and SRAM clock pin, with the routed wires extracted and without the
 variation derates that the timing checks add (``make clock_check``). They
-are those of the base revision at commit 8d8d072, laid out with
-``make finish NUM_CORES=4``. The flow's own setting is eight threads, so the
-signed-off layout differs from this one in detail.
+are those of the signed-off base (run 08). The four-thread layout of 8d8d072
+gave the same figures.
 
-.. table:: Clock insertion delay of the base revision (make clock_check, 8d8d072 at four threads)
+.. table:: Clock insertion delay of the base revision (make clock_check, run 08)
 
    ============ ======= ======= ========= ======== ============ ==================
    Clock        Corner  Sinks   Insertion Skew     Mean arrival SRAM clock pins
@@ -145,8 +144,9 @@ The limits are 2.7 ns of insertion delay and 0.6 ns of skew in each domain at
 both corners, SRAM clock pins included. In shift mode both clocks run at
 40 ns on the same trees. The ECO revision keeps every clock buffer and hangs
 its six flip-flops on existing ``core_clk`` leaves, so its trees can differ
-from the base's only at those leaves. Its figures have not been measured
-here.
+from the base's only at those leaves. ``make eco_clock_check`` on 52e3ec1
+counts 11,937 ``core_clk`` pins and gives the same insertion delays and
+skews as the table, at both corners.
 
 4 Resets
 ========
@@ -215,13 +215,14 @@ it, between two neighbours of the base, so the base's flip-flops keep their
 order and the ``fabric_clk`` chains are unchanged. The chain lengths are
 given in the table below.
 
-.. table:: Scan chains (make handoff_base, 8d8d072 at four threads)
+.. table:: Scan chains (make handoff, 52e3ec1)
 
    ========== ============ ============ =========================================
    Chain      Clock        Base         ECO revision
    ========== ============ ============ =========================================
-   0 to 5     core_clk     1,987 each   11,928 in all, each chain's length in the
-                                        revision's ``window_fetch.scan``
+   0, 1       core_clk     1,987 each   1,987 each
+   2, 3       core_clk     1,987 each   1,990 each (the six new flip-flops)
+   4, 5       core_clk     1,987 each   1,987 each
    6          fabric_clk   270          270
    7          fabric_clk   271          271
    ========== ============ ============ =========================================
@@ -560,14 +561,12 @@ command extracts the layout again with another engine. On the layout of
 d0ff260 it gave 0.136 ns of setup slack and 0.102 ns of hold slack (run 06),
 where that layout's views gave 0.143 ns and 0.102 ns.
 
-The ECO revision's own views have not been written, because its layout is
-not yet built. The ECO folder was written once with the base's own layout
-standing in for the ECO's (``make handoff`` with the ECO's variables
-pointed at the base's results and configuration). Every read-back then
-passed with the figures above, and the two pin lists were equal. Without the
-stand-in, ``make handoff`` stopped at the missing ECO change
-(``eco/grant_change.tcl``), and with only the layout stood in, at the
-missing ``signoff/window_fetch_eco.toml``.
+The ECO revision's views were written by ``make handoff`` on 52e3ec1 from
+the layout of ``make eco_rev``, and every read-back passed: the GDS holds
+219,874 cells of 63 kinds as in the DEF, the abstract has 497 signal pins,
+and the functional constraints read with the slow parasitics give 0.476 ns of
+setup slack and 0.293 ns of hold slack (2.790 ns and 0.110 ns with the fast
+ones). The two revisions' pin lists are equal, 497 signal pins.
 
 Each check was seen to fail once on a bad view. Earlier, these were a model
 written without constraints, an abstract with a supply pin moved to
