@@ -144,10 +144,28 @@ five survivors, with ``make mutant_proofs`` for the three that a proof
 covers. The bench's runs take 42 s together, over the 40 s the sign-off
 command aims at.
 
-6 Not run
+6 Fresh clone
+=============
+
+``make signoff`` ran once from a fresh clone of 442072f, with ``HOME``
+unset. It rebuilt the layout (the same figures as above) and gave::
+
+   SIGNOFF FAIL window_fetch (not signed off): 27 passed; failed: lvs;
+   open: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+
+The LVS check failed because its extraction tool exited at start-up with a
+segmentation fault (exit -11) with ``HOME`` unset. The same check, run again
+in that clone with ``HOME`` set (``--only lvs``), passed 12 of 12. The
+record check passed 20 of 20 against ``runs/signoff.csv``. The lock check
+had nothing to compare outside the project's own checkout. The target then
+stopped at the hand-off views, since that commit had no ECO revision yet. A
+second whole run in the working tree, on the layout of this record and the
+bench of a8c2806, gave SIGNOFF OPEN with only the mutant check open.
+
+7 Not run
 =========
 
-``make signoff`` from a fresh clone of the final commit is recorded in run
-09 with the ECO revision. The netlist with supplies is read back but has not
+``make signoff`` from a fresh clone of the final commit, with both
+revisions, was not run. The netlist with supplies is read back but has not
 been through LVS, since the sign-off command's LVS takes the GDS and the
 database, not a netlist.

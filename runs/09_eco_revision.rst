@@ -10,37 +10,43 @@ Run 09: the functional ECO on the routed base
 1 Runs
 ======
 
-The base was built by ``make finish NUM_CORES=4`` from synthesis of commit
-93f54be, whose clock tree splits the leaf nearest each controller's lag
-registers (3 min 12 s to GDS). On it, commit c54cea1 ran the commands below,
-each on four threads.
+The ECO revision was built by ``make eco_rev eco_synth`` on 52e3ec1 from the
+signed-off base of run 08 (the base's DEF rebuilt at 52e3ec1 is byte for
+byte that of run 08). The whole sign-off ran with ``signoff run
+signoff/window_fetch_eco.toml -j 8`` (35 min). Its only failures were the
+mutant check, which then had no row in ``signoff/pending``, and the record
+check, which had no recorded figures of the revision; both are mended in the
+commit of this record (a pending row, and ``--record`` on the checks that
+give the main figures). The last line was::
 
-.. table:: Commands and results
+   SIGNOFF FAIL window_fetch-eco (not signed off): mutants failed (25 of 30
+   caught, bar 26), record failed (no row in runs/signoff.csv); every other
+   check passed
 
-   ========================================= ============ =========================================
-   Command                                   Time         Result
-   ========================================= ============ =========================================
-   ``make eco_rev``                          56 s         GDS, 61 cells added, none moved
-   ``make eco_equivalence``                  25 s         both steps exit 0
-   ``make eco_cases``                        1 min 50 s   both bad changes refused
-   ``make eco_clock_check``                  3 min 15 s   passes at slow and fast
-   ``make eco_scan_shift``                   4 min 14 s   PASS, 12,469 flip-flops in 8 chains
-   ``make eco_reset_x``                      1 s          PASS
-   ``make eco_trace``                        19 s         TRACE DELTA PASS on both runs
-   sign-off, eleven checks                   15 min       10 checks pass, goals fail for want
-                                                          of the bench's figures
-   sign-off, bench and goals                 1 min 12 s   bench passes, the revision's goals
-                                                          on bench figures pass
-   ========================================= ============ =========================================
+``make eco_equivalence``, ``make eco_own_checks`` and ``make handoff`` ran on
+the same layout. The earlier development runs on a four-thread base of
+93f54be are kept in the sections below where their figures are the same.
 
-The first sign-off run was ``signoff run signoff/window_fetch_eco.toml
---only frozen,goals,equiv,placement,routing,antenna,slack,electrical,clocks,crossings,structure
--j 4``, the second the same with ``--only bench,goals``.
+.. table:: Whole sign-off of the ECO revision against the base
 
-Some runs were made before the last edits of comments and make stamps were
-committed. Every run read files with the same MD5 sums as those that
-c54cea1 builds (1b4aa852 for the base's DEF and e48cb7bd for the
-revision's).
+   ================================== =============== ===============
+   Figure                             Base, run 08    ECO, run 09
+   ================================== =============== ===============
+   Setup slack, slow corner           0.471 ns        0.463 ns
+   Hold slack, fast corner            0.099 ns        0.099 ns
+   Static IR drop                     0.092%          0.093%
+   Power                              56.8 mW         58.1 mW
+   Cells synthesized                  40,792          40,655
+   Cells placed (placed_cells)        56,691          56,752
+   Cells added, moved, resized        --              61, 0, 0
+   Workload, cycles a macroblock      368.0           357.4
+   High motion, cycles a macroblock   420.3           407.8
+   Hit latency, cycles                11              11
+   Coverage, lines and branches       100%, 98.1%     100%, 98.1%
+   Mutants, all and control           25 and 19 of    25 and 19 of
+                                      30 and 20       30 and 20
+   DRC, LVS, router faults            0               0
+   ================================== =============== ===============
 
 2 Change
 ========
@@ -158,8 +164,8 @@ every chain, and the four-state reset run passed.
 6 Not run
 =========
 
-DRC, LVS, IR drop, power, gate-level simulation, the RTL check, mutants,
-coverage and the whole sign-off of the revision were not run, nor
-``make handoff``. The frozen check was not run without its list of new
-flip-flops. The base is not a signed-off database: it was built here from
-93f54be, and the clock-tree split and the base's skew change still come.
+The frozen check was not run without its list of new flip-flops. The ECO's
+mutant survivors are the base's, in lines that the patch leaves alone, and
+no further attempt was made on the revision. The revision's netlist with
+supplies is read back but has not been through LVS. ``signoff run
+--release`` was not run, since neither revision passes.

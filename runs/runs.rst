@@ -10,4 +10,5 @@
    06   d0ff260 GDS, ECO, sign-off 0.136       0        0.102 0        0    1.236      06_second_review.rst
    07   a9da6bb ECO room, stage    0.504       0        0.134 0        0    --         07_eco_room.rst
    08   0bfa22c GDS, ECO, sign-off 0.471       0        0.099 0        0    1.219      08_base_closure.rst
+   09   52e3ec1 ECO rev., sign-off 0.463       0        0.099 0        0    1.219      09_eco_revision.rst
    ==== ======= ================== =========== ======== ===== ======== ==== ========== ======================

@@ -9,48 +9,62 @@ command order. It is one flat block in IHP SG13G2 with nine SRAMs, a
 115 MHz core clock and a 133 MHz fabric clock, on a die of 2,640 um by
 1,760 um.
 
-![Routed layout of d0ff260](runs/layout.png)
+![Routed layout of the base, 0bfa22c](runs/layout.png)
+
+The block ships in two revisions with the same pins, pin order, outline,
+macros and clock tree. The base is the design without the change. The ECO
+revision adds the requirements' one functional change as a gate-level edit
+of the base's routed database (`eco/`, `flow/eco_functional.tcl`): when the
+loader lags lookahead demand by two or more columns it takes the bank ports
+one cycle in four. It changes only the pacing of the pixel bus. Release 1.0
+has not been made, because neither revision passes sign-off.
 
 ## Targets and results
 
-The design is **not signed off**: the whole sign-off run passes every check
-but the mutant check, whose 24 of 30 caught mutants fall short of the 26
-required. The six survivors change no behaviour that the specification
-defines, as `signoff/pending` gives for each. The table gives each target
-against its measured result, with the commit and run that gave it. Run 06 is
-the whole sign-off run on 921239a, whose layout, RTL and bench are those of
-d0ff260, recorded in `runs/06_second_review.rst` (SIGNOFF OPEN: 29 checks
-passed, mutants open).
+Neither revision is signed off. Each whole sign-off run passes every check
+but the mutant check, which catches 25 of 30 mutants against the 26
+required; `signoff/pending` gives the reason for each of the five
+survivors, after three attempts. Run 08 is the base's whole sign-off on the
+layout of 0bfa22c (SIGNOFF OPEN), with its bench checks run again on
+a8c2806. Run 09 is the ECO revision's on the layout of 52e3ec1, where the
+mutant check and the record check then lacked their pending row and
+recorded figures, both added since. A `make signoff` of both revisions from
+one fresh clone has not been run. The table gives each target against the
+measured result of both revisions, with the run that gave it
+(`runs/runs.rst`).
 
-| Target | Limit | Measured | Commit, run |
-|---|---|---|---|
-| Throughput, workload | at most 400 cycles a macroblock | 369.0 | d0ff260, run 06 (bench `workload`) |
-| Throughput, B rows alone | reported | 407.7 | d0ff260, run 06 (bench `workload`) |
-| Throughput, 4x4 stretch | reported | 429.8 | d0ff260, run 06 (bench `workload`) |
-| Window-hit latency | at most 12 cycles | 11 | d0ff260, run 06 (bench `latency`) |
-| Workload trace | equal, cycle for cycle, to that of 03526b6 | equal, 32,832 transfers | a9da6bb, `make trace_compare` |
-| Setup slack, every mode and corner | at least 0 | 0.136 ns | d0ff260, run 06 |
-| Hold slack, every mode and corner | at least 0 | 0.102 ns | d0ff260, run 06 |
-| Clock insertion, core_clk slow | at most 2.7 ns | 2.317 ns | d0ff260, `make clock_check` |
-| Clock skew, core_clk slow | at most 0.6 ns | 0.507 ns | d0ff260, `make clock_check` |
-| Clock insertion and skew, fabric_clk slow | 2.7 ns, 0.6 ns | 1.671 ns, 0.163 ns | d0ff260, `make clock_check` |
-| Static IR drop per rail | at most 2% | 0.144% | d0ff260, run 06 |
-| Utilization of the core (cells and macros) | 52% | 52% at global placement, 54.4% routed | d0ff260, run 06 |
-| DRC, LVS, antennas, router markers | none | none | d0ff260, run 06 |
-| Clock-domain crossings | each listed, with its structure | 7 of 7 | 921239a, run 06 |
-| Reset domains | every asynchronous reset from its own domain | pass | d0ff260, `make reset_domains` |
-| Crossing resets under synchronizer jitter | every reset run passes, and a copy without the pointer hold fails | 12 of 12 pass; the copy fails 2 of 12 | f6e91cb, `make crossing_jitter` |
-| Coverage, lines and branches | at least 90% | 100% and 98.1% | d0ff260, run 06 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 24 of 30, 18 of 20 | d0ff260, run 06 |
-| Cells as placed | plan 31,000, ceiling 62,000 | 59,042 routed | d0ff260, run 06 |
-| Scan shift through all eight chains | every flip-flop passes the pattern | 12,480 flip-flops in 8 chains | d0ff260, `make scan_shift` |
-| Control outputs known after reset | none unknown | none unknown | d0ff260, `make reset_x` |
-| Hand-off views | written and read back | 11 views | d0ff260, `make handoff` |
+| Target | Limit | Base | ECO revision | Run |
+|---|---|---|---|---|
+| Throughput, workload | at most 400 cycles a macroblock | 368.0 | 357.4 | 08, 09 (bench `workload`) |
+| Throughput, B rows alone | reported | 407.4 | 397.7 | 08, 09 |
+| Throughput, 4x4 stretch | reported | 430.1 | 430.5 | 08, 09 |
+| Throughput, high motion | ECO below the base | 420.3 | 407.8 | 08, 09 (bench `high_motion`) |
+| Window-hit latency | at most 12 cycles | 11 | 11 | 08, 09 (bench `latency`) |
+| Workload trace | base equal to that of 03526b6, cycle for cycle; ECO equal in order, tag and data | 32,832 equal | 32,832 equal, 32,808 moved | `make trace_compare`, `make eco_trace` on 52e3ec1 |
+| Setup slack, every mode and corner | at least 0 | 0.471 ns | 0.463 ns | 08, 09 |
+| Hold slack, every mode and corner | at least 0 | 0.099 ns | 0.099 ns | 08, 09 |
+| Clock insertion and skew, core_clk slow | 2.7 ns, 0.6 ns | 2.166 ns, 0.306 ns | 2.166 ns, 0.306 ns | `make clock_check`, `make eco_clock_check` |
+| Clock insertion and skew, fabric_clk slow | 2.7 ns, 0.6 ns | 1.488 ns, 0.107 ns | 1.488 ns, 0.107 ns | same |
+| Static IR drop per rail | at most 2% | 0.092% | 0.093% | 08, 09 |
+| Die area | 2,640 um by 1,760 um | 4,646,400 um2 | 4,646,400 um2 | 08, 09 (goal `die_area_um2`) |
+| DRC, LVS, antennas, router markers | none | none | none | 08, 09 |
+| Clock-domain crossings | each listed, with its structure | 7 of 7 | 7 of 7 | 08, 09 |
+| Reset domains | every asynchronous reset from its own domain | pass | pass | `make reset_domains` |
+| Crossing resets under synchronizer jitter | RTL passes, a copy without the pointer hold fails | 12 of 12 pass; the copy fails 2 of 12 | not run | `make crossing_jitter` on f6e91cb |
+| Coverage, lines and branches | at least 90% | 100% and 98.1% | 100% and 98.1% | a8c2806, 09 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 25 of 30, 19 of 20 | 25 of 30, 19 of 20 | a8c2806, 09 |
+| ECO cells added or moved | at most 150 | -- | 61 added, 0 moved | 09 (frozen check) |
+| ECO proof | routed netlist equal to the patched RTL | -- | equal | `make eco_equivalence` |
+| Cells synthesized and placed | plan 31,000 placed, ceiling 62,000 | 40,792 and 56,691 | 40,655 and 56,752 | 08, 09 |
+| Scan shift through all eight chains | every flip-flop passes the pattern | 12,463 | 12,469 | `make scan_shift`, `make eco_scan_shift` |
+| Control outputs known after reset | none unknown | none unknown | none unknown | `make reset_x`, `make eco_reset_x` |
+| Hand-off views | written and read back, pin orders equal | both revisions | both revisions | `make handoff` on 52e3ec1 |
 
-The block is about 1.6 times the planned 31,000 cells, and `REF_SLOTS` is set
-to 8, the smallest value allowed. `runs/01_first_synthesis.rst` gives the
-count by unit and the reasons. The outline was therefore derived from the
-measured area at RTL freeze (3fdb560) rather than from the plan.
+The requirements estimate about 31,000 cells as placed. With `REF_SLOTS` at
+8, the smallest value allowed, the block has 40,792 cells as synthesized
+and 56,691 as placed (run 08); `runs/01_first_synthesis.rst` gives the count
+by unit and the reasons. The outline was derived from the measured area at
+RTL freeze (3fdb560).
 
 ## Repository
 
@@ -82,18 +96,25 @@ workload's pixel trace, cycle for cycle, with that of 03526b6 (the first RTL
 that passed the testbench), the reset-domain check of the RTL and its bad
 input, the testbench's clock and reset rules against their bad inputs
 (`reset_rules_cases`), the reset runs with synchronizer jitter on the RTL and
-on a copy without the pointer hold (`crossing_jitter`), synthesis and the
+on a copy without the pointer hold (`crossing_jitter`), the proofs behind the
+surviving mutants (`mutant_proofs`), the ECO revision's bench with its bad
+copies and the pixel traces of both revisions (`eco_bench`, `eco_trace`),
+synthesis and the
 layout flow through global placement, the floorplan and constraint checks and
 their bad inputs, equivalence of the placed netlist with the RTL, and the
 sign-off command's early checks. `.ci/run` installs what it needs and calls
 it.
 
-`make signoff` rebuilds everything from a clean tree to GDS and runs the
-whole sign-off, the clock check (`clock_check`), the scan shift through all
-eight chains (`scan_shift`), the four-state check of the control outputs
-through reset (`reset_x`), their bad inputs (`own_cases`), the trace
-comparison, the reset-domain check (`reset_domains`) and the hand-off views
-(`handoff`). The flow runs `synth`, `floorplan`, `place`, `cts`, `route`,
+`make signoff` rebuilds both revisions from a clean tree to GDS, the ECO
+revision on the base's routed database (`eco_rev`), and runs the whole
+sign-off of each (`signoff/window_fetch.toml` and
+`signoff/window_fetch_eco.toml`), the clock check (`clock_check`), the scan
+shift through all eight chains (`scan_shift`), the four-state check of the
+control outputs through reset (`reset_x`) and their bad inputs
+(`own_cases`) on both, the ECO's proof against the patched RTL
+(`eco_equivalence`), its bench and traces (`eco_bench`, `eco_trace`), the
+trace comparison, the reset-domain check (`reset_domains`) and the hand-off
+views (`handoff`). The flow runs `synth`, `floorplan`, `place`, `cts`, `route`,
 `eco` (setup and hold repair on the routed database with extracted wires)
 and `finish`, each from a saved database. `make handoff` writes the GDS,
 DEF, netlists, abstract LEF, timing models, parasitics, constraints, pin and
