@@ -839,6 +839,16 @@ module window_fetch_tb;
     repeat (count) @(posedge fabric_clk);
   endtask
 
+  // Fabric cycles to wait between assert_fabric_reset and release_fabric_reset
+  // for a drawn count: the count, raised where the reset, which lasts one
+  // fabric period more than the wait, would be shorter than the interface
+  // allows (4 core_clk and 3 fabric_clk periods) at the periods of this run
+  function automatic int fabric_reset_wait(int drawn);
+    int shortest;
+    shortest = int'($ceil(shortest_reset_ns(fabric_period_ns, core_period_ns) / fabric_period_ns)) - 1;
+    return drawn > shortest ? drawn : shortest;
+  endfunction
+
   task automatic wait_drained();
     while (command_words.size() > 0 || cmd_valid || held_valid || expected_beats.size() > 0)
       @(posedge core_clk);
@@ -1229,7 +1239,7 @@ module window_fetch_tb;
       pix_hold_low = round == 0;
       core_cycles(stimulus_random.range(300, 1200));
       assert_fabric_reset();
-      fabric_cycles(stimulus_random.range(8, 40));
+      fabric_cycles(fabric_reset_wait(stimulus_random.range(8, 40)));
       release_fabric_reset();
       case (round)
         0: begin
@@ -1240,13 +1250,13 @@ module window_fetch_tb;
         1: begin
           fabric_cycles(stimulus_random.range(2, 12));
           assert_fabric_reset();
-          fabric_cycles(stimulus_random.range(4, 12));
+          fabric_cycles(fabric_reset_wait(stimulus_random.range(4, 12)));
           release_fabric_reset();
         end
         default: begin
           fabric_cycles(stimulus_random.range(100, 200));
           assert_fabric_reset();
-          fabric_cycles(stimulus_random.range(4, 12));
+          fabric_cycles(fabric_reset_wait(stimulus_random.range(4, 12)));
           release_fabric_reset();
         end
       endcase
@@ -1279,12 +1289,12 @@ module window_fetch_tb;
       pix_hold_low = stimulus_random.percent(40);
       core_cycles(stimulus_random.range(0, 200));
       assert_fabric_reset();
-      fabric_cycles(stimulus_random.range(3, 30));
+      fabric_cycles(fabric_reset_wait(stimulus_random.range(3, 30)));
       release_fabric_reset();
       if (stimulus_random.percent(30)) begin
         fabric_cycles(stimulus_random.range(2, 80));
         assert_fabric_reset();
-        fabric_cycles(stimulus_random.range(3, 30));
+        fabric_cycles(fabric_reset_wait(stimulus_random.range(3, 30)));
         release_fabric_reset();
       end
       core_cycles(stimulus_random.range(0, 100));
