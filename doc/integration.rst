@@ -568,6 +568,12 @@ and the functional constraints read with the slow parasitics give 0.476 ns of
 setup slack and 0.293 ns of hold slack (2.790 ns and 0.110 ns with the fast
 ones). The two revisions' pin lists are equal, 497 signal pins.
 
+Release 1.0 hands over the views of run 10b, ``make signoff`` on a fresh
+clone of 6f57fcf, which wrote and read back both revisions with the figures
+above: the base's functional constraints give 0.483 ns of setup slack and
+0.293 ns of hold slack with the slow parasitics, the ECO revision's
+0.476 ns and 0.293 ns, and both 2.790 ns and 0.110 ns with the fast ones.
+
 Each check was seen to fail once on a bad view. Earlier, these were a model
 written without constraints, an abstract with a supply pin moved to
 TopMetal2, parasitics with a net removed, constraints naming an unknown

@@ -11,4 +11,6 @@
    07   a9da6bb ECO room, stage    0.504       0        0.134 0        0    --         07_eco_room.rst
    08   0bfa22c GDS, ECO, sign-off 0.471       0        0.099 0        0    1.219      08_base_closure.rst
    09   52e3ec1 ECO rev., sign-off 0.463       0        0.099 0        0    1.219      09_eco_revision.rst
+   10a  ce60b78 fresh clone, both  0.463       0        0.099 0        0    1.219      10_release.rst
+   10b  6f57fcf fresh clone, both  0.463       0        0.099 0        0    1.219      10_release.rst
    ==== ======= ================== =========== ======== ===== ======== ==== ========== ======================

@@ -9,56 +9,63 @@ command order. It is one flat block in IHP SG13G2 with nine SRAMs, a
 115 MHz core clock and a 133 MHz fabric clock, on a die of 2,640 um by
 1,760 um.
 
-![Routed layout of the base, 0bfa22c](runs/layout.png)
+![Routed layout of the base, run 10 (same as 0bfa22c)](runs/layout.png)
 
 The block ships in two revisions with the same pins, pin order, outline,
 macros and clock tree. The base is the design without the change. The ECO
 revision adds the requirements' one functional change as a gate-level edit
 of the base's routed database (`eco/`, `flow/eco_functional.tcl`): when the
 loader lags lookahead demand by two or more columns it takes the bank ports
-one cycle in four. It changes only the pacing of the pixel bus. Release 1.0
-has not been made, because neither revision passes sign-off.
+one cycle in four. It changes only the pacing of the pixel bus.
+
+Release 1.0 is commit 6f57fcf, judged by one `make signoff` of both
+revisions from a fresh clone (run 10b, `runs/10_release.rst`). It is not
+signed off: both revisions end at SIGNOFF OPEN, with the mutant check as the
+only miss (25 of 30 caught against 26), listed in `signoff/pending` after
+three attempts. `signoff run --release` was not run, since its bars allow
+nothing open.
 
 ## Targets and results
 
-Neither revision is signed off. Each whole sign-off run passes every check
-but the mutant check, which catches 25 of 30 mutants against the 26
-required; `signoff/pending` gives the reason for each of the five
-survivors, after three attempts. Run 08 is the base's whole sign-off on the
-layout of 0bfa22c (SIGNOFF OPEN), with its bench checks run again on
-a8c2806. Run 09 is the ECO revision's on the layout of 52e3ec1, where the
-mutant check and the record check then lacked their pending row and
-recorded figures, both added since. A `make signoff` of both revisions from
-one fresh clone has not been run. The table gives each target against the
+Neither revision is signed off. Run 10b is `make signoff` on a fresh
+clone of 6f57fcf: it rebuilt both revisions to GDS and ran the whole
+sign-off of each, the checks of the project's own, the ECO's proof, the
+traces and the hand-off. Every check passed but the mutant check, which
+catches 25 of 30 mutants against the 26 required; `signoff/pending` gives
+the reason for each of the five survivors, after three attempts. Run 10a,
+the same on ce60b78, differed only in the ECO revision's record check, which
+lacked two recorded figures. The table gives each target against the
 measured result of both revisions, with the run that gave it
-(`runs/runs.rst`).
+(`runs/runs.rst`); the layouts and figures of run 10 equal those of runs 08
+(base) and 09 (ECO revision).
 
 | Target | Limit | Base | ECO revision | Run |
 |---|---|---|---|---|
-| Throughput, workload | at most 400 cycles a macroblock | 368.0 | 357.4 | 08, 09 (bench `workload`) |
-| Throughput, B rows alone | reported | 407.4 | 397.7 | 08, 09 |
-| Throughput, 4x4 stretch | reported | 430.1 | 430.5 | 08, 09 |
-| Throughput, high motion | ECO below the base | 420.3 | 407.8 | 08, 09 (bench `high_motion`) |
-| Window-hit latency | at most 12 cycles | 11 | 11 | 08, 09 (bench `latency`) |
-| Workload trace | base equal to that of 03526b6, cycle for cycle; ECO equal in order, tag and data | 32,832 equal | 32,832 equal, 32,808 moved | `make trace_compare`, `make eco_trace` on 52e3ec1 |
-| Setup slack, every mode and corner | at least 0 | 0.471 ns | 0.463 ns | 08, 09 |
-| Hold slack, every mode and corner | at least 0 | 0.099 ns | 0.099 ns | 08, 09 |
-| Clock insertion and skew, core_clk slow | 2.7 ns, 0.6 ns | 2.166 ns, 0.306 ns | 2.166 ns, 0.306 ns | `make clock_check`, `make eco_clock_check` |
+| Throughput, workload | at most 400 cycles a macroblock | 368.0 | 357.4 | 10 (bench `workload`) |
+| Throughput, B rows alone | reported | 407.4 | 397.7 | 10 |
+| Throughput, 4x4 stretch | reported | 430.1 | 430.5 | 10 |
+| Throughput, high motion | ECO below the base | 420.3 | 407.8 | 10 (bench `high_motion`) |
+| Window-hit latency | at most 12 cycles | 11 | 11 | 10 (bench `latency`) |
+| Workload trace | base equal to that of 03526b6, cycle for cycle; ECO equal in order, tag and data | 32,832 equal | 32,832 equal, 32,808 moved | 10 (`make trace_compare`, `make eco_trace`) |
+| Setup slack, every mode and corner | at least 0 | 0.471 ns | 0.463 ns | 10 |
+| Hold slack, every mode and corner | at least 0 | 0.099 ns | 0.099 ns | 10 |
+| Clock insertion and skew, core_clk slow | 2.7 ns, 0.6 ns | 2.166 ns, 0.306 ns | 2.166 ns, 0.306 ns | 10 (`make clock_check`, `make eco_clock_check`) |
 | Clock insertion and skew, fabric_clk slow | 2.7 ns, 0.6 ns | 1.488 ns, 0.107 ns | 1.488 ns, 0.107 ns | same |
-| Static IR drop per rail | at most 2% | 0.092% | 0.093% | 08, 09 |
-| Die area | 2,640 um by 1,760 um | 4,646,400 um2 | 4,646,400 um2 | 08, 09 (goal `die_area_um2`) |
-| DRC, LVS, antennas, router markers | none | none | none | 08, 09 |
-| Clock-domain crossings | each listed, with its structure | 7 of 7 | 7 of 7 | 08, 09 |
-| Reset domains | every asynchronous reset from its own domain | pass | pass | `make reset_domains` |
-| Crossing resets under synchronizer jitter | RTL passes, a copy without the pointer hold fails | 12 of 12 pass; the copy fails 2 of 12 | not run | `make crossing_jitter` on f6e91cb |
-| Coverage, lines and branches | at least 90% | 100% and 98.1% | 100% and 98.1% | a8c2806, 09 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 25 of 30, 19 of 20 | 25 of 30, 19 of 20 | a8c2806, 09 |
-| ECO cells added or moved | at most 150 | -- | 61 added, 0 moved | 09 (frozen check) |
-| ECO proof | routed netlist equal to the patched RTL | -- | equal | `make eco_equivalence` |
-| Cells synthesized and placed | plan 31,000 placed, ceiling 62,000 | 40,792 and 56,691 | 40,655 and 56,752 | 08, 09 |
-| Scan shift through all eight chains | every flip-flop passes the pattern | 12,463 | 12,469 | `make scan_shift`, `make eco_scan_shift` |
-| Control outputs known after reset | none unknown | none unknown | none unknown | `make reset_x`, `make eco_reset_x` |
-| Hand-off views | written and read back, pin orders equal | both revisions | both revisions | `make handoff` on 52e3ec1 |
+| Static IR drop per rail | at most 2% | 0.092% | 0.093% | 10 |
+| Die area | 2,640 um by 1,760 um | 4,646,400 um2 | 4,646,400 um2 | 10 (goal `die_area_um2`) |
+| DRC, LVS, antennas, router markers | none | none | none | 10 |
+| Clock-domain crossings | each listed, with its structure | 7 of 7 | 7 of 7 | 10 |
+| Reset domains | every asynchronous reset from its own domain | pass | pass | 10 (`make reset_domains`) |
+| Crossing resets under synchronizer jitter | RTL passes, a copy without the pointer hold fails | 12 of 12 pass; the copy fails 2 of 12 | not run | `make crossing_jitter` in `make ci` on a clean clone of ce60b78 |
+| Coverage, lines and branches | at least 90% | 100% and 98.1% | 100% and 98.1% | 10 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 25 of 30, 19 of 20 | 25 of 30, 19 of 20 | 10 |
+| ECO cells added or moved | at most 150 | -- | 61 added, 0 moved | 10 (frozen check) |
+| ECO proof | routed netlist equal to the patched RTL | -- | equal | 10 (`make eco_equivalence`) |
+| Cells synthesized and placed | plan 31,000 placed, ceiling 62,000 | 40,792 and 56,691 | 40,655 and 56,752 | 10 |
+| Scan shift through all eight chains | every flip-flop passes the pattern | 12,463 | 12,469 | 10 (`make scan_shift`, `make eco_scan_shift`) |
+| Control outputs known after reset | none unknown | none unknown | none unknown | 10 (`make reset_x`, `make eco_reset_x`) |
+| Bench runs, seconds in all | 40 s aimed at (a note) | 40.4 (37.1 in 10a) | 47.2 (45.6 in 10a) | 10b (`rtl_simulation_s`) |
+| Hand-off views | written and read back, pin orders equal | both revisions | both revisions | 10 (`make handoff`) |
 
 The requirements estimate about 31,000 cells as placed. With `REF_SLOTS` at
 8, the smallest value allowed, the block has 40,792 cells as synthesized
