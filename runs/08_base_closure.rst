@@ -166,6 +166,6 @@ bench of a8c2806, gave SIGNOFF OPEN with only the mutant check open.
 =========
 
 ``make signoff`` from a fresh clone of the final commit, with both
-revisions, was not run. The netlist with supplies is read back but has not
+revisions, was not run here; run 10 ran it later. The netlist with supplies is read back but has not
 been through LVS, since the sign-off command's LVS takes the GDS and the
 database, not a netlist.

@@ -121,7 +121,8 @@ control outputs through reset (`reset_x`) and their bad inputs
 (`own_cases`) on both, the ECO's proof against the patched RTL
 (`eco_equivalence`), its bench and traces (`eco_bench`, `eco_trace`), the
 trace comparison, the reset-domain check (`reset_domains`) and the hand-off
-views (`handoff`). The flow runs `synth`, `floorplan`, `place`, `cts`, `route`,
+views (`handoff`). It needs `HOME` set: with `HOME` unset the LVS check's
+extraction stops at start-up (run 08). The flow runs `synth`, `floorplan`, `place`, `cts`, `route`,
 `eco` (setup and hold repair on the routed database with extracted wires)
 and `finish`, each from a saved database. `make handoff` writes the GDS,
 DEF, netlists, abstract LEF, timing models, parasitics, constraints, pin and
