@@ -113,6 +113,28 @@ for cycle. The run on commit 8d8d072 passed and gave the figures below.
 Both revisions meet the specification's 400 cycles a macroblock on the
 workload.
 
+2.4 Spare cells and base layers
+-------------------------------
+
+The base carries spare cells in islands over the standard-cell area
+(specification, section 6.4), and the ECO revision is made on them as a
+metal-only change. Both revisions therefore share every base layer: the
+wells, diffusions, poly and contacts of the same cells in the same places,
+fill included. The chip can hold one set of base masks and choose the
+revision by its metal masks.
+
+Each island holds an inverter, NAND2, NOR2, A21OI, A22OI, XNOR2, MUX2 and
+BUF2 of drive 1 or 2, one ``sg13g2_sdfrbpq_1`` and its tie cells. Grant
+islands in the advance regions hold about twice that. Every gate input is
+tied low. A spare flip-flop has D tied low and RESET_B tied high, is a sink
+of an ungated ``core_clk`` leaf, and is a link of a ``core_clk`` scan chain,
+so the chains shift through it and the clock check counts it. Its output
+feeds only the next link of its chain. To use a spare, its input pins are
+moved from the tie net to the new logic, and its output pin is joined to
+the new net. A flip-flop's RESET_B goes to the reset of the logic that it
+joins. Spares have names starting with ``spare_``, and ``window_fetch.spares``
+of the hand-off views lists each with its type, island and place.
+
 3 Clocks and insertion delay
 ============================
 

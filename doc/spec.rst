@@ -488,6 +488,123 @@ judged with feed points where the chip's TopMetal2 straps cross them, at the
 pitch given in the integration notes. The drop must stay within 2% of the
 supply on each rail.
 
+6.4 Spare cells
+---------------
+
+The base carries spare cells so that a late functional change is made in the
+metal layers alone, and both revisions ship from one set of base masks. The
+spares are placed, tied and scanned with the base, and an ECO that uses them
+changes only wires and vias (section 7.8).
+
+The mix and count follow from the ECO of section 7 mapped onto the spare
+types, and from the usual late fixes: an inverted or added term in a grant or
+a counter (inverter, NAND2, NOR2, AND-OR-invert), a register (scan flip-flop)
+and a buffer for a long ECO net. The spare types are the kit's smallest
+drives. The flip-flop is ``sg13g2_sdfrbpq_1``, the cell of the grant
+registers, with scan and an asynchronous reset. XNOR2 stands for the
+exclusive-or pair, since the ECO's lag compare needs it and XOR2 is an
+XNOR2 with an inverter. The table below gives the ECO of section 7.5 on
+these types for one list.
+
+.. table:: The ECO of one list on the spare types
+
+   ============= ========== ============ ===================================================
+   Type          Controller Read engine  Use
+   ============= ========== ============ ===================================================
+   XNOR2         7          0            lag compare (6), phase step (1)
+   MUX2          6          0            lag compare carry chain
+   NAND2         5          0            lag, both grant terms, hold
+   NOR2          7          1            lag, counter (2), beat waiting (3), phase two,
+                                         wait term
+   INV           4          1            lag complement, beat waiting (2), hold, wait term
+   A22OI         1          0            beat waiting on bank 0 or 1
+   Flip-flop     3          0            ``lag_phase[1:0]``, ``read_hold``
+   ============= ========== ============ ===================================================
+
+One list takes 35 spares, 33 of them in its advance controller. Where a tap
+of ``write_valid`` or ``needs_advance`` is found in the other polarity, one
+inverter more or less is used.
+
+Spares stand in islands of two rows. Every island holds one of each type,
+with BUF2 and A21OI added, and the tie cells of its inputs. A grant island
+holds about twice as many gates, so that six of them hold twice the ECO's
+gates of each type. The islands are given in the table below.
+
+.. table:: Spare islands
+
+   ============ =========================================================== ======= ==========
+   Island       Cells                                                       Cells   Area (um2)
+   ============ =========================================================== ======= ==========
+   Grid         INV, NAND2, NOR2, A21OI, A22OI, XNOR2, MUX2, BUF2,          13      174
+                flip-flop, 3 TIELO, 1 TIEHI
+   Grant        2 INV, 2 NAND2, 3 NOR2, A21OI, A22OI, 3 XNOR2, 2 MUX2,      22      295
+                BUF2, flip-flop, 5 TIELO, 1 TIEHI
+   ============ =========================================================== ======= ==========
+
+The islands are placed as follows.
+
+* Grid islands stand on a 200 um grid over the standard-cell area. A grid
+  point that falls on a macro, its halo, a keep-out or an advance region
+  moves to the nearest free place within 60 um, or is dropped.
+* Each advance region holds six grant islands, in two columns and three
+  rows around the centre of the controller's grant registers (``bank_pair``,
+  ``bank_beats``, ``oldest_pair``, ``overwrite_pair``), at most 150 um from
+  it.
+* Two grid islands stand at each read engine's wait gate, which drives
+  ``issue_valid``.
+* One grid island stands at the middle of each macro's pin edge, outside
+  its halo, for the bank and queue interfaces.
+
+The reserve of each controller is checked against twice its ECO.
+
+.. table:: Reserve of one advance controller (six grant islands)
+
+   ============= ========== ========== ==========
+   Type          ECO        Twice      Held
+   ============= ========== ========== ==========
+   XNOR2         7          14         18
+   MUX2          6          12         12
+   NAND2         5          10         12
+   NOR2          7          14         18
+   INV           4          8          12
+   A22OI         1          2          6
+   Flip-flop     3          6          6
+   ============= ========== ========== ==========
+
+The distance is bound by the grant path. From the grant registers the worst
+setup slack is 1.06 ns (list 1) and 1.42 ns (list 0), and the ECO's own
+paths have at least 1.97 ns, at the slow corner with sign-off parasitics
+(routed base and ECO revision of run 10). A spare 150 um from its tap adds
+up to 300 um of Metal2 and Metal3, about 0.06 pF, which costs a drive-1
+cell about 0.3 ns and a grant net, which gains one load, less than that.
+The grant islands therefore stay within 150 um of the grant centre, and an
+ECO gate takes the nearest free spare of its type.
+
+Every gate input is tied low by a ``sg13g2_tielo`` of its island, at most
+eight inputs a tie cell. The flip-flop's D is tied low and its RESET_B high,
+by tie cells, so that using one later moves only metal. Its CLK joins the
+``core_clk`` root before the tree is built, so the tree builder hangs it on
+an ungated leaf, and its SCE joins the ``scan_en`` tree. The chains are
+stitched by location after the islands are placed, with the spare
+flip-flops as links, so the six ``core_clk`` chains stay balanced. Gates and
+tie cells are ``dont_touch``, so that repair neither sizes nor removes them.
+The flip-flops are not, because the tree builder must reach their clock pins.
+No spare flip-flop is on ``fabric_clk``. The ECO of section 7 is in the
+core domain, and a change in the fabric side would be made in RTL.
+
+The islands are placed after the first global placement and before scan
+stitching (``flow/spares.tcl``), on legal sites, and fixed, so that the
+second global placement and legalization place the logic around them. A
+grant island joins its controller's region. With about 100 islands the
+spares add about 1,400 cells and 19,000 um2, 0.4% of the core. The planned
+utilization is 52% at RTL freeze (section 6.1) and 52.3% after placement of
+release 1.0. The floorplan check holds the placed design to 52.7% within
+1.5 points. The spares' share of 0.4 point is above release 1.0's 52.3%,
+and the 1.5 points allow about 67,000 um2 of cells, 6% of the cell area,
+for timing repair between layouts. A larger change means a changed netlist
+or a changed repair, and the outline must be derived again. The check also
+counts the spares by type and island against this section.
+
 7 ECO revision
 ==============
 
