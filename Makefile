@@ -29,7 +29,7 @@ STAMPS = $(BUILD)/stamps
 
 SYNTH_HASH     := $(call content_hash,$(RTL_FILES) tools/synth.tcl tools/tools.mk flow/kit.mk constraints/*.sdc scripts/unit_cells.py,$(REF_SLOTS) $(RTL_FILES))
 FLOORPLAN_HASH := $(call content_hash,flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl,$(SYNTH_HASH))
-PLACE_HASH     := $(call content_hash,flow/scan_stitch.tcl flow/pins.tcl tools/export_layout.tcl,$(FLOORPLAN_HASH))
+PLACE_HASH     := $(call content_hash,flow/place_skip_io.tcl flow/spares.tcl flow/scan_stitch.tcl flow/pins.tcl tools/export_layout.tcl,$(FLOORPLAN_HASH))
 CTS_HASH       := $(call content_hash,flow/clock_tree.tcl flow/post_cts.tcl flow/clock_spare.tcl,$(PLACE_HASH))
 ROUTE_HASH     := $(call content_hash,flow/global_route.tcl flow/post_global_route.tcl flow/fill.tcl,$(CTS_HASH))
 ECO_HASH       := $(call content_hash,flow/eco.tcl,$(ROUTE_HASH))
@@ -171,6 +171,10 @@ check_cases: $(STAMPS)/place.$(PLACE_HASH)
 	python3 scripts/def_edit.py --edits tests/cases/pin_bits_swapped.edit $(PLACE_DIR)/$(TOP).def $(CHECK_DIR)/pin_bits_swapped.def
 	$(call refused,$(CHECK_FLOORPLAN) --def $(CHECK_DIR)/pin_bits_swapped.def --config flow/config.mk,pix_data\[65\] at .* lies south of pix_data\[64\])
 	$(call refused,$(CHECK_FLOORPLAN) --def $(PLACE_DIR)/$(TOP).def --config tests/cases/top_metal2.mk,MAX_ROUTING_LAYER is TopMetal2)
+	sed -f tests/cases/spare_xnor_swapped.sed $(PLACE_DIR)/$(TOP).def > $(CHECK_DIR)/spare_xnor_swapped.def
+	$(call refused,$(CHECK_FLOORPLAN) --def $(CHECK_DIR)/spare_xnor_swapped.def --config flow/config.mk,spare island a0_1 holds xnor2_1 0 for 3)
+	sed -f tests/cases/core_cut.sed $(PLACE_DIR)/$(TOP).def > $(CHECK_DIR)/core_cut.def
+	$(call refused,$(CHECK_FLOORPLAN) --def $(CHECK_DIR)/core_cut.def --config flow/config.mk,utilization 61.2% lies outside 51.2 to 54.2%)
 	$(call refused,$(CHECK_FLOORPLAN) --def tests/cases/missing.def --config flow/config.mk,input tests/cases/missing.def is missing)
 	$(call refused,CHECK_DEF=tests/cases/macro_turned.def CHECK_SDC=tests/cases/unconstrained_outputs.sdc \
 	        CHECK_LOG=$(CHECK_DIR)/case.log $(CHECK_LAYOUT),is turned R90)

@@ -521,9 +521,13 @@ these types for one list.
    Flip-flop     3          0            ``lag_phase[1:0]``, ``read_hold``
    ============= ========== ============ ===================================================
 
-One list takes 35 spares, 33 of them in its advance controller. Where a tap
-of ``write_valid`` or ``needs_advance`` is found in the other polarity, one
-inverter more or less is used.
+One list takes 35 spares, 33 of them in its advance controller. The table
+counts two inverters for the taps of ``needs_advance`` that are found in
+the positive polarity, as in list 0 of release 1.0. Each tap found positive
+takes one inverter, so list 1, whose three taps were all positive, takes
+five, and twice that is within the twelve that its islands hold. If every
+tap of both signals were positive, a list would take eight inverters,
+which its islands hold, though not twice over.
 
 Spares stand in islands of two rows. Every island holds one of each type,
 with BUF2 and A21OI added, and the tie cells of its inputs. A grant island
@@ -537,7 +541,7 @@ gates of each type. The islands are given in the table below.
    ============ =========================================================== ======= ==========
    Grid         INV, NAND2, NOR2, A21OI, A22OI, XNOR2, MUX2, BUF2,          13      174
                 flip-flop, 3 TIELO, 1 TIEHI
-   Grant        2 INV, 2 NAND2, 3 NOR2, A21OI, A22OI, 3 XNOR2, 2 MUX2,      22      295
+   Grant        2 INV, 2 NAND2, 3 NOR2, A21OI, A22OI, 3 XNOR2, 2 MUX2,      22      263
                 BUF2, flip-flop, 5 TIELO, 1 TIEHI
    ============ =========================================================== ======= ==========
 
@@ -546,12 +550,14 @@ The islands are placed as follows.
 * Grid islands stand on a 200 um grid over the standard-cell area. A grid
   point that falls on a macro, its halo, a keep-out or an advance region
   moves to the nearest free place within 60 um, or is dropped.
-* Each advance region holds six grant islands, in two columns and three
-  rows around the centre of the controller's grant registers (``bank_pair``,
-  ``bank_beats``, ``oldest_pair``, ``overwrite_pair``), at most 150 um from
-  it.
-* Two grid islands stand at each read engine's wait gate, which drives
-  ``issue_valid``.
+* Each advance region holds six grant islands, in two columns 56 um apart
+  and three rows 45 um apart around the centre of the controller's grant
+  registers (``bank_pair``, ``bank_beats``, ``oldest_pair``,
+  ``overwrite_pair``), at most 150 um from it.
+* Grid points lie at 100 um plus multiples of 200 um from the core's
+  lower left corner.
+* Four grid islands stand around each read engine's wait gate, which drives
+  ``issue_valid``, 25 um to either side and 10 um above and below it.
 * One grid island stands at the middle of each macro's pin edge, outside
   its halo, for the bank and queue interfaces.
 
@@ -574,11 +580,18 @@ The reserve of each controller is checked against twice its ECO.
 The distance is bound by the grant path. From the grant registers the worst
 setup slack is 1.06 ns (list 1) and 1.42 ns (list 0), and the ECO's own
 paths have at least 1.97 ns, at the slow corner with sign-off parasitics
-(routed base and ECO revision of run 10). A spare 150 um from its tap adds
-up to 300 um of Metal2 and Metal3, about 0.06 pF, which costs a drive-1
-cell about 0.3 ns and a grant net, which gains one load, less than that.
-The grant islands therefore stay within 150 um of the grant centre, and an
-ECO gate takes the nearest free spare of its type.
+(routed base and ECO revision of run 10). Wire on Metal2 and Metal3 adds
+about 0.175 fF/um, and a drive-1 NAND2 or NOR2 in a grant path loses about
+12 ps for each fF of load at the slow corner, the next stage's slower input
+included. The ECO taps ``read_en``, ``write_valid`` and ``needs_advance``
+of each bank, so the gates that read them take the spares nearest to the
+taps, and a tap's stub must stay under 40 fF (about 0.5 ns, less than half
+the grant's slack), which is about 190 um of routed wire. The grant islands
+stand within 60 um of the grant centre, where the taps are found. The ECO's
+own chain of up to 13 gates gains at most about 1.6 ns between islands,
+against 3.18 ns of slack at the ECO's flip-flops. Every ECO gate takes the
+nearest free spare of its type, and the ECO stage fails if a routed path
+misses setup or hold, or a tapped net exceeds the cells' fanout limit of 8.
 
 Every gate input is tied low by a ``sg13g2_tielo`` of its island, at most
 eight inputs a tie cell. The flip-flop's D is tied low and its RESET_B high,
@@ -595,15 +608,19 @@ core domain, and a change in the fabric side would be made in RTL.
 The islands are placed after the first global placement and before scan
 stitching (``flow/spares.tcl``), on legal sites, and fixed, so that the
 second global placement and legalization place the logic around them. A
-grant island joins its controller's region. With about 100 islands the
-spares add about 1,400 cells and 19,000 um2, 0.4% of the core. The planned
-utilization is 52% at RTL freeze (section 6.1) and 52.3% after placement of
-release 1.0. The floorplan check holds the placed design to 52.7% within
-1.5 points. The spares' share of 0.4 point is above release 1.0's 52.3%,
-and the 1.5 points allow about 67,000 um2 of cells, 6% of the cell area,
-for timing repair between layouts. A larger change means a changed netlist
-or a changed repair, and the outline must be derived again. The check also
-counts the spares by type and island against this section.
+grant island joins its controller's region. The base has 115 islands (12
+grant, 8 at the read engines, 9 at macro pin edges and 86 on the grid, of
+113 grid points), with 1,603 cells and 21,100 um2, 0.47% of the core.
+
+The planned utilization is 52% at RTL freeze (section 6.1), and release 1.0
+placed at 52.3%. The floorplan check holds the placed design, before the
+clock tree and repair, to 52.7% within 1.5 points: the spares' share of
+about half a point above release 1.0, and about 67,000 um2 of cells, 6% of
+the cell area, for a change of the netlist. A larger change asks for the
+outline to be derived again. Repair and the clock tree add about two points
+more by routing, which the range does not cover. The check also counts the
+spares by type and island against this section, and the reach of each grant
+island from its grant registers.
 
 7 ECO revision
 ==============
@@ -918,3 +935,37 @@ revisions with ``scripts/trace_delta.py``, which also requires the ECO's
                                                 132,485
    ============================================ ==========================
 
+
+7.8 Metal-only implementation
+-----------------------------
+
+From release 1.1 the ECO is made on the base's spare cells (section 6.4),
+and the two revisions share every base layer. ``flow/eco_functional.tcl``
+opens the base's routed database, takes for each gate of the change the
+nearest unused spare of its type, and moves only connections: a spare's
+inputs leave their tie net for the new logic, its output joins the new net,
+and the read engine's wait gate drives a new net into the two spares of the
+wait term. Gates of a controller take the spares of its own grant islands,
+and the gates that read a grant net take the spares nearest to the tap.
+The wait term takes the spares beside the wait gate, which the base keeps
+fixed and out of repair for this reason. A tie cell whose loads are all
+taken is left open.
+
+Each of the three registers of a list takes a spare flip-flop of its
+controller's grant islands. The flip-flop keeps its clock leaf, its scan
+enable and its place in the chain, so its Q net feeds both the new logic
+and the next link. Its RESET_B leaves the tie-high net for the nearest net
+of the controller's own reset tree with a free load. Spares keep their
+names, and the ECO stage writes which spare holds which RTL register, so
+that the proofs pair them (``make eco_equivalence``).
+
+The touched nets are routed again from nothing and detailed routing follows,
+with no timing repair, since repair would add or resize cells. The stage
+fails on any of the faults below.
+
+* A cell added, removed, moved or resized, fill included
+* A change to the supply nets' special wires
+* A macro, pin, outline or clock-tree cell changed, or a scan chain of
+  another length
+* A touched net with more than eight loads
+* A negative setup or hold slack at either corner with extracted wires

@@ -66,7 +66,7 @@ export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_skip_io.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H                   = Metal3 Metal5
 export IO_PLACER_V                   = Metal2 Metal4

@@ -16,7 +16,7 @@ from collections import defaultdict
 DIE_WIDTH = 2640.0
 DIE_HEIGHT = 1760.0
 DIE_TOLERANCE = 0.02
-UTILIZATION_RANGE = (0.44, 0.60)
+UTILIZATION_RANGE = (0.512, 0.542)
 MACRO_HALO = 5.0
 GLOBAL_PLACEMENT_OVERLAP = 0.02
 ADVANCE_DENSITY_LIMIT = 0.60
@@ -29,6 +29,19 @@ LIST1_COLUMN = (1415.0, 2200.0)
 LUMA_CHANNEL = 120.0
 SPINE = 250.0
 CORNER_REACH = 330.0
+
+# Spare islands: cells by type, the number of each kind, and the grant
+# islands' reach from their controller's grant registers
+GRID_ISLAND = {"inv_1": 1, "nand2_1": 1, "nor2_1": 1, "a21oi_1": 1, "a22oi_1": 1, "xnor2_1": 1,
+               "mux2_1": 1, "buf_2": 1, "sdfrbpq_1": 1, "tielo": 3, "tiehi": 1}
+GRANT_ISLAND = {"inv_1": 2, "nand2_1": 2, "nor2_1": 3, "a21oi_1": 1, "a22oi_1": 1, "xnor2_1": 3,
+                "mux2_1": 2, "buf_2": 1, "sdfrbpq_1": 1, "tielo": 5, "tiehi": 1}
+ECO_GATES = {"xnor2_1": 7, "mux2_1": 6, "nand2_1": 5, "nor2_1": 7, "inv_1": 4, "a22oi_1": 1, "sdfrbpq_1": 3}
+GRANT_ISLANDS = 6
+ENGINE_ISLANDS = 4
+MIN_GRID_ISLANDS = 80
+GRANT_REACH = 150.0
+GRANT_REGISTERS = ("bank_pair", "bank_beats", "oldest_pair", "overwrite_pair")
 
 # Designed pin order by edge: layer, pitch in um, the stretch of the edge in
 # um, and the buses in their order along it, west to east on the north and
@@ -277,6 +290,7 @@ def check_utilization(design, report):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cell_area = 0.0
     macro_area = 0.0
+    spare_area = 0.0
     for name, (master, place) in design.components.items():
         if master.startswith("sg13g2_fill") or master.startswith("sg13g2_decap"):
             continue
@@ -285,12 +299,84 @@ def check_utilization(design, report):
             macro_area += width * height
         else:
             cell_area += width * height
+        if name.startswith("spare_"):
+            spare_area += width * height
     utilization = (cell_area + macro_area) / core_area
     print(f"utilization {100 * utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
-          f"core {core_area:.0f} um2)")
+          f"core {core_area:.0f} um2), {100 * (cell_area - spare_area + macro_area) / core_area:.1f}% "
+          f"without the spares' {spare_area:.0f} um2")
     low, high = UTILIZATION_RANGE
     if not low <= utilization <= high:
-        report.fail(f"utilization {100 * utilization:.1f}% lies outside {100 * low:.0f} to {100 * high:.0f}%")
+        report.fail(f"utilization {100 * utilization:.1f}% lies outside {100 * low:.1f} to {100 * high:.1f}%")
+
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+def check_spares(design, report):
+    islands = defaultdict(lambda: defaultdict(int))
+    boxes = {}
+    for name, (master, place) in design.components.items():
+        match = re.match(r"^spare_([a-z]\d*(?:_\d+)?|m_[a-z0-9_]+?)_t?\d+_[a-z0-9]+$", name)
+        if not match:
+            continue
+        island = match.group(1)
+        islands[island][master.replace("sg13g2_", "")] += 1
+        box = design.box(name)
+        old = boxes.get(island, box)
+        boxes[island] = (min(old[0], box[0]), min(old[1], box[1]), max(old[2], box[2]), max(old[3], box[3]))
+
+    kinds = defaultdict(list)
+    for island, cells in sorted(islands.items()):
+        kind = "grant" if re.match(r"^a\d_", island) else "grid"
+        plan = GRANT_ISLAND if kind == "grant" else GRID_ISLAND
+        if dict(cells) != plan:
+            wrong = ", ".join(f"{cell} {cells.get(cell, 0)} for {plan.get(cell, 0)}"
+                              for cell in sorted(set(cells) | set(plan)) if cells.get(cell, 0) != plan.get(cell, 0))
+            report.fail(f"spare island {island} holds {wrong}")
+        kinds[island[0] if island[0] in "aeg" else "m"].append(island)
+
+    total = sum(sum(cells.values()) for cells in islands.values())
+    print(f"spares: {len(islands)} islands, {total} cells: {len(kinds['a'])} grant, {len(kinds['e'])} at the "
+          f"read engines, {len(kinds['m'])} at macro pin edges, {len(kinds['g'])} on the grid")
+    if len(kinds["g"]) < MIN_GRID_ISLANDS:
+        report.fail(f"{len(kinds['g'])} grid islands, fewer than {MIN_GRID_ISLANDS}")
+    macros = [name for name in design.components if design.is_macro(name)]
+    if len(kinds["m"]) != len(macros):
+        report.fail(f"{len(kinds['m'])} islands at macro pin edges for {len(macros)} macros")
+
+    for index in (0, 1):
+        engine = [island for island in kinds["e"] if island.startswith(f"e{index}_")]
+        if len(engine) != ENGINE_ISLANDS:
+            report.fail(f"read engine {index} has {len(engine)} islands, not {ENGINE_ISLANDS}")
+
+        grant = [island for island in kinds["a"] if island.startswith(f"a{index}_")]
+        region = design.regions.get(f"advance_l{index}", [])
+        registers = [design.box(name) for name in design.components
+                     if re.match(rf"^u_advance_l{index}\.({'|'.join(GRANT_REGISTERS)})", name)]
+        if not registers or not region:
+            report.fail(f"advance_l{index} has no region or no grant registers for its spares")
+            continue
+        centre_x = sum((box[0] + box[2]) / 2 for box in registers) / len(registers)
+        centre_y = sum((box[1] + box[3]) / 2 for box in registers) / len(registers)
+        held = defaultdict(int)
+        for island in grant:
+            x1, y1, x2, y2 = boxes[island]
+            if not any(r[0] <= x1 and r[1] <= y1 and x2 <= r[2] and y2 <= r[3] for r in region):
+                report.fail(f"grant island {island} lies outside advance_l{index}")
+            reach = abs((x1 + x2) / 2 - centre_x) + abs((y1 + y2) / 2 - centre_y)
+            if reach > GRANT_REACH:
+                report.fail(f"grant island {island} is {reach:.0f} um from its grant registers, over {GRANT_REACH:.0f}")
+            for cell, count in islands[island].items():
+                held[cell] += count
+        if len(grant) != GRANT_ISLANDS:
+            report.fail(f"advance_l{index} has {len(grant)} grant islands, not {GRANT_ISLANDS}")
+        for cell, count in ECO_GATES.items():
+            if held[cell] < 2 * count:
+                report.fail(f"advance_l{index} holds {held[cell]} spare {cell}, fewer than twice the ECO's {count}")
+        print(f"advance_l{index}: {len(grant)} grant islands, " +
+              ", ".join(f"{held[cell]} {cell}" for cell in ECO_GATES))
 
 
 def macro_named(design, wrapper):
@@ -731,6 +817,7 @@ def main():
         check_pin_order(design, report)
         check_layers(design, settings, report)
         check_regions(design, report)
+        check_spares(design, report)
         check_scan(design, report)
 
     if report.failures:
