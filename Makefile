@@ -377,7 +377,8 @@ $(STAMPS)/$(ECO_VARIANT).$(ECO_REV_HASH): $(STAMPS)/finish.$(FINISH_HASH) $(ECO_
 	touch $@
 
 # The ECO stage must refuse a change that touches the clock tree, and the
-# revision's equivalence a change that differs from the patched RTL.
+# revision's equivalence a change that differs from the patched RTL and a
+# register map that pairs a spare with the wrong register.
 eco_cases: $(STAMPS)/finish.$(FINISH_HASH)
 	mkdir -p $(CHECK_DIR)
 	$(call refused,$(MAKE) --no-print-directory eco_rev ECO_CHANGE=tests/cases/eco_clock_resized.tcl \
@@ -385,6 +386,9 @@ eco_cases: $(STAMPS)/finish.$(FINISH_HASH)
 	$(call refused,$(MAKE) --no-print-directory eco_equivalence ECO_CHANGE=tests/cases/eco_hold_phase_one.tcl \
 	        ECO_VARIANT=eco_case ECO_REV_DIR=$(BUILD)/eco_case ECO_EXPORT_DIR=$(BUILD)/eco_case/export \
 	        ECO_EQ_DIR=$(BUILD)/eco_case/equivalence,u_advance_l0.read_hold.*:data)
+	sed -f tests/cases/registers_swapped.sed $(ECO_REV_DIR)/eco.registers > $(BUILD)/eco_case/swapped.registers
+	$(call refused,$(MAKE) --no-print-directory eco_equivalence ECO_REGISTER_MAP=$(BUILD)/eco_case/swapped.registers \
+	        ECO_EXPORT_DIR=$(BUILD)/eco_case/export_swapped ECO_EQ_DIR=$(BUILD)/eco_case/equivalence_swapped,u_advance_l0.lag_phase.*:data)
 
 # ----------------------------------------------------------------------------
 # Views of both revisions for the chip, each read back
@@ -693,13 +697,19 @@ $(STAMPS)/eco_synth.$(ECO_SYNTH_HASH):
 # The revision's routed netlist is proven against the patched RTL in two
 # steps, through the patched tree's synthesized netlist: the RTL against
 # that netlist, as the base's placed netlist is proven, and that netlist
-# against the routed one register by register, since the ECO's registers
-# keep synthesis's names. The single proof of the routed netlist against the
+# against the routed one register by register. The single proof of the routed netlist against the
 # RTL ends undecided on the base's routed netlist too, where timing repair
 # has rebuilt logic that the synthesis stages no longer describe. Both
 # copies lose the scan outputs, which the reference lacks.
 ECO_EXPORT_DIR ?= $(ECO_DIR)/export
 ECO_EQ_DIR     ?= $(ECO_DIR)/equivalence
+
+# The ECO's registers are spare flip-flops, which keep their names in the
+# layout. The ECO stage writes which spare holds which RTL register, and a
+# copy of the routed netlist takes the RTL's names for the second step. The
+# copy also leaves out the unused spare flip-flops, whose outputs reach only
+# scan links, since that step pairs every register one to one.
+ECO_REGISTER_MAP ?= $(ECO_REV_DIR)/eco.registers
 
 # Arguments: job folder, synthesis folder, first netlist, second netlist,
 # threads.
@@ -722,9 +732,12 @@ eco_equivalence: $(STAMPS)/eco_synth.$(ECO_SYNTH_HASH) $(STAMPS)/$(ECO_VARIANT).
 	DROP_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEFS)" DROP_LIBS="$(KIT_CELL_SLOW_LIB) $(KIT_MACRO_SLOW_LIBS)" \
 	DROP_NETLIST=$(ECO_SYNTH_DIR)/$(TOP).v DROP_OUTPUT=$(ECO_EXPORT_DIR)/$(TOP)_synthesized_no_scan_out.v \
 	$(SCAN_OUT_DROP_COMMAND) > $(ECO_EXPORT_DIR)/drop.log 2>&1 || { tail -20 $(ECO_EXPORT_DIR)/drop.log; false; }
+	python3 scripts/spare_netlist.py --map $(ECO_REGISTER_MAP) \
+	        --reference $(ECO_EXPORT_DIR)/$(TOP)_synthesized_no_scan_out.v \
+	        $(ECO_EXPORT_DIR)/$(TOP)_no_scan_out.v $(ECO_EXPORT_DIR)/$(TOP)_spares_settled.v
 	$(call prove_equal,$(ECO_EQ_DIR)/rtl,$(ECO_SYNTH_DIR),$(ECO_EXPORT_DIR)/$(TOP)_synthesized_no_scan_out.v,$(ECO_THREADS))
 	$(call prove_same_registers,$(ECO_EQ_DIR)/layout,$(ECO_SYNTH_DIR),$(ECO_EXPORT_DIR)/$(TOP)_synthesized_no_scan_out.v,\
-	        $(ECO_EXPORT_DIR)/$(TOP)_no_scan_out.v,$(ECO_THREADS))
+	        $(ECO_EXPORT_DIR)/$(TOP)_spares_settled.v,$(ECO_THREADS))
 
 # ----------------------------------------------------------------------------
 # ECO revision, checks of the project's own

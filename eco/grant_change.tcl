@@ -10,27 +10,36 @@ proc escaped {name} {
   string map {[ \\[ ] \\]} $name
 }
 
-# A new gate and the net that it drives. Cell and net take different names,
-# which netlist simulators require. A gate given no point is placed later
-# among the cells that it connects.
-proc gate {name master inputs {point ""}} {
-  set cell [new_cell $name $master]
+# A spare gate of the given type and the net that it drives. Cell and net
+# take different names, which netlist simulators require. The spare is the
+# nearest unused one of its type to the point.
+proc gate {name type inputs point {prefix spare_}} {
+  set cell [spare_cell $name $type $point $prefix]
   set net  [new_net ${name}_net]
   connect $cell [concat $inputs [list [[[output_of $cell] getMTerm] getName] $net]]
-  if {$point ne ""} {
-    put_at $cell $point
-  }
   return $net
 }
 
-# A net that equivalent_net found, in its own polarity or behind a new
-# inverter
-proc positive {found name point} {
+# A net that equivalent_net found, in its complement: the net itself where
+# it was found inverted, else behind a spare inverter
+proc complement {found name point prefix} {
   lassign $found net inverted
-  if {!$inverted} {
+  if {$inverted} {
     return $net
   }
-  gate $name sg13g2_inv_1 [list A $net] $point
+  gate $name inv_1 [list A $net] $point $prefix
+}
+
+# Centre of the cell on a net nearest to a point, where a tap is short
+proc tap_point {net point} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    set centre [inst_centre [$iterm getInst]]
+    if {$best eq "" || [manhattan $centre $point] < [manhattan $best $point]} {
+      set best $centre
+    }
+  }
+  return $best
 }
 
 proc found_name {found} {
@@ -38,23 +47,23 @@ proc found_name {found} {
   expr {$inverted ? "~[$net getName]" : [$net getName]}
 }
 
-# New flip-flops keep the RTL's register names with the suffix that synthesis
-# gives a register with an asynchronous reset, as read off loaded_pair, so
-# that the equivalence checks pair them with the patched RTL's registers.
-proc register_name {controller name} {
-  regexp {\$.*$} [[register_inst $controller.loaded_pair\[0\]] getName] suffix
-  return "[escaped $controller.$name]$suffix"
-}
-
 # ----------------------------------------------------------------------------
 # Change of each list
 # ----------------------------------------------------------------------------
 
+# The logic is mapped onto the spare types: inverter, NAND2, NOR2, A22OI,
+# XNOR2, MUX2 and the scan flip-flop.
 foreach list {0 1} {
   set controller u_advance_l$list
   set engine     u_read_align_l$list
   set loader     u_window_loader.g_list\[$list\].u_list_loader
   set centre     [grant_centre $controller]
+  set own        spare_a$list
+
+  # Flip-flops, whose outputs the logic reads
+  set phase_low  [spare_flop $controller $controller.lag_phase\[0\]]
+  set phase_high [spare_flop $controller $controller.lag_phase\[1\]]
+  set hold       [spare_flop $controller $controller.read_hold]
 
   # Lag compare
   # demand > 2 * loaded_pair holds where {0, demand[6:1]} + demand[0] is
@@ -65,59 +74,63 @@ foreach list {0 1} {
   for {set bit 0} {$bit < 6} {incr bit} {
     set demand_bit [register_q $controller.demand\[[expr {$bit + 1}]\]]
     set loaded_bit [register_q $controller.loaded_pair\[$bit\]]
-    set same  [gate $controller.lag_same_$bit sg13g2_xnor2_1 [list A $demand_bit B $loaded_bit]]
-    set carry [gate $controller.lag_carry_$bit sg13g2_mux2_1 [list S $same A0 $demand_bit A1 $carry]]
+    set same  [gate $controller.lag_same_$bit xnor2_1 [list A $demand_bit B $loaded_bit] $centre $own]
+    set carry [gate $controller.lag_carry_$bit mux2_1 [list S $same A0 $demand_bit A1 $carry] $centre $own]
   }
-  set ahead [gate $controller.lag_carry_6 sg13g2_nor2b_1 [list A [register_q $controller.loaded_pair\[6\]] B_N $carry]]
-  set lags  [gate $controller.loader_lags sg13g2_and2_1 [list A [register_q $controller.window_valid] B $ahead]]
+  set valid_carry [gate $controller.lag_valid_carry nand2_1 [list A [register_q $controller.window_valid] B $carry] $centre $own]
+  set lags        [gate $controller.loader_lags nor2_1 [list A $valid_carry B [register_q $controller.loaded_pair\[6\]]] $centre $own]
+  set lags_n      [gate $controller.loader_lags_n inv_1 [list A $lags] $centre $own]
 
   # Phase counter
-  set phase_low  [new_net [escaped $controller.lag_phase\[0\]]]
-  set phase_high [new_net [escaped $controller.lag_phase\[1\]]]
-  set hold       [new_net $controller.read_hold]
-
-  set next_low  [gate $controller.lag_phase_next_0 sg13g2_nor2b_1 [list A $phase_low B_N $lags]]
-  set carry_low [gate $controller.lag_phase_step_1 sg13g2_xor2_1 [list A $phase_high B $phase_low]]
-  set next_high [gate $controller.lag_phase_next_1 sg13g2_and2_1 [list A $lags B $carry_low]]
+  set phase_same [gate $controller.lag_phase_same xnor2_1 [list A $phase_high B $phase_low] $centre $own]
+  set next_low   [gate $controller.lag_phase_next_0 nor2_1 [list A $lags_n B $phase_low] $centre $own]
+  set next_high  [gate $controller.lag_phase_next_1 nor2_1 [list A $lags_n B $phase_same] $centre $own]
 
   # Banks whose in-window beat waits on a read
   # write_valid (a write buffer's count is not 0) and ~needs_advance (the
   # bank's pair is not the pair beyond the window) are taken from the nets
   # of the base that equal them, found by their truth tables over the
   # registers. read_en is the read engine's issue_enable register. Each is
-  # tapped where it reaches the grant, and these gates are placed there, so
-  # that the grant's nets gain no long wire.
-  set banks {}
+  # tapped where it reaches the grant.
+  set waiting {}
+  set reading {}
   foreach bank {0 1 2} {
     set valid_found  [equivalent_net [list count $loader.g_buffer\[$bank\].u_buffer.count] {$count != 0} $centre]
     set window_found [equivalent_net [list pair $controller.bank_pair\[$bank\] beyond $controller.overwrite_pair] \
                         {$pair != $beyond} $centre]
-    set reading      [nearest_copy [register_q $engine.issue_enable\[$bank\]] $centre]
+    lappend reading [nearest_copy [register_q $engine.issue_enable\[$bank\]] $centre]
     say "$controller bank $bank: write_valid [found_name $valid_found], ~needs_advance [found_name $window_found],\
-      read_en [$reading getName]"
+      read_en [[lindex $reading end] getName]"
 
-    set valid     [positive $valid_found $controller.write_valid_$bank $centre]
-    set in_window [positive $window_found $controller.in_window_$bank $centre]
-    lappend banks [gate $controller.write_blocked_$bank sg13g2_and3_1 [list A $valid B $in_window C $reading] $centre]
+    set valid_point  [tap_point [lindex $valid_found 0] $centre]
+    set window_point [tap_point [lindex $window_found 0] $centre]
+    set valid_n      [complement $valid_found $controller.write_valid_n_$bank $valid_point $own]
+    set in_window_n  [complement $window_found $controller.in_window_n_$bank $window_point $own]
+    lappend waiting  [gate $controller.beat_waiting_$bank nor2_1 [list A $valid_n B $in_window_n] \
+                       [centre [concat $valid_point $window_point]] $own]
   }
-  set blocked [gate $controller.write_blocked sg13g2_or3_1 \
-                 [list A [lindex $banks 0] B [lindex $banks 1] C [lindex $banks 2]] $centre]
+  set idle_01 [gate $controller.write_idle_01 a22oi_1 [list A1 [lindex $waiting 0] A2 [lindex $reading 0] \
+                                                             B1 [lindex $waiting 1] B2 [lindex $reading 1]] $centre $own]
+  set idle_2  [gate $controller.write_idle_2 nand2_1 [list A [lindex $waiting 2] B [lindex $reading 2]] $centre $own]
+  set blocked [gate $controller.write_blocked nand2_1 [list A $idle_01 B $idle_2] $centre $own]
 
   # Read hold
-  set phase_two [gate $controller.lag_phase_two sg13g2_nor2b_1 [list A $phase_low B_N $phase_high]]
-  set next_hold [gate $controller.read_hold_next sg13g2_and3_1 [list A $lags B $phase_two C $blocked]]
+  set lags_high  [gate $controller.lags_at_high nand2_1 [list A $lags B $phase_high] $centre $own]
+  set phase_two  [gate $controller.lag_phase_two nor2_1 [list A $lags_high B $phase_low] $centre $own]
+  set hold_n     [gate $controller.read_hold_n nand2_1 [list A $phase_two B $blocked] $centre $own]
+  set next_hold  [gate $controller.read_hold_next inv_1 [list A $hold_n] $centre $own]
 
-  # Flip-flops
-  new_flop $controller [register_name $controller lag_phase\[0\]] $next_low $phase_low
-  new_flop $controller [register_name $controller lag_phase\[1\]] $next_high $phase_high
-  new_flop $controller [register_name $controller read_hold] $next_hold $hold
+  # Flip-flop inputs
+  foreach {register next} [list lag_phase\[0\] $next_low lag_phase\[1\] $next_high read_hold $next_hold] {
+    connect [dict get $::spare_of $controller.$register] [list D $next]
+  }
 
   # Read engine's wait
   # The issue_valid register takes issue, the complement of read_wait. The
   # gate behind its buffers and inverters drives read_wait or issue to
-  # every load, so the hold goes in between that gate and its loads, and
-  # beside it. Equivalence with the patched RTL shows that no other copy of
-  # read_wait is left.
+  # every load, so the hold goes in between that gate and its loads, on the
+  # spares beside it. Equivalence with the patched RTL shows that no other
+  # copy of read_wait is left.
   set net [[[register_inst $engine.issue_valid] findITerm D] getNet]
   set inverted 0
   while {[is_repeater [[driver_of $net] getInst]]} {
@@ -128,15 +141,17 @@ foreach list {0 1} {
     set net [[$repeater findITerm A] getNet]
   }
   set wait_gate [[driver_of $net] getInst]
+  set point     [inst_centre $wait_gate]
   set upstream  [split_loads $net $engine.read_wait_base]
   if {$inverted} {
-    set held [new_cell $engine.read_wait_held sg13g2_or2_1]
-    connect $held [list A $upstream B $hold X $net]
+    set wait_n [gate $engine.read_wait_held_n nor2_1 [list A $upstream B $hold] $point spare_e$list]
+    set held   [spare_cell $engine.read_wait_held inv_1 $point spare_e$list]
+    connect $held [list A $wait_n Y $net]
     say "$engine: read_wait is [$net getName] of [$wait_gate getName], ORed with the hold"
   } else {
-    set held [new_cell $engine.issue_held sg13g2_nor2b_1]
-    connect $held [list A $hold B_N $upstream Y $net]
+    set issue_n [gate $engine.issue_base_n inv_1 [list A $upstream] $point spare_e$list]
+    set held    [spare_cell $engine.issue_held nor2_1 $point spare_e$list]
+    connect $held [list A $issue_n B $hold Y $net]
     say "$engine: issue is [$net getName] of [$wait_gate getName], gated by the hold"
   }
-  put_at $held [inst_centre $wait_gate]
 }

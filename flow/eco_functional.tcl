@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_functional.tcl : gate-level change on the routed base database
+# eco_functional.tcl : metal-only change on the base's spare cells
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -15,6 +15,10 @@ set db         [ord::get_db]
 set dbu        [$block getDbUnitsPerMicron]
 set fanout_max 8
 set report     [open $::env(ECO_REPORT) w]
+
+# Spare flip-flops keep their names, and the proofs pair them with the RTL's
+# registers by this map.
+set register_map [open [file rootname $::env(ECO_REPORT)].registers w]
 
 proc say {line} {
   puts "eco: $line"
@@ -89,6 +93,24 @@ proc outline {} {
 
 set start_outline [outline]
 
+# Every special wire of the supply nets, for the check that the grid stays
+proc supply_wiring {} {
+  set shapes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set layer [$box getTechLayer]
+        set layer [expr {$layer eq "NULL" ? "via" : [$layer getName]}]
+        lappend shapes [list [$net getName] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  lsort $shapes
+}
+
+set start_supply [supply_wiring]
+
 set chains       [scan_chains]
 set start_chains [dict map {index chain} $chains { llength $chain }]
 set leaves       [clock_leaves]
@@ -105,14 +127,15 @@ set enable_nets  [pin_nets SCE [list scan_en 0]]
 # Editing
 # ----------------------------------------------------------------------------
 
-set new_cells    {}
 set touched_nets [dict create]
+set spare_of     [dict create]
 
 proc touch {net} {
   dict set ::touched_nets $net 1
 }
 
-# The grant's registers of a controller; the ECO's cells go among them.
+# The grant's registers of a controller; the ECO's logic takes the spares
+# nearest to them.
 proc grant_centre {controller} {
   set registers {}
   foreach inst [$::block getInsts] {
@@ -136,18 +159,6 @@ proc pin_net {inst_name pin} {
   [$inst findITerm $pin] getNet
 }
 
-# The net behind the buffers and hold delays that drive a net, where a gate
-# can go in ahead of them
-proc behind_repeaters {net} {
-  while {1} {
-    set driver [driver_of $net]
-    if {$driver eq "" || ![is_repeater [$driver getInst]] || [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
-      return $net
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
-
 proc new_net {name} {
   set net [odb::dbNet_create $::block $name]
   if {$net eq "NULL"} {
@@ -157,17 +168,10 @@ proc new_net {name} {
   return $net
 }
 
-proc new_cell {name master_name} {
-  set master [$::db findMaster $master_name]
-  if {$master eq "NULL"} {
-    error "eco: no cell $master_name in the kit"
-  }
-  set inst [odb::dbInst_create $::block $master $name]
-  if {$inst eq "NULL"} {
-    error "eco: instance $name exists"
-  }
-  lappend ::new_cells $inst
-  return $inst
+# Tie nets of the spares: net -> 1
+proc is_tie_net {net} {
+  set driver [driver_of $net]
+  expr {$driver ne "" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}
 }
 
 proc connect {inst connections} {
@@ -176,8 +180,10 @@ proc connect {inst connections} {
     if {$iterm eq "NULL"} {
       error "eco: [[$inst getMaster] getName] has no pin $pin"
     }
-    if {[$iterm getNet] ne "NULL"} {
-      touch [$iterm getNet]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      $old setDoNotTouch 0
+      touch $old
       $iterm disconnect
     }
     $iterm connect $net
@@ -193,49 +199,64 @@ proc split_loads {net name} {
     error "eco: [$net getName] has no driver to split from"
   }
   set upstream [new_net $name]
+  [$driver getInst] setDoNotTouch 0
   $driver disconnect
   $driver connect $upstream
   touch $net
   return $upstream
 }
 
-proc put_at {inst point} {
-  lassign $point x y
-  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
-  $inst setPlacementStatus PLACED
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Unused spares by type. A gate is unused while its output is open, a
+# flip-flop while its D is tied.
+set spares [dict create]
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set type [regsub {^sg13g2_} [[$inst getMaster] getName] {}]
+  if {[string match tie* $type]} continue
+  if {[string match sdf* $type]} {
+    set unused [is_tie_net [[$inst findITerm D] getNet]]
+  } else {
+    set unused [expr {[[output_of $inst] getNet] eq "NULL"}]
+  }
+  if {$unused} {
+    dict lappend spares $type $inst
+  }
 }
+set spares_at_start [dict map {type cells} $spares { llength $cells }]
 
-# ----------------------------------------------------------------------------
-# New flip-flops
-# ----------------------------------------------------------------------------
-
-# Nearest ungated core_clk leaf with a free load to a point, and the point
-# moved into the box of that leaf's sinks, so that the flip-flop sits within
-# the leaf's own cluster and the skew stays as it is.
-proc leaf_for {point} {
+# Nearest unused spare of a type to a point, taken for the named gate of the
+# change, from the islands whose names start with the prefix while they
+# have one. Its tied inputs are freed, and it is no longer dont_touch.
+proc spare_cell {name type point {prefix spare_}} {
+  if {![dict exists $::spares $type] || ![llength [dict get $::spares $type]]} {
+    error "eco: no spare $type is left for $name"
+  }
+  set candidates {}
+  foreach inst [dict get $::spares $type] {
+    if {[string match ${prefix}* [$inst getName]]} {
+      lappend candidates $inst
+    }
+  }
+  if {![llength $candidates]} {
+    set candidates [dict get $::spares $type]
+  }
   set best ""
-  dict for {net leaf} $::leaves {
-    lassign $leaf driver loads root gates sram
-    if {$root ne "core_clk" || [llength $gates] || $sram || $loads >= $::fanout_max} continue
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        lappend sinks [$iterm getInst]
-      }
-    }
-    set box [box_of $sinks]
-    set distance [box_distance $box $point]
+  foreach inst $candidates {
+    set distance [manhattan [inst_centre $inst] $point]
     if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $net $box]
+      set best [list $distance $inst]
     }
   }
-  if {$best eq ""} {
-    error "eco: no ungated core_clk leaf has a free load"
-  }
-  lassign $best distance net box
-  lassign $box x0 y0 x1 y1
-  lassign $point x y
-  list $net [list [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]] $distance
+  lassign $best distance inst
+  dict set ::spares $type [lsearch -all -inline -not -exact [dict get $::spares $type] $inst]
+  dict set ::spare_of $name $inst
+  $inst setDoNotTouch 0
+  say [format "%-40s %-10s %s, %.1f um away" $name $type [$inst getName] $distance]
+  return $inst
 }
 
 # Nearest net with a free load among the nets given
@@ -254,16 +275,13 @@ proc net_for {nets point} {
   lindex $best 1
 }
 
-# A scan flip-flop of the controller's clock and reset, placed by its clock
-# leaf and stitched into the nearest segment of a core_clk chain.
-proc new_flop {controller name d q} {
-  set flop [new_cell $name sg13g2_sdfrbpq_1]
-  connect $flop [list D $d Q $q]
-
-  lassign [leaf_for [grant_centre $controller]] leaf point distance
-  connect $flop [list CLK $leaf]
-  dict set ::leaves $leaf [lreplace [dict get $::leaves $leaf] 1 1 [load_count $leaf]]
-  put_at $flop $point
+# A spare flip-flop near the controller takes the register: RESET_B from
+# the controller's reset tree, while its clock leaf, scan enable and place in
+# the chain stay. Its Q net, which feeds the next link of the chain, becomes
+# the register's output, and the change connects its D. Returns that net.
+proc spare_flop {controller name} {
+  regexp {_l([0-9])$} $controller -> list
+  set flop [spare_cell $name sdfrbpq_1 [grant_centre $controller] spare_a$list]
 
   set reference ""
   foreach inst [$::block getInsts] {
@@ -273,22 +291,16 @@ proc new_flop {controller name d q} {
     }
   }
   set reset_nets [pin_nets RESET_B [net_source [[$reference findITerm RESET_B] getNet]]]
-  set reset [net_for $reset_nets $point]
+  set reset [net_for $reset_nets [inst_centre $flop]]
   connect $flop [list RESET_B $reset]
-  set enable [net_for $::enable_nets $point]
-  connect $flop [list SCE $enable]
-  dict set ::enable_nets $enable [load_count $enable]
+  dict set reset_nets $reset [load_count $reset]
 
-  lassign [nearest_segment $::chains $point core_clk] added index position from to
-  set chain_in [[$to findITerm SCD] getNet]
-  connect $flop [list SCD $chain_in]
-  connect $to [list SCD $q]
-  dict set ::chains $index [linsert [dict get $::chains $index] $position $flop]
-
-  say [format "flop %s: clock %s (%d loads, %.1f um away), reset %s, scan_en %s, chain %d before %s (+%.1f um)" \
-    $name [[[driver_of $leaf] getInst] getName] [load_count $leaf] $distance [$reset getName] [$enable getName] \
-    $index [$to getName] $added]
-  return $flop
+  set q [[$flop findITerm Q] getNet]
+  touch $q
+  puts $::register_map "[$flop getName] $name"
+  say [format "flop %s: %s, clock %s, reset %s, Q %s" $name [$flop getName] \
+    [[[$flop findITerm CLK] getNet] getName] [$reset getName] [$q getName]]
+  return $q
 }
 
 # ----------------------------------------------------------------------------
@@ -302,220 +314,16 @@ global_route -start_incremental
 say "change: $::env(ECO_CHANGE)"
 source $::env(ECO_CHANGE)
 
-# Each new gate starts at the middle of the cells it connects to, and the
-# flip-flops where new_flop put them.
-foreach inst $new_cells {
-  if {[$inst isPlaced]} continue
-  set points {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    foreach other [$net getITerms] {
-      set other_inst [$other getInst]
-      if {$other_inst ne $inst && [$other_inst isPlaced]} {
-        lappend points [inst_centre $other_inst]
-      }
-    }
-  }
-  if {![llength $points]} {
-    error "eco: [$inst getName] connects to no placed cell"
-  }
-  set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
-  put_at $inst [list $x $y]
+# A tie cell whose loads have all been taken is left open.
+foreach net [dict keys $touched_nets] {
+  if {![is_tie_net $net] || [load_count $net] > 0} continue
+  [[driver_of $net] getInst] setDoNotTouch 0
+  [driver_of $net] disconnect
+  dict unset touched_nets $net
+  odb::dbNet_destroy $net
 }
-global_connect
-
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
 
 report_slack "change, wires of new nets not yet routed"
-
-# New loads on full nets are buffered. Setup is repaired with the margin of
-# the flow's own ECO stage, and only where the change has taken it below.
-repair_design
-if {[sta::worst_slack -max] < 0.1} {
-  repair_timing -setup -setup_margin 0.1
-}
-
-# The router's hold repair also pads every endpoint that meets hold narrowly,
-# over 200 cells on the base, so a hold delay goes in by hand at each
-# endpoint below the margin instead.
-set hold_margin $::env(HOLD_SLACK_MARGIN)
-set hold_cells  0
-for {set round 0} {$round < 4} {incr round} {
-  set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1]
-  if {![llength $paths]} break
-  foreach path $paths {
-    set pin [sta::sta_to_db_pin [get_property $path endpoint]]
-    if {$pin eq "NULL"} {
-      error "eco: hold at port [get_full_name [get_property $path endpoint]] is below the margin"
-    }
-    set name "eco_hold_[incr hold_cells]"
-    set delay [new_cell $name sg13g2_dlygate4sd3_1]
-    set delayed [new_net "${name}_net"]
-    set net [$pin getNet]
-    connect $delay [list A $net X $delayed]
-    connect [$pin getInst] [list [[$pin getMTerm] getName] $delayed]
-    put_at $delay [inst_centre [$pin getInst]]
-    say [format "hold: %s at %.3f ns, %s put ahead of it" [get_full_name [get_property $path endpoint]] \
-      [get_property $path slack] $name]
-  }
-  global_connect
-}
-report_slack "change, repaired"
-
-# ----------------------------------------------------------------------------
-# Local legalization
-# ----------------------------------------------------------------------------
-
-# Each new or resized cell takes the free sites nearest to where it was
-# put, free meaning held by fill alone, and only the fill under it goes.
-# Every other cell stays. The detailed placer is not used here: on this
-# routed layout, whose signals also use Metal1, it refuses sites that wires
-# cross, and with the rest locked it failed on most of the new cells. The
-# router moves the wires that cross them instead.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[is_fill $inst]} continue
-  if {![dict exists $start_cells $name] || [lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  }
-}
-
-# Rows by height, and the spans that cells other than fill take in each
-set rows [dict create]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getSpacing] [$row getOrient]]
-}
-set taken [dict create]
-set fill_rows [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[is_fill $inst]} {
-    dict lappend fill_rows [$box yMin] $inst
-    continue
-  }
-  if {$inst in $changed} continue
-  if {[[$inst getMaster] isBlock]} {
-    dict for {y row} $rows {
-      if {$y >= [$box yMin] && $y < [$box yMax]} {
-        dict lappend taken $y [list [$box xMin] [$box xMax]]
-      }
-    }
-  } else {
-    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-  }
-}
-
-# The macros' halos are hard placement blockages that reach over the ends
-# of the rows beside them, where only fill stands in the base.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} continue
-  set box [$blockage getBBox]
-  dict for {y row} $rows {
-    if {$y + $row_height > [$box yMin] && $y < [$box yMax]} {
-      dict lappend taken $y [list [$box xMin] [$box xMax]]
-    }
-  }
-}
-
-# Nearest legal origin for a cell of a given width to a point, within
-# 40 rows and without a gap of one site beside it: {x y orient}
-proc free_spot {width height point} {
-  global rows taken dbu
-  lassign $point px py
-  set px [expr {round($px * $dbu) - $width / 2}]
-  set py [expr {round($py * $dbu) - $height / 2}]
-  set best ""
-  dict for {y segments} $rows {
-    if {abs($y - $py) > 40 * $height} continue
-    set spans [lsort -integer -index 0 [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]]
-    foreach segment $segments {
-      lassign $segment row_x0 row_x1 pitch orient
-      set start $row_x0
-      foreach span [concat $spans [list [list $row_x1 $row_x1]]] {
-        lassign $span span_x0 span_x1
-        set gap_x1 [expr {min($span_x0, $row_x1)}]
-        if {$gap_x1 - $start >= $width} {
-          set x [expr {min(max($px, $start), $gap_x1 - $width)}]
-          set x [expr {$row_x0 + (($x - $row_x0) / $pitch) * $pitch}]
-          foreach candidate [list $x [expr {$x - $pitch}] [expr {$x + $pitch}] [expr {$x + 2 * $pitch}]] {
-            set left  [expr {$candidate - $start}]
-            set right [expr {$gap_x1 - $candidate - $width}]
-            if {$left < 0 || $right < 0 || $left == $pitch || $right == $pitch} continue
-            set cost [expr {abs($candidate - $px) + abs($y - $py)}]
-            if {$best eq "" || $cost < [lindex $best 0]} {
-              set best [list $cost $candidate $y $orient]
-            }
-          }
-        }
-        set start [expr {max($start, $span_x1)}]
-      }
-    }
-  }
-  if {$best eq ""} {
-    error "eco: no free sites within 40 rows of $point"
-  }
-  lrange $best 1 end
-}
-
-# A resized cell stays where it is if its new width fits there.
-proc fits_in_place {inst} {
-  global taken
-  set box [$inst getBBox]
-  set y [$box yMin]
-  if {![$inst isPlaced] || ![dict exists $::rows $y]} {
-    return 0
-  }
-  foreach span [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
-    lassign $span x0 x1
-    if {$x0 < [$box xMax] && $x1 > [$box xMin]} {
-      return 0
-    }
-  }
-  foreach segment [dict get $::rows $y] {
-    lassign $segment row_x0 row_x1
-    if {[$box xMin] >= $row_x0 && [$box xMax] <= $row_x1} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set fill_taken 0
-foreach inst $changed {
-  set master [$inst getMaster]
-  if {[dict exists $start_cells [$inst getName]] && [fits_in_place $inst]} {
-    lassign [$inst getLocation] x y
-  } else {
-    lassign [free_spot [$master getWidth] [$master getHeight] [inst_centre $inst]] x y orient
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-  }
-  set x1 [expr {$x + [$master getWidth]}]
-  dict lappend taken $y [list $x $x1]
-
-  set kept {}
-  foreach fill [expr {[dict exists $fill_rows $y] ? [dict get $fill_rows $y] : {}}] {
-    set fill_box [$fill getBBox]
-    if {[$fill_box xMax] <= $x || [$fill_box xMin] >= $x1} {
-      lappend kept $fill
-    } else {
-      odb::dbInst_destroy $fill
-      incr fill_taken
-    }
-  }
-  dict set fill_rows $y $kept
-}
-
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Routing of the touched nets
@@ -619,15 +427,60 @@ foreach inst [$block getInsts] {
     incr fill_same
   }
 }
+set fill_changed [expr {[dict size $start_fill] - $fill_same + $fill_now - $fill_same}]
 
+# A metal-only change adds, removes, moves and resizes nothing, fill
+# included, and leaves the supply wiring and the chains as they were.
+set cell_changes [expr {$added + $moved + $resized + $removed}]
+if {$cell_changes} {
+  say "FAULT: $cell_changes cells added, moved, resized or removed"
+  incr faults
+}
+if {$fill_changed} {
+  say "FAULT: $fill_changed fill cells changed"
+  incr faults
+}
+if {[supply_wiring] ne $start_supply} {
+  say "FAULT: the supply wiring changed"
+  incr faults
+}
 set end_chains [dict map {index chain} [scan_chains] { llength $chain }]
 dict for {index length} $end_chains {
   say [format "scan chain %d: %d flip-flops, %d in the base" $index $length [dict get $start_chains $index]]
+  if {$length != [dict get $start_chains $index]} {
+    say "FAULT: scan chain $index changed length"
+    incr faults
+  }
 }
-say "fill cells: [dict size $start_fill] in the base, $fill_taken taken out, [expr {$fill_now - $fill_same}] put in"
-say "cells added $added, moved $moved, resized $resized, removed $removed; added, moved or resized\
-  [expr {$added + [dict size $altered]}]"
+
+# Nets that the change taps must stay within the cells' fanout limit.
+foreach net [dict keys $touched_nets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  if {[load_count $net] > $fanout_max} {
+    say "FAULT: [$net getName] drives [load_count $net] loads, over $fanout_max"
+    incr faults
+  }
+}
+
+# Spares left, by type and by the kind of island
+set left [dict create]
+dict for {type cells} $spares {
+  foreach inst $cells {
+    regexp {^spare_([a-z]+)} [$inst getName] -> kind
+    dict incr left "$type $kind"
+  }
+}
+foreach key [lsort [dict keys $left]] {
+  lassign $key type kind
+  say [format "spares left: %-10s %-3s %d" $type $kind [dict get $left $key]]
+}
+dict for {type count} $spares_at_start {
+  say [format "spares used: %-10s %d of %d" $type [expr {$count - [llength [dict get $spares $type]]}] $count]
+}
+say "fill cells: [dict size $start_fill] in the base, $fill_now now, $fill_changed changed"
+say "cells added $added, moved $moved, resized $resized, removed $removed; nets rerouted [dict size $touched_nets]"
 close $report
+close $register_map
 
 if {$faults} {
   error "eco: $faults frozen parts changed"

@@ -91,11 +91,11 @@ define handoff_views
 	$(call handoff_config,$(1))
 	HANDOFF_STEP=layout HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(TOP).v \
 	HANDOFF_POWER_NETLIST=$(HANDOFF_DIR)/$(1)/$(TOP).pwr.v HANDOFF_LEF=$(HANDOFF_DIR)/$(1)/$(TOP).lef \
-	HANDOFF_SCAN=$(HANDOFF_DIR)/$(1)/$(TOP).scan HANDOFF_RC_RULES=$(KIT_RC_RULES) \
+	HANDOFF_SCAN=$(HANDOFF_DIR)/$(1)/$(TOP).scan HANDOFF_SPARES=$(HANDOFF_DIR)/$(1)/$(TOP).spares HANDOFF_RC_RULES=$(KIT_RC_RULES) \
 	HANDOFF_NOMINAL_SPEF=$(HANDOFF_WORK)/$(1)/$(TOP)_nominal.spef \
 	$(call handoff_run,$(1)) > $(HANDOFF_WORK)/$(1)/layout.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_WORK)/$(1)/layout.log; false; }
-	grep -h '^scan chain' $(HANDOFF_WORK)/$(1)/layout.log
+	grep -h '^scan chain\|^spare cells' $(HANDOFF_WORK)/$(1)/layout.log
 	python3 scripts/pin_order.py --def $(HANDOFF_DIR)/$(1)/$(TOP).def --list $(HANDOFF_DIR)/$(1)/$(TOP).pins
 	$(call handoff_spef,$(1),slow)
 	$(call handoff_spef,$(1),fast)

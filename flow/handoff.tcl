@@ -74,6 +74,30 @@ if {$::env(HANDOFF_STEP) eq "layout"} {
   }
   close $scan
 
+  # Spare cells with their island, place and use. A gate is used where its
+  # output is connected, a flip-flop where its D is not on a tie net.
+  set spares [open $::env(HANDOFF_SPARES) w]
+  set used_count 0
+  set spare_count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![regexp {^spare_(.+)_t?[0-9]+_[a-z0-9]+$} $name -> island]} continue
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_tie* $master]} continue
+    if {[string match sg13g2_sdf* $master]} {
+      set driver [driver_of [[$inst findITerm D] getNet]]
+      set used [expr {$driver eq "" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+    } else {
+      set used [expr {[[output_of $inst] getNet] ne "NULL"}]
+    }
+    lassign [inst_centre $inst] x y
+    puts $spares [format "%-44s %-18s %-32s %9.2f %9.2f %s" $name $master $island $x $y [expr {$used ? "used" : "free"}]]
+    incr spare_count
+    incr used_count $used
+  }
+  close $spares
+  puts "spare cells: $spare_count, $used_count of them used"
+
   # The kit's rules are nominal, and each corner's copy is scaled from
   # this extraction.
   define_process_corner -ext_model_index 0 X

@@ -6,7 +6,7 @@
 # The revision's equivalence with the patched RTL must refuse it.
 source [file join [file dirname [info script]] .. .. eco grant_change.tcl]
 
-set phase_two [$block findInst u_advance_l0.lag_phase_two]
-set low       [[$phase_two findITerm A] getNet]
-set high      [[$phase_two findITerm B_N] getNet]
-connect $phase_two [list A $high B_N $low]
+set phase_low  [[[dict get $spare_of u_advance_l0.lag_phase\[0\]] findITerm Q] getNet]
+set phase_high [[[dict get $spare_of u_advance_l0.lag_phase\[1\]] findITerm Q] getNet]
+connect [dict get $spare_of u_advance_l0.lags_at_high] [list B $phase_low]
+connect [dict get $spare_of u_advance_l0.lag_phase_two] [list B $phase_high]
