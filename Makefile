@@ -311,7 +311,7 @@ own_cases: $(STAMPS)/finish.$(FINISH_HASH)
 # as the integration notes derive.
 FEED_PITCH = 300
 
-.PHONY: feed_points pin_order congestion final_picture
+.PHONY: feed_points pin_order congestion final_picture spare_picture
 feed_points: $(STAMPS)/finish.$(FINISH_HASH)
 	python3 scripts/feed_points.py --def $(FINAL_DIR)/$(TOP).def --pitch $(FEED_PITCH) \
 	        --toml $(FINAL_DIR)/feed_points.toml
@@ -327,6 +327,12 @@ final_picture: $(STAMPS)/finish.$(FINISH_HASH)
 	IMAGE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEFS)" IMAGE_DEF=$(FINAL_DIR)/$(TOP).def \
 	IMAGE_PNG=$(FINAL_DIR)/$(TOP).png IMAGE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash -exit scripts/layout_image.tcl
+
+# Placement of the routed base with the spare islands marked: grant islands
+# yellow, read-engine islands orange, the others red
+spare_picture: $(STAMPS)/finish.$(FINISH_HASH)
+	python3 scripts/spare_map.py --def $(FINAL_DIR)/$(TOP).def --width 640 --lef $(KIT_CELL_LEF) $(KIT_MACRO_LEFS) \
+	        -- $(FINAL_DIR)/spares.png
 
 # ----------------------------------------------------------------------------
 # Functional ECO on the routed base
