@@ -28,9 +28,15 @@ foreach line [split $report \n] {
   } elseif {$listing && [regexp {^ (\S+)$} $line -> name]} {
     set driver [get_pins -quiet $name]
     if {[llength $driver]} {
-      set net [get_nets -of_objects $driver]
+      set net [get_nets -quiet -of_objects $driver]
     } else {
-      set net [get_nets $name]
+      set net [get_nets -quiet $name]
+    }
+
+    # A spare gate's output has no net at all.
+    if {![llength $net] || $net eq "NULL"} {
+      incr unloaded
+      continue
     }
     set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
                       [get_ports -quiet -of_objects $net -filter "direction == output"]]
