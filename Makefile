@@ -766,3 +766,142 @@ eco_scan_shift: $(STAMPS)/$(ECO_VARIANT).$(ECO_REV_HASH)
 
 eco_reset_x: $(STAMPS)/$(ECO_VARIANT).$(ECO_REV_HASH)
 	$(call reset_checked,$(ECO_FINAL)/$(TOP).v,$(ECO_OWN_DIR)/reset_x)
+
+# ----------------------------------------------------------------------------
+# Hazards that synthesis warns of
+# ----------------------------------------------------------------------------
+
+# tools/synth_warnings.rst answers each kind of synthesis warning. The proofs,
+# the bench check of the ring error flags and the netlist check of their
+# paths below must pass on the design and fail on each bad case in
+# tests/cases. make -j 4 warning_proofs runs them side by side.
+WARNING_DIR = $(abspath $(BUILD))/warning_proofs
+
+# A proof of tb/formal, in a folder of its own, since runs of one sby file
+# that share a prefix share a status database. Arguments: sby file, task.
+warning_proved = rm -rf $(WARNING_DIR)/$(1)_$(2) && mkdir -p $(WARNING_DIR) && cd tb/formal \
+                 && { sby -f -d $(WARNING_DIR)/$(1)_$(2) $(1).sby $(2) > $(WARNING_DIR)/$(1)_$(2).log 2>&1 \
+                      && echo "proved: $(1) $(2)" \
+                      || { grep "summary\|ERROR" $(WARNING_DIR)/$(1)_$(2).log; echo "not proved: $(1) $(2)"; false; }; }
+
+# The same proof on a copy of the RTL edited by a case, which must end in a
+# failed assertion. Arguments: sby file, task, case, RTL file.
+warning_disproved = rm -rf $(WARNING_DIR)/$(3) && mkdir -p $(WARNING_DIR)/$(3)/tb \
+                    && cp -r rtl $(WARNING_DIR)/$(3)/ && cp -r tb/formal $(WARNING_DIR)/$(3)/tb/ \
+                    && $(call edited_copy,tests/cases/$(3).sed,rtl/$(4),$(WARNING_DIR)/$(3)/rtl/$(4)) \
+                    && { cd $(WARNING_DIR)/$(3)/tb/formal \
+                         && sby -f -d $(WARNING_DIR)/$(3)/out $(1).sby $(2) > $(WARNING_DIR)/$(3).log 2>&1; \
+                         test $$? -eq 2; } \
+                    && grep -q "Assert failed" $(WARNING_DIR)/$(3).log \
+                    && echo "refused as it must be: $(1) $(2) with $(3)" \
+                    || { tail -5 $(WARNING_DIR)/$(3).log; echo "not refused: $(1) $(2) with $(3)"; false; }
+
+WARNING_FLAG_RUNS = axi_errors fabric_reset core_reset reset_phases
+
+# Bench runs with the flag checker bound into the return buffer, one after
+# the other. Each must pass and check reads. Arguments: folder, RTL files,
+# runs.
+define warning_flags_checked
+rm -rf $(1)
+mkdir -p $(1)
+printf '%s\n' $(2) $(filter-out rtl/%,$(DESIGN_FILES)) tb/flag_stability.sv $(KIT_SIM_MODELS) > $(1)/files.f
+for run in $(3); do \
+  $(SIM_COMMAND) $(1)/files.f +test=$$run +period_ns=8.695 > $(1)/$$run.log 2>&1 || true; \
+done
+endef
+
+WARNING_TASKS = warning_pointers warning_indexes warning_ring_indexes warning_flags warning_flag_paths \
+                warning_requests_before_ready warning_ring_three warning_round_robin_past_end \
+                warning_record_head_past_end warning_head_next_entry warning_sync_one_stage
+
+.PHONY: warning_proofs $(WARNING_TASKS)
+warning_proofs: $(WARNING_TASKS)
+	@echo "warning_proofs: every proof and check passed and refused each bad case"
+
+warning_pointers:
+	$(call warning_proved,crossing_rules,pointers)
+
+warning_indexes:
+	$(call warning_proved,crossing_rules,indexes)
+
+warning_ring_indexes:
+	$(call warning_proved,ring_indexes,prove)
+
+warning_requests_before_ready:
+	$(call warning_disproved,crossing_rules,pointers,requests_before_ready,return_buffer.sv)
+
+warning_ring_three:
+	$(call warning_disproved,crossing_rules,indexes,ring_three,return_buffer.sv)
+
+warning_round_robin_past_end:
+	$(call warning_disproved,crossing_rules,indexes,round_robin_past_end,return_buffer.sv)
+
+warning_record_head_past_end:
+	$(call warning_disproved,crossing_rules,indexes,record_head_past_end,burst_record.sv)
+
+warning_head_next_entry:
+	$(call warning_disproved,ring_indexes,prove,head_next_entry,axi_read_master.sv)
+
+warning_flags:
+	$(call warning_flags_checked,$(WARNING_DIR)/flags,$(filter rtl/%,$(DESIGN_FILES)),$(WARNING_FLAG_RUNS))
+	for run in $(WARNING_FLAG_RUNS); do \
+	  log=$(WARNING_DIR)/flags/$$run.log; \
+	  grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log && grep -q '^INFO flag stability: [1-9]' $$log \
+	  && grep -h '^INFO flag stability' $$log | sed "s/^/$$run: /" \
+	  || { tail -5 $$log; echo "flag check failed in $$run"; exit 1; }; \
+	done
+
+# With synchronizers of one stage a flag is read one core edge too early,
+# which the checker must refuse in the error run.
+warning_sync_one_stage:
+	mkdir -p $(WARNING_DIR)
+	$(call edited_copy,tests/cases/sync_one_stage.sed,rtl/sync_bit.sv,$(WARNING_DIR)/sync_bit.sv)
+	$(call warning_flags_checked,$(WARNING_DIR)/sync_one_stage,\
+	        $(patsubst rtl/sync_bit.sv,$(WARNING_DIR)/sync_bit.sv,$(filter rtl/%,$(DESIGN_FILES))),axi_errors)
+	grep -q '^BENCH FAIL' $(WARNING_DIR)/sync_one_stage/axi_errors.log \
+	&& grep -q 'error flag .* read at' $(WARNING_DIR)/sync_one_stage/axi_errors.log \
+	&& echo "refused as it must be: flag checker with sync_one_stage" \
+	|| { tail -5 $(WARNING_DIR)/sync_one_stage/axi_errors.log; echo "not refused: flag checker with sync_one_stage"; false; }
+
+# Cases that the proofs' environment reaches: traffic through the pointers of
+# both sides, a release meeting the sampled reset of the other domain at one
+# edge, and a reset pin falling as the last hold stage rises. It takes about
+# 2.5 minutes, so it stands outside warning_proofs.
+.PHONY: warning_covers
+warning_covers:
+	rm -rf $(WARNING_DIR)/crossing_rules_cover
+	mkdir -p $(WARNING_DIR)
+	cd tb/formal && sby -f -d $(WARNING_DIR)/crossing_rules_cover crossing_rules.sby cover \
+	        > $(WARNING_DIR)/crossing_rules_cover.log 2>&1 \
+	    || { grep "summary\|ERROR" $(WARNING_DIR)/crossing_rules_cover.log; false; }
+	grep -c "reached cover statement" $(WARNING_DIR)/crossing_rules_cover/PASS
+
+FLAG_PATHS = python3 scripts/single_paths.py --target 'u_return_buffer\.read_error_q\$$' \
+             --sources 'u_return_buffer\.u_axi_master\.gen_status\[\d\]\.error_flag_q'
+
+warning_flag_paths: $(STAMPS)/synth.$(SYNTH_HASH)
+	mkdir -p $(CHECK_DIR)
+	$(FLAG_PATHS) $(SYNTH_DIR)/$(TOP).v
+	$(call refused,$(FLAG_PATHS) tests/cases/flag_paths_reconverge.v,by 2 paths)
+
+# Clock gate enables and crossing reset pulses on the routed layout, slow
+# corner then fast, on one nominal extraction. The bad case makes every
+# enable a false path, which must be refused.
+GATE_TIMING_DIR = $(BUILD)/gate_reset_timing
+GATE_TIMING     = GATE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEFS)" GATE_RULES=$(KIT_RC_RULES) \
+                  GATE_DEF=$(FINAL_DIR)/$(TOP).def GATE_OUT=$(GATE_TIMING_DIR) \
+                  openroad -no_splash -threads 4 -exit scripts/gate_reset_timing.tcl
+GATE_SLOW       = GATE_CORNER=slow GATE_LIBS="$(KIT_CELL_SLOW_LIB) $(KIT_MACRO_SLOW_LIBS)"
+GATE_FAST       = GATE_CORNER=fast GATE_LIBS="$(KIT_CELL_FAST_LIB) $(KIT_MACRO_FAST_LIBS)"
+
+.PHONY: warning_timing
+warning_timing: $(STAMPS)/finish.$(FINISH_HASH)
+	rm -rf $(GATE_TIMING_DIR)
+	mkdir -p $(GATE_TIMING_DIR) $(CHECK_DIR)
+	$(GATE_SLOW) GATE_SDC=constraints/$(TOP).sdc $(GATE_TIMING) > $(GATE_TIMING_DIR)/slow.log 2>&1 \
+	    || { grep -v '^\[' $(GATE_TIMING_DIR)/slow.log; false; }
+	$(GATE_FAST) GATE_SDC=constraints/$(TOP).sdc GATE_SPEF=$(GATE_TIMING_DIR)/nominal.spef $(GATE_TIMING) \
+	    > $(GATE_TIMING_DIR)/fast.log 2>&1 || { grep -v '^\[' $(GATE_TIMING_DIR)/fast.log; false; }
+	grep -hv '^\[' $(GATE_TIMING_DIR)/slow.log $(GATE_TIMING_DIR)/fast.log
+	$(call refused,$(GATE_SLOW) GATE_SDC=tests/cases/gate_enables_false.sdc GATE_SPEF=$(GATE_TIMING_DIR)/nominal.spef \
+	        $(GATE_TIMING),enables have no setup or hold check)

@@ -349,6 +349,31 @@ counters of each side, which never cross. Pointers and status flags pass
 two synchronizer stages, and data is held stable while its pointer crosses.
 Every crossing is bounded at 7.5 ns by the constraints.
 
+The error flag of each burst crosses without a synchronizer. The fabric side
+writes it at the edge that publishes the burst's completed count, and the
+core side reads it only after that count has passed both stages, so a flag
+is at least two core edges old when it is sampled. A flag is written again
+only after its burst has been read, because a ring's burst records bound its
+unread bursts to its flags (24 and 16 records against 32 and 16 flags). The
+core chooses the flag of its read through gates into the error register of
+the SRAM stage (``read_error_q``), and every flag reaches that register by a
+single path, which the settled choice closes for all flags but the one read.
+A flag written while another is read therefore cannot pulse the register's
+input. When no read is issued the register may sample a changing flag, and
+then no prefetch word loads it. ``make warning_proofs`` checks the age of
+the flag at every read in four bench runs and counts the paths in the
+synthesized netlist.
+
+Arrays of the three rings are indexed by two-bit ring numbers, and the
+24-entry burst records by five-bit pointers, so the RTL can name an entry
+past the end. No such read is used. Requests name rings 0 to 2 only, the AXI
+master uses a ring's write address and completed count only with a kept beat
+or a completed burst, whose ring comes from a request, the record pointers
+wrap at their last entry, and the round robin takes its index modulo 3.
+Formal proofs show this with every value past the end left free (``make
+warning_proofs``). The proof of the AXI master's outstanding queue runs with
+4 of its 64 entries, since its logic is the same at every power of 2.
+
 5.3 Resets
 ----------
 
@@ -394,6 +419,36 @@ core side keeps accepting commands and stalls its output. Afterwards it issues
 again every burst whose beats it has not fully consumed, for its beats not yet
 consumed, so that no row is sent twice and none is missing (design review R6).
 
+Each crossing reset is formed from registers of its own domain only: the
+domain's release stage, the stage that samples the other reset pin and, for
+the sent pointers, the last hold stage, through an AND, an OR and the test
+mode multiplexer. At a clock edge the release stage can only rise and the
+other two can rise or fall. The release stage falls only with the reset pin.
+Inputs that move apart at one edge can therefore pulse a reset that is
+asserted before and after the edge, which releases it briefly. They can pulse
+a released reset only where the reset pin falls at that edge or the release
+stage rises as the last hold stage falls, which the next paragraph treats.
+A release pulse changes no flip-flop, because it starts after the removal
+window of the edge that launched it and ends before the recovery window of
+the next. On the routed layout of 06b756f (``make warning_timing``, nominal
+extraction) the worst removal slack of these 165 reset pins is 0.330 ns at
+the fast corner, and their latest fall arrives 3.794 ns before the recovery
+window at the slow corner. Such a pulse does occur where one domain is
+released in the cycle in which the other's reset is sampled (``make
+warning_covers``).
+
+A pulse that asserts a pointer reset needs the reset pin to fall as the last
+hold stage rises, three edges after the domain's own release. A release never
+meets the fall of that stage, because every reset lasts three cycles of its
+own clock. The pointers that the domain sends are still zero at that edge,
+because no request is accepted and no burst is issued or completed that soon
+after a reset, so a pulse that clears them changes nothing. The RTL clears
+them in the same way when the pin falls in the cycle before that edge. A
+formal proof shows both on the return buffer with free clocks, reset pins
+and requests, at any ratio of the clocks, where every reset lasts as the
+second rule above asks, also where it overlaps the other reset (``make
+warning_proofs``).
+
 5.4 Modes
 ---------
 
@@ -413,6 +468,26 @@ ends on the first stage of a synchronizer. Clock gates are
 ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable
 on ``scan_en``. In test mode the reset synchronizers pass the reset pins
 through, so that scan capture controls every asynchronous reset.
+
+The kit has two integrated clock gates, and only ``sg13g2_slgcp_1`` has the
+test enable that full scan needs to open every gate in shift. Both are marked
+dont_use in the kit's Liberty and in the flow's platform settings, as
+integrated clock gates usually are so that synthesis does not use them as
+logic, and the wrapper places the cell by name. The enable of each gate has
+setup and hold checks against its clock from the cell's timing arcs, which
+static timing reports as clock-gating checks. All 330 gates are timed in
+functional mode at both corners. On the routed layout of 06b756f the worst enable setup slack is
+1.099 ns at the slow corner and the worst hold slack 0.316 ns at the fast
+corner (``make warning_timing``).
+
+``test_mode`` is constant in each mode. It reaches the pointer resets through
+two multiplexers, the reset synchronizer's and the pointer hold's, so a change
+of it can pulse them, and it must change only while both reset pins are low.
+A pulse then meets registers that are cleared anyway. In test mode every
+asynchronous reset comes from its pin, and the stages behind the crossing
+resets cannot pulse them in shift or capture. Scan capture must pulse one
+clock at a time, so that no register samples a register of the other clock
+as it changes, as the ring error register samples the fabric side's flags.
 
 6 Floorplan
 ===========
