@@ -784,8 +784,10 @@ warning_proved = rm -rf $(WARNING_DIR)/$(1)_$(2) && mkdir -p $(WARNING_DIR) && c
                       && echo "proved: $(1) $(2)" \
                       || { grep "summary\|ERROR" $(WARNING_DIR)/$(1)_$(2).log; echo "not proved: $(1) $(2)"; false; }; }
 
-# The same proof on a copy of the RTL edited by a case, which must end in a
-# failed assertion. Arguments: sby file, task, case, RTL file.
+# The same assertions on a copy of the RTL edited by a case, which must end in
+# a failed assertion. The two-clock cases run as bounded checks of 40 steps,
+# which find their failures in a steady time where the proof engine took from
+# half a minute to three. Arguments: sby file, task, case, RTL file.
 warning_disproved = rm -rf $(WARNING_DIR)/$(3) && mkdir -p $(WARNING_DIR)/$(3)/tb \
                     && cp -r rtl $(WARNING_DIR)/$(3)/ && cp -r tb/formal $(WARNING_DIR)/$(3)/tb/ \
                     && $(call edited_copy,tests/cases/$(3).sed,rtl/$(4),$(WARNING_DIR)/$(3)/rtl/$(4)) \
@@ -828,16 +830,16 @@ warning_ring_indexes:
 	$(call warning_proved,ring_indexes,prove)
 
 warning_requests_before_ready:
-	$(call warning_disproved,crossing_rules,pointers,requests_before_ready,return_buffer.sv)
+	$(call warning_disproved,crossing_rules,pointers_bmc,requests_before_ready,return_buffer.sv)
 
 warning_ring_three:
-	$(call warning_disproved,crossing_rules,indexes,ring_three,return_buffer.sv)
+	$(call warning_disproved,crossing_rules,indexes_bmc,ring_three,return_buffer.sv)
 
 warning_round_robin_past_end:
-	$(call warning_disproved,crossing_rules,indexes,round_robin_past_end,return_buffer.sv)
+	$(call warning_disproved,crossing_rules,indexes_bmc,round_robin_past_end,return_buffer.sv)
 
 warning_record_head_past_end:
-	$(call warning_disproved,crossing_rules,indexes,record_head_past_end,burst_record.sv)
+	$(call warning_disproved,crossing_rules,indexes_bmc,record_head_past_end,burst_record.sv)
 
 warning_head_next_entry:
 	$(call warning_disproved,ring_indexes,prove,head_next_entry,axi_read_master.sv)
