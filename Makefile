@@ -411,8 +411,9 @@ include flow/handoff.mk
 # on the base's routed database, then each is judged by the sign-off command
 # and by the checks of the project's own: clock check, scan shift, four-state
 # reset check and their bad inputs, the trace comparisons, the reset-domain
-# check, the ECO's proof and bench, and the hand-off views of both with their
-# read-back. Every step runs, and any failure fails the target.
+# check, the timing of the clock-gate enables and reset pulses, the ECO's
+# proof and bench, and the hand-off views of both with their read-back.
+# Every step runs, and any failure fails the target.
 .PHONY: signoff
 signoff:
 	$(MAKE) clean
@@ -429,6 +430,7 @@ signoff:
 	$(MAKE) eco_bench || status=1; \
 	$(MAKE) eco_trace || status=1; \
 	$(MAKE) reset_domains || status=1; \
+	$(MAKE) warning_timing || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff_cases || status=1; \
 	exit $$status
@@ -517,7 +519,8 @@ trace_compare: trace
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(PLACE_DIR) $(FINAL_DIR) $(CHECK_DIR) $(EQ_DIR) $(OWN_DIR) \
-	       $(HANDOFF_DIR) $(HANDOFF_WORK) $(BUILD)/signoff/early $(STAMPS) $(BENCH_CASE_DIR) $(JITTER_DIR) $(BUILD)/eco $(ROOM_DIR) $(ECO_REV_DIR) $(BUILD)/eco_case
+	       $(HANDOFF_DIR) $(HANDOFF_WORK) $(BUILD)/signoff/early $(STAMPS) $(BENCH_CASE_DIR) $(JITTER_DIR) $(BUILD)/eco $(ROOM_DIR) $(ECO_REV_DIR) $(BUILD)/eco_case \
+	       $(WARNING_DIR) $(GATE_TIMING_DIR)
 
 # ----------------------------------------------------------------------------
 # Clock and reset rules of the testbench

@@ -377,6 +377,11 @@ shifts along its chain, and every clock gate is open. Chains 0 to 5 hold
 only ``core_clk`` flip-flops and chains 6 and 7 only ``fabric_clk``
 flip-flops.
 
+``test_mode`` must change only while both ``core_rst_n`` and
+``fabric_rst_n`` are low, because it selects the source of the crossing
+resets. Scan capture must pulse one clock at a time. The specification's
+section 5.4 gives the reasons.
+
 9 ECO revision
 ==============
 

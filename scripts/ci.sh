@@ -38,6 +38,9 @@ step signoff_function signoff run signoff/window_fetch.toml -j 8 \
 # Proofs behind the surviving mutants, and their bad cases
 step mutant_proofs make BUILD="$BUILD" mutant_proofs
 
+# Proofs and checks behind the answers to the synthesis warnings
+step warning_proofs make -j 4 BUILD="$BUILD" warning_proofs
+
 # The workload's pixel trace against the golden trace
 step trace_compare make BUILD="$BUILD" trace_compare
 
