@@ -1024,7 +1024,7 @@ wait term. Gates of a controller take the spares of its own grant islands,
 and the gates that read a grant net take the spares nearest to the tap.
 The wait term takes the spares beside the wait gate, which the base keeps
 fixed and out of repair for this reason. A tie cell whose loads are all
-taken is left open.
+taken keeps its net, with no load on it.
 
 Each of the three registers of a list takes a spare flip-flop of its
 controller's grant islands. The flip-flop keeps its clock leaf, its scan

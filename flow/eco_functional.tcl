@@ -314,15 +314,8 @@ global_route -start_incremental
 say "change: $::env(ECO_CHANGE)"
 source $::env(ECO_CHANGE)
 
-# A tie cell whose loads have all been taken is left open.
-foreach net [dict keys $touched_nets] {
-  if {![is_tie_net $net] || [load_count $net] > 0} continue
-  [[driver_of $net] getInst] setDoNotTouch 0
-  [driver_of $net] disconnect
-  dict unset touched_nets $net
-  odb::dbNet_destroy $net
-}
-
+# A tie cell whose loads have all been taken keeps its net, so that the
+# netlist keeps the cell.
 report_slack "change, wires of new nets not yet routed"
 
 # ----------------------------------------------------------------------------

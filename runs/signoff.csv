@@ -12,7 +12,7 @@ window_fetch,exceptions,8
 window_fetch,hold_slack_ns,0.098501
 window_fetch,max_delays_ns,7.5
 window_fetch,period_ns,8.695
-window_fetch,power_mw,56.7569
+window_fetch,power_mw,58.321
 window_fetch,setup_slack_ns,0.470907
 window_fetch,synth_cells,40792
 window_fetch,timed_endpoints,55555
@@ -26,7 +26,6 @@ window_fetch-eco,bench_small_partitions_cycles_per_macroblock,430.5
 window_fetch-eco,cell_area_um2,1.21969e+06
 window_fetch-eco,core_area_um2,4.45154e+06
 window_fetch-eco,die_area_um2,4.6464e+06
-window_fetch-eco,eco_cells_added_or_moved,61
 window_fetch-eco,excepted_endpoints,5128
 window_fetch-eco,exceptions,8
 window_fetch-eco,hold_slack_ns,0.098531
