@@ -748,6 +748,11 @@ eco_equivalence: $(STAMPS)/eco_synth.$(ECO_SYNTH_HASH) $(STAMPS)/$(ECO_VARIANT).
 	$(call prove_same_registers,$(ECO_EQ_DIR)/layout,$(ECO_SYNTH_DIR),$(ECO_EXPORT_DIR)/$(TOP)_synthesized_no_scan_out.v,\
 	        $(ECO_EXPORT_DIR)/$(TOP)_spares_settled.v,$(ECO_THREADS))
 
+# Routed shapes of the ECO revision that differ from the base's, by layer
+.PHONY: eco_layers
+eco_layers: $(STAMPS)/$(ECO_VARIANT).$(ECO_REV_HASH)
+	python3 scripts/layer_diff.py $(FINAL_DIR)/$(TOP).def $(ECO_REV_DIR)/final/$(TOP).def
+
 # ----------------------------------------------------------------------------
 # ECO revision, checks of the project's own
 # ----------------------------------------------------------------------------

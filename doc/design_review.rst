@@ -306,3 +306,62 @@ engine turns between luma and chroma rows right after the hold is decided,
 since the beat is then written by the base's grant a cycle earlier
 (specification, section 7.3). The 4x4 stretch still gains nothing from the
 change.
+
+5 Review of the spare-cell plan
+===============================
+
+The spare-cell plan (specification, section 6.4) was reviewed before the
+layout was changed, by a review given only the requirements and the plan.
+It worked the ECO onto the spares of each controller, the grant path's
+slack with the spares at their distance, hold on the new nets, the scan
+chains, density and pin access in the grant regions, and antenna on the
+longest ECO net, and reported the eight faults below. Its cases that showed
+no fault are listed after the table. Results are those of run 11
+(``runs/11_spare_base.rst``) and run 12 (``runs/12_metal_eco.rst``).
+
+.. table:: Cases of the spare-cell review
+
+   ==== ======== ============================================== ============================================== ==============================================
+   No.  Severity Failing case                                   Fix, or reason for none                        Covered by
+   ==== ======== ============================================== ============================================== ==============================================
+   S1   medium   A tap on a grant net costs more than the plan  The plan now bounds a tap by its load, 40 fF   ECO stage's timing check with extracted wires
+                 said. At 300 um of stub (0.053 pF) a drive-1   (about 0.5 ns, under half the grant's slack),   (run 12); grant-path slack of both revisions
+                 NAND2 or NOR2 driver loses 0.51 to 0.64 ns at  and the gates that read a grant net take the   at sign-off (run 12)
+                 slow, not under 0.3 ns, which would leave list spares nearest to its tap.
+                 1's grant path about 0.4 ns.
+   S2   medium   The proofs pair registers by name, the used    Spares keep their names. The ECO stage writes  ``make eco_equivalence`` (run 12), and its bad
+                 spares are named ``spare_*``, and renaming     which spare holds which register, and a copy   input, a map with ``lag_phase[0]`` and
+                 them counts as cells removed and added in the  of the routed netlist takes the RTL's names    ``lag_phase[1]`` swapped (``make eco_cases``)
+                 frozen check. The plan said nothing of the     for the register-by-register step. Unused
+                 unused spare flip-flops in the proofs.         spares need no setting: their outputs reach
+                                                                only scan links.
+   S3   low      The read-engine islands are placed at the      The wait gate is fixed beside its islands and  ECO report: distance of each spare taken from
+                 wait gate of the first placement, which repair kept out of repair. In the first build with   its point (run 12)
+                 can move or rebuild. Every 100 um between them spares, list 1's wait gate was rebuilt by
+                 costs about 0.5 ns on the wait path.           repair and stood 143 um from its islands.
+   S4   low      No fanout room is kept on the nets that the    The ECO stage fails where a touched net drives ECO stage's fanout check (run 12), sign-off's
+                 ECO taps, whose limit is 8.                    more than eight loads.                         max_fanout check (run 12)
+   S5   low      The utilization tolerance was said to cover    The range now holds at placement only and      ``make check_floorplan`` and its bad input
+                 repair, but the check runs before repair, and  covers a change of the netlist. Repair and     ``core_cut.sed`` (``make check_cases``)
+                 release 1.0 grew 1.7 points from placement to  the tree add about two points by routing.
+                 routing.
+   S6   low      The grant island is 263 um2, not 295, and the  Corrected, with the grid's origin and the      ``make check_floorplan`` counts every island
+                 plan's rules give 115 to 132 islands, not      measured count (115 islands, 1,603 cells).     and type, and its bad input
+                 about 100.                                                                                    ``spare_xnor_swapped.sed``
+   S7   low      Islands are not denser along the read engines: Four islands now stand at each wait gate.      ``make check_floorplan`` (four islands a read
+                 two islands at one gate of each.                                                              engine)
+   S8   low      Section 6.4 refers to a section 7.8 that did   Section 7.8 is written.                        none needed
+                 not exist.
+   ==== ======== ============================================== ============================================== ==============================================
+
+The review found no fault in these cases: the mapping of the ECO onto the
+spare types (its own mapping gave the same counts), the reserve of twice the
+ECO's gates in every type, the tie cells' fanout, the ECO chain's timing
+between islands (at most 1.55 ns against 3.18 ns), the hold register's net
+to the read engine, hold on the new D nets (at least 0.22 ns at the fast
+corner by its estimate), scan balance and chain ends, region density with
+the grant islands (53.7% and 53.8%), the reach of 150 um within the fence,
+antenna on the hold net (a jumper to a higher layer suffices, so no diode
+is needed), the four-state check and power. It did not check clock skew
+with the spare sinks, the fanout of the tapped nets or pin access in an
+island, which need the layout; runs 11 and 12 give them.

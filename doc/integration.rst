@@ -29,25 +29,27 @@ ECO revision changes one rule of its advance loop (specification, section 7).
 While a list's loader lags its demand column by two or more columns and a
 read keeps one of its beats waiting, the list's read engine is held for one
 cycle in four, so that its banks take loader writes. The change is made as a
-gate-level ECO on the base's routed database, which keeps the outline, the
-macros, the clock trees, the power grid and the pins where they are. The
-differences are given in the table below.
+metal-only ECO on the base's routed database and its spare cells (section
+2.4), which keeps every cell, the outline, the macros, the clock trees, the
+power grid and the pins where they are. The differences are given in the
+table below.
 
 .. table:: ECO revision against the base
 
    ============================ ===================================================
    Item                         ECO revision against the base
    ============================ ===================================================
+   Base layers                  The same cells in the same places, fill included.
    Outline, macros, power grid  The same, and so are the feed points of section 7.
    Pins and pin order           The same, compared by ``make handoff``.
-   Clock trees                  The same buffers. Six flip-flops are added on
-                                existing ``core_clk`` leaves, whose nets are
-                                routed again to reach them.
+   Clock trees                  The same buffers, nets and sinks. The six
+                                registers of the change are spare flip-flops,
+                                which are sinks of the base's tree.
    Logic                        A lag compare, a 2-bit phase counter and a hold
                                 register in each advance controller, and one
-                                term in each read engine's wait condition.
-   Scan chains                  The six added flip-flops join the ``core_clk``
-                                chains (section 5).
+                                term in each read engine's wait condition, on
+                                spare cells.
+   Scan chains                  The same chains and links (section 5).
    Pixel port                   The same transfers in the same order, with the
                                 same ``pix_data`` and ``pix_tag``. Only the cycle
                                 of each transfer may differ.
@@ -133,7 +135,49 @@ feeds only the next link of its chain. To use a spare, its input pins are
 moved from the tie net to the new logic, and its output pin is joined to
 the new net. A flip-flop's RESET_B goes to the reset of the logic that it
 joins. Spares have names starting with ``spare_``, and ``window_fetch.spares``
-of the hand-off views lists each with its type, island and place.
+of the hand-off views lists each with its type, island, place and use.
+
+The ECO revision differs from the base only in Metal1 to Metal5 and Via1 to
+Via4. The table below counts the routed shapes of the two DEFs of run 12
+that differ (``make eco_layers``). The router reroutes the 169 nets that
+the change touches and moves some neighbouring wires. TopVia1 and
+TopMetal1 are unchanged, TopVia2 and TopMetal2 hold nothing in either, and
+the sign-off command's frozen check holds these layers, the cells and the
+fill to the base.
+
+.. table:: Routed shapes of the ECO revision against the base (run 12)
+
+   ========== ============ ========= =========
+   Layer      Base shapes  Removed   Added
+   ========== ============ ========= =========
+   Metal1     296,410      592       723
+   Via1       211,713      344       439
+   Metal2     491,620      1,292     1,930
+   Via2       186,144      483       830
+   Metal3     218,743      716       1,382
+   Via3       40,482       168       454
+   Metal4     83,834       264       686
+   Via4       20,156       59        227
+   Metal5     45,564       52        154
+   TopMetal1  73           0         0
+   ========== ============ ========= =========
+
+The spares left after the ECO are given by type and region in the table
+below, from ``window_fetch.spares`` of run 12. The change took 71 of the
+1,119 spare gates and flip-flops.
+
+.. table:: Spares left in the ECO revision (run 12)
+
+   ==================== ==== ===== ==== ===== ===== ===== ==== ==== ====== =====
+   Region               INV  NAND2 NOR2 A21OI A22OI XNOR2 MUX2 BUF2 Flop   All
+   ==================== ==== ===== ==== ===== ===== ===== ==== ==== ====== =====
+   advance_l0, grant    8    7     11   6     5     11    6    6    3      63
+   advance_l1, grant    7    7     11   6     5     11    6    6    3      62
+   Read engine 0        3    4     3    4     4     4     4    4    4      34
+   Read engine 1        3    4     3    4     4     4     4    4    4      34
+   Macro pin edges      9    9     9    9     9     9     9    9    9      81
+   Grid                 86   86    86   86    86    86    86   86   86     774
+   ==================== ==== ===== ==== ===== ===== ===== ==== ==== ====== =====
 
 3 Clocks and insertion delay
 ============================
@@ -231,20 +275,18 @@ after placement, and none ends on the first stage of a synchronizer.
 Each revision's ``window_fetch.scan`` (section 9) lists every chain from its
 ``scan_in`` pin to its ``scan_out`` pin, one flip-flop a line in shift order.
 The hand-off step follows each chain through the routed database and fails
-where one does not end at its own ``scan_out`` pin. The ECO stage stitches
-each of its six flip-flops into the ``core_clk`` chain segment nearest to
-it, between two neighbours of the base, so the base's flip-flops keep their
-order and the ``fabric_clk`` chains are unchanged. The chain lengths are
-given in the table below.
+where one does not end at its own ``scan_out`` pin. The spare flip-flops
+are links of the ``core_clk`` chains in both revisions, and the ECO uses
+six of them in place, so both revisions have the same chains. The chain
+lengths are given in the table below.
 
-.. table:: Scan chains (make handoff, 52e3ec1)
+.. table:: Scan chains (ECO stage report, run 12)
 
    ========== ============ ============ =========================================
    Chain      Clock        Base         ECO revision
    ========== ============ ============ =========================================
-   0, 1       core_clk     1,987 each   1,987 each
-   2, 3       core_clk     1,987 each   1,990 each (the six new flip-flops)
-   4, 5       core_clk     1,987 each   1,987 each
+   0 to 4     core_clk     2,006 each   2,006 each
+   5          core_clk     2,007        2,007
    6          fabric_clk   270          270
    7          fabric_clk   271          271
    ========== ============ ============ =========================================
