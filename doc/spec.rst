@@ -685,7 +685,18 @@ stitching (``flow/spares.tcl``), on legal sites, and fixed, so that the
 second global placement and legalization place the logic around them. A
 grant island joins its controller's region. The base has 115 islands (12
 grant, 8 at the read engines, 9 at macro pin edges and 86 on the grid, of
-113 grid points), with 1,603 cells and 21,100 um2, 0.47% of the core.
+113 grid points), with 1,603 cells and 21,100 um2, 0.47% of the core. The
+table below gives the utilization of release 1.0 (run 10) and of the base
+with spares (run 11), with and without the spares.
+
+.. table:: Utilization with and without the spares
+
+   ================== ============ ===================== ===================
+   Stage              Release 1.0  Run 11, with spares   Run 11, without
+   ================== ============ ===================== ===================
+   Global placement   52.3%        52.8%                 52.3%
+   Routed             54.0%        54.5%                 54.1%
+   ================== ============ ===================== ===================
 
 The planned utilization is 52% at RTL freeze (section 6.1), and release 1.0
 placed at 52.3%. The floorplan check holds the placed design, before the
