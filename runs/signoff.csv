@@ -23,16 +23,17 @@ window_fetch-eco,bench_high_motion_cycles_per_macroblock,407.8
 window_fetch-eco,bench_hit_latency_cycles,11
 window_fetch-eco,bench_lag_hit_latency_cycles,10
 window_fetch-eco,bench_small_partitions_cycles_per_macroblock,430.5
-window_fetch-eco,cell_area_um2,1.21969e+06
+window_fetch-eco,cell_area_um2,1.24103e+06
 window_fetch-eco,core_area_um2,4.45154e+06
 window_fetch-eco,die_area_um2,4.6464e+06
+window_fetch-eco,eco_cells_changed,0
 window_fetch-eco,excepted_endpoints,5128
 window_fetch-eco,exceptions,8
 window_fetch-eco,hold_slack_ns,0.098531
 window_fetch-eco,max_delays_ns,7.5
 window_fetch-eco,period_ns,8.695
-window_fetch-eco,power_mw,58.0921
+window_fetch-eco,power_mw,59.6256
 window_fetch-eco,setup_slack_ns,0.462769
 window_fetch-eco,synth_cells,40655
-window_fetch-eco,timed_endpoints,55591
+window_fetch-eco,timed_endpoints,55809
 window_fetch-eco,wire_length_um,5.05273e+06
