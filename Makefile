@@ -645,24 +645,36 @@ eco_bench: eco_tree
 	$(call eco_refused,eco_phase_flush,advance_ctrl.sv,eco_barrier,lag_phase 0. expected [1-3])
 	$(call eco_refused,eco_hold_no_wait,read_align.sv,eco_lag_threshold,read_en [01]* in the cycle after a hold)
 
+# The entry of a revision's design.json whose run list holds a run.
+# Arguments: design.json, run.
+bench_entry = python3 -c "import json, sys; \
+              entries = [entry for entry in json.load(open(sys.argv[1]))['bench']['plusargs'] \
+                         if sys.argv[2] in entry.split()[0].removeprefix('+test=').split(',')]; \
+              len(entries) == 1 or sys.exit(f'{sys.argv[2]} is in {len(entries)} entries of {sys.argv[1]}'); \
+              print(entries[0])" $(1) $(2)
+
 # Pixel-port traces of the workload and the high-motion stretch on both
 # revisions: the same transfers in order, tag and data, the moves, and the
-# throughput. The base's workload must still equal the golden trace.
+# throughput. The base's workload must still equal the golden trace. Each
+# run is traced within the entry that the sign-off bench runs it in, after
+# the same runs, because a run's pacing follows the phase of the two clocks
+# at its start, which the runs before it set.
 eco_trace: eco_tree
 	rm -rf $(ECO_TRACE)
 	mkdir -p $(ECO_TRACE)
 	$(call eco_lists,$(ECO_TRACE))
 	for run in workload high_motion; do \
-	  for revision in base eco; do \
-	    echo "$${revision}_$$run $(ECO_TRACE)/$$revision.f +test=$$run +trace +period_ns=8.695"; \
-	  done; \
+	  base_entry=$$($(call bench_entry,design.json,$$run)); \
+	  eco_entry=$$($(call bench_entry,$(ECO_TREE)/design.json,$$run)); \
+	  echo "base_$$run $(ECO_TRACE)/base.f $$base_entry +trace +period_ns=8.695"; \
+	  echo "eco_$$run $(ECO_TRACE)/eco.f $$eco_entry +trace +period_ns=8.695"; \
 	done > $(ECO_TRACE)/jobs.txt
 	SIM_COMMAND="$(SIM_COMMAND)" SIM_JOBS=4 scripts/sim_jobs.sh $(ECO_TRACE) $(ECO_TRACE)/jobs.txt
 	python3 scripts/trace_compare.py $(ECO_TRACE)/base_workload.log $(GOLDEN_TRACE)
 	python3 scripts/trace_delta.py workload $(ECO_TRACE)/base_workload.log --self-test
-	python3 scripts/trace_delta.py workload $(ECO_TRACE)/base_workload.log $(ECO_TRACE)/eco_workload.log
+	python3 scripts/trace_delta.py workload $(ECO_TRACE)/base_workload.log $(ECO_TRACE)/eco_workload.log --run workload
 	python3 scripts/trace_delta.py high_motion $(ECO_TRACE)/base_high_motion.log $(ECO_TRACE)/eco_high_motion.log \
-	        --faster high_motion_cycles_per_macroblock
+	        --run high_motion --faster high_motion_cycles_per_macroblock
 	grep -H '^INFO lag over the whole simulation' $(ECO_TRACE)/eco_*.log
 
 # The workload run on the patched tree with a counter of the read holds bound

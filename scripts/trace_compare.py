@@ -12,26 +12,39 @@ import zlib
 TRACE_LINE = re.compile(r"^TRACE (\d+) ([0-9a-fA-F]+) ([0-9a-fA-F]+)\s*$")
 
 
-def read_log(path):
-    """Every pixel-port transfer of a simulation log, as (cycle, tag, crc)."""
-    transfers = []
-    passed = False
+def run_lines(path, run=None):
+    """The lines of a simulation log, or of one run where several share it."""
     with open(path, errors="replace") as log:
-        for line in log:
-            if line.startswith("TRACE"):
-                match = TRACE_LINE.match(line)
-                if not match:
-                    sys.exit(f"trace_compare: unparsed trace line: {line.rstrip()}")
-                cycle = int(match.group(1))
-                tag = int(match.group(2), 16)
-                data = bytes.fromhex(match.group(3).rjust(64, "0"))
-                transfers.append((cycle, tag, zlib.crc32(data)))
-            elif line.strip() == "BENCH PASS":
-                passed = True
-    if not passed:
+        lines = log.readlines()
+    if not any(line.strip() == "BENCH PASS" for line in lines):
         sys.exit(f"trace_compare: {path} does not end in BENCH PASS")
+    if run is None:
+        return lines
+    starts = [number for number, line in enumerate(lines) if line.startswith(f"INFO run {run}, ")]
+    if len(starts) != 1:
+        sys.exit(f"trace_compare: {path} starts run {run} {len(starts)} times, not once")
+    section = []
+    for line in lines[starts[0] + 1:]:
+        if line.startswith("INFO run ") and not line.startswith(f"INFO run {run} passed"):
+            break
+        section.append(line)
+    return section
+
+
+def read_log(path, run=None):
+    """Every pixel-port transfer of a simulation log or of one run in it, as (cycle, tag, crc)."""
+    transfers = []
+    for line in run_lines(path, run):
+        if line.startswith("TRACE"):
+            match = TRACE_LINE.match(line)
+            if not match:
+                sys.exit(f"trace_compare: unparsed trace line: {line.rstrip()}")
+            cycle = int(match.group(1))
+            tag = int(match.group(2), 16)
+            data = bytes.fromhex(match.group(3).rjust(64, "0"))
+            transfers.append((cycle, tag, zlib.crc32(data)))
     if not transfers:
-        sys.exit(f"trace_compare: {path} holds no TRACE line")
+        sys.exit(f"trace_compare: {path} holds no TRACE line" + (f" in run {run}" if run else ""))
     return transfers
 
 

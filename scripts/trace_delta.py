@@ -7,20 +7,19 @@ import argparse
 import re
 import sys
 
-from trace_compare import read_log
+from trace_compare import read_log, run_lines
 
 FIGURE_LINE = re.compile(r"^FIGURE (\S+) (\S+)\s*$")
 
 
-def read_figures(path):
+def read_figures(path, run=None):
     figures = {}
-    with open(path, errors="replace") as log:
-        for line in log:
-            if line.startswith("FIGURE"):
-                match = FIGURE_LINE.match(line)
-                if not match:
-                    sys.exit(f"trace_delta: unparsed figure line: {line.rstrip()}")
-                figures[match.group(1)] = float(match.group(2))
+    for line in run_lines(path, run):
+        if line.startswith("FIGURE"):
+            match = FIGURE_LINE.match(line)
+            if not match:
+                sys.exit(f"trace_delta: unparsed figure line: {line.rstrip()}")
+            figures[match.group(1)] = float(match.group(2))
     return figures
 
 
@@ -89,17 +88,19 @@ def main():
                         help="the ECO revision's FIGURE, in cycles, must be below the base's")
     parser.add_argument("--same-before", metavar="CYCLE", type=int,
                         help="no transfer of the base before this cycle may move")
+    parser.add_argument("--run", metavar="NAME",
+                        help="take only this run's transfers and figures from logs of several runs")
     parser.add_argument("--self-test", action="store_true",
                         help="show that traces with two transfers swapped, a tag changed, a byte changed "
                              "or a transfer missing fail, and count the moves of a trace paced later")
     arguments = parser.parse_args()
 
-    base = read_log(arguments.base)
+    base = read_log(arguments.base, arguments.run)
     if arguments.self_test:
         return self_test(base)
     if not arguments.eco:
         parser.error("the ECO revision's log is needed")
-    eco = read_log(arguments.eco)
+    eco = read_log(arguments.eco, arguments.run)
 
     moves, difference = delta(base, eco)
     if moves is None:
@@ -109,8 +110,8 @@ def main():
     report(arguments.label, base, eco, moves)
 
     failed = False
-    base_figures = read_figures(arguments.base)
-    eco_figures = read_figures(arguments.eco)
+    base_figures = read_figures(arguments.base, arguments.run)
+    eco_figures = read_figures(arguments.eco, arguments.run)
     for name in sorted(set(base_figures) | set(eco_figures)):
         print(f"trace_delta: {arguments.label}: {name} {base_figures.get(name, 'none')} in the base, "
               f"{eco_figures.get(name, 'none')} in the ECO revision")
