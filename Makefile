@@ -566,16 +566,29 @@ reset_rules_cases:
 # that clears the crossing pointers at the reset's assertion.
 JITTER_DIR = $(BUILD)/crossing_jitter
 
-.PHONY: crossing_jitter
+# Arguments: work folder, tree that holds rtl/ and tb/ (empty for the base),
+# defines, runs
+define jittered
+rm -rf $(1)
+mkdir -p $(1)
+$(call edited_copy,tests/cases/reset_hold_at_once.sed,$(2)rtl/reset_hold.sv,$(1)/reset_hold.sv)
+printf '%s\n' $(3) $(addprefix $(2),$(DESIGN_FILES) tb/crossing_jitter.sv) $(KIT_SIM_MODELS) > $(1)/rtl.f
+printf '%s\n' $(3) $(patsubst $(2)rtl/reset_hold.sv,$(1)/reset_hold.sv,$(addprefix $(2),$(DESIGN_FILES))) \
+        $(2)tb/crossing_jitter.sv $(KIT_SIM_MODELS) > $(1)/bad.f
+JITTER_SIM="$(SIM_COMMAND)" JITTER_RUNS="$(4)" JITTER_SEEDS="1 2 3 4" JITTER_JOBS=2 \
+scripts/crossing_jitter.sh $(1) $(1)/rtl.f $(1)/bad.f | tee $(1)/summary.txt
+endef
+
+.PHONY: crossing_jitter eco_crossing_jitter
 crossing_jitter:
-	rm -rf $(JITTER_DIR)
-	mkdir -p $(JITTER_DIR)
-	$(call edited_copy,tests/cases/reset_hold_at_once.sed,rtl/reset_hold.sv,$(JITTER_DIR)/reset_hold.sv)
-	printf '%s\n' $(DESIGN_FILES) tb/crossing_jitter.sv $(KIT_SIM_MODELS) > $(JITTER_DIR)/rtl.f
-	printf '%s\n' $(patsubst rtl/reset_hold.sv,$(JITTER_DIR)/reset_hold.sv,$(DESIGN_FILES)) tb/crossing_jitter.sv \
-	        $(KIT_SIM_MODELS) > $(JITTER_DIR)/bad.f
-	JITTER_SIM="$(SIM_COMMAND)" JITTER_SEEDS="1 2 3 4" JITTER_JOBS=2 \
-	scripts/crossing_jitter.sh $(JITTER_DIR) $(JITTER_DIR)/rtl.f $(JITTER_DIR)/bad.f | tee $(JITTER_DIR)/summary.txt
+	$(call jittered,$(JITTER_DIR),,,reset_phases core_reset fabric_reset)
+
+# The same on the ECO revision, with its lag observer and its run of both
+# resets with the phase counter mid-count
+ECO_JITTER_DIR = $(BUILD)/eco/crossing_jitter
+
+eco_crossing_jitter: eco_tree
+	$(call jittered,$(ECO_JITTER_DIR),$(ECO_TREE)/,+define+OBSERVE_LAG,reset_phases core_reset fabric_reset eco_resets)
 
 # ----------------------------------------------------------------------------
 # ECO revision
