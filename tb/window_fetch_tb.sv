@@ -859,6 +859,17 @@ module window_fetch_tb;
       @(posedge core_clk);
   endtask
 
+  // Ends a reset run with a core reset, which drops the partitions still
+  // owed. Their beats would only drain at the pace of the run's traffic,
+  // after its last reset has been checked.
+  task automatic drop_owed_traffic();
+    $display("INFO %s: a core reset drops %0d beats owed and %0d command words not yet taken", test_name,
+             expected_beats.size(), command_words.size());
+    assert_core_reset();
+    core_cycles(8);
+    release_core_reset();
+  endtask
+
   task automatic check_periods();
     real core_measured;
     real fabric_measured;
@@ -1169,6 +1180,8 @@ module window_fetch_tb;
       check_failed($sformatf("no burst issued after the %s fabric reset", which));
   endfunction
 
+  localparam int RECOVERY_BEATS = 300;
+
   task automatic run_fabric_reset();
     partition_t part;
     int         fallback_serial;
@@ -1330,6 +1343,10 @@ module window_fetch_tb;
     slave.latency_min = 60;
     slave.latency_max = 150;
 
+    // The output goes on well past the bursts issued again after the last
+    // reset, and the rest of the traffic is dropped
+    wait_beats(beats_checked + RECOVERY_BEATS);
+    drop_owed_traffic();
     finish_run();
   endtask
 
@@ -2629,6 +2646,7 @@ module window_fetch_tb;
       fabric_reset_at(k, 0.011 + k * core_period_ns / RESET_PHASES);
 
     check_reset_counts(RESET_PHASES, MIN_RESET_PHASES);
+    drop_owed_traffic();
     finish_run();
   endtask
 
@@ -2668,6 +2686,7 @@ module window_fetch_tb;
     slave.latency_max = 150;
 
     check_reset_counts(2 * RATIO_PHASES, 2 * RATIO_PHASES);
+    drop_owed_traffic();
     finish_run();
   endtask
 
