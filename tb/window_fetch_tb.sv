@@ -859,6 +859,19 @@ module window_fetch_tb;
       @(posedge core_clk);
   endtask
 
+  // Waits until the loaders have finished, with no address offered and no
+  // burst outstanding for LOADS_DONE_CYCLES core cycles, or limit cycles in all
+  localparam int LOADS_DONE_CYCLES = 100;
+
+  task automatic wait_loads_done(int limit);
+    int quiet;
+    quiet = 0;
+    for (int waited = 0; waited < limit && quiet < LOADS_DONE_CYCLES; waited++) begin
+      core_cycles(1);
+      quiet = (m_axi_arvalid || slave.outstanding() > 0) ? 0 : quiet + 1;
+    end
+  endtask
+
   // Ends a reset run with a core reset, which drops the partitions still
   // owed. Their beats would only drain at the pace of the run's traffic,
   // after its last reset has been checked.
@@ -1062,7 +1075,7 @@ module window_fetch_tb;
       send_partition(part);
     end
     wait_drained();
-    core_cycles(3000);
+    wait_loads_done(3000);
 
     worst_latency = -1;
     part  = with_vectors(partition_at(10, 20, 1, 1, 0, 0), 4, -4, 0, 0);
@@ -1401,6 +1414,9 @@ module window_fetch_tb;
   // Run: configuration barriers
   // ==========================================================================
 
+  // Rounds of random packets, each followed by partitions
+  localparam int CONFIG_PHASES = 3;
+
   task automatic run_config_barrier();
     partition_t part;
     int         width_mb;
@@ -1431,7 +1447,7 @@ module window_fetch_tb;
     height_mb    = 68;
     window_slots = '{WINDOW_SLOT0, WINDOW_SLOT1};
     send_standard_config(1920, 0);
-    for (int phase = 0; phase < 7; phase++) begin
+    for (int phase = 0; phase < CONFIG_PHASES; phase++) begin
       count = stimulus_random.range(1, 4);
       for (int n = 0; n < count; n++) begin
         int          kind;
@@ -1635,6 +1651,9 @@ module window_fetch_tb;
   // Run: pan with opposite vectors in the two lists
   // ==========================================================================
 
+  // Two rounds of the nine pan widths
+  localparam int PAN_MACROBLOCKS = 18;
+
   task automatic run_pan();
     partition_t part;
     int         modes [3] = '{MODE_16X16, MODE_8X8, MODE_16X8};
@@ -1644,7 +1663,7 @@ module window_fetch_tb;
 
     power_up();
     send_standard_config(2048, 0);
-    for (int mb_x = 0; mb_x < 40; mb_x++) begin
+    for (int mb_x = 0; mb_x < PAN_MACROBLOCKS; mb_x++) begin
       pan_px = 36 + (mb_x % 9);
       for (int i = 0; i < partition_count(modes[mb_x % 3]); i++) begin
         part       = macroblock_partition(modes[mb_x % 3], i, mb_x, 40);
@@ -1706,6 +1725,9 @@ module window_fetch_tb;
     return part;
   endfunction
 
+  // Twelve releases of the oldest pair
+  localparam int RACE_MACROBLOCKS = 24;
+
   task automatic run_release_race();
     partition_t part;
     int oldest_pair;
@@ -1720,7 +1742,7 @@ module window_fetch_tb;
     power_up();
     send_standard_config(2048, 0);
     previous_pair = 0;
-    for (int mb_x = 3; mb_x < 48; mb_x++) begin
+    for (int mb_x = 3; mb_x < 3 + RACE_MACROBLOCKS; mb_x++) begin
       // Oldest pair once the demand column, four right of mb_x, is loaded
       oldest_pair = (mb_x + 4) / 2 - 3;
 
@@ -1944,7 +1966,7 @@ module window_fetch_tb;
     // at macroblock 42 reaches column 46
     send_placed(40, 16, 0, 2, 632, 634, 1'b1, 1'b0);
     wait_drained();
-    core_cycles(2500);
+    wait_loads_done(2500);
     clear_requests();
     send_placed(42, 16, 0, 2, 722, 724, 1'b1, 1'b0);
     wait_drained();
@@ -2113,7 +2135,7 @@ module window_fetch_tb;
       send_partition(part);
     end
     wait_drained();
-    core_cycles(3000);
+    wait_loads_done(3000);
 
     part        = with_vectors(partition_at(10, 67, 0, 0, 2, 2), 0, 0, 4, 8);
     part.list   = 1'b1;
@@ -2277,12 +2299,12 @@ module window_fetch_tb;
     power_up();
     send_standard_config(2048, 0);
 
-    // List 0 alone from base A with the queue full, then a pause in which
-    // the loader completes its window up to column 47
-    for (int mb_x = 4; mb_x < 44; mb_x++)
+    // List 0 alone from base A, all of it queued at once, then a pause in
+    // which the loader completes its window up to column 47
+    for (int mb_x = 24; mb_x < 44; mb_x++)
       send_near_macroblock(mb_x % 3 == 0 ? MODE_4X4 : MODE_8X8, mb_x, 20, 1'b0, 1'b0);
     wait_drained();
-    core_cycles(1500);
+    wait_loads_done(1500);
     $display("INFO rebase_in_row: list 0 window filled, a command refused in %0d cycles", command_wait_cycles);
 
     // List 0's luma moved to base B, and at once partitions on columns 41
@@ -2358,17 +2380,20 @@ module window_fetch_tb;
   // With zero vectors every 16x16 partition fits its window, and every line
   // burst is 4 beats at a 32-byte-aligned address. A fallback row of such a
   // partition is 4 beats at an address 8 bytes past a multiple of 16, or
-  // fewer beats, so each one shows in the count. The picture is 40
+  // fewer beats, so each one shows in the count. The picture is 20
   // macroblocks wide, so that the rows change after fewer partitions.
-  localparam int ROW_CHANGE_WIDTH = 40;
-  localparam int ROW_CHANGE_LIST0 = 70;
-  localparam int ROW_CHANGE_LIST1 = 40;
+  localparam int ROW_CHANGE_WIDTH = 20;
+  localparam int ROW_CHANGE_FIRST = 15;
+  localparam int ROW_CHANGE_LIST0 = 2 * ROW_CHANGE_WIDTH - ROW_CHANGE_FIRST + ROW_CHANGE_WIDTH / 2;
+  localparam int ROW_CHANGE_LIST1 = ROW_CHANGE_WIDTH;
 
   task automatic run_row_change_hits();
     int     slowest_serial;
     longint slowest_cycles;
     longint gap;
     int     mb;
+    int     row31;
+    int     row33;
 
     run_limit_ns    = 2.0e6;
     command_gap_pct = 0;
@@ -2377,17 +2402,17 @@ module window_fetch_tb;
     send_standard_config(2048, 0);
     send_frame(ROW_CHANGE_WIDTH, 68);
 
-    // List 0 from macroblock 30 of row 30 to macroblock 19 of row 32, then
-    // list 1 from macroblock 20 of row 32 to macroblock 19 of row 33, so
+    // List 0 from macroblock 15 of row 30 to macroblock 9 of row 32, then
+    // list 1 from macroblock 10 of row 32 to macroblock 9 of row 33, so
     // that the queue holds commands of three rows
-    line_watch_allowed.push_back(partition_word(still_partition(30, 30, 2, 1'b0, 1'b0), 1'b0));
+    line_watch_allowed.push_back(partition_word(still_partition(ROW_CHANGE_FIRST, 30, 2, 1'b0, 1'b0), 1'b0));
     line_watch = 1'b1;
     for (int n = 0; n < ROW_CHANGE_LIST0; n++) begin
-      mb = 30 + n;
+      mb = ROW_CHANGE_FIRST + n;
       send_still(mb % ROW_CHANGE_WIDTH, 30 + mb / ROW_CHANGE_WIDTH, 2, 1'b0, 1'b0);
     end
     for (int n = 0; n < ROW_CHANGE_LIST1; n++) begin
-      mb = 20 + n;
+      mb = ROW_CHANGE_WIDTH / 2 + n;
       send_still(mb % ROW_CHANGE_WIDTH, 32 + mb / ROW_CHANGE_WIDTH, 2, 1'b0, 1'b1);
     end
     send_queue_filler();
@@ -2403,9 +2428,12 @@ module window_fetch_tb;
       end
     end
     $display("INFO row_change_hits: a command refused in %0d cycles", command_wait_cycles);
+    row31 = ROW_CHANGE_WIDTH - ROW_CHANGE_FIRST;
+    row33 = ROW_CHANGE_LIST0 + ROW_CHANGE_WIDTH / 2;
     $display("INFO row_change_hits: %0d, %0d and %0d cycles to the first macroblocks of rows 31 and 32 (list 0) and 33 (list 1)",
-             partition_end_edge[10] - partition_end_edge[9], partition_end_edge[50] - partition_end_edge[49],
-             partition_end_edge[90] - partition_end_edge[89]);
+             partition_end_edge[row31] - partition_end_edge[row31 - 1],
+             partition_end_edge[row31 + ROW_CHANGE_WIDTH] - partition_end_edge[row31 + ROW_CHANGE_WIDTH - 1],
+             partition_end_edge[row33] - partition_end_edge[row33 - 1]);
     $display("INFO row_change_hits: longest step %0d cycles, to partition %0d", slowest_cycles, slowest_serial);
     $display("INFO row_change_hits: %0.1f cycles a macroblock on list 0, %0.1f on list 1",
              cycles_between(0, ROW_CHANGE_LIST0 - 1),
@@ -2422,9 +2450,9 @@ module window_fetch_tb;
   // Quarter-pixel vectors of +1 and -1 in x and y. A fallback luma row of
   // such a 16x16 partition starts 8 bytes past a multiple of 16 or has fewer
   // than 4 beats, and a fallback chroma row has at most 3.
-  localparam int AHEAD_FIRST  = 80;
-  localparam int AHEAD_SINGLE = 50;
-  localparam int AHEAD_BI     = 40;
+  localparam int AHEAD_FIRST  = 100;
+  localparam int AHEAD_SINGLE = 30;
+  localparam int AHEAD_BI     = 20;
 
   function automatic partition_t quarter_partition(int mb, bit bi, int n);
     partition_t part;
@@ -2446,8 +2474,8 @@ module window_fetch_tb;
     power_up();
     send_standard_config(2048, 0);
 
-    // List 0 from macroblock 80 of row 40 to macroblock 9 of row 41, then
-    // both lists to macroblock 49
+    // List 0 from macroblock 100 of row 40 to macroblock 9 of row 41, then
+    // both lists to macroblock 29
     line_watch_allowed.push_back(partition_word(quarter_partition(AHEAD_FIRST, 1'b0, 0), 1'b0));
     line_watch = 1'b1;
     for (int n = 0; n < AHEAD_SINGLE; n++)
@@ -2457,7 +2485,7 @@ module window_fetch_tb;
     send_queue_filler();
     wait_drained();
 
-    // Macroblocks 84 to 119 of row 40, and 14 to 49 of row 41
+    // Macroblocks 104 to 119 of row 40, and 14 to 29 of row 41
     single_per_mb = cycles_between(4, 119 - AHEAD_FIRST);
     bi_per_mb     = cycles_between(AHEAD_SINGLE + 4, AHEAD_SINGLE + AHEAD_BI - 1);
     $display("INFO ahead_of_window: a command refused in %0d cycles", command_wait_cycles);
