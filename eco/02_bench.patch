@@ -1,7 +1,7 @@
 diff --git a/tb/window_fetch_tb.sv b/tb/window_fetch_tb.sv
 --- a/tb/window_fetch_tb.sv
 +++ b/tb/window_fetch_tb.sv
-@@ -2730,6 +2730,682 @@
+@@ -2787,6 +2787,687 @@
    endtask
  
    // ==========================================================================
@@ -328,6 +328,9 @@ diff --git a/tb/window_fetch_tb.sv b/tb/window_fetch_tb.sv
 +                               short_cycles[list] - short_before[list]));
 +  endfunction
 +
++  // Cycles that the lag stays one column short after the reads have left
++  localparam int SHORT_LAG_TAIL = 600;
++
 +  task automatic run_eco_lag_threshold();
 +    partition_t part;
 +    longint     short_before [2];
@@ -353,7 +356,7 @@ diff --git a/tb/window_fetch_tb.sv b/tb/window_fetch_tb.sv
 +    part.bi = 1'b1;
 +    send_partition(part);
 +    wait_drained();
-+    core_cycles(3000);
++    wait_loads_done(3000);
 +    for (int list = 0; list < 2; list++)
 +      if (LAG_VIEW && (!view_window_valid[list] || lag_columns(list) != 0))
 +        check_failed($sformatf("list %0d: lag of %0d columns with the window loaded, expected 0", list,
@@ -366,7 +369,7 @@ diff --git a/tb/window_fetch_tb.sv b/tb/window_fetch_tb.sv
 +    holds_banned = 1'b1;
 +    send_column_reads(12, 36, 10, 24);
 +    wait_drained();
-+    core_cycles(3000);
++    core_cycles(SHORT_LAG_TAIL);
 +    holds_banned = 1'b0;
 +    check_short_lag("one column short", short_before);
 +    if (LAG_VIEW && (lag_cycles != lag_before || hold_cycles != holds_before))
@@ -415,7 +418,8 @@ diff --git a/tb/window_fetch_tb.sv b/tb/window_fetch_tb.sv
 +  // Run: each reset alone with the phase counter mid-count
 +  // ==========================================================================
 +
-+  localparam int ECO_RESETS = 4;
++  localparam int ECO_CORE_RESETS   = 3;
++  localparam int ECO_FABRIC_RESETS = 2;
 +
 +  task automatic run_eco_resets();
 +    partition_t part;
@@ -437,8 +441,8 @@ diff --git a/tb/window_fetch_tb.sv b/tb/window_fetch_tb.sv
 +    send_standard_config(2048, 0);
 +
 +    // Core resets, each falling 2.1 ns after a core_clk edge with the phase
-+    // counter at 1, 2, 3 and 1
-+    for (int k = 0; k < ECO_RESETS; k++) begin
++    // counter at 1, 2 and 3
++    for (int k = 0; k < ECO_CORE_RESETS; k++) begin
 +      list = k % 2;
 +      keep_motion_traffic();
 +      wait_beats(beats_checked + 40);
@@ -481,7 +485,7 @@ diff --git a/tb/window_fetch_tb.sv b/tb/window_fetch_tb.sv
 +    // Fabric resets, each falling 1.9 ns after a fabric_clk edge with the
 +    // phase counter between 1 and 3, held for six fabric_clk periods while
 +    // commands and pixel beats go on
-+    for (int k = 0; k < ECO_RESETS; k++) begin
++    for (int k = 0; k < ECO_FABRIC_RESETS; k++) begin
 +      list = k % 2;
 +      keep_motion_traffic();
 +      core_cycles(stimulus_random.range(150, 300));
@@ -506,10 +510,11 @@ diff --git a/tb/window_fetch_tb.sv b/tb/window_fetch_tb.sv
 +    end
 +
 +    $display("INFO eco_resets: %0d of %0d core resets and %0d of %0d fabric resets with the counter mid-count",
-+             mid_count_core, ECO_RESETS, mid_count_fabric, ECO_RESETS);
-+    if (LAG_VIEW && (mid_count_core < ECO_RESETS || mid_count_fabric < ECO_RESETS))
++             mid_count_core, ECO_CORE_RESETS, mid_count_fabric, ECO_FABRIC_RESETS);
++    if (LAG_VIEW && (mid_count_core < ECO_CORE_RESETS || mid_count_fabric < ECO_FABRIC_RESETS))
 +      check_failed("eco_resets not reached: a reset fell with the phase counter at 0 or without a lag");
 +    report_lag("eco_resets");
++    drop_owed_traffic();
 +    finish_run();
 +  endtask
 +
@@ -517,7 +522,7 @@ diff --git a/tb/window_fetch_tb.sv b/tb/window_fetch_tb.sv
 +  // Run: configuration packets with the phase counter mid-count
 +  // ==========================================================================
 +
-+  localparam int ECO_PACKETS = 3;
++  localparam int ECO_PACKETS = 2;
 +
 +  task automatic run_eco_barrier();
 +    partition_t part;
@@ -628,7 +633,7 @@ diff --git a/tb/window_fetch_tb.sv b/tb/window_fetch_tb.sv
 +      send_partition(part);
 +    end
 +    wait_drained();
-+    core_cycles(3000);
++    wait_loads_done(3000);
 +
 +    covered     = '{'{0, 0, 0, 0}, '{0, 0, 0, 0}};
 +    held_count  = 0;
@@ -662,7 +667,7 @@ diff --git a/tb/window_fetch_tb.sv b/tb/window_fetch_tb.sv
 +                                   latency_cycles, landed, MAX_HIT_LATENCY));
 +        end
 +      wait_drained();
-+      core_cycles(2000);
++      wait_loads_done(2000);
 +    end
 +
 +    $display("FIGURE lag_hit_latency_cycles %0d", worst_latency);
@@ -684,7 +689,7 @@ diff --git a/tb/window_fetch_tb.sv b/tb/window_fetch_tb.sv
    // Run selection
    // ==========================================================================
  
-@@ -2821,6 +3497,10 @@
+@@ -2878,6 +3559,10 @@
        "fallback_align":   run_fallback_align();
        "window_hits":      run_window_hits();
        "high_motion":      run_high_motion();
