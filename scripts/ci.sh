@@ -53,10 +53,14 @@ step reset_rules_cases make BUILD="$BUILD" reset_rules_cases
 # Reset runs with synchronizer jitter, on the RTL and on the bad copy
 step crossing_jitter make BUILD="$BUILD" crossing_jitter
 
-# ECO revision: its bench with the lag observer and bad copies, and the
-# pixel traces of both revisions
+# ECO revision: its bench with the lag observer and bad copies, the same
+# runs by the sign-off command on the patched tree that eco_bench leaves,
+# the pixel traces of both revisions, and the reset runs with jitter
 step eco_bench make BUILD="$BUILD" eco_bench
+step eco_signoff_bench signoff run signoff/window_fetch_eco.toml -j 8 --only design,bench \
+     --out "$BUILD/signoff/ci_eco_bench"
 step eco_trace make BUILD="$BUILD" eco_trace
+step eco_crossing_jitter make BUILD="$BUILD" eco_crossing_jitter
 
 # Synthesis and layout through global placement, held to the floorplan
 step place make BUILD="$BUILD" place
