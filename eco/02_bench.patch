@@ -1,7 +1,7 @@
 diff --git a/tb/window_fetch_tb.sv b/tb/window_fetch_tb.sv
 --- a/tb/window_fetch_tb.sv
 +++ b/tb/window_fetch_tb.sv
-@@ -2787,6 +2787,687 @@
+@@ -2786,6 +2786,687 @@
    endtask
  
    // ==========================================================================
@@ -689,7 +689,7 @@ diff --git a/tb/window_fetch_tb.sv b/tb/window_fetch_tb.sv
    // Run selection
    // ==========================================================================
  
-@@ -2878,6 +3559,10 @@
+@@ -2877,6 +3558,10 @@
        "fallback_align":   run_fallback_align();
        "window_hits":      run_window_hits();
        "high_motion":      run_high_motion();

@@ -872,10 +872,14 @@ module window_fetch_tb;
     end
   endtask
 
-  // Ends a reset run with a core reset, which drops the partitions still
-  // owed. Their beats would only drain at the pace of the run's traffic,
-  // after its last reset has been checked.
+  // Ends a reset run. Once RECOVERY_BEATS more beats are out, more than the
+  // return buffer holds, every beat that crossed near the last reset has
+  // been checked, and a core reset drops the traffic still owed, whose beats
+  // would only drain at the pace of the run's traffic.
+  localparam int RECOVERY_BEATS = 300;
+
   task automatic drop_owed_traffic();
+    wait_beats(beats_checked + RECOVERY_BEATS);
     $display("INFO %s: a core reset drops %0d beats owed and %0d command words not yet taken", test_name,
              expected_beats.size(), command_words.size());
     assert_core_reset();
@@ -1193,8 +1197,6 @@ module window_fetch_tb;
       check_failed($sformatf("no burst issued after the %s fabric reset", which));
   endfunction
 
-  localparam int RECOVERY_BEATS = 300;
-
   task automatic run_fabric_reset();
     partition_t part;
     int         fallback_serial;
@@ -1356,9 +1358,6 @@ module window_fetch_tb;
     slave.latency_min = 60;
     slave.latency_max = 150;
 
-    // The output goes on well past the bursts issued again after the last
-    // reset, and the rest of the traffic is dropped
-    wait_beats(beats_checked + RECOVERY_BEATS);
     drop_owed_traffic();
     finish_run();
   endtask
