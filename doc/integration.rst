@@ -90,26 +90,28 @@ the base's DEF, and ``make handoff_cases`` sees the comparison refuse it.
 
 ``make eco_trace`` runs the workload and the high-motion stretch with the
 testbench's trace on both revisions, and ``scripts/trace_delta.py`` compares
-the pixel-port traces of the two. Every transfer must be equal in order, tag
+the pixel-port traces of the two. Each run is traced within its entry of the
+sign-off command's bench, so ``high_motion`` follows ``bi_fallback`` and its
+figure is the sign-off command's. Every transfer must be equal in order, tag
 and data, and the base's workload trace must equal the golden trace cycle
-for cycle. The run on commit 8d8d072 passed and gave the figures below.
+for cycle. The run on commit 2242b6a passed and gave the figures below.
 
-.. table:: Pixel-port traces of the ECO revision against the base (make eco_trace, 8d8d072)
+.. table:: Pixel-port traces of the ECO revision against the base (make eco_trace, 2242b6a)
 
    =================================== ======================= =======================
    Figure                              workload                high_motion
    =================================== ======================= =======================
    Transfers equal in order, tag and   32,832 of 32,832        4,428 of 4,428
    data
-   Transfers in another cycle          32,808                  4,426
-   First transfer in another cycle     the 11th, cycle 761     the 2nd, cycle 1,753
-                                       instead of 760          instead of 1,752
-   Shift of a transfer                 3,835 cycles earlier    659 cycles earlier
-                                       to 41 later             to 44 later
-   Last transfer                       cycle 128,666 instead   cycle 22,370 instead
-                                       of 132,485              of 22,880
-   Cycles a macroblock, base           368.0                   420.8
-   Cycles a macroblock, ECO revision   357.4                   408.4
+   Transfers in another cycle          32,808                  4,427
+   First transfer in another cycle     the 11th, cycle 761     the 1st, cycle 1,783
+                                       instead of 760          instead of 1,744
+   Shift of a transfer                 3,835 cycles earlier    578 cycles earlier
+                                       to 41 later             to 101 later
+   Last transfer                       cycle 128,666 instead   cycle 22,387 instead
+                                       of 132,485              of 22,847
+   Cycles a macroblock, base           368.0                   420.3
+   Cycles a macroblock, ECO revision   357.4                   407.8
    =================================== ======================= =======================
 
 Both revisions meet the specification's 400 cycles a macroblock on the

@@ -74,12 +74,26 @@ which the observer must refuse.
    ============================= ======================= =====================================================
 
 ``make eco_trace`` runs the workload and the high-motion stretch
-(``high_motion``) with ``+trace`` on both revisions. ``scripts/trace_delta.py``
-requires the same transfers in order, tag and data, and reports the number of
-transfers that move, the first that moves, the largest shift and each
-revision's figures. The ECO revision's ``high_motion_cycles_per_macroblock``
-must be below the base's, and the base's workload trace must still equal the
-golden trace of ``tests/cases/``.
+(``high_motion``) with ``+trace`` on both revisions, each within the entry of
+``design.json`` that holds it, so ``high_motion`` follows ``bi_fallback`` as
+in the sign-off command's bench. A run's pacing follows the phase of the two
+clocks at its start, which the runs before it set, and ``high_motion`` alone
+from time 0 gives 420.8 and 408.4 cycles a macroblock instead of 420.3 and
+407.8. The trace only prints. ``scripts/trace_delta.py --run`` takes one
+run's transfers and figures from the log, requires the same transfers in
+order, tag and data, and reports the number of transfers that move, the
+first that moves, the largest shift and each revision's figures. The ECO
+revision's ``high_motion_cycles_per_macroblock`` must be below the base's,
+and the base's workload trace must still equal the golden trace of
+``tests/cases/``.
+
+``make eco_crossing_jitter`` runs ``reset_phases``, ``core_reset``,
+``fabric_reset`` and ``eco_resets`` on the patched tree with the lag observer
+and the synchronizer jitter of ``make crossing_jitter``, at jitter seeds 1 to
+4, and the same runs on a copy without the pointer hold. The patch leaves the
+return buffer alone, but it moves the pacing of every run and so the cycles
+in which the crossings change. The patched tree must pass every run and the
+copy must fail at least one.
 
 ``make eco_holds`` runs the workload on the patched tree with a counter bound
 into the testbench (``scripts/eco_hold_count.sv``), which prints for each list
