@@ -110,21 +110,23 @@ runs on the RTL of f1600cf.
    S3   A configuration packet moves a window slot's base,  Already handled   A packet is applied only when every earlier
         and a later hit returns the old picture                               partition has left and no window line is
                                                                               outstanding, and it empties both windows.
-                                                                              ``rebase_in_row`` moves the base with 46 bursts of
+                                                                              ``rebase_in_row`` moves the base with 43 bursts of
                                                                               the old planes outstanding when the last partition
-                                                                              left and checks the new picture. The interface
+                                                                              left and checks the new picture (bench of
+                                                                              2242b6a). The interface
                                                                               now requires a packet whenever a slot's buffer
                                                                               receives a new picture.
    S4   The window has no change of macroblock row, and     Already handled   A window belongs to one macroblock row and is
         the overwrite rule sends the next row to fallback                     started again for the next row once the old one is
                                                                               read. ``row_change_hits`` crosses two row changes
-                                                                              per list with no fallback burst, at 300.1 and
-                                                                              307.3 cycles a macroblock.
+                                                                              per list with no fallback burst, at 311.5 and
+                                                                              319.5 cycles a macroblock (bench of 2242b6a).
    S5   Partitions just right of the window are sent to     Already handled   A hit beyond the four pairs waits in
         fallback while classification runs ahead                              classification, and the demand column counts the
                                                                               partition being classified. ``ahead_of_window``
-                                                                              has no fallback burst, at 290.4 cycles a
-                                                                              macroblock on one list and 399.3 on both.
+                                                                              has no fallback burst, at 277.6 cycles a
+                                                                              macroblock on one list and 406.0 on both (bench
+                                                                              of 2242b6a).
    S6   Beats of bursts from before a fabric reset are      Already handled   The interface requires the AXI port to be reset
         taken as those of the bursts issued again                             with ``fabric_rst_n``, and the integration notes
                                                                               list it. The slave model drops its reads on reset
@@ -182,7 +184,14 @@ a9da6bb, whose hold did not act, and on that of f6e91cb.
    RTL of f6e91cb               12 of 12     none
    Copy of f6e91cb, no hold     10 of 12     ``fabric_reset`` with seeds 2 and 4, on beat
                                              mismatches
+   ECO revision, 2242b6a        16 of 16     none
+   Copy of the ECO revision,    13 of 16     ``reset_phases`` with seeds 1 and 2,
+   no hold                                   ``fabric_reset`` with seed 2, on beat
+                                             mismatches
    ============================ ============ ============================================
+
+``make eco_crossing_jitter`` runs the same on the ECO revision's patched tree,
+with ``eco_resets`` added and its lag observer on (``runs/13_bench_time.rst``).
 
 On a9da6bb the flag that the hold ANDs in (``fabric_running`` in the core
 domain, ``core_running`` in the fabric domain) came from a sampler that the

@@ -56,7 +56,7 @@ measured result of both revisions, with the run that gave it
 | DRC, LVS, antennas, router markers | none | none | none | 10 |
 | Clock-domain crossings | each listed, with its structure | 7 of 7 | 7 of 7 | 10 |
 | Reset domains | every asynchronous reset from its own domain | pass | pass | 10 (`make reset_domains`) |
-| Crossing resets under synchronizer jitter | RTL passes, a copy without the pointer hold fails | 12 of 12 pass; the copy fails 2 of 12 | not run | `make crossing_jitter` in `make ci` on a clean clone of ce60b78 |
+| Crossing resets under synchronizer jitter | RTL passes, a copy without the pointer hold fails | 12 of 12 pass; the copy fails 2 of 12 | 16 of 16 pass; the copy fails 3 of 16 | 13 (`make crossing_jitter`, `make eco_crossing_jitter`) |
 | Coverage, lines and branches | at least 90% | 100% and 98.1% | 100% and 98.1% | 10 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 25 of 30, 19 of 20 | 25 of 30, 19 of 20 | 10 |
 | ECO cells added or moved | at most 150 | -- | 61 added, 0 moved | 10 (frozen check) |
@@ -64,7 +64,7 @@ measured result of both revisions, with the run that gave it
 | Cells synthesized and placed | plan 31,000 placed, ceiling 62,000 | 40,792 and 56,691 | 40,655 and 56,752 | 10 |
 | Scan shift through all eight chains | every flip-flop passes the pattern | 12,463 | 12,469 | 10 (`make scan_shift`, `make eco_scan_shift`) |
 | Control outputs known after reset | none unknown | none unknown | none unknown | 10 (`make reset_x`, `make eco_reset_x`) |
-| Bench runs, seconds in all | 40 s aimed at (a note) | 40.4 (37.1 in 10a) | 47.2 (45.6 in 10a) | 10b (`rtl_simulation_s`) |
+| Bench runs, seconds in all | 40 s aimed at (a note) | 27.9 to 28.6 | 30.0 to 32.7 | 13 (`rtl_simulation_s`) |
 | Hand-off views | written and read back, pin orders equal | both revisions | both revisions | 10 (`make handoff`) |
 
 The requirements estimate about 31,000 cells as placed. With `REF_SLOTS` at
@@ -105,8 +105,9 @@ input, the testbench's clock and reset rules against their bad inputs
 (`reset_rules_cases`), the reset runs with synchronizer jitter on the RTL and
 on a copy without the pointer hold (`crossing_jitter`), the proofs behind the
 surviving mutants (`mutant_proofs`), the ECO revision's bench with its bad
-copies and the pixel traces of both revisions (`eco_bench`, `eco_trace`),
-synthesis and the
+copies, the same bench by the sign-off command, the pixel traces of both
+revisions and the ECO revision's reset runs with synchronizer jitter
+(`eco_bench`, `eco_trace`, `eco_crossing_jitter`), synthesis and the
 layout flow through global placement, the floorplan and constraint checks and
 their bad inputs, equivalence of the placed netlist with the RTL, and the
 sign-off command's early checks. `.ci/run` installs what it needs and calls
