@@ -113,20 +113,20 @@ runs on the RTL of f1600cf.
                                                                               ``rebase_in_row`` moves the base with 43 bursts of
                                                                               the old planes outstanding when the last partition
                                                                               left and checks the new picture (bench of
-                                                                              2242b6a). The interface
+                                                                              c14a890). The interface
                                                                               now requires a packet whenever a slot's buffer
                                                                               receives a new picture.
    S4   The window has no change of macroblock row, and     Already handled   A window belongs to one macroblock row and is
         the overwrite rule sends the next row to fallback                     started again for the next row once the old one is
                                                                               read. ``row_change_hits`` crosses two row changes
                                                                               per list with no fallback burst, at 311.5 and
-                                                                              319.5 cycles a macroblock (bench of 2242b6a).
+                                                                              319.5 cycles a macroblock (bench of c14a890).
    S5   Partitions just right of the window are sent to     Already handled   A hit beyond the four pairs waits in
         fallback while classification runs ahead                              classification, and the demand column counts the
                                                                               partition being classified. ``ahead_of_window``
                                                                               has no fallback burst, at 277.6 cycles a
                                                                               macroblock on one list and 406.0 on both (bench
-                                                                              of 2242b6a).
+                                                                              of c14a890).
    S6   Beats of bursts from before a fabric reset are      Already handled   The interface requires the AXI port to be reset
         taken as those of the bursts issued again                             with ``fabric_rst_n``, and the integration notes
                                                                               list it. The slave model drops its reads on reset
@@ -184,7 +184,7 @@ a9da6bb, whose hold did not act, and on that of f6e91cb.
    RTL of f6e91cb               12 of 12     none
    Copy of f6e91cb, no hold     10 of 12     ``fabric_reset`` with seeds 2 and 4, on beat
                                              mismatches
-   ECO revision, 2242b6a        16 of 16     none
+   ECO revision, c14a890        16 of 16     none
    Copy of the ECO revision,    13 of 16     ``reset_phases`` with seeds 1 and 2,
    no hold                                   ``fabric_reset`` with seed 2, on beat
                                              mismatches

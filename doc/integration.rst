@@ -94,9 +94,9 @@ the pixel-port traces of the two. Each run is traced within its entry of the
 sign-off command's bench, so ``high_motion`` follows ``bi_fallback`` and its
 figure is the sign-off command's. Every transfer must be equal in order, tag
 and data, and the base's workload trace must equal the golden trace cycle
-for cycle. The run on commit 2242b6a passed and gave the figures below.
+for cycle. The run on commit c14a890 passed and gave the figures below.
 
-.. table:: Pixel-port traces of the ECO revision against the base (make eco_trace, 2242b6a)
+.. table:: Pixel-port traces of the ECO revision against the base (make eco_trace, c14a890)
 
    =================================== ======================= =======================
    Figure                              workload                high_motion

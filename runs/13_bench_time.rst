@@ -12,7 +12,7 @@ Run 13: bench time, traced figures and the ECO revision's jitter
 
 The bench of both revisions was shortened on the RTL of release 1.0, which
 is unchanged. The runs below compare the testbench of 06b756f with that of
-2242b6a. The sign-off command's ``bench`` check ran on both revisions with
+c14a890. The sign-off command's ``bench`` check ran on both revisions with
 its default cores and its ``coverage`` and ``mutants`` checks with two, and
 ``make eco_bench``, ``eco_trace``, ``trace_compare``, ``reset_rules_cases``,
 ``crossing_jitter`` and ``eco_crossing_jitter`` ran as in CI. All passed. No
@@ -53,7 +53,7 @@ listed are unchanged.
 .. table:: Core cycles of the ECO revision's runs
 
    ===================== ========= =========
-   Run                   06b756f   2242b6a
+   Run                   06b756f   c14a890
    ===================== ========= =========
    latency               7,468     5,859
    window_hits           21,938    20,317
@@ -112,7 +112,7 @@ Counted by entry, only ``fabric_reset`` reaches fewer RTL points (lines and
 branch arms) than before, 836 of the revision's 867 against 850, and each of
 the 14 that it lost is reached by three or more other entries.
 
-The mutant check of 2242b6a gives the same verdict as that of 06b756f on
+The mutant check of c14a890 gives the same verdict as that of 06b756f on
 each of the 52 mutants of each revision: 25 of 30 caught in all and 19 of 20
 in control, with the survivors of ``signoff/pending``. For 27 mutants of the
 base and 4 of the ECO revision another run is now the first to fail.
@@ -177,7 +177,7 @@ and ``eco_resets`` on the patched tree with the lag observer, at jitter
 seeds 1 to 4, in 71 s with two jobs. The table gives its results and those
 of the base.
 
-.. table:: Reset runs with synchronizer jitter, 2242b6a
+.. table:: Reset runs with synchronizer jitter, c14a890
 
    ======================== ============= ==================================================
    Tree                     Runs passed   Copy without the hold
