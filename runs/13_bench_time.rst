@@ -25,8 +25,8 @@ Runs 10a and 10b gave 45.6 and 47.2 s for the ECO revision's bench against
 the 40 s that the sign-off command aims at. A core cycle of the bench costs
 about the same whether the block is busy or idle: 100,000 idle cycles took
 5.1 s, against 7.1 s for the 132,904 cycles of the workload. The time thus
-follows the simulated cycles, and most of them were spent after a run's
-checks were done or in repeats of them.
+follows the simulated cycles, of which about a fifth were spent after a
+run's checks were done, in repeats of them or in waits on idle loaders.
 
 * ``fabric_reset`` drained 2,800 owed beats for 43,800 cycles after its last
   reset, and ``reset_phases``, ``reset_ratio`` and ``eco_resets`` 700 to
