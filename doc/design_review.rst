@@ -333,33 +333,34 @@ no fault are listed after the table. Results are those of run 11
    ==== ======== ============================================== ============================================== ==============================================
    No.  Severity Failing case                                   Fix, or reason for none                        Covered by
    ==== ======== ============================================== ============================================== ==============================================
-   S1   medium   A tap on a grant net costs more than the plan  The plan now bounds a tap by its load, 40 fF   ECO stage's timing check with extracted wires
-                 said. At 300 um of stub (0.053 pF) a drive-1   (about 0.5 ns, under half the grant's slack),   (run 12); grant-path slack of both revisions
-                 NAND2 or NOR2 driver loses 0.51 to 0.64 ns at  and the gates that read a grant net take the   at sign-off (run 12)
-                 slow, not under 0.3 ns, which would leave list spares nearest to its tap.
+   P1   medium   A tap on a grant net costs more than the plan  The plan now bounds a tap by its load, 40 fF   ECO stage's timing check with extracted wires
+                 said. At 300 um of stub (0.053 pF) a drive-1   (about 0.5 ns, under half the grant's slack),  (run 12); grant-path slack 1.09 and 1.18 ns in
+                 NAND2 or NOR2 driver loses 0.51 to 0.64 ns at  and the gates that read a grant net take the   the ECO revision, 1.09 and 1.20 ns in the base
+                 slow, not under 0.3 ns, which would leave list spares nearest to its tap.                     (run 14)
                  1's grant path about 0.4 ns.
-   S2   medium   The proofs pair registers by name, the used    Spares keep their names. The ECO stage writes  ``make eco_equivalence`` (run 12), and its bad
-                 spares are named ``spare_*``, and renaming     which spare holds which register, and a copy   input, a map with ``lag_phase[0]`` and
+   P2   medium   The proofs pair registers by name, the used    Spares keep their names. The ECO stage writes  ``make eco_equivalence`` (run 12, run 14), and
+                 spares are named ``spare_*``, and renaming     which spare holds which register, and a copy   its bad input, a map with ``lag_phase[0]`` and
                  them counts as cells removed and added in the  of the routed netlist takes the RTL's names    ``lag_phase[1]`` swapped (``make eco_cases``)
-                 frozen check. The plan said nothing of the     for the register-by-register step. Unused
-                 unused spare flip-flops in the proofs.         spares need no setting: their outputs reach
-                                                                only scan links.
-   S3   low      The read-engine islands are placed at the      The wait gate is fixed beside its islands and  ECO report: distance of each spare taken from
-                 wait gate of the first placement, which repair kept out of repair. In the first build with   its point (run 12)
-                 can move or rebuild. Every 100 um between them spares, list 1's wait gate was rebuilt by
+                 frozen check. The plan said nothing of the     for the register-by-register step. The copy
+                 unused spare flip-flops in the proofs.         leaves out the unused spare flip-flops, whose
+                                                                outputs reach only scan links, since that step
+                                                                ended INCONCLUSIVE on them.
+   P3   low      The read-engine islands are placed at the wait The wait gate is fixed beside its islands and  ECO report: distance of each spare taken from
+                 gate of the first placement, which repair can  kept out of repair. In the first build with    its point, at most 93.2 um (run 12)
+                 move or rebuild. Every 100 um between them     spares, list 1's wait gate was rebuilt by
                  costs about 0.5 ns on the wait path.           repair and stood 143 um from its islands.
-   S4   low      No fanout room is kept on the nets that the    The ECO stage fails where a touched net drives ECO stage's fanout check (run 12), sign-off's
+   P4   low      No fanout room is kept on the nets that the    The ECO stage fails where a touched net drives ECO stage's fanout check (run 12), sign-off's
                  ECO taps, whose limit is 8.                    more than eight loads.                         max_fanout check (run 12)
-   S5   low      The utilization tolerance was said to cover    The range now holds at placement only and      ``make check_floorplan`` and its bad input
+   P5   low      The utilization tolerance was said to cover    The range now holds at placement only and      ``make check_floorplan`` and its bad input
                  repair, but the check runs before repair, and  covers a change of the netlist. Repair and     ``core_cut.sed`` (``make check_cases``)
                  release 1.0 grew 1.7 points from placement to  the tree add about two points by routing.
                  routing.
-   S6   low      The grant island is 263 um2, not 295, and the  Corrected, with the grid's origin and the      ``make check_floorplan`` counts every island
+   P6   low      The grant island is 263 um2, not 295, and the  Corrected, with the grid's origin and the      ``make check_floorplan`` counts every island
                  plan's rules give 115 to 132 islands, not      measured count (115 islands, 1,603 cells).     and type, and its bad input
                  about 100.                                                                                    ``spare_xnor_swapped.sed``
-   S7   low      Islands are not denser along the read engines: Four islands now stand at each wait gate.      ``make check_floorplan`` (four islands a read
+   P7   low      Islands are not denser along the read engines: Four islands now stand at each wait gate.      ``make check_floorplan`` (four islands a read
                  two islands at one gate of each.                                                              engine)
-   S8   low      Section 6.4 refers to a section 7.8 that did   Section 7.8 is written.                        none needed
+   P8   low      Section 6.4 refers to a section 7.8 that did   Section 7.8 is written.                        none needed
                  not exist.
    ==== ======== ============================================== ============================================== ==============================================
 

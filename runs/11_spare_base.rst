@@ -15,7 +15,7 @@ spare islands of the specification's section 6.4 (``flow/spares.tcl``,
 5627552). The islands are placed after the first global placement and
 before scan stitching, and fixed. The first build put the read-engine
 islands at the wait gate of the first placement, and repair later rebuilt
-list 1's wait gate 143 um away from them (review case S3). The wait gate is
+list 1's wait gate 143 um away from them (spare-cell review case P3). The wait gate is
 now fixed beside its islands and kept from repair. ``make finish`` took the
 layout to GDS in about seven minutes on eight threads, and the whole
 sign-off ran in the working copy with ``-j 6``.

@@ -21,7 +21,7 @@ Three faults were found and fixed on the way, each in the stage's own
 report before any sign-off.
 
 * The first build took list 1's wait term 143 um from its gate, because
-  repair had rebuilt the gate away from its islands (review case S3). The
+  repair had rebuilt the gate away from its islands (spare-cell review case P3). The
   base now fixes the gate beside them (run 11).
 * The spares' island names were matched against database handles instead
   of instance names, so one controller gate took a read engine's spare. The
