@@ -476,9 +476,10 @@ integrated clock gates usually are so that synthesis does not use them as
 logic, and the wrapper places the cell by name. The enable of each gate has
 setup and hold checks against its clock from the cell's timing arcs, which
 static timing reports as clock-gating checks. All 330 gates are timed in
-functional mode at both corners. On the routed layout of 06b756f the worst enable setup slack is
-1.099 ns at the slow corner and the worst hold slack 0.316 ns at the fast
-corner (``make warning_timing``).
+functional mode at both corners. On the routed base of release 1.1 (run 14)
+the worst enable setup slack is 0.865 ns at the slow corner and the worst
+hold slack 0.263 ns at the fast corner (``make warning_timing``), against
+1.099 ns and 0.316 ns on the layout of 06b756f.
 
 ``test_mode`` is constant in each mode. It reaches the pointer resets through
 two multiplexers, the reset synchronizer's and the pointer hold's, so a change

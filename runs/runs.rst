@@ -16,4 +16,5 @@
    11   5627552 spares, sign-off   0.342       0        0.086 0        0    1.241      11_spare_base.rst
    12   6810f15 metal-only ECO     0.330       0        0.086 0        0    1.241      12_metal_eco.rst
    13   c14a890 bench, both revs  --          --       --    --       --   --         13_bench_time.rst
+   14   c14a890 fresh clone, both  0.320       0        0.086 0        0    1.241      14_release.rst
    ==== ======= ================== =========== ======== ===== ======== ==== ========== ======================

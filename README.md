@@ -9,67 +9,85 @@ command order. It is one flat block in IHP SG13G2 with nine SRAMs, a
 115 MHz core clock and a 133 MHz fabric clock, on a die of 2,640 um by
 1,760 um.
 
-![Routed layout of the base, run 10 (same as 0bfa22c)](runs/layout.png)
+![Routed layout of the base with spares, run 11](runs/layout.png)
+
+![Placement of the base with the spare islands marked: grant islands yellow, read-engine islands orange, the others red (run 11)](runs/spares.png)
 
 The block ships in two revisions with the same pins, pin order, outline,
-macros and clock tree. The base is the design without the change. The ECO
-revision adds the requirements' one functional change as a gate-level edit
-of the base's routed database (`eco/`, `flow/eco_functional.tcl`): when the
-loader lags lookahead demand by two or more columns it takes the bank ports
-one cycle in four. It changes only the pacing of the pixel bus.
+macros, clock tree and base layers. The base is the design without the
+change, and it carries 1,603 spare cells in 115 islands. The ECO revision
+adds the requirements' one functional change as a metal-only edit of the
+base's routed database on 71 of those spares (`eco/`,
+`flow/eco_functional.tcl`): when the loader lags lookahead demand by two or
+more columns it takes the bank ports one cycle in four. It changes only the
+pacing of the pixel bus, and both revisions ship from one set of base
+masks.
 
-Release 1.0 is commit 6f57fcf, judged by one `make signoff` of both
-revisions from a fresh clone (run 10b, `runs/10_release.rst`). It is not
+Release 1.1 is commit c14a890, judged by one `make signoff` of both
+revisions from a fresh clone (run 14, `runs/14_release.rst`). It is not
 signed off: both revisions end at SIGNOFF OPEN, with the mutant check as the
 only miss (25 of 30 caught against 26), listed in `signoff/pending` after
-three attempts. `signoff run --release` was not run, since its bars allow
-nothing open.
+three attempts, and every check of the project's own passes. `signoff run
+--release` was not run, since its bars allow nothing open. The commits after
+c14a890 add records and documents only.
+
+Release 1.0 is commit 6f57fcf (run 10b, `runs/10_release.rst`), whose ECO
+revision added 61 new cells and so needed base masks of its own. It is
+rebuilt from a fresh clone with
+
+    git clone <repository> window_fetch-1.0
+    cd window_fetch-1.0
+    git checkout 6f57fcf
+    make signoff
+
+with `HOME` set, which takes about two hours on eight threads and writes
+the views of both revisions as this release does.
 
 ## Targets and results
 
-Neither revision is signed off. Run 10b is `make signoff` on a fresh
-clone of 6f57fcf: it rebuilt both revisions to GDS and ran the whole
-sign-off of each, the checks of the project's own, the ECO's proof, the
-traces and the hand-off. Every check passed but the mutant check, which
-catches 25 of 30 mutants against the 26 required; `signoff/pending` gives
-the reason for each of the five survivors, after three attempts. Run 10a,
-the same on ce60b78, differed only in the ECO revision's record check, which
-lacked two recorded figures. The table gives each target against the
-measured result of both revisions, with the run that gave it
-(`runs/runs.rst`); the layouts and figures of run 10 equal those of runs 08
-(base) and 09 (ECO revision).
+Neither revision is signed off. Every check passed in run 14 but the mutant
+check, which catches 25 of 30 mutants against the 26 required;
+`signoff/pending` gives the reason for each of the five survivors. The table gives each target against the measured result of both
+revisions, with the run that gave it (`runs/runs.rst`). Run 14 is
+`make signoff` on a fresh clone of c14a890. Its layouts equal those of
+runs 11 (base) and 12 (ECO revision, after the tie-net fix).
 
 | Target | Limit | Base | ECO revision | Run |
 |---|---|---|---|---|
-| Throughput, workload | at most 400 cycles a macroblock | 368.0 | 357.4 | 10 (bench `workload`) |
-| Throughput, B rows alone | reported | 407.4 | 397.7 | 10 |
-| Throughput, 4x4 stretch | reported | 430.1 | 430.5 | 10 |
-| Throughput, high motion | ECO below the base | 420.3 | 407.8 | 10 (bench `high_motion`) |
-| Window-hit latency | at most 12 cycles | 11 | 11 | 10 (bench `latency`) |
-| Workload trace | base equal to that of 03526b6, cycle for cycle; ECO equal in order, tag and data | 32,832 equal | 32,832 equal, 32,808 moved | 10 (`make trace_compare`, `make eco_trace`) |
-| Setup slack, every mode and corner | at least 0 | 0.471 ns | 0.463 ns | 10 |
-| Hold slack, every mode and corner | at least 0 | 0.099 ns | 0.099 ns | 10 |
-| Clock insertion and skew, core_clk slow | 2.7 ns, 0.6 ns | 2.166 ns, 0.306 ns | 2.166 ns, 0.306 ns | 10 (`make clock_check`, `make eco_clock_check`) |
-| Clock insertion and skew, fabric_clk slow | 2.7 ns, 0.6 ns | 1.488 ns, 0.107 ns | 1.488 ns, 0.107 ns | same |
-| Static IR drop per rail | at most 2% | 0.092% | 0.093% | 10 |
-| Die area | 2,640 um by 1,760 um | 4,646,400 um2 | 4,646,400 um2 | 10 (goal `die_area_um2`) |
-| DRC, LVS, antennas, router markers | none | none | none | 10 |
-| Clock-domain crossings | each listed, with its structure | 7 of 7 | 7 of 7 | 10 |
-| Reset domains | every asynchronous reset from its own domain | pass | pass | 10 (`make reset_domains`) |
+| Throughput, workload | at most 400 cycles a macroblock | 368.0 | 357.4 | 14 (bench `workload`) |
+| Throughput, B rows alone | reported | 407.4 | 397.7 | 14 |
+| Throughput, 4x4 stretch | reported | 430.1 | 430.5 | 14 |
+| Throughput, high motion | ECO below the base | 420.3 | 407.8 | 14 (bench `high_motion`, traced and untraced alike) |
+| Window-hit latency | at most 12 cycles | 11 | 11 | 14 (bench `latency`) |
+| Workload trace | base equal to that of 03526b6, cycle for cycle; ECO equal in order, tag and data | 32,832 equal | 32,832 equal, 32,808 moved | 14 (`make trace_compare`, `make eco_trace`) |
+| Setup slack, every mode and corner | at least 0 | 0.342 ns | 0.320 ns | 14 |
+| Hold slack, every mode and corner | at least 0 | 0.086 ns | 0.086 ns | 14 |
+| Clock insertion and skew, core_clk slow | 2.7 ns, 0.6 ns | 2.215 ns, 0.342 ns | 2.215 ns, 0.342 ns | 14 (`make clock_check`, `make eco_clock_check`) |
+| Clock insertion and skew, fabric_clk slow | 2.7 ns, 0.6 ns | 1.479 ns, 0.096 ns | 1.479 ns, 0.096 ns | same |
+| Static IR drop per rail | at most 2% | 0.098% | 0.099% | 14 |
+| Power, workload | reported | 58.3 mW | 59.6 mW | 14 |
+| Die area | 2,640 um by 1,760 um | 4,646,400 um2 | 4,646,400 um2 | 14 (goal `die_area_um2`) |
+| DRC, LVS, antennas, router markers | none | none | none | 14 |
+| Clock-domain crossings | each listed, with its structure | 7 of 7 | 7 of 7 | 14 |
+| Reset domains | every asynchronous reset from its own domain | pass | pass | 14 (`make reset_domains`) |
 | Crossing resets under synchronizer jitter | RTL passes, a copy without the pointer hold fails | 12 of 12 pass; the copy fails 2 of 12 | 16 of 16 pass; the copy fails 3 of 16 | 13 (`make crossing_jitter`, `make eco_crossing_jitter`) |
-| Coverage, lines and branches | at least 90% | 100% and 98.1% | 100% and 98.1% | 10 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 25 of 30, 19 of 20 | 25 of 30, 19 of 20 | 10 |
-| ECO cells added or moved | at most 150 | -- | 61 added, 0 moved | 10 (frozen check) |
-| ECO proof | routed netlist equal to the patched RTL | -- | equal | 10 (`make eco_equivalence`) |
-| Cells synthesized and placed | plan 31,000 placed, ceiling 62,000 | 40,792 and 56,691 | 40,655 and 56,752 | 10 |
-| Scan shift through all eight chains | every flip-flop passes the pattern | 12,463 | 12,469 | 10 (`make scan_shift`, `make eco_scan_shift`) |
-| Control outputs known after reset | none unknown | none unknown | none unknown | 10 (`make reset_x`, `make eco_reset_x`) |
-| Bench runs, seconds in all | 40 s aimed at (a note) | 27.9 to 28.6 | 30.0 to 32.7 | 13 (`rtl_simulation_s`) |
-| Hand-off views | written and read back, pin orders equal | both revisions | both revisions | 10 (`make handoff`) |
+| Synthesis warnings | each kind answered | 4 kinds answered, proofs pass | same RTL but the ECO's | `tools/synth_warnings.rst`, `make warning_proofs`, `make warning_timing` (14) |
+| Coverage, lines and branches | at least 90% | 100% and 98.1% | 100% and 98.1% | 14 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 25 of 30, 19 of 20 | 25 of 30, 19 of 20 | 14 |
+| Spare cells | twice the ECO's gates of each type in each grant region | 1,603 in 115 islands | 71 used, 1,048 gates and flip-flops left | 11, 12 (`make check_floorplan`, ECO report) |
+| Placed utilization | 52.7% within 1.5 points | 52.8% (52.3% without spares) | same cells | 11 (`make check_floorplan`) |
+| ECO cells added, removed, moved, resized | 0 | -- | 0 | 14 (frozen check, goal `eco_cells_changed`) |
+| ECO base layers, placement, clock tree, pins, TopMetal1 and TopMetal2 | as the base's | -- | unchanged | 14 (frozen check) |
+| ECO proof | routed netlist equal to the patched RTL | -- | equal | 14 (`make eco_equivalence`) |
+| Cells synthesized and placed | plan 31,000 placed, ceiling 62,000 | 40,792 and 58,435 | 40,655 and 58,435 (the base's cells) | 14 |
+| Scan shift through all eight chains | every flip-flop passes the pattern | 12,578 | 12,578 | 14 (`make scan_shift`, `make eco_scan_shift`) |
+| Control outputs known after reset | none unknown | none unknown | none unknown | 14 (`make reset_x`, `make eco_reset_x`) |
+| Bench runs, seconds in all | 40 s aimed at (a note) | 32.2 | 30.7 | 14 (`rtl_simulation_s`) |
+| Hand-off views | written and read back, pin orders equal | both revisions | both revisions | 14 (`make handoff`) |
 
 The requirements estimate about 31,000 cells as placed. With `REF_SLOTS` at
 8, the smallest value allowed, the block has 40,792 cells as synthesized
-and 56,691 as placed (run 08); `runs/01_first_synthesis.rst` gives the count
+and 58,435 as placed with its spares (run 11); `runs/01_first_synthesis.rst` gives the count
 by unit and the reasons. The outline was derived from the measured area at
 RTL freeze (3fdb560).
 
@@ -104,7 +122,8 @@ that passed the testbench), the reset-domain check of the RTL and its bad
 input, the testbench's clock and reset rules against their bad inputs
 (`reset_rules_cases`), the reset runs with synchronizer jitter on the RTL and
 on a copy without the pointer hold (`crossing_jitter`), the proofs behind the
-surviving mutants (`mutant_proofs`), the ECO revision's bench with its bad
+surviving mutants (`mutant_proofs`) and behind the answers to the synthesis
+warnings (`warning_proofs`), the ECO revision's bench with its bad
 copies, the same bench by the sign-off command, the pixel traces of both
 revisions and the ECO revision's reset runs with synchronizer jitter
 (`eco_bench`, `eco_trace`, `eco_crossing_jitter`), synthesis and the
@@ -114,23 +133,27 @@ sign-off command's early checks. `.ci/run` installs what it needs and calls
 it.
 
 `make signoff` rebuilds both revisions from a clean tree to GDS, the ECO
-revision on the base's routed database (`eco_rev`), and runs the whole
+revision as a metal-only change on the base's routed database and its spare
+cells (`eco_rev`), and runs the whole
 sign-off of each (`signoff/window_fetch.toml` and
 `signoff/window_fetch_eco.toml`), the clock check (`clock_check`), the scan
 shift through all eight chains (`scan_shift`), the four-state check of the
 control outputs through reset (`reset_x`) and their bad inputs
 (`own_cases`) on both, the ECO's proof against the patched RTL
 (`eco_equivalence`), its bench and traces (`eco_bench`, `eco_trace`), the
-trace comparison, the reset-domain check (`reset_domains`) and the hand-off
+trace comparison, the reset-domain check (`reset_domains`), the timing of
+the clock-gate enables and reset pulses (`warning_timing`) and the hand-off
 views (`handoff`). It needs `HOME` set: with `HOME` unset the LVS check's
 extraction stops at start-up (run 08). The flow runs `synth`, `floorplan`, `place`, `cts`, `route`,
 `eco` (setup and hold repair on the routed database with extracted wires)
 and `finish`, each from a saved database. `make handoff` writes the GDS,
-DEF, netlists, abstract LEF, timing models, parasitics, constraints, pin and
-scan lists and sign-off configuration of each revision for the chip into
+DEF, netlists, abstract LEF, timing models, parasitics, constraints, pin,
+scan and spare lists and sign-off configuration of each revision for the chip into
 `build/handoff/base/` and `build/handoff/eco/`, reads each one back and
 requires the two revisions' pins to be equal; the integration notes list
-them. Other targets are `trace`, `picture`,
+them. `make eco_cases` gives the ECO stage and its proof their bad inputs, and
+`make eco_layers` counts the routed shapes that differ between the
+revisions by layer. Other targets are `trace`, `picture`, `spare_picture`,
 `timing`, `feed_points`, `pin_order` and `model` (the Murphi models, outside
 CI; they need the Debian package `rumur`). Build results go to `build/`.
 
