@@ -19,7 +19,7 @@ REPAIR_NAME = re.compile(r"^(hold|fanout|load_slew|rebuffer|split|input|output|m
 DELAY_CELL = re.compile(r"^sg13g2_dlygate")
 SPARE_NAME = re.compile(r"^spare_")
 INDEX = re.compile(r"\[\d+\]")
-FLOP_SUFFIX = re.compile(r"\$(_[A-Z0-9]+_)$")
+FLOP_SUFFIX = re.compile(r"\$(_[A-Z0-9_]+)$")
 
 # Readers of a bank or ring, from the RTL. The read data of a window bank is
 # loaded into its capture register one cycle after the read, and that of the
@@ -439,6 +439,11 @@ class Analysis:
         missing = [name for name in self.instances if name not in self.layout.cell]
         if missing:
             raise InputError(f"{len(missing)} instances of the power table are not in the DEF, such as {missing[:3]}")
+        clocked = {instance for instance, _ in self.tree.sink_driver}
+        unclocked = [name for name, record in self.instances.items()
+                     if self.cells.get(record[0], {}).get("sequential") and name not in clocked and name not in self.tree.level]
+        if unclocked:
+            raise InputError(f"{len(unclocked)} registers not reached from a clock port, such as {unclocked[:3]}")
         self.kind = {name: kind_of(name, record[0], self.cells, self.tree) for name, record in self.instances.items()}
 
     def toggles(self, pin):
@@ -568,7 +573,7 @@ class Analysis:
                          mw(modelled)])
         table("SRAM accesses and power, workload (energy per access from the Liberty's clock pin, pJ)",
               ["SRAM", "Port", "MEN duty", "WEN duty", "Reads (M/s)", "Writes (M/s)", "Energy (pJ)",
-               "Power (mW)"], rows)
+               "Power from the states (mW)"], rows)
         table("SRAM reads against the register that takes their data",
               ["SRAM", "Reads (M/s)", "Loads (M/s)", "Used", "Register loaded"], use_rows)
 
@@ -597,11 +602,12 @@ class Analysis:
             else:
                 name, suffix = register_group(instance)
             group = groups[name]
+            group.setdefault("flops", []).append((instance, gate))
             group["count"] += 1
             group["power"] += self.instances[instance][4]
             group["clock"] += clocked
-            group["d"] += self.toggles(f"{instance}.D") / 2.0 / self.rate[domain]
-            group["q"] += self.toggles(f"{instance}.Q") / 2.0 / self.rate[domain]
+            group["d"] += self.toggles(f"{instance}.D") / self.rate[domain]
+            group["q"] += self.toggles(f"{instance}.Q") / self.rate[domain]
             group["suffix"].add(suffix)
             group["domain"].add(domain)
             if gate is not None:
@@ -660,19 +666,30 @@ class Analysis:
             levels.add(level)
             power[cell] += self.instances[instance][4]
         levels = sorted(levels)
+        behind = set()
+        for gate in tree.level:
+            if CLOCK_GATE.match(self.layout.cell[gate]):
+                behind.update(tree.below(gate)[0])
+        behind_count = defaultdict(int)
+        behind_power = defaultdict(float)
+        for instance in behind:
+            cell = self.layout.cell[instance]
+            behind_count[cell] += 1
+            behind_power[cell] += self.instances[instance][4]
         order = sorted(by_cell, key=lambda cell: (not cell.startswith("sg13g2_buf"), CLOCK_GATE.match(cell) is not None,
                                                   cell))
         rows = []
         for cell in order:
-            row = [cell, sum(by_cell[cell].values()), mw(power[cell])]
+            row = [cell, sum(by_cell[cell].values()), mw(power[cell]), behind_count[cell], mw(behind_power[cell])]
             if not summary:
                 row += [by_cell[cell].get(level, "") or "" for level in levels]
             rows.append(row)
-        total_row = ["total", len(tree.level), mw(sum(power.values()))]
+        total_row = ["total", len(tree.level), mw(sum(power.values())), sum(behind_count.values()),
+                     mw(sum(behind_power.values()))]
         if not summary:
             total_row += [sum(by_cell[cell].get(level, 0) for cell in by_cell) for level in levels]
         rows.append(total_row)
-        header = ["Cell", "Count", "Power (mW)"] + ([f"L{level}" for level in levels] if not summary else [])
+        header = ["Cell", "Count", "Power (mW)", "Behind gates", "Their power (mW)"] + ([f"L{level}" for level in levels] if not summary else [])
         table("Clock tree cells by size" + ("" if summary else " and by level from the clock port"), header, rows)
 
         nets = set(tree.nets)
@@ -706,7 +723,7 @@ class Analysis:
         for driver, sinks in tree.sinks.items():
             if driver is not None and TREE_CELL.match(self.layout.cell[driver]):
                 leaves[len(sinks)] += 1
-        bins = [(1, 1), (2, 2), (3, 4), (5, 8), (9, 12), (13, 16), (17, 24), (25, 1000)]
+        bins = [(count, count) for count in range(1, 9)] + [(9, 1000)]
         rows = []
         for low, high in bins:
             count = sum(number for sinks, number in leaves.items() if low <= sinks <= high)
@@ -733,23 +750,111 @@ class Analysis:
             width, height = max(xs) - min(xs), min(1e9, max(ys) - min(ys))
             buffer_power = sum(self.instances[cell][4] for cell in cells)
             rows.append((width + height, gate, len(sinks), width, height, self.duty(f"{gate}.GATE"), len(cells),
-                         buffer_power, self.instances[gate][4]))
+                         buffer_power, self.instances[gate][4], (min(xs), min(ys)), self.layout.place[gate]))
         return sorted(rows, reverse=True)
 
     def report_gates(self, limit):
         rows = self.gate_rows()
         shown = []
-        for spread, gate, sinks, width, height, duty, cells, buffer_power, gate_power in rows[:limit]:
-            shown.append([gate.replace(".u_gate.u_cell", ""), sinks, f"{width:.0f} x {height:.0f}", f"{duty:.3f}",
+        for spread, gate, sinks, width, height, duty, cells, buffer_power, gate_power, corner, place in rows[:limit]:
+            shown.append([gate.replace(".u_gate.u_cell", ""), sinks, f"{width:.0f} x {height:.0f}",
+                          f"({corner[0]:.0f}, {corner[1]:.0f})", f"({place[0]:.0f}, {place[1]:.0f})", f"{duty:.3f}",
                           cells, mw(buffer_power)])
         wide = [row for row in rows if row[0] > 400]
-        shown.append([f"{len(wide)} gates over 400 um (half perimeter)", sum(row[2] for row in wide), "",
+        shown.append([f"{len(wide)} gates over 400 um (half perimeter)", sum(row[2] for row in wide), "", "", "",
                       "", sum(row[6] for row in wide), mw(sum(row[7] for row in wide))])
-        shown.append([f"all {len(rows)} gates", sum(row[2] for row in rows), "", "", sum(row[6] for row in rows),
+        shown.append([f"all {len(rows)} gates", sum(row[2] for row in rows), "", "", "", "", sum(row[6] for row in rows),
                       mw(sum(row[7] for row in rows))])
         table("Clock gates by spread of their registers (bounding box of the sinks behind each gate)",
-              ["Gate (gated register or gate wrapper)", "Sinks", "Box (um)", "Enable duty", "Buffers behind",
-               "Their power (mW)"], shown)
+              ["Gate (gated register or gate wrapper)", "Sinks", "Box (um)", "Box corner", "Gate at", "Enable duty",
+               "Buffers behind", "Their power (mW)"], shown)
+
+    # Savings
+
+    def energy_per_toggle(self, cell):
+        """Mean internal and switching energy of a clock tree cell at full rate, J."""
+        samples = []
+        for instance in self.tree.level:
+            if self.layout.cell[instance] != cell:
+                continue
+            output = next(iter(self.cells[cell]["outputs"]))
+            toggles = self.toggles(f"{instance}.{output}")
+            if toggles > 0.9 * 2 * self.rate[self.tree.domain[instance]]:
+                samples.append((self.instances[instance][1] / toggles, self.instances[instance][2] / toggles))
+        if not samples:
+            raise InputError(f"no {cell} in the clock tree at full rate")
+        return (sum(internal for internal, _ in samples) / len(samples),
+                sum(switching for _, switching in samples) / len(samples))
+
+    def report_savings(self):
+        tree = self.tree
+        gates = [instance for instance in tree.level if CLOCK_GATE.match(self.layout.cell[instance])]
+        behind = set()
+        for gate in gates:
+            behind.update(tree.below(gate)[0])
+        # Only the leaf level shrinks with the sinks, so a register taken off an
+        # ungated leaf saves its share of that level and not of the trunk.
+        leaves = [driver for driver, sinks in tree.sinks.items()
+                  if driver is not None and driver not in behind and driver not in gates and sinks]
+        leaf_power = sum(self.instances[leaf][4] for leaf in leaves)
+        ahead_sinks = sum(len(tree.sinks[leaf]) for leaf in leaves)
+        per_sink = leaf_power / ahead_sinks
+        gate_full = [self.instances[gate][4] for gate in gates if self.duty(f"{gate}.GATE") > 0.9]
+        gate_power = sum(gate_full) / len(gate_full)
+        rows = [["Ungated leaf buffers, per sink", f"{len(leaves)} leaves, {ahead_sinks:,} sinks",
+                 f"{per_sink * 1e6:.2f} uW", f"{mw(leaf_power)} in all"]]
+
+        groups, _, _ = self.register_rows()
+        flops = own = tree_share = cost = 0.0
+        chosen = 0
+        for name, group in groups.items():
+            rate = group["q"] / group["count"]
+            if "spare" in group["suffix"] or rate >= 0.05:
+                continue
+            chosen += 1
+            for instance, gate in group["flops"]:
+                clocked = self.toggles(f"{instance}.CLK") / 2.0 / self.rate[tree.domain[instance]]
+                loads = min(clocked, self.toggles(f"{instance}.Q") / self.rate[tree.domain[instance]])
+                own += self.instances[instance][4] * (1 - loads / clocked)
+                flops += 1
+                if gate is None:
+                    tree_share += per_sink
+                else:
+                    cells, sinks = tree.below(gate)
+                    share = sum(self.instances[cell][4] for cell in cells) / len(sinks)
+                    tree_share += share * (1 - loads / clocked)
+            if not group["gate"]:
+                cost += gate_power
+        rows.append([f"Gate {chosen} register groups clocked in most cycles whose Q toggles in under 5% of cycles "
+                     "(loads taken at the Q toggle rate, so an upper bound)", f"{int(flops):,} flip-flops",
+                     mw(own + tree_share - cost),
+                     f"own {mw(own)}, tree {mw(tree_share)}, new gates -{mw(cost)}"])
+
+        internal_16, _ = self.energy_per_toggle("sg13g2_buf_16")
+        internal_4, _ = self.energy_per_toggle("sg13g2_buf_4")
+        sized = 0.0
+        count = 0
+        for instance in tree.level:
+            if self.layout.cell[instance] == "sg13g2_buf_16" and not instance.startswith(tuple(f"{port}_trunk" for port in CLOCK_PORTS)):
+                sized += self.toggles(f"{instance}.X") * (internal_16 - internal_4)
+                count += 1
+        rows.append(["Tree buffers sg13g2_buf_16 as sg13g2_buf_4, trunks kept "
+                     f"(internal {internal_16 * 1e15:.1f} and {internal_4 * 1e15:.1f} fJ a toggle)",
+                     f"{count} buffers", mw(sized), "switching of the nets unchanged"])
+
+        leaf_internal, leaf_switching = self.energy_per_toggle("sg13g2_inv_4")
+        compact = 0.0
+        wide = 0
+        for spread, gate, sinks, *_, buffer_power, _, _, _ in self.gate_rows():
+            if spread <= 400:
+                continue
+            wide += 1
+            leaves = math.ceil(sinks / 8)
+            compact += max(0.0, buffer_power - leaves * (leaf_internal + leaf_switching) * self.toggles(f"{gate}.GCLK"))
+        rows.append([f"Registers of the {wide} gates over 400 um placed together, one sg13g2_inv_4 leaf per 8",
+                     f"{wide} gates", mw(compact), "buffers behind the gates only"])
+        table("Estimated savings of each measure, workload at 115 MHz (the measures overlap, so they do not add "
+              "exactly)", ["Measure", "Scope", "Saving (mW)", "Made of"], rows)
 
     # Repair buffers
 
@@ -816,6 +921,7 @@ def main():
         analysis.report_clock_tree()
         analysis.report_gates(arguments.gates)
         analysis.report_repair(read_slack(arguments.slack) if arguments.slack else {})
+        analysis.report_savings()
     except InputError as error:
         print(f"ERROR {error}", file=sys.stderr)
         return 1
