@@ -17,4 +17,5 @@
    12   6810f15 metal-only ECO     0.330       0        0.086 0        0    1.241      12_metal_eco.rst
    13   c14a890 bench, both revs  --          --       --    --       --   --         13_bench_time.rst
    14   c14a890 fresh clone, both  0.320       0        0.086 0        0    1.241      14_release.rst
+   15   c14a890 power, release 1.1 --          --       --    --       --   --         15_power_analysis.rst
    ==== ======= ================== =========== ======== ===== ======== ==== ========== ======================
