@@ -332,10 +332,10 @@ report took 13 s.
 
 .. table:: Flip-flops clocked in at least half of the cycles, by group (rates per cycle of their clock); 4,466 flip-flops draw over 1 uW
 
-   ================================================================== ===== ========== =========== ======= ========= ========= =============================
+   ================================================================== ===== ========== =========== ======= ========= ========= ==========================
    Register group                                                     Flops Power (mW) Kind        Clocked D toggles Q toggles Why clocked
-   ================================================================== ===== ========== =========== ======= ========= ========= =============================
-   u_pixel_output.u_pix_data.q[]                                      256   1.236      _DFF_P_     0.97    0.105     0.102     gate enabled 97-97% of cycles
+   ================================================================== ===== ========== =========== ======= ========= ========= ==========================
+   u_pixel_output.u_pix_data.q[]                                      256   1.236      _DFF_P_     0.97    0.105     0.102     gate enabled 97% of cycles
    u_return_buffer.u_axi_master.write_data_q[]                        64    0.594      _DFF_P_     1.00    0.499     0.499     loaded every cycle
    spare_*_sdfrbpq                                                    115   0.569      spare       1.00    0.000     0.000     spare, on an ungated leaf
    u_lookahead.desc[]                                                 136   0.564      _DFFE_PP0P_ 1.00    0.002     0.002     enable as multiplexer
@@ -345,14 +345,14 @@ report took 13 s.
    u_lookahead.rect_word[]                                            56    0.229      _DFFE_PP0P_ 1.00    0.006     0.006     enable as multiplexer
    u_advance_l1.table_left[][]                                        56    0.222      _DFFE_PP0P_ 1.00    0.000     0.000     enable as multiplexer
    u_advance_l0.table_left[][]                                        56    0.218      _DFFE_PP0P_ 1.00    0.000     0.000     enable as multiplexer
-   u_fallback_fetch.u_stage2.q[]                                      55    0.218      _DFF_P_     0.86    0.003     0.002     gate enabled 86-86% of cycles
+   u_fallback_fetch.u_stage2.q[]                                      55    0.218      _DFF_P_     0.86    0.003     0.002     gate enabled 86% of cycles
    u_fallback_fetch.stage3[]                                          34    0.145      _DFFE_PP_   1.00    0.004     0.004     enable as multiplexer
    u_return_buffer.reserved_q[][]                                     21    0.110      _DFF_PP0_   1.00    0.132     0.132     loaded every cycle
    u_return_buffer.slot_q[][]                                         21    0.096      _DFFE_PN0P_ 1.00    0.084     0.084     enable as multiplexer
-   u_fallback_fetch.u_stage1.q[]                                      27    0.093      _DFF_P_     0.86    0.004     0.004     gate enabled 86-86% of cycles
+   u_fallback_fetch.u_stage1.q[]                                      27    0.093      _DFF_P_     0.86    0.004     0.004     gate enabled 86% of cycles
    u_advance_l0.bank_beats[][]                                        21    0.087      _DFFE_PP0P_ 1.00    0.049     0.049     enable as multiplexer
    u_advance_l1.bank_beats[][]                                        21    0.087      _DFFE_PP0P_ 1.00    0.033     0.033     enable as multiplexer
-   u_pixel_output.pix_tag[]                                           20    0.087      _DFF_PP0_   0.97    0.041     0.040     gate enabled 97-97% of cycles
+   u_pixel_output.pix_tag[]                                           20    0.087      _DFF_PP0_   0.97    0.041     0.040     gate enabled 97% of cycles
    u_advance_l1.bank_pair[][]                                         21    0.083      _DFFE_PP0P_ 1.00    0.000     0.000     enable as multiplexer
    u_advance_l0.bank_pair[][]                                         21    0.083      _DFFE_PP0P_ 1.00    0.000     0.000     enable as multiplexer
    u_return_buffer.gen_record[].u_record.count_q[]                    15    0.083      _DFF_PP0_   1.00    0.121     0.121     loaded every cycle
@@ -362,7 +362,7 @@ report took 13 s.
    u_return_buffer.u_axi_master.completed_binary_q[][]                15    0.070      _DFFE_PP0P_ 1.00    0.025     0.025     enable as multiplexer
    191 other groups                                                   709   3.219
    all clocked in most cycles                                         1987  9.281
-   ================================================================== ===== ========== =========== ======= ========= ========= =============================
+   ================================================================== ===== ========== =========== ======= ========= ========= ==========================
 
 .. table:: Clock tree cells by size and by level from the clock port
 

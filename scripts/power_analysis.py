@@ -621,7 +621,8 @@ class Analysis:
             return "spare, on an ungated leaf"
         if group["gate"]:
             duties = [self.duty(f"{gate}.GATE") for gate in group["gate"]]
-            return f"gate enabled {100 * min(duties):.0f}-{100 * max(duties):.0f}% of cycles"
+            low, high = round(100 * min(duties)), round(100 * max(duties))
+            return f"gate enabled {low}% of cycles" if low == high else f"gate enabled {low}-{high}% of cycles"
         suffixes = group["suffix"]
         if any(suffix.startswith("_DFFE") for suffix in suffixes):
             return "enable as multiplexer"
