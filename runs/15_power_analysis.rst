@@ -207,7 +207,7 @@ fifth keeps the spares usable by an ECO that changes the tie in metal.
 
 The measures overlap: gating takes sinks off the ungated leaves whose
 buffers the sizing also shrinks, and the fourth row shares the second's
-gate. Added without the fourth row's shared part, they give 11.5 mW with
+gate. Counting the fourth row's overlap with the second once, they give 11.5 mW with
 the first row at its bound and 8.2 mW with it at half, against the 8.3 mW
 needed. The goal is within reach but not assured by these figures, because
 the saving of gating is bounded from the Q toggle rate and not from the
