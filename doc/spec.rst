@@ -1056,3 +1056,113 @@ fails on any of the faults below.
   another length
 * A touched net with more than eight loads
 * A negative setup or hold slack at either corner with extracted wires
+
+8 Power
+=======
+
+8.1 Budget
+----------
+
+From release 1.2 the sustained workload must draw at most 50 mW at 115 MHz,
+as the sign-off measures it (typical corner, extracted wires, activity of
+the workload run without cell delays), on the base and on the ECO revision.
+Release 1.1 drew 58.3 mW on the base and 59.6 mW on the ECO revision (run
+14). Run 15 reads the base's figure back from the sign-off's files, and the
+table below gives the split that the plan starts from.
+
+.. table:: Workload power of release 1.1 by kind (run 15)
+
+   ================================ ========= ===============================================
+   Kind                             Power     Main part
+   ================================ ========= ===============================================
+   Macros                           26.35 mW  return SRAMs 6.31 mW each, window banks 1.59 to 2.80 mW
+   Flip-flops                       15.99 mW  1,987 clocked in most cycles, 9.28 mW
+   Clock network                    10.14 mW  407 buffers ahead of the gates, 7.49 mW
+   Combinational                    5.84 mW   repair buffers and delay cells, 4.04 mW
+   Leakage                          0.02 mW
+   ================================ ========= ===============================================
+
+Every SRAM access of the workload is used: each bank read is taken by its
+capture register, each return-buffer beat is written once and read once,
+and each queue read reaches the head word. The macros' 26.4 mW is therefore
+fixed by the traffic, and the 8.3 mW to recover on the base (9.6 mW on the
+ECO revision) must come from the registers and the clock network. Note that
+the sign-off treats a bank's enable duties as independent, while each
+enabled bank cycle is exactly one read or one write; counted that way the
+banks draw 2.1 mW more than the sign-off's figure (run 15, section 2). The
+limit is judged on the sign-off's figure.
+
+8.2 Measures
+------------
+
+The measures are listed in the order in which they land. Savings are the
+expected ones from run 15 and, where a trial was made, the measured ones.
+
+.. table:: Power measures of release 1.2
+
+   === =========================================== ======== ============ ===========================
+   No. Measure                                     Kind     Expected     Risk
+   === =========================================== ======== ============ ===========================
+   P1  Tree buffers sized by load                  flow     2.2 mW       insertion delay, skew
+   P2  Spare flip-flops behind tied-off gates      flow     0.75 mW      metal-only ECO, scan
+   P3  Clock gates for registers that rarely load  RTL      up to 6.7 mW enable timing, scan, ECO patch
+   P4  Output registers loaded on a new beat       RTL      1.46 mW      output timing
+   P5  Downsizing with slack after the tree        flow     under 1 mW   setup margin, hold
+   === =========================================== ======== ============ ===========================
+
+P1. The tree was built with ``sg13g2_buf_16`` throughout, which spends 73
+fJ a toggle against 19 fJ for ``sg13g2_buf_4``, and 152 of them toggle in
+every cycle ahead of the gates. The flow's reason for that choice, a gate
+of the east bank column with registers spread over 800 by 650 um, is not
+found in the layout of release 1.1 (run 15, section 5). The tree builder
+now sizes each cell by its load. The slew aims stay at 150 ps within the
+tree and 140 ps at the registers: a trial at 200 ps saved a further 0.15 mW
+on the estimate but brought the registers' slew to 206 ps at the slow
+corner, near the 150 ps limit at the typical corner. Insertion delay rises
+by about 0.2 ns and skew within the tree by about 0.1 ns, which the
+post-tree repair and the setup margin absorb.
+
+P2. The spare flip-flops of section 6.4 are grouped behind 15 spare clock
+gates: one for each advance region's grant islands, one for the fabric
+islands and one for each part of a 4 by 3 division of the core. Each gate's
+enable is tied low by a tie cell beside it, and a tie-high cell stands next
+to it. Scan enable opens the gates, so the spares keep their place in the
+chains and shift as before. A metal-only change that takes a spare
+flip-flop moves its gate's enable to the tie-high cell, which opens the
+clock of that group only. Four fabric islands, two beside the AXI master
+and two beside the return buffer's write side, put four spare flip-flops on
+``fabric_clk`` behind their own gate, so that a fabric-side change can be
+made in metal as well.
+
+P3. About 1,470 registers carry an enable that synthesis builds as a
+multiplexer, so they are clocked in every cycle though they rarely change.
+The largest groups are the lookahead descriptors and rectangles, the AXI
+master's error flags, the advance controllers' tables and grants, the
+fallback stages and the loader's pairs and counts. Each such group gets a
+clock gate in the RTL whose enable is its load condition, through the
+``clock_gate`` wrapper with the unit's scan enable as test enable. The
+enables come from registers and shallow logic, since the gate's clock
+arrives up to 1 ns before its registers' clocks. Hold is unchanged, as the
+registers keep their data paths and the gated branches are balanced by the
+tree builder. The ECO's patch changes ``advance_ctrl``; where the new gates
+touch the lines it patches, the patch is carried over with the same
+function (``eco/README.rst``).
+
+P4. The pixel output register is loaded whenever the output is free (97%
+of the cycles), while a new beat arrives in 25% of them. Its gate now opens
+only when a beat is taken, which leaves the port's values and timing as
+before.
+
+P5. After the tree, cells on paths with slack are sized down, keeping the
+setup margin that the closure plan sets, and hold is repaired again.
+
+8.3 Checks
+----------
+
+Each step is judged at placement and after the tree by an estimate of the
+workload power (``scripts/power_estimate.tcl``, with the pin activity of the
+last sign-off run), and by the sign-off's power check on layouts that look
+closed. The function must stay exactly as before: the workload's pixel-port
+trace equals that of 03526b6 cycle for cycle, and coverage and the mutant
+bar are kept. Every new clock gate is timed in both modes and shifts in
+scan mode.

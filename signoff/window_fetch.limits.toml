@@ -96,3 +96,8 @@ max = 12
 figure = "die_area_um2"
 min = 4646399
 max = 4646401
+
+# Power on the sustained workload at 115 MHz, from release 1.2 on
+[[goal]]
+figure = "power_mw"
+max = 50.0
