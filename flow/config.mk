@@ -81,19 +81,9 @@ export GPL_TIMING_DRIVEN             = 0
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Leaves of at most 8 sinks: the cells' fanout limit binds the tree too. The
-# skew bound keeps the router's tree from spending skew on timing. A slew aim
-# of 150 ps within the tree and at most 140 ps at the registers (4/5 of the
-# sink limit) saves a level below the clock gates: with 130 ps throughout,
-# the deepest gated branches reached 2.705 ns of insertion delay.
-#
-# Clusters up to 300 um across and sg13g2_buf_16 inside the tree keep the
-# branches behind the clock gates shallow. A gate of the east bank column
-# clocks registers spread over 800 by 650 um, and with 150 um clusters and
-# smaller cells its branch came last, at 2.76 ns, with 0.69 ns of skew.
-export CTS_ARGS               = -sink_clustering_size 8 -sink_clustering_max_diameter 300 \
-                                -max_skew 0.3 -max_slew 0.15 -max_sink_slew 0.175 -repair_clock_nets \
-                                -tree_buf sg13g2_buf_16
+# Tree settings live in cts.mk, so that a change there restarts the flow at
+# the tree.
+include $(FLOW_DIR)/cts.mk
 
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
