@@ -173,6 +173,8 @@ check_cases: $(STAMPS)/place.$(PLACE_HASH)
 	$(call refused,$(CHECK_FLOORPLAN) --def $(PLACE_DIR)/$(TOP).def --config tests/cases/top_metal2.mk,MAX_ROUTING_LAYER is TopMetal2)
 	sed -f tests/cases/spare_xnor_swapped.sed $(PLACE_DIR)/$(TOP).def > $(CHECK_DIR)/spare_xnor_swapped.def
 	$(call refused,$(CHECK_FLOORPLAN) --def $(CHECK_DIR)/spare_xnor_swapped.def --config flow/config.mk,spare island a0_1 holds xnor2_1 0 for 3)
+	sed -f tests/cases/spare_gate_missing.sed $(PLACE_DIR)/$(TOP).def > $(CHECK_DIR)/spare_gate_missing.def
+	$(call refused,$(CHECK_FLOORPLAN) --def $(CHECK_DIR)/spare_gate_missing.def --config flow/config.mk,14 spare clock gates and 45 of their)
 	sed -f tests/cases/core_cut.sed $(PLACE_DIR)/$(TOP).def > $(CHECK_DIR)/core_cut.def
 	$(call refused,$(CHECK_FLOORPLAN) --def $(CHECK_DIR)/core_cut.def --config flow/config.mk,utilization 61.2% lies outside 51.2 to 54.2%)
 	$(call refused,$(CHECK_FLOORPLAN) --def tests/cases/missing.def --config flow/config.mk,input tests/cases/missing.def is missing)

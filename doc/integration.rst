@@ -130,10 +130,14 @@ revision by its metal masks.
 Each island holds an inverter, NAND2, NOR2, A21OI, A22OI, XNOR2, MUX2 and
 BUF2 of drive 1 or 2, one ``sg13g2_sdfrbpq_1`` and its tie cells. Grant
 islands in the advance regions hold about twice that. Every gate input is
-tied low. A spare flip-flop has D tied low and RESET_B tied high, is a sink
-of an ungated ``core_clk`` leaf, and is a link of a ``core_clk`` scan chain,
-so the chains shift through it and the clock check counts it. Its output
-feeds only the next link of its chain. To use a spare, its input pins are
+tied low. A spare flip-flop has D tied low and RESET_B tied high, is
+clocked through its group's spare clock gate, which stays shut in
+functional mode, and is a link of a scan chain of its clock, so the chains
+shift through it and the clock check counts it. Its output feeds only the
+next link of its chain. Four islands beside the AXI master and the return
+buffer's write side hold spare flip-flops on ``fabric_clk``. Using a spare
+flip-flop also moves its gate's enable from the gate's enable flip-flop to
+the tie-high cell beside the gate. To use a spare, its input pins are
 moved from the tie net to the new logic, and its output pin is joined to
 the new net. A flip-flop's RESET_B goes to the reset of the logic that it
 joins. Spares have names starting with ``spare_``, and ``window_fetch.spares``

@@ -671,22 +671,41 @@ misses setup or hold, or a tapped net exceeds the cells' fanout limit of 8.
 
 Every gate input is tied low by a ``sg13g2_tielo`` of its island, at most
 eight inputs a tie cell. The flip-flop's D is tied low and its RESET_B high,
-by tie cells, so that using one later moves only metal. Its CLK joins the
-``core_clk`` root before the tree is built, so the tree builder hangs it on
-an ungated leaf, and its SCE joins the ``scan_en`` tree. The chains are
-stitched by location after the islands are placed, with the spare
-flip-flops as links, so the six ``core_clk`` chains stay balanced. Gates and
-tie cells are ``dont_touch``, so that repair neither sizes nor removes them.
-The flip-flops are not, because the tree builder must reach their clock pins.
-No spare flip-flop is on ``fabric_clk``. The ECO of section 7 is in the
-core domain, and a change in the fabric side would be made in RTL.
+by tie cells, so that using one later moves only metal. Its SCE joins the
+``scan_en`` tree. The chains are stitched by location after the islands are
+placed, with the spare flip-flops as links, so the six ``core_clk`` chains
+stay balanced. Gates and tie cells are ``dont_touch``, so that repair
+neither sizes nor removes them. The flip-flops are not, because the tree
+builder must reach their clock pins.
+
+From release 1.2 the spare flip-flops are clocked through 15 spare clock
+gates (``spare_clock_GROUP_gate``), so that an unused spare draws no clock
+power (section 8). The groups are the grant islands of each advance
+region, the fabric islands, and the other islands by a division of the core
+into 4 by 3 parts, 5 to 12 flip-flops a group. Beside each gate stand an
+enable flip-flop whose D is tied low, a tie-low and a tie-high cell. The
+enable flip-flop is clocked from an ungated leaf and drives the gate's
+enable, which is 0 from the first clock edge on. A tie cell on the enable
+would read to the timer as a stopped clock, and the spares and the scan
+links behind them would go untimed (review case W1 in the design review).
+Scan enable opens the gate, so the spares shift with their chains. A
+metal-only change that takes a spare flip-flop moves the enable of its
+group's gate to the tie-high cell, which clocks that group's spares from
+then on.
+
+Four fabric islands, two beside the AXI master and two beside the return
+buffer's write side, put four spare flip-flops on ``fabric_clk`` behind their
+own gate, so that a change on the fabric side can be made in metal as well.
+They are links of the two ``fabric_clk`` chains.
 
 The islands are placed after the first global placement and before scan
 stitching (``flow/spares.tcl``), on legal sites, and fixed, so that the
 second global placement and legalization place the logic around them. A
-grant island joins its controller's region. The base has 115 islands (12
-grant, 8 at the read engines, 9 at macro pin edges and 86 on the grid, of
-113 grid points), with 1,603 cells and 21,100 um2, 0.47% of the core. The
+grant island joins its controller's region. The base has 119 islands (12
+grant, 8 at the read engines, 9 at macro pin edges, 86 on the grid, of 113
+grid points, and 4 on the fabric side), with 1,655 cells, and 60 cells of
+the spare clock gates, 23,400 um2 in all, 0.53% of the core. Release 1.1 had
+115 islands with 1,603 cells and 21,100 um2. The
 table below gives the utilization of release 1.0 (run 10) and of the base
 with spares (run 11), with and without the spares.
 
@@ -706,8 +725,9 @@ about half a point above release 1.0, and about 67,000 um2 of cells, 6% of
 the cell area, for a change of the netlist. A larger change asks for the
 outline to be derived again. Repair and the clock tree add about two points
 more by routing, which the range does not cover. The check also counts the
-spares by type and island against this section, and the reach of each grant
-island from its grant registers.
+spares by type and island against this section, the fabric islands and
+the spare clock gates with their enable flip-flops and tie cells, and the
+reach of each grant island from its grant registers.
 
 7 ECO revision
 ==============

@@ -214,7 +214,7 @@ proc split_loads {net name} {
 # flip-flop while its D is tied.
 set spares [dict create]
 foreach inst [$block getInsts] {
-  if {![string match spare_* [$inst getName]]} continue
+  if {![string match spare_* [$inst getName]] || [string match spare_clock_* [$inst getName]]} continue
   set type [regsub {^sg13g2_} [[$inst getMaster] getName] {}]
   if {[string match tie* $type]} continue
   if {[string match sdf* $type]} {
@@ -275,6 +275,31 @@ proc net_for {nets point} {
   lindex $best 1
 }
 
+# A spare flip-flop's group clock gate opens: its enable leaves the gate's
+# enable flip-flop for the tie-high cell beside the gate. The gate's other
+# spares are clocked from then on too.
+proc open_spare_gate {flop} {
+  set driver [driver_of [[$flop findITerm CLK] getNet]]
+  while {$driver ne "" && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+    set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+  }
+  if {$driver eq "" || ![regexp {^spare_clock_(.+)_gate$} [[$driver getInst] getName] -> group]} {
+    error "eco: no spare clock gate above [$flop getName]"
+  }
+  set gate [$driver getInst]
+  set high [$::block findNet "spare_clock_${group}_tiehi_net"]
+  if {$high eq "NULL"} {
+    error "eco: [$gate getName] has no tie-high net beside it"
+  }
+  if {[[$gate findITerm GATE] getNet] eq $high} {
+    return
+  }
+  $high setDoNotTouch 0
+  connect $gate [list GATE $high]
+  $high setDoNotTouch 1
+  say "gate [$gate getName] opened for [$flop getName]"
+}
+
 # A spare flip-flop near the controller takes the register: RESET_B from
 # the controller's reset tree, while its clock leaf, scan enable and place in
 # the chain stay. Its Q net, which feeds the next link of the chain, becomes
@@ -294,6 +319,8 @@ proc spare_flop {controller name} {
   set reset [net_for $reset_nets [inst_centre $flop]]
   connect $flop [list RESET_B $reset]
   dict set reset_nets $reset [load_count $reset]
+
+  open_spare_gate $flop
 
   set q [[$flop findITerm Q] getNet]
   touch $q

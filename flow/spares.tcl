@@ -52,6 +52,27 @@ proc driver_of {net} {
   return ""
 }
 
+# Clock port above a clock net, through buffers, inverters and gates
+proc clock_port_of {net} {
+  for {set step 0} {$step < 64} {incr step} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [expr {[string match *lgcp* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set next [$inst findITerm $input]
+    if {$next eq "NULL" || [$next getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
 # ----------------------------------------------------------------------------
 # Free sites
 # ----------------------------------------------------------------------------
@@ -424,6 +445,136 @@ for {set x [expr {[$core xMin] + [um [expr {$grid_pitch / 2}]]}]} {$x < [$core x
       incr dropped
     }
   }
+}
+
+# ----------------------------------------------------------------------------
+# Fabric islands
+# ----------------------------------------------------------------------------
+
+# Two islands beside the AXI master and two beside the return buffer's
+# write side, whose flip-flops move to fabric_clk below, so that a change on
+# the fabric side can be made in metal too.
+set fabric_sites {}
+foreach {prefix excluded} {u_return_buffer.u_axi_master. {} u_return_buffer. u_return_buffer.u_axi_master.} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match ${prefix}* $name] || ($excluded ne {} && [string match ${excluded}* $name])} continue
+    if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+    if {[clock_port_of [[$inst findITerm CLK] getNet]] ne "fabric_clk"} continue
+    lappend cells $inst
+  }
+  if {![llength $cells]} {
+    utl::error FLW 985 "No fabric_clk registers under $prefix for the fabric islands"
+  }
+  lappend fabric_sites [centre_of_cells $cells]
+}
+set index 0
+foreach site $fabric_sites {
+  lassign $site x y
+  foreach dx {-30 30} {
+    if {![build_island f[incr index] grid [list [expr {$x + [um $dx]}] $y] [um $grid_reach]]} {
+      utl::error FLW 986 "No room for fabric island f$index"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Spare clock gates
+# ----------------------------------------------------------------------------
+
+# Each group of spare flip-flops sits behind a clock gate that stays shut,
+# so that unused spares draw no clock power. The gate's enable comes from a
+# flip-flop whose data is tied low rather than from a tie cell, since the
+# timer takes a gate with a constant enable for a stopped clock and would
+# leave the spares and the scan links behind them untimed. Scan enable opens
+# the gate, so the spares shift as before. A metal-only change that takes a
+# spare flip-flop moves its gate's enable to the tie-high cell beside it,
+# which opens the clock of that group only. Groups: each advance region's
+# grant islands, the fabric islands, and the other islands by a 4 x 3
+# division of the core. The gates stay free, since scan stitching and the
+# tree builder rewire their pins.
+set fabric_clock [[$block findBTerm fabric_clk] getNet]
+set core [$block getCoreArea]
+set groups [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^spare_(.+)_\d+_sdfrbpq$} $name -> island]} continue
+  if {[regexp {^(a[01])_} $island -> group]} {
+  } elseif {[string match f* $island]} {
+    set group f
+  } else {
+    lassign [centre_of [$inst getBBox]] x y
+    set column [expr {min(3, int(4.0 * ($x - [$core xMin]) / [$core dx]))}]
+    set row [expr {min(2, int(3.0 * ($y - [$core yMin]) / [$core dy]))}]
+    set group c$column$row
+  }
+  dict lappend groups $group $inst
+}
+
+set gate_master [master slgcp_1]
+dict for {group flops} $groups {
+  lassign [centre_of_cells $flops] x y
+  set fence {}
+  set region_groups {}
+  if {[regexp {^a([01])$} $group -> list]} {
+    set fence [lindex $fences $list]
+    set region_groups [[$block findRegion advance_l$list] getGroups]
+  }
+  set parts [list $gate_master [master sdfrbpq_1] [master tielo] [master tiehi]]
+  set width [tcl::mathop::+ {*}[lmap part $parts { $part getWidth }]]
+  set spot [island_spot [list $x $y] $width [um 150] $fence]
+  if {$spot eq {}} {
+    utl::error FLW 987 "No room for the spare clock gate of group $group"
+  }
+  lassign $spot cell_x cell_y
+  set orient [lindex [lindex [dict get $rows $cell_y] 0] 2]
+  set cells {}
+  foreach part $parts suffix {gate enable tielo tiehi} {
+    set inst [odb::dbInst_create $block $part "spare_clock_${group}_$suffix"]
+    $inst setOrient $orient
+    $inst setLocation $cell_x $cell_y
+    $inst setPlacementStatus FIRM
+    if {$region_groups ne {}} {
+      $region_groups addInst $inst
+    }
+    lappend cells $inst
+    incr cell_x [$part getWidth]
+  }
+  lassign $cells gate enable low high
+  lappend obstacles [list [lindex $spot 0] $cell_y $cell_x [expr {$cell_y + 2 * $row_height}]]
+
+  set clock [expr {$group eq "f" ? $fabric_clock : $core_clock}]
+  [$gate findITerm CLK] connect $clock
+  [$gate findITerm SCE] connect $scan_enable
+  set tie_nets {}
+  foreach tie [list $low $high] pin {L_LO L_HI} {
+    set net [odb::dbNet_create $block "[$tie getName]_net"]
+    [$tie findITerm $pin] connect $net
+    lappend tie_nets $net
+  }
+  [$enable findITerm CLK] connect $clock
+  [$enable findITerm SCE] connect $scan_enable
+  [$enable findITerm D] connect [lindex $tie_nets 0]
+  [$enable findITerm RESET_B] connect [lindex $tie_nets 1]
+  foreach net $tie_nets {
+    $net setDoNotTouch 1
+  }
+  set enable_net [odb::dbNet_create $block "spare_clock_${group}_enable_q"]
+  [$enable findITerm Q] connect $enable_net
+  [$gate findITerm GATE] connect $enable_net
+  set gated [odb::dbNet_create $block "spare_clock_${group}_clk"]
+  $gated setSigType CLOCK
+  [$gate findITerm GCLK] connect $gated
+  foreach flop $flops {
+    set iterm [$flop findITerm CLK]
+    $iterm disconnect
+    $iterm connect $gated
+  }
+  $low setDoNotTouch 1
+  $high setDoNotTouch 1
+  utl::info FLW 988 [format "spare clock gate %s: %d flip-flops on %s at (%.0f, %.0f)" \
+    $group [llength $flops] [$clock getName] [microns [lindex $spot 0]] [microns $cell_y]]
 }
 
 global_connect

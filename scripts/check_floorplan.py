@@ -40,6 +40,8 @@ ECO_GATES = {"xnor2_1": 7, "mux2_1": 6, "nand2_1": 5, "nor2_1": 7, "inv_1": 4, "
 GRANT_ISLANDS = 6
 ENGINE_ISLANDS = 4
 MIN_GRID_ISLANDS = 80
+FABRIC_ISLANDS = 4
+SPARE_CLOCK_GROUPS = 15
 GRANT_REACH = 150.0
 GRANT_REGISTERS = ("bank_pair", "bank_beats", "oldest_pair", "overwrite_pair")
 
@@ -335,11 +337,20 @@ def check_spares(design, report):
             wrong = ", ".join(f"{cell} {cells.get(cell, 0)} for {plan.get(cell, 0)}"
                               for cell in sorted(set(cells) | set(plan)) if cells.get(cell, 0) != plan.get(cell, 0))
             report.fail(f"spare island {island} holds {wrong}")
-        kinds[island[0] if island[0] in "aeg" else "m"].append(island)
+        kinds[island[0] if island[0] in "aefg" else "m"].append(island)
 
     total = sum(sum(cells.values()) for cells in islands.values())
     print(f"spares: {len(islands)} islands, {total} cells: {len(kinds['a'])} grant, {len(kinds['e'])} at the "
-          f"read engines, {len(kinds['m'])} at macro pin edges, {len(kinds['g'])} on the grid")
+          f"read engines, {len(kinds['m'])} at macro pin edges, {len(kinds['g'])} on the grid, "
+          f"{len(kinds['f'])} on the fabric side")
+    if len(kinds["f"]) != FABRIC_ISLANDS:
+        report.fail(f"{len(kinds['f'])} fabric islands, not {FABRIC_ISLANDS}")
+    gates = [name for name in design.components if re.match(r"^spare_clock_[a-z0-9]+_gate$", name)]
+    parts = [name for name in design.components if re.match(r"^spare_clock_[a-z0-9]+_(enable|tielo|tiehi)$", name)]
+    print(f"spare clock gates: {len(gates)}, with {len(parts)} enable flip-flops and tie cells")
+    if len(gates) != SPARE_CLOCK_GROUPS or len(parts) != 3 * SPARE_CLOCK_GROUPS:
+        report.fail(f"{len(gates)} spare clock gates and {len(parts)} of their enable flip-flops and tie cells, "
+                    f"not {SPARE_CLOCK_GROUPS} and {3 * SPARE_CLOCK_GROUPS}")
     if len(kinds["g"]) < MIN_GRID_ISLANDS:
         report.fail(f"{len(kinds['g'])} grid islands, fewer than {MIN_GRID_ISLANDS}")
     macros = [name for name in design.components if design.is_macro(name)]

@@ -47,7 +47,9 @@ def main():
 
     # A spare flip-flop still tied low is unused. Its output reaches only the
     # next scan link, which scan_en at 0 ignores, so it goes, with its
-    # output held at 0, and the proof pairs every remaining register.
+    # output held at 0, and the proof pairs every remaining register. A spare
+    # clock gate's enable flip-flop loads only 0 too, and its output held at 0
+    # keeps the unused spares' gates shut, as they are after the first edge.
     used = {spare for spare, register in renames}
     block = re.compile(r"^\s*(sg13g2_sdf\w+)\s+(spare_\w+)\s*\((.*?)\);\n", re.M | re.S)
     ties = set(re.findall(r"^\s*sg13g2_tielo\s+\S+\s*\(\s*\.L_LO\((\S+?)\)\);", body, re.M))
