@@ -31,6 +31,11 @@ EXPORT_COMMAND      = $(LAYPNR) -exit tools/export_layout.tcl
 # HANDOFF_THREADS and the step's files in the environment.
 HANDOFF_COMMAND     = $(LAYPNR) -exit flow/handoff.tcl
 
+# Workload power of a saved stage, estimated with an earlier run's activity.
+# Runs with ESTIMATE_DB, ESTIMATE_SDC, ESTIMATE_STAGE, ESTIMATE_ACTIVITY,
+# ESTIMATE_LIBS, ESTIMATE_RC and ESTIMATE_OUT in the environment.
+ESTIMATE_COMMAND    = $(LAYPNR) -exit scripts/power_estimate.tcl
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
