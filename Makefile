@@ -471,7 +471,7 @@ equivalence: $(STAMPS)/place.$(PLACE_HASH)
 # Continuous integration and other folders
 # ----------------------------------------------------------------------------
 
-.PHONY: ci early timing picture model clean
+.PHONY: ci early timing power_estimate picture model clean
 # Every step of a landing, counted, in scripts/ci.sh
 ci:
 	BUILD=$(BUILD) scripts/ci.sh
@@ -487,6 +487,19 @@ timing: $(STAMPS)/place.$(PLACE_HASH)
 	TIMING_RC=$(KIT_PLATFORM_DIR)/setRC.tcl \
 	openroad -no_splash -exit scripts/report_timing.tcl > $(PLACE_DIR)/timing.rpt 2>&1
 	grep -A2 "^worst slack\|^tns" $(PLACE_DIR)/timing.rpt
+
+# Workload power after the tree, estimated with the pin activity of a sign-off
+# run, for comparing steps before routing
+POWER_ACTIVITY ?= $(BUILD)/signoff/$(TOP)/activity/activity.tcl
+POWER_ESTIMATE  = $(BUILD)/power_estimate
+
+power_estimate: $(STAMPS)/cts.$(CTS_HASH)
+	rm -rf $(POWER_ESTIMATE)
+	mkdir -p $(POWER_ESTIMATE)
+	ESTIMATE_DB=$(FLOW_RESULTS)/4_cts.odb ESTIMATE_SDC=$(FLOW_RESULTS)/4_cts.sdc ESTIMATE_STAGE=placement \
+	ESTIMATE_ACTIVITY=$(POWER_ACTIVITY) ESTIMATE_RC=$(KIT_PLATFORM_DIR)/setRC.tcl ESTIMATE_OUT=$(POWER_ESTIMATE) \
+	ESTIMATE_LIBS="$(KIT_CELL_TYP_LIB) $(KIT_MACRO_TYP_LIBS) $(KIT_CELL_SLOW_LIB)" \
+	$(ESTIMATE_COMMAND) 2>&1 | grep -v '^\[' | tee $(POWER_ESTIMATE)/estimate.rpt
 
 picture: $(STAMPS)/place.$(PLACE_HASH)
 	IMAGE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEFS)" IMAGE_DEF=$(PLACE_DIR)/$(TOP).def \

@@ -148,3 +148,16 @@ source $::env(WINDOW_FETCH_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+# Cells on paths with slack are sized down for power. The margin of 0.3 ns
+# covers the step from placement estimates to routed wires, and hold is
+# repaired again behind it. The advance controllers keep their cells, since
+# the metal-only ECO taps their grant nets and its taps are sized on the
+# grant path's slack.
+set grant_cells [get_cells -quiet {u_advance_l0.* u_advance_l1.*}]
+set_dont_touch $grant_cells
+estimate_parasitics -placement
+repair_timing -recover_power 100 -setup_margin 0.3
+unset_dont_touch $grant_cells
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement

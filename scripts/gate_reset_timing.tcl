@@ -55,17 +55,36 @@ proc slack_value {pin property} {
 set gates   [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 set enables [get_pins -of_objects $gates -filter "lib_pin_name == GATE"]
 
+# A spare clock gate that a metal-only change has opened holds its enable on
+# a tie-high cell, so it has no enable to time. The gates of the advance
+# controllers read the grant nets, which the metal-only ECO taps, so their
+# enables keep the grant path's reserve for the taps.
+set grant_floor  1.0
+set held_open    0
+set grant_setup  ""
+set grant_pin    ""
 set untimed      0
 set worst_setup  ""
 set worst_hold   ""
 set setup_pin    ""
 set hold_pin     ""
 foreach pin $enables {
+  set gate [get_cells -of_objects $pin]
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[string match spare_clock_*_gate [get_full_name $gate]] && [llength $drivers] == 1 &&
+      [get_property [get_cells -of_objects $drivers] ref_name] eq "sg13g2_tiehi"} {
+    incr held_open
+    continue
+  }
   set setup [slack_value $pin slack_max]
   set hold  [slack_value $pin slack_min]
   if {$setup eq "" || $hold eq ""} {
     incr untimed
     continue
+  }
+  if {[string match u_advance_l* [get_full_name $gate]] && ($grant_setup eq "" || $setup < $grant_setup)} {
+    set grant_setup $setup
+    set grant_pin   $pin
   }
   if {$worst_setup eq "" || $setup < $worst_setup} {
     set worst_setup $setup
@@ -79,7 +98,8 @@ foreach pin $enables {
 
 puts "corner $corner"
 puts [format "%-36s %d" "clock gate cells" [llength $gates]]
-puts [format "%-36s %d" "enables timed, setup and hold" [expr {[llength $enables] - $untimed}]]
+puts [format "%-36s %d" "enables timed, setup and hold" [expr {[llength $enables] - $untimed - $held_open}]]
+puts [format "%-36s %d" "spare gates held open by a tie cell" $held_open]
 if {[llength $gates] == 0} {
   fail "no clock gate cell found"
 } elseif {$untimed > 0} {
@@ -89,6 +109,12 @@ if {[llength $gates] == 0} {
   puts [format "%-36s %8.3f ns  %s" "worst enable hold slack" $worst_hold [get_full_name $hold_pin]]
   if {$worst_setup < 0.0 || $worst_hold < 0.0} {
     fail "a clock gate enable misses its check"
+  }
+  if {$grant_setup ne ""} {
+    puts [format "%-36s %8.3f ns  %s" "worst advance controller enable" $grant_setup [get_full_name $grant_pin]]
+    if {$corner eq "slow" && $grant_setup < $grant_floor} {
+      fail "an advance controller's gate enable keeps under $grant_floor ns for the ECO's taps"
+    }
   }
   report_checks -to $setup_pin -path_delay max -digits 3 > [file join $out gate_setup_$corner.rpt]
   report_checks -to $hold_pin -path_delay min -digits 3 > [file join $out gate_hold_$corner.rpt]
