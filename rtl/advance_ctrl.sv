@@ -319,8 +319,17 @@ module advance_ctrl
 
   assign advance = |(write_grant & needs_advance);
 
-  // Pair write progress
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Pair write progress, clocked by restarts and loader writes
+  logic progress_clock;
+
+  clock_gate u_progress_gate (
+    .clk     (clk),
+    .enable  (restart_now | (|write_grant)),
+    .scan_en (scan_en),
+    .gclk    (progress_clock)
+  );
+
+  always_ff @(posedge progress_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int b = 0; b < BANKS; b++) begin
         bank_pair[b]  <= 7'd0;
@@ -365,11 +374,28 @@ module advance_ctrl
 
   // The pair beyond the window is kept beside the oldest pair, so that the
   // grants start from a compare of registers.
+  logic restart_clock;
+
+  clock_gate u_restart_gate (
+    .clk     (clk),
+    .enable  (restart_now),
+    .scan_en (scan_en),
+    .gclk    (restart_clock)
+  );
+
+  always_ff @(posedge restart_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      window_mb_y <= 7'd0;
+      window_row  <= 11'd0;
+    end else begin
+      window_mb_y <= front.mb_y;
+      window_row  <= restart_row;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_valid   <= 1'b0;
-      window_mb_y    <= 7'd0;
-      window_row     <= 11'd0;
       oldest_pair    <= 7'd0;
       overwrite_pair <= 7'd4;
       demand         <= 7'd0;
@@ -379,8 +405,6 @@ module advance_ctrl
       restart <= restart_now;
       if (restart_now) begin
         window_valid   <= 1'b1;
-        window_mb_y    <= front.mb_y;
-        window_row     <= restart_row;
         oldest_pair    <= restart_pair;
         overwrite_pair <= restart_pair + 7'd4;
         demand         <= demand_now;
@@ -431,18 +455,30 @@ module advance_ctrl
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      table_valid     <= '0;
       table_on_oldest <= '0;
-      table_head      <= 3'd0;
-      table_tail      <= 3'd0;
-      table_count     <= 4'd0;
-      for (int i = 0; i < TABLE_DEPTH; i++) begin
-        table_left[i] <= 7'd0;
-      end
     end else begin
       table_on_oldest <= table_on_oldest_next;
+    end
+  end
+
+  // Occupancy, clocked by pushes and completions
+  logic table_clock;
+
+  clock_gate u_table_gate (
+    .clk     (clk),
+    .enable  (part_push | part_done),
+    .scan_en (scan_en),
+    .gclk    (table_clock)
+  );
+
+  always_ff @(posedge table_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      table_valid <= '0;
+      table_head  <= 3'd0;
+      table_tail  <= 3'd0;
+      table_count <= 4'd0;
+    end else begin
       if (part_push) begin
-        table_left[table_tail]  <= front.left_pair;
         table_valid[table_tail] <= 1'b1;
         table_tail              <= table_tail + 3'd1;
       end
@@ -451,6 +487,26 @@ module advance_ctrl
         table_head              <= table_head + 3'd1;
       end
       table_count <= table_count + 4'(part_push) - 4'(part_done);
+    end
+  end
+
+  // Left edges, clocked by pushes
+  logic push_clock;
+
+  clock_gate u_push_gate (
+    .clk     (clk),
+    .enable  (part_push),
+    .scan_en (scan_en),
+    .gclk    (push_clock)
+  );
+
+  always_ff @(posedge push_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < TABLE_DEPTH; i++) begin
+        table_left[i] <= 7'd0;
+      end
+    end else begin
+      table_left[table_tail] <= front.left_pair;
     end
   end
 

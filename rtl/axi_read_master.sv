@@ -336,7 +336,18 @@ module axi_read_master
     end
   end
 
-  always_ff @(posedge fabric_clk) begin
+  // The ring is written only in the cycle after a kept beat, so the data
+  // register is clocked by that beat alone.
+  logic data_clock;
+
+  clock_gate u_data_gate (
+    .clk     (fabric_clk),
+    .enable  (beat_keep),
+    .scan_en (scan_en),
+    .gclk    (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
     write_data_q <= m_axi_rdata;
   end
 
@@ -368,11 +379,17 @@ module axi_read_master
     localparam int FLAG_WIDTH = $clog2(ERROR_FLAGS[r]);
 
     logic [ERROR_FLAGS[r]-1:0] error_flag_q;
+    logic                      flag_clock;
 
-    always_ff @(posedge fabric_clk) begin
-      if (complete_q && complete_ring_q == 2'(r)) begin
-        error_flag_q[FLAG_WIDTH'(completed_binary_q[r])] <= complete_error_q;
-      end
+    clock_gate u_flag_gate (
+      .clk     (fabric_clk),
+      .enable  (complete_q && complete_ring_q == 2'(r)),
+      .scan_en (scan_en),
+      .gclk    (flag_clock)
+    );
+
+    always_ff @(posedge flag_clock) begin
+      error_flag_q[FLAG_WIDTH'(completed_binary_q[r])] <= complete_error_q;
     end
 
     assign completed_gray[r] = completed_gray_q[r];

@@ -102,7 +102,17 @@ module burst_record #(
   assign head_last = (head_done_q == head_len);
   assign pop       = beat_read & head_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic record_clock;
+  logic replay_clock;
+
+  clock_gate u_record_gate (
+    .clk     (clk),
+    .enable  (push | rotate | beat_read),
+    .scan_en (scan_en),
+    .gclk    (record_clock)
+  );
+
+  always_ff @(posedge record_clock or negedge rst_n) begin
     if (!rst_n) begin
       head_q      <= '0;
       tail_q      <= '0;
@@ -143,7 +153,14 @@ module burst_record #(
   assign replay_skip = first_q ? head_done_q : 2'd0;
   assign replay_len  = head_len - replay_skip;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_replay_gate (
+    .clk     (clk),
+    .enable  (replay_hold | armed_q | replay_step),
+    .scan_en (scan_en),
+    .gclk    (replay_clock)
+  );
+
+  always_ff @(posedge replay_clock or negedge rst_n) begin
     if (!rst_n) begin
       pass_left_q <= '0;
       armed_q     <= 1'b0;

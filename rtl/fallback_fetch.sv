@@ -393,7 +393,7 @@ module fallback_fetch
   ) u_stage1 (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (stage1_load),
+    .enable  (request_move),
     .d       (stage1_next),
     .q       (stage1)
   );
@@ -413,16 +413,20 @@ module fallback_fetch
   ) u_stage2 (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (stage2_load),
+    .enable  (stage2_load & stage1_ready),
     .d       (stage2_next),
     .q       (stage2)
   );
 
-  always_ff @(posedge clk) begin
-    if (stage3_load | stage3_turn) begin
-      stage3 <= stage3_next;
-    end
-  end
+  gated_register #(
+    .WIDTH ($bits(stage3_t))
+  ) u_stage3 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  ((stage3_load & stage2_valid) | stage3_turn),
+    .d       (stage3_next),
+    .q       (stage3)
+  );
 
   assign rq_valid = stage3_valid;
   assign rq_addr  = {stage3.addr, 3'd0};
@@ -533,14 +537,15 @@ module fallback_fetch
   assign next_span   = setup_end ? (part_lists[0] ? spans[1] : spans[2])
                                  : spans[{next_chroma, next_list}];
 
-  always_ff @(posedge clk) begin
-    if (setup_end | row_align) begin
-      span       <= next_span;
-      window_low <= -8'(next_span.shift);
-    end else if (beat_take) begin
-      window_low <= window_low + 8'sd8;
-    end
-  end
+  gated_register #(
+    .WIDTH ($bits(row_span_t) + 8)
+  ) u_span (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (setup_end | beat_take),
+    .d       ((setup_end | row_align) ? {next_span, -8'(next_span.shift)} : {span, window_low + 8'sd8}),
+    .q       ({span, window_low})
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

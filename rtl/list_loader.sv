@@ -82,16 +82,14 @@ module list_loader #(
   assign product_load  = restart | (start_state == START_MULTIPLY);
   assign product_next  = restart ? 19'd0 : ({product[17:0], 1'b0} + (multiplier[7] ? 19'(stride_lines) : 19'd0));
 
+  logic multiply_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_state   <= START_IDLE;
-      multiplier    <= 8'd0;
-      multiply_step <= 3'd0;
+      start_state <= START_IDLE;
     end else begin
       case (start_state)
         START_MULTIPLY: begin
-          multiplier    <= {multiplier[6:0], 1'b0};
-          multiply_step <= multiply_step + 3'd1;
           if (multiply_step == 3'd7) begin
             start_state <= START_ADDRESS;
           end
@@ -103,10 +101,29 @@ module list_loader #(
         end
       endcase
       if (restart) begin
-        start_state   <= START_MULTIPLY;
-        multiplier    <= window_row[10:3];
-        multiply_step <= 3'd0;
+        start_state <= START_MULTIPLY;
       end
+    end
+  end
+
+  // Multiplier shift, clocked with the product
+  clock_gate u_multiply_gate (
+    .clk     (clk),
+    .enable  (product_load),
+    .scan_en (scan_en),
+    .gclk    (multiply_clock)
+  );
+
+  always_ff @(posedge multiply_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      multiplier    <= 8'd0;
+      multiply_step <= 3'd0;
+    end else if (restart) begin
+      multiplier    <= window_row[10:3];
+      multiply_step <= 3'd0;
+    end else begin
+      multiplier    <= {multiplier[6:0], 1'b0};
+      multiply_step <= multiply_step + 3'd1;
     end
   end
 
@@ -159,9 +176,28 @@ module list_loader #(
                          ? {1'b0, product, 2'b00}
                          : (row_offset + 22'(stride_lines));
 
+  logic request_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rq_valid      <= 1'b0;
+      rq_valid <= 1'b0;
+    end else if (request_take) begin
+      rq_valid <= 1'b1;
+    end else if (rq_ready & ~restart & (start_state != START_ADDRESS)) begin
+      rq_valid <= 1'b0;
+    end
+  end
+
+  // Request position
+  clock_gate u_position_gate (
+    .clk     (clk),
+    .enable  (restart | (start_state == START_ADDRESS) | request_take),
+    .scan_en (scan_en),
+    .gclk    (request_clock)
+  );
+
+  always_ff @(posedge request_clock or negedge rst_n) begin
+    if (!rst_n) begin
       request_pair  <= 7'd0;
       request_group <= 5'd0;
       request_kind  <= 2'd0;
@@ -170,8 +206,7 @@ module list_loader #(
     end else if (start_state == START_ADDRESS) begin
       request_group <= 5'd0;
       request_kind  <= 2'd0;
-    end else if (request_take) begin
-      rq_valid <= 1'b1;
+    end else begin
       if (request_chroma) begin
         request_kind  <= 2'd0;
         request_group <= request_group + 5'd1;
@@ -181,8 +216,6 @@ module list_loader #(
       if (request_last) begin
         request_pair <= request_pair + 7'd1;
       end
-    end else if (rq_ready) begin
-      rq_valid <= 1'b0;
     end
   end
 
@@ -251,7 +284,16 @@ module list_loader #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic drain_clock;
+
+  clock_gate u_drain_gate (
+    .clk     (clk),
+    .enable  (restart | drain_take),
+    .scan_en (scan_en),
+    .gclk    (drain_clock)
+  );
+
+  always_ff @(posedge drain_clock or negedge rst_n) begin
     if (!rst_n) begin
       drain_pair  <= 7'd0;
       drain_group <= 5'd0;
@@ -264,7 +306,7 @@ module list_loader #(
       drain_kind  <= 2'd0;
       drain_beat  <= 2'd0;
       error_sum   <= 1'b0;
-    end else if (drain_take) begin
+    end else begin
       drain_beat <= drain_beat + 2'd1;
       error_sum  <= drain_line_end ? 1'b0 : (error_sum | bt_err);
       if (drain_line_end) begin

@@ -76,29 +76,65 @@ module lookahead
   assign queue_addr  = write_go ? write_pointer : read_pointer;
   assign queue_wdata = word_data;
 
+  logic write_clock;
+  logic read_clock;
+  logic output_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count   <= '0;
-      write_pointer <= '0;
-      read_pointer  <= '0;
       read_issued   <= 1'b0;
       read_landed   <= 1'b0;
     end else begin
-      if (write_go) begin
-        write_pointer <= write_pointer + 8'd1;
-      end
-      if (read_go) begin
-        read_pointer <= read_pointer + 8'd1;
-      end
       queue_count <= queue_count + 9'(write_go) - 9'(read_go);
       read_issued <= read_go;
       read_landed <= read_issued;
     end
   end
 
+  // Queue pointers
+  clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (write_go),
+    .scan_en (scan_en),
+    .gclk    (write_clock)
+  );
+
+  always_ff @(posedge write_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+    end else begin
+      write_pointer <= write_pointer + 8'd1;
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read_go),
+    .scan_en (scan_en),
+    .gclk    (read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+    end else begin
+      read_pointer <= read_pointer + 8'd1;
+    end
+  end
+
   // The macro's clock-to-output leaves no room for logic, so its output is
-  // captured on every edge and selected only after this register.
-  always_ff @(posedge clk) begin
+  // captured without logic and selected only after this register. It is
+  // clocked only in the cycle after a read, the one cycle whose data the
+  // head takes.
+  clock_gate u_output_gate (
+    .clk     (clk),
+    .enable  (read_issued),
+    .scan_en (scan_en),
+    .gclk    (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
     queue_output <= queue_rdata;
   end
 
@@ -173,27 +209,44 @@ module lookahead
   logic        rect_bi;
   logic        rect_list;
 
+  logic rect_load;
+  logic rect_clock;
+
   assign head_take = head_valid & (~rect_valid | rect_take);
+  assign rect_load = head_take | bypass_rect;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rect_valid <= 1'b0;
-      rect_word  <= '0;
-      rect       <= '0;
     end else begin
-      if (head_take | bypass_rect) begin
-        rect_valid  <= 1'b1;
-        rect_word   <= source_word;
-        rect.slot   <= source_word[60:57];
-        rect.field  <= source_word[56];
-        rect.parity <= source_word[55];
-        rect.x0     <= luma_left;
-        rect.y0     <= luma_top;
-        rect.cx0    <= chroma_left;
-        rect.cy0    <= chroma_top;
+      if (rect_load) begin
+        rect_valid <= 1'b1;
       end else if (rect_take) begin
         rect_valid <= 1'b0;
       end
+    end
+  end
+
+  clock_gate u_rect_gate (
+    .clk     (clk),
+    .enable  (rect_load),
+    .scan_en (scan_en),
+    .gclk    (rect_clock)
+  );
+
+  always_ff @(posedge rect_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      rect_word <= '0;
+      rect      <= '0;
+    end else begin
+      rect_word   <= source_word;
+      rect.slot   <= source_word[60:57];
+      rect.field  <= source_word[56];
+      rect.parity <= source_word[55];
+      rect.x0     <= luma_left;
+      rect.y0     <= luma_top;
+      rect.cx0    <= chroma_left;
+      rect.cy0    <= chroma_top;
     end
   end
 
@@ -263,19 +316,37 @@ module lookahead
     .q       ({pending_rect, pending_width, pending_height, pending_mb_x, pending_mb_y})
   );
 
+  logic desc_load;
+  logic desc_clock;
+
+  assign desc_load = send_pair | send_pending | send_single;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      desc_valid      <= 1'b0;
-      desc            <= '0;
-      partition_index <= '0;
+      desc_valid <= 1'b0;
     end else begin
-      if (send_pair | send_pending | send_single) begin
-        desc_valid      <= 1'b1;
-        desc.index      <= partition_index;
-        partition_index <= partition_index + 8'd1;
+      if (desc_load) begin
+        desc_valid <= 1'b1;
       end else if (desc_ready) begin
         desc_valid <= 1'b0;
       end
+    end
+  end
+
+  clock_gate u_desc_gate (
+    .clk     (clk),
+    .enable  (desc_load),
+    .scan_en (scan_en),
+    .gclk    (desc_clock)
+  );
+
+  always_ff @(posedge desc_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      desc            <= '0;
+      partition_index <= '0;
+    end else begin
+      desc.index      <= partition_index;
+      partition_index <= partition_index + 8'd1;
 
       if (send_pair | send_pending) begin
         desc.width  <= pending_width;

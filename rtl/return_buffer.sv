@@ -354,18 +354,28 @@ module return_buffer
   end
 
   // Reserved beats of each ring
-  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      for (int r = 0; r < RINGS; r++) begin
-        reserved_q[r] <= '0;
-      end
-    end else begin
-      for (int r = 0; r < RINGS; r++) begin
-        reserved_q[r] <= reserved_q[r]
-                       + (request_accept[r] ? 7'(rq_len[r]) + 7'd1 : 7'd0)
-                       - 7'(read_grant[r]);
+  for (genvar r = 0; r < RINGS; r++) begin : gen_reserve
+    logic [6:0] reserved;
+    logic       reserve_clock;
+
+    clock_gate u_reserve_gate (
+      .clk     (core_clk),
+      .enable  (request_accept[r] | read_grant[r]),
+      .scan_en (scan_en),
+      .gclk    (reserve_clock)
+    );
+
+    always_ff @(posedge reserve_clock or negedge core_rst_sync_n) begin
+      if (!core_rst_sync_n) begin
+        reserved <= '0;
+      end else begin
+        reserved <= reserved
+                  + (request_accept[r] ? 7'(rq_len[r]) + 7'd1 : 7'd0)
+                  - 7'(read_grant[r]);
       end
     end
+
+    assign reserved_q[r] = reserved;
   end
 
   // --------------------------------------------------------------------------
@@ -412,22 +422,33 @@ module return_buffer
   assign read_ring      = ring_of(read_grant);
   assign read_address   = RING_BASE[read_ring] + 8'(slot_q[read_ring]);
 
-  always_ff @(posedge core_clk or negedge core_cross_rst_n) begin
-    if (!core_cross_rst_n) begin
-      for (int r = 0; r < RINGS; r++) begin
-        read_bursts_q[r] <= '0;
-        slot_q[r]        <= '0;
-      end
-    end else begin
-      for (int r = 0; r < RINGS; r++) begin
-        if (read_grant[r]) begin
-          slot_q[r] <= (slot_q[r] == 7'(RING_SIZE[r] - 1)) ? '0 : slot_q[r] + 1'b1;
-          if (head_last[r]) begin
-            read_bursts_q[r] <= read_bursts_q[r] + 1'b1;
-          end
+  // Read position of each ring
+  for (genvar r = 0; r < RINGS; r++) begin : gen_position
+    logic [4:0] read_bursts;
+    logic [6:0] slot;
+    logic       position_clock;
+
+    clock_gate u_position_gate (
+      .clk     (core_clk),
+      .enable  (read_grant[r]),
+      .scan_en (scan_en),
+      .gclk    (position_clock)
+    );
+
+    always_ff @(posedge position_clock or negedge core_cross_rst_n) begin
+      if (!core_cross_rst_n) begin
+        read_bursts <= '0;
+        slot        <= '0;
+      end else begin
+        slot <= (slot == 7'(RING_SIZE[r] - 1)) ? '0 : slot + 1'b1;
+        if (head_last[r]) begin
+          read_bursts <= read_bursts + 1'b1;
         end
       end
     end
+
+    assign read_bursts_q[r] = read_bursts;
+    assign slot_q[r]        = slot;
   end
 
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
