@@ -393,7 +393,7 @@ module fallback_fetch
   ) u_stage1 (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (request_move),
+    .enable  (stage1_load),
     .d       (stage1_next),
     .q       (stage1)
   );
@@ -413,7 +413,7 @@ module fallback_fetch
   ) u_stage2 (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (stage2_load & stage1_ready),
+    .enable  (stage2_load),
     .d       (stage2_next),
     .q       (stage2)
   );
