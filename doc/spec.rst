@@ -475,11 +475,46 @@ dont_use in the kit's Liberty and in the flow's platform settings, as
 integrated clock gates usually are so that synthesis does not use them as
 logic, and the wrapper places the cell by name. The enable of each gate has
 setup and hold checks against its clock from the cell's timing arcs, which
-static timing reports as clock-gating checks. All 330 gates are timed in
-functional mode at both corners. On the routed base of release 1.1 (run 14)
-the worst enable setup slack is 0.865 ns at the slow corner and the worst
-hold slack 0.263 ns at the fast corner (``make warning_timing``), against
-1.099 ns and 0.316 ns on the layout of 06b756f.
+static timing reports as clock-gating checks. All 330 gates of release 1.1
+are timed in functional mode at both corners. On the routed base of release
+1.1 (run 14) the worst enable setup slack is 0.865 ns at the slow corner and
+the worst hold slack 0.263 ns at the fast corner (``make warning_timing``),
+against 1.099 ns and 0.316 ns on the layout of 06b756f.
+
+A register that holds its value in most cycles sits behind a gate whose
+enable is its load condition, and registers with one load condition share a
+gate. The registers keep their asynchronous resets. Release 1.2 adds 37 gates
+to the RTL, so synthesis places 367, with the register count unchanged. The
+table below lists the register groups behind them. Three data registers are
+loaded only in the cycles whose value is read later, and their contents in
+other cycles reach no output: the queue output register, the ring write data
+and the fallback burst stage.
+
+.. table:: Register groups gated in release 1.2
+
+   =============== ========================================= =============================================
+   Unit            Registers                                 Enable
+   =============== ========================================= =============================================
+   lookahead       ``queue_output``                          read issued in the cycle before
+   lookahead       ``write_pointer``, ``read_pointer``       queue write, queue read
+   lookahead       ``rect``, ``rect_word``                   rectangle stage load
+   lookahead       ``desc``, ``partition_index``             descriptor sent
+   advance_ctrl    ``table_left``                            partition pushed
+   advance_ctrl    ``table_valid``, head, tail, count        partition pushed or done
+   advance_ctrl    ``bank_pair``, ``bank_beats``             restart or a loader write to any bank
+   advance_ctrl    ``window_row``, ``window_mb_y``           restart
+   list_loader     ``multiplier``, ``multiply_step``         restart or multiply step
+   list_loader     ``request_pair``, group, kind             restart, address step or line request
+   list_loader     ``drain_pair``, group, kind, beat         restart or beat drained
+   return_buffer   reserved beats of each ring               request accepted or read granted on that ring
+   return_buffer   read slot and burst count of each ring    read granted on that ring
+   burst_record    head, tail, count, head beats             push, rotation or beat read
+   burst_record    ``pass_left_q``, ``armed_q``, ``first_q`` replay hold, armed or replay step
+   axi_read_master ``write_data_q``                          beat kept for the rings
+   axi_read_master ``error_flag_q`` of each ring             burst completed on that ring
+   fallback_fetch  ``u_stage3``                              burst stage loaded with a valid burst, or split
+   fallback_fetch  ``u_span`` (span and ``window_low``)      setup end or beat taken
+   =============== ========================================= =============================================
 
 ``test_mode`` is constant in each mode. It reaches the pointer resets through
 two multiplexers, the reset synchronizer's and the pointer hold's, so a change
