@@ -165,6 +165,7 @@ module pixel_output
   logic [255:0] next_data;
   logic [19:0]  next_tag;
   logic         output_free;
+  logic         output_load;
   logic         output_clock;
   logic         skid_load;
 
@@ -173,6 +174,10 @@ module pixel_output
   assign space       = ~skid_valid;
   assign output_free = ~pix_valid | pix_ready;
   assign skid_load   = ~output_free & take;
+
+  // The output registers load only a beat that is offered next. While the
+  // output is free and no beat comes, pix_valid falls and the data hold.
+  assign output_load = output_free & (skid_valid | take);
   assign next_data   = skid_valid ? skid_data : beat_data;
   assign next_tag    = skid_valid ? skid_tag : beat_tag;
 
@@ -195,7 +200,7 @@ module pixel_output
   // Gated output and skid registers
   clock_gate u_output_gate (
     .clk     (clk),
-    .enable  (output_free),
+    .enable  (output_load),
     .scan_en (scan_en),
     .gclk    (output_clock)
   );
@@ -213,7 +218,7 @@ module pixel_output
   ) u_pix_data (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (output_free),
+    .enable  (output_load),
     .d       (next_data),
     .q       (pix_data)
   );
