@@ -935,8 +935,9 @@ warning_flag_paths: $(STAMPS)/synth.$(SYNTH_HASH)
 	$(call refused,$(FLAG_PATHS) tests/cases/flag_paths_reconverge.v,by 2 paths)
 
 # Clock gate enables and crossing reset pulses on the routed layout, slow
-# corner then fast, on one nominal extraction. The bad case makes every
-# enable a false path, which must be refused.
+# corner then fast, on one nominal extraction. The bad cases make every
+# enable a false path, and take 0.7 ns from the advance controllers' gate
+# enables, which keep 1.0 ns for the ECO's taps; both must be refused.
 GATE_TIMING_DIR = $(BUILD)/gate_reset_timing
 GATE_TIMING     = GATE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEFS)" GATE_RULES=$(KIT_RC_RULES) \
                   GATE_DEF=$(FINAL_DIR)/$(TOP).def GATE_OUT=$(GATE_TIMING_DIR) \
@@ -955,3 +956,5 @@ warning_timing: $(STAMPS)/finish.$(FINISH_HASH)
 	grep -hv '^\[' $(GATE_TIMING_DIR)/slow.log $(GATE_TIMING_DIR)/fast.log
 	$(call refused,$(GATE_SLOW) GATE_SDC=tests/cases/gate_enables_false.sdc GATE_SPEF=$(GATE_TIMING_DIR)/nominal.spef \
 	        $(GATE_TIMING),enables have no setup or hold check)
+	$(call refused,$(GATE_SLOW) GATE_SDC=tests/cases/grant_enables_late.sdc GATE_SPEF=$(GATE_TIMING_DIR)/nominal.spef \
+	        $(GATE_TIMING),gate enable keeps under 1.0 ns for the ECO)
