@@ -375,3 +375,61 @@ antenna on the hold net (a jumper to a higher layer suffices, so no diode
 is needed), the four-state check and power. It did not check clock skew
 with the spare sinks, the fanout of the tapped nets or pin access in an
 island, which need the layout; runs 11 and 12 give them.
+
+6 Review of the power plan
+==========================
+
+The power plan (specification, section 8) was reviewed before the layout
+and RTL changes landed, by a review given only the requirements and the
+plan, with the records of runs 12, 14 and 15. It worked insertion delay
+and skew with the tree sized by load and new gates, hold at the fast
+corner, the enable timing of latch-based gates, scan shift through new and
+tied-off gates, the metal-only ECO onto gated spares, the ECO's patch on
+the changed RTL, IR drop, the savings against the goal of each revision,
+and the throughput and latency figures. It reported the seven faults below.
+Runs 16 and 17 (``runs/16_power_trials.rst``, ``runs/17_register_gates.rst``)
+hold the results named in the last column.
+
+.. table:: Cases of the power plan review
+
+   ==== ======== ============================================== ============================================== ==============================================
+   No.  Severity Failing case                                   Fix, or reason for none                        Covered by
+   ==== ======== ============================================== ============================================== ==============================================
+   W1   high     A spare clock gate with its enable tied low    The gate's enable comes from a flip-flop whose The sign-off's constrained check: 88
+                 reads to the timer as a stopped clock, so the  D is tied low, clocked from an ungated leaf;   unconstrained endpoints in trial T3, 19 of 19
+                 spares and the scan links behind them go       the ECO moves the enable to the tie-high cell. items passed with the fix (T4, run 16);
+                 untimed in both modes, and the gate timing     The gate timing check counts gates held open   ``make warning_timing`` (382 enables timed,
+                 check counts the gates as untimed.             by a tie cell apart.                           run 17)
+   W2   high     The reason for ``sg13g2_buf_16`` is still in   The tree sized by load is accepted on the      ``make clock_check``: 2.349 and 0.405 ns at
+                 the layout (list 0's chroma write buffer, 73   clock check, whose limits are 2.7 ns of        slow in T1 (run 16); the release run's clock
+                 sinks over about 750 by 560 um a gate), and    insertion and 0.6 ns of skew, and on the       check on both revisions
+                 insertion delay and skew are limits that no    sign-off's port-register rule; the plan's
+                 repair absorbs.                                wording is corrected.
+   W3   medium   Gates in the advance controllers take their    The gate timing check fails if an advance      ``make warning_timing``: 1.038 ns at slow on
+                 enables from the grant and classification      controller's gate enable keeps under 1.0 ns    the layout of 4f240fb (run 17), and its bad
+                 paths, which the metal-only ECO taps, and      at slow, the grant path's reserve for the      input ``grant_enables_late.sdc``; the ECO
+                 could leave them with 0.0 to 0.2 ns.           taps. The second round of gates leaves the     stage's timing check
+                                                                advance controllers alone.
+   W4   medium   Downsizing after the tree takes slack from the The advance controllers' cells are kept out   ECO stage's timing check with extracted wires
+                 grant paths, on which the ECO's tap bound of   of the downsizing.                             (run 17 and the release run)
+                 40 fF rests.
+   W5   medium   The expected savings reach about 7.6 mW, not   The plan gives the figure needed on each       Measured power of each step (runs 16 and 17)
+                 the 8.3 mW of the base or the 9.6 mW of the    revision, and each step is measured by the
+                 ECO revision, which runs 2.9% faster on the    sign-off's power check; a second round of
+                 same traffic; ``pix_tag`` was counted twice.   register gates follows where the first leaves
+                                                                the ECO revision over 50 mW.
+   W6   low      Flow and ECO scripts find the advance          Gated registers keep their names (written on   The flow's and the ECO stage's lookups, which
+                 controllers' registers by their RTL names,     a gated clock, not through a wrapper).         stop with an error on a missing name (runs 17
+                 which a wrapper would change.                                                                 and the release run)
+   W7   low      P4 as worded (load when a beat is taken) would The enable is ``output_free & (skid_valid |    ``make trace_compare``: 32,832 transfers equal
+                 drop the beat held in the skid buffer.         take)``.                                       cycle for cycle (4f240fb)
+   ==== ======== ============================================== ============================================== ==============================================
+
+The review found no fault in these cases: hold at the fast corner, where
+the arrivals move within the skew and the base's hold repair covers them;
+scan shift and capture, since scan enable opens every gate and the chains
+keep to one clock; the ECO on gated spares, whose frozen cells, places and
+sinks and base layers stay as they are, and whose proof sees the opened
+gate; the ECO's RTL patch, which reads registered values only; IR drop,
+which falls with the power; and throughput and latency, which no measure
+changes and the trace comparison covers.

@@ -1167,49 +1167,58 @@ expected ones from run 15 and, where a trial was made, the measured ones.
 
 P1. The tree was built with ``sg13g2_buf_16`` throughout, which spends 73
 fJ a toggle against 19 fJ for ``sg13g2_buf_4``, and 152 of them toggle in
-every cycle ahead of the gates. The flow's reason for that choice, a gate
-of the east bank column with registers spread over 800 by 650 um, is not
-found in the layout of release 1.1 (run 15, section 5). The tree builder
-now sizes each cell by its load. The slew aims stay at 150 ps within the
-tree and 140 ps at the registers: a trial at 200 ps saved a further 0.15 mW
-on the estimate but brought the registers' slew to 206 ps at the slow
-corner, near the 150 ps limit at the typical corner. Insertion delay rises
-by about 0.2 ns and skew within the tree by about 0.1 ns, which the
-post-tree repair and the setup margin absorb.
+every cycle ahead of the gates. The flow chose that cell for the gates of
+list 0's chroma write buffer, each with 73 registers over about 750 by 560
+um, whose branches came last with smaller cells. The tree builder now sizes
+each cell by its load, and the result is accepted on the clock check's
+limits of 2.7 ns of insertion delay and 0.6 ns of skew at both corners and
+on the sign-off's port-register rule, since no repair can absorb either.
+The slew aims stay at 150 ps within the tree and 140 ps at the registers:
+a trial at 200 ps saved a further 0.15 mW on the estimate but brought the
+registers' slew to 206 ps at the slow corner, near the 150 ps limit at the
+typical corner.
 
 P2. The spare flip-flops of section 6.4 are grouped behind 15 spare clock
-gates: one for each advance region's grant islands, one for the fabric
-islands and one for each part of a 4 by 3 division of the core. Each gate's
-enable is tied low by a tie cell beside it, and a tie-high cell stands next
-to it. Scan enable opens the gates, so the spares keep their place in the
-chains and shift as before. A metal-only change that takes a spare
-flip-flop moves its gate's enable to the tie-high cell, which opens the
-clock of that group only. Four fabric islands, two beside the AXI master
-and two beside the return buffer's write side, put four spare flip-flops on
-``fabric_clk`` behind their own gate, so that a fabric-side change can be
-made in metal as well.
+gates, shut by an enable flip-flop whose D is tied low. A tie cell on the
+enable would read to the timer as a stopped clock. Scan enable opens the
+gates, so the spares keep their place in the chains and shift as before.
+A metal-only change that takes a spare flip-flop moves its gate's enable to
+the tie-high cell beside it, which opens the clock of that group only. Four
+fabric islands put four spare flip-flops on ``fabric_clk`` behind their own
+gate, so that a fabric-side change can be made in metal as well.
 
 P3. About 1,470 registers carry an enable that synthesis builds as a
 multiplexer, so they are clocked in every cycle though they rarely change.
-The largest groups are the lookahead descriptors and rectangles, the AXI
-master's error flags, the advance controllers' tables and grants, the
-fallback stages and the loader's pairs and counts. Each such group gets a
-clock gate in the RTL whose enable is its load condition, through the
-``clock_gate`` wrapper with the unit's scan enable as test enable. The
-enables come from registers and shallow logic, since the gate's clock
-arrives up to 1 ns before its registers' clocks. Hold is unchanged, as the
-registers keep their data paths and the gated branches are balanced by the
-tree builder. The ECO's patch changes ``advance_ctrl``; where the new gates
-touch the lines it patches, the patch is carried over with the same
-function (``eco/README.rst``).
+Each large group gets a clock gate in the RTL whose enable is its load
+condition, through the ``clock_gate`` wrapper with the unit's scan enable
+as test enable, and keeps its register names, which the flow's and the
+ECO's scripts look up (section 5.4 lists the groups). The enables come from
+registers and shallow logic, since a gate's clock arrives up to 1 ns before
+its registers' clocks. The gates of the advance controllers read the grant
+and classification paths, which the metal-only ECO taps, so their enables
+must keep 1.0 ns of setup slack at the slow corner, the grant path's
+reserve for the ECO's taps (section 6.4), and the gate timing check fails
+below it. Synchronizer stages and the registers that cross between the
+clocks keep their plain clocks.
 
-P4. The pixel output register is loaded whenever the output is free (97%
-of the cycles), while a new beat arrives in 25% of them. Its gate now opens
-only when a beat is taken, which leaves the port's values and timing as
-before.
+P4. The pixel output register was loaded whenever the output is free (97%
+of the cycles), while a new beat is offered in 25% of them. Its gate now
+opens only for a beat offered next, ``output_free & (skid_valid | take)``,
+so a beat held in the skid buffer is still loaded. While the output is
+free and no beat comes, ``pix_valid`` falls and ``pix_data`` holds, which
+the interface leaves undefined (interface, section 4.4).
 
-P5. After the tree, cells on paths with slack are sized down, keeping the
-setup margin that the closure plan sets, and hold is repaired again.
+P5. After the tree, cells on paths with slack are sized down, keeping 0.3 ns
+of setup margin for the routed wires, and hold is repaired again. The
+advance controllers' cells are kept out of it, since the ECO's taps are
+sized on the grant path's slack.
+
+The base must lose 8.3 mW and the ECO revision 9.6 mW. The ECO revision
+moves the same traffic in 2.9% less time, so its macros draw about 0.8 mW
+more, and the measures save about the same on both. The expected savings
+add up to about 7.6 mW with P3 at half its bound (review case W5), so each
+step is measured by the sign-off's power check, and a second round of
+register gates follows if the first leaves the ECO revision over 50 mW.
 
 8.3 Checks
 ----------
