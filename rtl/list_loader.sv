@@ -324,30 +324,55 @@ module list_loader #(
   end
 
   // Line error flags
+  logic flag_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      flag_valid  <= 1'b0;
+      flag_valid <= 1'b0;
+    end else begin
+      flag_valid <= drain_line_end;
+    end
+  end
+
+  clock_gate u_flag_gate (
+    .clk     (clk),
+    .enable  (drain_line_end),
+    .scan_en (scan_en),
+    .gclk    (flag_clock)
+  );
+
+  always_ff @(posedge flag_clock or negedge rst_n) begin
+    if (!rst_n) begin
       flag_chroma <= 1'b0;
       flag_row    <= 6'd0;
       flag_slot   <= 2'd0;
       flag_error  <= 1'b0;
     end else begin
-      flag_valid <= drain_line_end;
-      if (drain_line_end) begin
-        flag_chroma <= drain_chroma;
-        flag_row    <= drain_chroma ? {1'b0, drain_group} : {drain_group, drain_kind[0]};
-        flag_slot   <= drain_pair[1:0];
-        flag_error  <= error_sum | bt_err;
-      end
+      flag_chroma <= drain_chroma;
+      flag_row    <= drain_chroma ? {1'b0, drain_group} : {drain_group, drain_kind[0]};
+      flag_slot   <= drain_pair[1:0];
+      flag_error  <= error_sum | bt_err;
     end
   end
 
   // Lines requested and not yet drained
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic line_request;
+  logic outstanding_clock;
+
+  assign line_request = rq_valid & rq_ready;
+
+  clock_gate u_outstanding_gate (
+    .clk     (clk),
+    .enable  (line_request | drain_line_end),
+    .scan_en (scan_en),
+    .gclk    (outstanding_clock)
+  );
+
+  always_ff @(posedge outstanding_clock or negedge rst_n) begin
     if (!rst_n) begin
       outstanding <= 7'd0;
     end else begin
-      outstanding <= outstanding + 7'(rq_valid & rq_ready) - 7'(drain_line_end);
+      outstanding <= outstanding + 7'(line_request) - 7'(drain_line_end);
     end
   end
 

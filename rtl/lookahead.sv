@@ -80,15 +80,31 @@ module lookahead
   logic read_clock;
   logic output_clock;
 
+  logic count_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_count   <= '0;
-      read_issued   <= 1'b0;
-      read_landed   <= 1'b0;
+      read_issued <= 1'b0;
+      read_landed <= 1'b0;
     end else begin
-      queue_count <= queue_count + 9'(write_go) - 9'(read_go);
       read_issued <= read_go;
       read_landed <= read_issued;
+    end
+  end
+
+  // Queue count
+  clock_gate u_count_gate (
+    .clk     (clk),
+    .enable  (write_go | read_go),
+    .scan_en (scan_en),
+    .gclk    (count_clock)
+  );
+
+  always_ff @(posedge count_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_count + 9'(write_go) - 9'(read_go);
     end
   end
 
@@ -372,11 +388,23 @@ module lookahead
   // Barrier
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic desc_take;
+  logic outstanding_clock;
+
+  assign desc_take = desc_valid & desc_ready;
+
+  clock_gate u_outstanding_gate (
+    .clk     (clk),
+    .enable  (desc_take | part_done),
+    .scan_en (scan_en),
+    .gclk    (outstanding_clock)
+  );
+
+  always_ff @(posedge outstanding_clock or negedge rst_n) begin
     if (!rst_n) begin
       outstanding <= '0;
     end else begin
-      outstanding <= outstanding + 9'(desc_valid & desc_ready) - 9'(part_done);
+      outstanding <= outstanding + 9'(desc_take) - 9'(part_done);
     end
   end
 

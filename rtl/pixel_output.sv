@@ -78,7 +78,17 @@ module pixel_output
     );
   end
 
-  always_ff @(posedge clk) begin
+  // Head and queue pointers
+  logic order_clock;
+
+  clock_gate u_order_gate (
+    .clk     (clk),
+    .enable  (order_take | order_pop),
+    .scan_en (scan_en),
+    .gclk    (order_clock)
+  );
+
+  always_ff @(posedge order_clock) begin
     if (order_take && order_write == next_read) begin
       head <= {order.fallback, order.lists};
     end else begin
@@ -86,7 +96,7 @@ module pixel_output
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge order_clock or negedge rst_n) begin
     if (!rst_n) begin
       order_write <= '0;
       order_read  <= '0;

@@ -46,7 +46,16 @@ module write_buffer #(
   end
 
   // Pointers
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic pointer_clock;
+
+  clock_gate u_pointer_gate (
+    .clk     (clk),
+    .enable  (push | pop),
+    .scan_en (scan_en),
+    .gclk    (pointer_clock)
+  );
+
+  always_ff @(posedge pointer_clock or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
