@@ -206,15 +206,20 @@ module axi_read_master
     );
   end
 
-  always_ff @(posedge fabric_clk or negedge rst_n) begin
+  // The tail moves with every address loaded, so it shares the address
+  // register's clock gate.
+  always_ff @(posedge address_clock or negedge rst_n) begin
     if (!rst_n) begin
       queue_tail_q <= '0;
+    end else begin
+      queue_tail_q <= queue_tail_q + 1'b1;
+    end
+  end
+
+  always_ff @(posedge fabric_clk or negedge rst_n) begin
+    if (!rst_n) begin
       head_valid_q <= 1'b0;
     end else begin
-      if (address_load) begin
-        queue_tail_q <= queue_tail_q + 1'b1;
-      end
-
       if (head_load) begin
         head_valid_q <= 1'b1;
       end else if (pop) begin

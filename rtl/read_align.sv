@@ -127,7 +127,16 @@ module read_align
     );
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic queue_clock;
+
+  clock_gate u_queue_gate (
+    .clk     (clk),
+    .enable  (part_push | queue_pop),
+    .scan_en (scan_en),
+    .gclk    (queue_clock)
+  );
+
+  always_ff @(posedge queue_clock or negedge rst_n) begin
     if (!rst_n) begin
       queue_head  <= 3'd0;
       queue_tail  <= 3'd0;
@@ -235,13 +244,23 @@ module read_align
   assign issue     = ~read_wait;
   assign queue_pop = issue & part_end;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Row position
+  logic position_clock;
+
+  clock_gate u_position_gate (
+    .clk     (clk),
+    .enable  (issue),
+    .scan_en (scan_en),
+    .gclk    (position_clock)
+  );
+
+  always_ff @(posedge position_clock or negedge rst_n) begin
     if (!rst_n) begin
       phase_chroma <= 1'b0;
       row          <= 5'd0;
       read_index   <= 2'd0;
       offset       <= 6'd0;
-    end else if (issue) begin
+    end else begin
       if (last_read) begin
         read_index <= 2'd0;
         if (row_end) begin
@@ -258,11 +277,24 @@ module read_align
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Rows in flight
+  logic row_start;
+  logic flight_clock;
+
+  assign row_start = issue & first_read;
+
+  clock_gate u_flight_gate (
+    .clk     (clk),
+    .enable  (row_start | row_pop),
+    .scan_en (scan_en),
+    .gclk    (flight_clock)
+  );
+
+  always_ff @(posedge flight_clock or negedge rst_n) begin
     if (!rst_n) begin
       rows_in_flight <= '0;
     end else begin
-      rows_in_flight <= rows_in_flight + FLIGHT'(issue & first_read) - FLIGHT'(row_pop);
+      rows_in_flight <= rows_in_flight + FLIGHT'(row_start) - FLIGHT'(row_pop);
     end
   end
 
