@@ -483,9 +483,12 @@ against 1.099 ns and 0.316 ns on the layout of 06b756f.
 
 A register that holds its value in most cycles sits behind a gate whose
 enable is its load condition, and registers with one load condition share a
-gate. The registers keep their asynchronous resets. Release 1.2 adds 37 gates
-to the RTL, so synthesis places 367, with the register count unchanged. The
-table below lists the register groups behind them. Three data registers are
+gate. The registers keep their asynchronous resets. Release 1.2 adds 56 gates
+to the RTL: 37 for the held data of the units, and 19 for counters, queue
+pointers and row positions that change in a few percent of the cycles.
+Synthesis places 386 gates, with 12,463 registers as before. The AXI
+master's queue tail shares the address register's gate. The table below
+lists the register groups behind the gates. Three data registers are
 loaded only in the cycles whose value is read later, and their contents in
 other cycles reach no output: the queue output register, the ring write data
 and the fallback burst stage.
@@ -514,6 +517,20 @@ and the fallback burst stage.
    axi_read_master ``error_flag_q`` of each ring             burst completed on that ring
    fallback_fetch  ``u_stage3``                              burst stage loaded with a valid burst, or split
    fallback_fetch  ``u_span`` (span and ``window_low``)      setup end or beat taken
+   lookahead       ``queue_count``                           queue write or queue read
+   lookahead       ``outstanding``                           descriptor sent or partition done
+   list_loader     ``outstanding``                           line requested or line drained
+   list_loader     ``flag_chroma``, row, slot, error         line drained
+   write_buffer    ``write_pointer``, ``read_pointer``,      push or pop
+                   ``count``
+   read_align      ``queue_head``, ``queue_tail``,           partition pushed or popped
+                   ``queue_count``
+   read_align      ``phase_chroma``, ``row``, ``offset``,    read issued
+                   ``read_index``
+   read_align      ``rows_in_flight``                        first read of a row issued or row popped
+   axi_read_master ``queue_tail_q``                          address loaded (the address register's gate)
+   pixel_output    ``order_write``, ``order_read``,          order taken or popped
+                   ``order_count``, ``head_index``, head
    =============== ========================================= =============================================
 
 ``test_mode`` is constant in each mode. It reaches the pointer resets through
