@@ -14,6 +14,12 @@
 # every cycle, drew 7.5 of the workload's 58.3 mW (run 15); sized by load
 # the tree met 2.35 ns of insertion delay and 0.41 ns of skew at the slow
 # corner, against 2.22 and 0.34 ns, for 1.5 mW less (run 16).
+#
+# The buffers of drive 1 and 2 are left out. Chosen by load they stood
+# first behind the clock gates, whose weak outputs then gave the gated
+# branches 0.62 ns of skew once 400 gates were in (run 17, over the 0.6 ns
+# limit); without them the skew was 0.46 ns, for 0.3 mW.
 export CTS_ARGS               = -sink_clustering_size 8 -sink_clustering_max_diameter 300 \
-                                -max_skew 0.3 -max_slew 0.15 -max_sink_slew 0.175 -repair_clock_nets
+                                -max_skew 0.3 -max_slew 0.15 -max_sink_slew 0.175 -repair_clock_nets \
+                                -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 

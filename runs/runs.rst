@@ -18,4 +18,6 @@
    13   c14a890 bench, both revs  --          --       --    --       --   --         13_bench_time.rst
    14   c14a890 fresh clone, both  0.320       0        0.086 0        0    1.241      14_release.rst
    15   c14a890 power, release 1.1 --          --       --    --       --   --         15_power_analysis.rst
+   16   9068056 power trials, GDS  0.384       0        0.094 0        --   --         16_power_trials.rst
+   17   3892f65 RTL gates, GDS     0.366       0        0.101 0        --   --         17_register_gates.rst
    ==== ======= ================== =========== ======== ===== ======== ==== ========== ======================
