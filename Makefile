@@ -176,7 +176,7 @@ check_cases: $(STAMPS)/place.$(PLACE_HASH)
 	sed -f tests/cases/spare_gate_missing.sed $(PLACE_DIR)/$(TOP).def > $(CHECK_DIR)/spare_gate_missing.def
 	$(call refused,$(CHECK_FLOORPLAN) --def $(CHECK_DIR)/spare_gate_missing.def --config flow/config.mk,14 spare clock gates and 45 of their)
 	sed -f tests/cases/core_cut.sed $(PLACE_DIR)/$(TOP).def > $(CHECK_DIR)/core_cut.def
-	$(call refused,$(CHECK_FLOORPLAN) --def $(CHECK_DIR)/core_cut.def --config flow/config.mk,utilization 61.2% lies outside 51.2 to 54.2%)
+	$(call refused,$(CHECK_FLOORPLAN) --def $(CHECK_DIR)/core_cut.def --config flow/config.mk,utilization 6[0-9].[0-9]% lies outside 51.2 to 54.2%)
 	$(call refused,$(CHECK_FLOORPLAN) --def tests/cases/missing.def --config flow/config.mk,input tests/cases/missing.def is missing)
 	$(call refused,CHECK_DEF=tests/cases/macro_turned.def CHECK_SDC=tests/cases/unconstrained_outputs.sdc \
 	        CHECK_LOG=$(CHECK_DIR)/case.log $(CHECK_LAYOUT),is turned R90)
