@@ -64,9 +64,35 @@ def main():
         return ""
 
     body = block.sub(drop, body)
+
+    # A spare clock gate whose enable flip-flop went is shut for good, so it
+    # goes too, with its output held at 0. A gate that the change opened has
+    # its enable on a tie-high cell, and with scan_en at 0 it passes its
+    # clock, so a wire stands in for it and the proof pairs the spares
+    # behind it with the RTL's registers. The first step of the proof, with
+    # registers free, covers the gate itself.
+    gate = re.compile(r"^\s*sg13g2_slgcp_1\s+(spare_clock_\w+_gate)\s*\((.*?)\);\n", re.M | re.S)
+    held_nets = set(held)
+    highs = set(re.findall(r"^\s*sg13g2_tiehi\s+\S+\s*\(\s*\.L_HI\((\S+?)\)\);", body, re.M))
+    opened = []
+
+    def drop_gate(match):
+        pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(2)))
+        if pins.get("GATE") in highs:
+            opened.append((pins["GCLK"], pins["CLK"]))
+            return ""
+        if pins.get("GATE") not in held_nets:
+            return match.group(0)
+        held.append(pins["GCLK"])
+        return ""
+
+    flops = len(held)
+    body = gate.sub(drop_gate, body)
+    print(f"{len(held) - flops} shut spare clock gates left out, {len(opened)} opened ones wired through")
     end = body.rindex("endmodule")
-    body = body[:end] + "".join(f" assign {net} = 1'b0;\n" for net in held) + body[end:]
-    print(f"{len(held)} unused spare flip-flops left out, {len(renames)} renamed")
+    body = (body[:end] + "".join(f" assign {net} = 1'b0;\n" for net in held)
+            + "".join(f" assign {gclk} = {clk};\n" for gclk, clk in opened) + body[end:])
+    print(f"{flops} unused spare flip-flops left out, {len(renames)} renamed")
 
     for spare, register in renames:
         pattern = re.compile(r"^(\s*\w+\s+)%s(\s*\()" % re.escape(spare), re.M)
