@@ -117,6 +117,12 @@ repository's root. The following table lists them.
    02_bench.patch                the ECO's runs and the lag observer in ``window_fetch_tb``
    ============================= ============================================================
 
+The patches apply unchanged, without fuzz, to the RTL of release 1.2, whose
+clock gates move the lines around the patched ones in ``advance_ctrl``
+(``make eco_tree``). The new registers of the change stay on the plain
+clock, since the advance controllers keep their grant and advance registers
+ungated (specification, section 8).
+
 The change itself is specified in section 7 of the specification and
 section 9 of the interface specification. A further patch is added as its own
 file with the next number, and its diff is taken against the tree that the
