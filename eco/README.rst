@@ -119,9 +119,9 @@ repository's root. The following table lists them.
 
 The patches apply unchanged, without fuzz, to the RTL of release 1.2, whose
 clock gates move the lines around the patched ones in ``advance_ctrl``
-(``make eco_tree``). The new registers of the change stay on the plain
-clock, since the advance controllers keep their grant and advance registers
-ungated (specification, section 8).
+(``make eco_tree``). The change's own registers stay on the plain clock,
+and the gates that the advance controllers gained keep 1.0 ns of enable
+slack for the change's taps (specification, section 8).
 
 The change itself is specified in section 7 of the specification and
 section 9 of the interface specification. A further patch is added as its own
