@@ -531,7 +531,7 @@ and the fallback burst stage.
    axi_read_master ``queue_tail_q``                          address loaded (the address register's gate)
    pixel_output    ``order_write``, ``order_read``,          order taken or popped
                    ``order_count``, ``head_index``, head
-   pixel_output    ``u_pix_data``, ``pix_tag`` (gates of      output free and a beat offered next
+   pixel_output    ``u_pix_data``, ``pix_tag`` (gates of     output free and a beat offered next
                    release 1.1, enable narrowed)
    =============== ========================================= =============================================
 
