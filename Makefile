@@ -356,6 +356,25 @@ eco_room: $(STAMPS)/finish.$(FINISH_HASH)
 	    || { tail -n 20 $(ROOM_DIR)/room.log; false; }
 	sed -n '/^Summary/,$$p' $(ROOM_DIR)/room.rpt
 
+# Worst setup paths of a routed DEF at the slow corner, and the paths of
+# runs/18_followed_paths.txt. PATHS_SPEF times it on a given extraction.
+PATHS_DEF     ?= $(FINAL_DIR)/$(TOP).def
+PATHS_DIR     ?= $(BUILD)/worst_paths
+PATHS_SPEF    ?=
+PATHS_THREADS ?= 4
+
+.PHONY: worst_paths
+worst_paths:
+	rm -rf $(PATHS_DIR)
+	mkdir -p $(PATHS_DIR)
+	PATHS_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEFS)" PATHS_LIBS="$(KIT_CELL_SLOW_LIB) $(KIT_MACRO_SLOW_LIBS)" \
+	PATHS_DEF=$(PATHS_DEF) PATHS_SDC=constraints/$(TOP).sdc PATHS_RULES=$(KIT_RC_RULES) PATHS_SPEF=$(PATHS_SPEF) \
+	PATHS_OUT=$(PATHS_DIR) PATHS_FOLLOW="$$(cat runs/18_followed_paths.txt)" \
+	openroad -no_splash -threads $(PATHS_THREADS) -exit scripts/worst_paths.tcl > $(PATHS_DIR)/paths.log 2>&1 \
+	    || { tail -n 20 $(PATHS_DIR)/paths.log; false; }
+	grep -v '^\[WARNING' $(PATHS_DIR)/paths.log | sed -n '/^parasitics/,$$p' > $(PATHS_DIR)/paths.txt
+	cat $(PATHS_DIR)/paths.txt
+
 # The change is a gate-level edit of the base's routed database, written by
 # hand as kit cells and connections. The revision's flow results sit beside
 # the base's under a flow variant of their own, and its finish is the base's.
