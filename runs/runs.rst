@@ -20,4 +20,5 @@
    15   c14a890 power, release 1.1 --          --       --    --       --   --         15_power_analysis.rst
    16   9068056 power trials, GDS  0.384       0        0.094 0        --   --         16_power_trials.rst
    17   3892f65 RTL gates, GDS     0.366       0        0.101 0        --   --         17_register_gates.rst
+   18   3fbe511 paths, 1.0 to 1.2  see record  --       --    --       --   --         18_worst_paths.rst
    ==== ======= ================== =========== ======== ===== ======== ==== ========== ======================
