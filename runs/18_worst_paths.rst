@@ -153,6 +153,42 @@ P3), and it is timed against the gate's own clock pin, which the clock
 reaches 1.146 ns before the launch register. Path 1 is the only path of the three layouts with a net over
 0.1 ns of wire delay (``net13179``, 0.178 ns).
 
+2.4 Release 1.2
+---------------
+
+The routed base of release 1.2 (commit 5b790b8, run 19) was timed with the
+sign-off's own slow SPEF of run 19 (``runs/18_worst_paths/release_1.2.txt``),
+and its worst slack of 0.188 ns equals the sign-off's. The tree of release
+1.2 leaves out the buffers of drive 1 and 2 (run 17, trial E4). All five
+worst paths now run from the frame width register of the configuration
+into the read aligner's queue, and four of them end at the enables of the
+queue entries' clock gates, which release 1.1 already had.
+
+.. table:: Release 1.2, worst five (sign-off's extraction)
+
+   === ================================ ===================================== ====== ======= ==========================================
+   No. Start                            End                                   Stages Slack   Where the time goes
+   === ================================ ===================================== ====== ======= ==========================================
+   1   ``u_config_regs.frame_w_mb[2]``  ``u_read_align_l0`` queue[6] gate     36     0.188   gate clock 1.372 against launch 2.273,
+                                        enable                                                data 7.177 (cells 7.065)
+   2   ``u_config_regs.frame_w_mb[2]``  ``u_read_align_l0`` queue[1] gate     36     0.205   gate clock 1.341 against launch 2.273
+                                        enable
+   3   ``u_config_regs.frame_w_mb[2]``  ``u_read_align_l0`` queue[7] gate     36     0.216   gate clock 1.372 against launch 2.273
+                                        enable
+   4   ``u_config_regs.frame_w_mb[2]``  ``u_read_align_l0`` queue[3] gate     38     0.233   gate clock 1.372 against launch 2.273
+                                        enable
+   5   ``u_config_regs.frame_w_mb[2]``  ``u_read_align_l0.queue_count[3]``    41     0.265   capture clock 2.016, data 7.635
+   === ================================ ===================================== ====== ======= ==========================================
+
+The gate enables are timed at the gates' own clock pins, which the clock
+reaches 0.90 ns before the launching register, so these paths give up most
+of a nanosecond that a register end would keep. With the larger, later
+tree of release 1.2 (2.27 ns at the launch register against 2.09 ns in
+release 1.1) and the first-stage buffers behind the gates now at least of
+drive 4, the gates' clock pins stayed early while the registers' arrival
+rose. The read aligner's queue became the worst end, and the bank paths of
+releases 1.0 and 1.1 dropped below it.
+
 3 Why the spares moved them
 ===========================
 
