@@ -1249,3 +1249,31 @@ closed. The function must stay exactly as before: the workload's pixel-port
 trace equals that of 03526b6 cycle for cycle, and coverage and the mutant
 bar are kept. Every new clock gate is timed in both modes and shifts in
 scan mode.
+
+8.4 Results
+-----------
+
+The table below gives the workload power of each step as the sign-off's
+power check measured it (runs 16, 17 and 19).
+
+.. table:: Workload power by step
+
+   =========================================== ========= =============
+   Step                                        Base      ECO revision
+   =========================================== ========= =============
+   Release 1.1 (run 14)                        58.32 mW  59.63 mW
+   P1, P2, P5: layout measures (run 16)        56.13 mW  not built
+   P3, first round of register gates (run 17)  51.45 mW  not built
+   P4, output register on a new beat (run 17)  49.40 mW  50.84 mW
+   P3, second round of register gates (run 17) 48.97 mW  50.43 mW
+   Tree without drive 1 and 2 buffers (run 19) 49.27 mW  50.73 mW
+   =========================================== ========= =============
+
+The base meets the goal with 0.7 mW to spare. The ECO revision misses it
+by 0.73 mW, since it moves the same traffic with the same energy in 2.9%
+less time and so needs a base at 48.56 mW. What is left is the SRAM traffic
+(26.3 mW), data toggling at the inputs of seldom-clocked registers (about
+7 mW) and the clock tree ahead of the 401 gates (about 4 mW). The last step
+costs 0.3 mW, because the tree sized by load with all buffer sizes brought
+the core clock's skew to 0.618 ns at the slow corner, over the 0.6 ns
+limit, once the second round of gates was in.
