@@ -486,7 +486,10 @@ below. The specification's limit is 2% per rail.
    Revision     Layout and run            Power      Worst drop
    ============ ========================= ========== ==============
    Base         d0ff260, run 06           57.0 mW    0.144%
-   ECO          not run
+   Base         c14a890, run 14           58.3 mW    0.098%
+   ECO          c14a890, run 14           59.6 mW    0.099%
+   Base         5b790b8, run 19           49.3 mW    0.073%
+   ECO          5b790b8, run 19           50.7 mW    0.075%
    ============ ========================= ========== ==============
 
 ``make feed_points`` writes the feed points of the routed layout for the

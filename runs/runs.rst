@@ -21,4 +21,5 @@
    16   9068056 power trials, GDS  0.384       0        0.094 0        --   --         16_power_trials.rst
    17   3892f65 RTL gates, GDS     0.366       0        0.101 0        --   --         17_register_gates.rst
    18   3fbe511 paths, 1.0 to 1.2  see record  --       --    --       --   --         18_worst_paths.rst
+   19   03c2126 fresh clone, both  0.169       0        0.078 0        0    1.239      19_release.rst
    ==== ======= ================== =========== ======== ===== ======== ==== ========== ======================
