@@ -12,9 +12,8 @@ Run 19: both revisions from one fresh clone, release 1.2
 
 ``make signoff`` ran on a fresh clone of 03c2126 beside the locked files,
 with a build folder of its own, eight threads in the flow and ``-j 8`` in
-the sign-off command. 03c2126 holds the design, scripts and sign-off
-configuration of 5b790b8, the release commit, with the sign-off figures
-recorded by ``--record``. A first clone of 5b790b8 (run 19a) built the
+the sign-off command. 03c2126, release 1.2, holds the design, flow and
+checks of 5b790b8, with the sign-off figures recorded by ``--record``. A first clone of 5b790b8 (run 19a) built the
 same layouts, byte for byte, and failed only the sign-off's ``record``
 check, whose figures were still release 1.1's::
 
