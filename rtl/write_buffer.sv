@@ -33,14 +33,21 @@ module write_buffer #(
   assign head_data  = entry[read_pointer];
 
   // Storage
+  // Every entry of the loader shares its beat bus, which moves with each beat
+  // of the list. An entry sees the bus only in the cycle it loads, so the bus
+  // does not toggle the master latches of entries that stay shut.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic load;
+
+    assign load = push & (write_pointer == POINTER'(i));
+
     gated_register #(
       .WIDTH (WIDTH)
     ) u_entry (
       .clk     (clk),
       .scan_en (scan_en),
-      .enable  (push & (write_pointer == POINTER'(i))),
-      .d       (push_data),
+      .enable  (load),
+      .d       (push_data & {WIDTH{load}}),
       .q       (entry[i])
     );
   end
