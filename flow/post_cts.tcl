@@ -145,6 +145,16 @@ global_connect
 set ::clock_tree_built 1
 source $::env(WINDOW_FETCH_SDC)
 
+# The advance controllers' gate enables read the grant nets that a metal-only
+# change taps. They are repaired to 1.2 ns inside the period, so that the
+# routed layout keeps the 1.0 ns that the gate timing check asks of them.
+set grant_enables [get_pins -quiet {u_advance_l0.*/GATE u_advance_l1.*/GATE}]
+if {[llength $grant_enables] == 0} {
+  error "no clock gate enable found in the advance controllers"
+}
+set core_period [get_property [get_clocks core_clk] period]
+set_max_delay [expr {$core_period - 1.2}] -to $grant_enables
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
