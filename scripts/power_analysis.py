@@ -800,8 +800,15 @@ class Analysis:
         leaf_power = sum(self.instances[leaf][4] for leaf in leaves)
         ahead_sinks = sum(len(tree.sinks[leaf]) for leaf in leaves)
         per_sink = leaf_power / ahead_sinks
-        gate_full = [self.instances[gate][4] for gate in gates if self.duty(f"{gate}.GATE") > 0.9]
-        gate_power = sum(gate_full) / len(gate_full)
+        # A new gate's cost is taken from gates open in most cycles. Once the
+        # gating rounds have shut those, the busiest tenth stands in for them.
+        by_duty = sorted(gates, key=lambda gate: self.duty(f"{gate}.GATE"), reverse=True)
+        gate_full = [gate for gate in by_duty if self.duty(f"{gate}.GATE") > 0.9]
+        if not gate_full:
+            gate_full = by_duty[:max(1, len(by_duty) // 10)]
+        if not gate_full:
+            raise InputError("no clock gate in the tree to take a gate's cost from")
+        gate_power = sum(self.instances[gate][4] for gate in gate_full) / len(gate_full)
         rows = [["Ungated leaf buffers, per sink", f"{len(leaves)} leaves, {ahead_sinks:,} sinks",
                  f"{per_sink * 1e6:.2f} uW", f"{mw(leaf_power)} in all"]]
 
@@ -843,7 +850,12 @@ class Analysis:
                      f"(internal {internal_16 * 1e15:.1f} and {internal_4 * 1e15:.1f} fJ a toggle)",
                      f"{count} buffers", mw(sized), "switching of the nets unchanged"])
 
-        leaf_internal, leaf_switching = self.energy_per_toggle("sg13g2_inv_4")
+        # Trees of release 1.2 have no sg13g2_inv_4 leaves, so the leaf buffer
+        # of that drive stands in.
+        leaf_cell = "sg13g2_inv_4"
+        if not any(self.layout.cell[instance] == leaf_cell for instance in tree.level):
+            leaf_cell = "sg13g2_buf_4"
+        leaf_internal, leaf_switching = self.energy_per_toggle(leaf_cell)
         compact = 0.0
         wide = 0
         for spread, gate, sinks, *_, buffer_power, _, _, _ in self.gate_rows():
@@ -852,7 +864,7 @@ class Analysis:
             wide += 1
             leaves = math.ceil(sinks / 8)
             compact += max(0.0, buffer_power - leaves * (leaf_internal + leaf_switching) * self.toggles(f"{gate}.GCLK"))
-        rows.append([f"Registers of the {wide} gates over 400 um placed together, one sg13g2_inv_4 leaf per 8",
+        rows.append([f"Registers of the {wide} gates over 400 um placed together, one {leaf_cell} leaf per 8",
                      f"{wide} gates", mw(compact), "buffers behind the gates only"])
         table("Estimated savings of each measure, workload at 115 MHz (the measures overlap, so they do not add "
               "exactly)", ["Measure", "Scope", "Saving (mW)", "Made of"], rows)
