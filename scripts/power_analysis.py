@@ -654,6 +654,29 @@ class Analysis:
               f"{over_microwatt:,} flip-flops draw over 1 uW",
               header + ["Why clocked"], rows)
 
+    def report_data_inputs(self, limit):
+        groups = defaultdict(lambda: {"count": 0, "power": 0.0, "clock": 0.0, "d": 0.0})
+        for (instance, pin), _ in self.tree.sink_driver.items():
+            cell = self.layout.cell[instance]
+            if cell.startswith("RM_") or instance in self.tree.level or SPARE_NAME.match(instance):
+                continue
+            domain = self.tree.domain[instance]
+            group = groups[register_group(instance)[0]]
+            group["count"] += 1
+            group["power"] += self.instances[instance][4]
+            group["clock"] += self.toggles(f"{instance}.{pin}") / 2.0 / self.rate[domain]
+            group["d"] += self.toggles(f"{instance}.D") / self.rate[domain]
+        busy = [name for name in groups if groups[name]["d"] > groups[name]["clock"]]
+        order = sorted(busy, key=lambda name: -groups[name]["d"])
+        rows = []
+        for name in order[:limit]:
+            group = groups[name]
+            count = group["count"]
+            rows.append([name, count, mw(group["power"]), f"{group['clock'] / count:.3f}", f"{group['d'] / count:.3f}"])
+        table("Flip-flops whose D input toggles more often than they are clocked, by group, most D toggles first "
+              f"(rates per cycle of their clock); {len(busy)} groups",
+              ["Register group", "Flops", "Power (mW)", "Clocked", "D toggles"], rows)
+
     # Clock tree
 
     def report_clock_tree(self, summary=False):
@@ -928,9 +951,11 @@ def main():
         if arguments.summary:
             analysis.report_clock_tree(summary=True)
             analysis.report_registers(10, summary=True)
+            analysis.report_data_inputs(8)
             return 0
         analysis.report_srams()
         analysis.report_registers(arguments.groups)
+        analysis.report_data_inputs(arguments.groups)
         analysis.report_clock_tree()
         analysis.report_gates(arguments.gates)
         analysis.report_repair(read_slack(arguments.slack) if arguments.slack else {})
