@@ -7,6 +7,24 @@ source [file join [file dirname [info script]] eco_query.tcl]
 load_design 6_0_base.odb 6_0_base.sdc
 set_propagated_clock [all_clocks]
 
+# The base flow repairs the advance controllers' gate enables 1.2 ns inside
+# the period to leave room for these taps, and its SDC carries that bound.
+# The change itself is timed against the full period.
+set grant_enables [get_pins -quiet {u_advance_l0.*/GATE u_advance_l1.*/GATE}]
+if {[llength $grant_enables] == 0} {
+  error "eco: no clock gate enable found in the advance controllers"
+}
+unset_path_exceptions -to $grant_enables
+write_sdc $::env(RESULTS_DIR)/6_0_eco_timed.sdc
+set channel [open $::env(RESULTS_DIR)/6_0_eco_timed.sdc]
+set statements [split [string map [list "\\\n" " "] [read $channel]] "\n"]
+close $channel
+foreach statement $statements {
+  if {[string match "set_max_delay*" $statement] && [string match "*u_advance_l*/GATE*" $statement]} {
+    error "eco: the flow's bound on the advance controllers' gate enables is still set"
+  }
+}
+
 # Global routing layers and capacities, as the first route had them
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
@@ -365,6 +383,14 @@ if {![design_is_routed]} {
 
 extract_corners 6_0_eco_after
 report_slack "after the change"
+set grant_slack ""
+foreach pin $grant_enables {
+  set slack [get_property $pin slack_max]
+  if {$grant_slack eq "" || $slack < $grant_slack} {
+    set grant_slack $slack
+  }
+}
+say "advance controllers' gate enables after the change: worst setup [format %.3f $grant_slack] ns"
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
   report_checks -path_delay min_max -group_path_count 3 -fields {fanout cap} -digits 3
   error "eco: the routed change misses setup or hold"
