@@ -957,25 +957,28 @@ warning_flag_paths: $(STAMPS)/synth.$(SYNTH_HASH)
 
 # Clock gate enables and crossing reset pulses on the routed layout, slow
 # corner then fast, on one nominal extraction. The bad cases make every
-# enable a false path, and take 0.7 ns from the advance controllers' gate
-# enables, which keep 1.0 ns for the ECO's taps; both must be refused.
+# enable a false path, and take 1.245 ns from the advance controllers' gate
+# enables, which keep 1.0 ns for the ECO's taps, so that these land between
+# 0 and 1.0 ns; both must be refused. They write into a folder of their own.
 GATE_TIMING_DIR = $(BUILD)/gate_reset_timing
+GATE_CASE_DIR   = $(CHECK_DIR)/gate_cases
 GATE_TIMING     = GATE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEFS)" GATE_RULES=$(KIT_RC_RULES) \
                   GATE_DEF=$(FINAL_DIR)/$(TOP).def GATE_OUT=$(GATE_TIMING_DIR) \
                   openroad -no_splash -threads 4 -exit scripts/gate_reset_timing.tcl
+GATE_CASE       = $(subst GATE_OUT=$(GATE_TIMING_DIR),GATE_OUT=$(GATE_CASE_DIR),$(GATE_TIMING))
 GATE_SLOW       = GATE_CORNER=slow GATE_LIBS="$(KIT_CELL_SLOW_LIB) $(KIT_MACRO_SLOW_LIBS)"
 GATE_FAST       = GATE_CORNER=fast GATE_LIBS="$(KIT_CELL_FAST_LIB) $(KIT_MACRO_FAST_LIBS)"
 
 .PHONY: warning_timing
 warning_timing: $(STAMPS)/finish.$(FINISH_HASH)
-	rm -rf $(GATE_TIMING_DIR)
-	mkdir -p $(GATE_TIMING_DIR) $(CHECK_DIR)
+	rm -rf $(GATE_TIMING_DIR) $(GATE_CASE_DIR)
+	mkdir -p $(GATE_TIMING_DIR) $(GATE_CASE_DIR)
 	$(GATE_SLOW) GATE_SDC=constraints/$(TOP).sdc $(GATE_TIMING) > $(GATE_TIMING_DIR)/slow.log 2>&1 \
 	    || { grep -v '^\[' $(GATE_TIMING_DIR)/slow.log; false; }
 	$(GATE_FAST) GATE_SDC=constraints/$(TOP).sdc GATE_SPEF=$(GATE_TIMING_DIR)/nominal.spef $(GATE_TIMING) \
 	    > $(GATE_TIMING_DIR)/fast.log 2>&1 || { grep -v '^\[' $(GATE_TIMING_DIR)/fast.log; false; }
 	grep -hv '^\[' $(GATE_TIMING_DIR)/slow.log $(GATE_TIMING_DIR)/fast.log
 	$(call refused,$(GATE_SLOW) GATE_SDC=tests/cases/gate_enables_false.sdc GATE_SPEF=$(GATE_TIMING_DIR)/nominal.spef \
-	        $(GATE_TIMING),enables have no setup or hold check)
+	        $(GATE_CASE),enables have no setup or hold check)
 	$(call refused,$(GATE_SLOW) GATE_SDC=tests/cases/grant_enables_late.sdc GATE_SPEF=$(GATE_TIMING_DIR)/nominal.spef \
-	        $(GATE_TIMING),gate enable keeps under 1.0 ns for the ECO)
+	        $(GATE_CASE),gate enable keeps under 1.0 ns for the ECO)
