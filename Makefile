@@ -394,7 +394,7 @@ $(STAMPS)/$(ECO_VARIANT).$(ECO_REV_HASH): $(STAMPS)/finish.$(FINISH_HASH) $(ECO_
 	rm -rf $(ECO_RESULTS) $(ECO_REV_DIR) $(STAMPS)/$(ECO_VARIANT).*
 	mkdir -p $(ECO_RESULTS) $(ECO_REV_DIR)/final
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc
+	sed -e '' $(if $(ECO_SDC_EDIT),-f $(ECO_SDC_EDIT)) $(FLOW_RESULTS)/6_final.sdc > $(ECO_RESULTS)/6_0_base.sdc
 	ECO_CHANGE=$(abspath $(ECO_CHANGE)) ECO_REPORT=$(abspath $(ECO_REV_DIR))/eco.rpt \
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_eco_functional
 	cp $(ECO_RESULTS)/6_0_base.sdc $(ECO_RESULTS)/5_route.sdc
@@ -410,6 +410,9 @@ $(STAMPS)/$(ECO_VARIANT).$(ECO_REV_HASH): $(STAMPS)/finish.$(FINISH_HASH) $(ECO_
 # register map that pairs a spare with the wrong register.
 eco_cases: $(STAMPS)/finish.$(FINISH_HASH)
 	mkdir -p $(CHECK_DIR)
+	rm -f $(STAMPS)/eco_case.*
+	$(call refused,$(MAKE) --no-print-directory eco_rev ECO_SDC_EDIT=tests/cases/eco_bound_kept.sed \
+	        ECO_VARIANT=eco_case ECO_REV_DIR=$(BUILD)/eco_case,bound on the advance controllers' gate enables is still set)
 	$(call refused,$(MAKE) --no-print-directory eco_rev ECO_CHANGE=tests/cases/eco_clock_resized.tcl \
 	        ECO_VARIANT=eco_case ECO_REV_DIR=$(BUILD)/eco_case,FAULT: .* moved or changed)
 	$(call refused,$(MAKE) --no-print-directory eco_equivalence ECO_CHANGE=tests/cases/eco_hold_phase_one.tcl \
