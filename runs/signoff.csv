@@ -29,11 +29,11 @@ window_fetch-eco,die_area_um2,4.6464e+06
 window_fetch-eco,eco_cells_changed,0
 window_fetch-eco,excepted_endpoints,5128
 window_fetch-eco,exceptions,8
-window_fetch-eco,hold_slack_ns,0.093248
+window_fetch-eco,hold_slack_ns,0.093427
 window_fetch-eco,max_delays_ns,7.5
 window_fetch-eco,period_ns,8.695
-window_fetch-eco,power_mw,49.224
-window_fetch-eco,setup_slack_ns,0.137129
+window_fetch-eco,power_mw,49.2254
+window_fetch-eco,setup_slack_ns,0.151935
 window_fetch-eco,synth_cells,41648
 window_fetch-eco,timed_endpoints,55809
-window_fetch-eco,wire_length_um,5.0762e+06
+window_fetch-eco,wire_length_um,5.07631e+06
