@@ -410,7 +410,7 @@ hold the results named in the last column.
                  paths, which the metal-only ECO taps, and      at slow, the grant path's reserve for the      input ``grant_enables_late.sdc``; the ECO
                  could leave them with 0.0 to 0.2 ns.           taps. The second round of gates leaves the     stage's timing check
                                                                 advance controllers alone.
-   W4   medium   Downsizing after the tree takes slack from the The advance controllers' cells are kept out   ECO stage's timing check with extracted wires
+   W4   medium   Downsizing after the tree takes slack from the The advance controllers' cells are kept out    ECO stage's timing check with extracted wires
                  grant paths, on which the ECO's tap bound of   of the downsizing.                             (run 17 and the release run)
                  40 fF rests.
    W5   medium   The expected savings reach about 7.6 mW, not   The plan gives the figure needed on each       Measured power of each step (runs 16 and 17)
@@ -433,3 +433,50 @@ sinks and base layers stay as they are, and whose proof sees the opened
 gate; the ECO's RTL patch, which reads registered values only; IR drop,
 which falls with the power; and throughput and latency, which no measure
 changes and the trace comparison covers.
+
+Measure P6 and the flow's bound on the advance controllers' gate enables
+(run 20) were reviewed after their first layout, by a review given the
+requirements, the plan and the two changes. It worked scan shift and
+capture, four-state reset, the buffer's function at both depths, enable
+and data timing at both corners, where the flow's bound reaches, the
+saving against the Liberty, the cell count and the metal-only ECO. It
+reported the five faults below.
+
+.. table:: Cases of the review of measure P6
+
+   ==== ======== ============================================== ============================================== ==============================================
+   No.  Severity Failing case                                   Fix, or reason for none                        Covered by
+   ==== ======== ============================================== ============================================== ==============================================
+   W8   medium   The flow writes its bound on the advance       The ECO stage removes the bound when it loads  The ECO stage, which stops if the bound is
+                 controllers' gate enables into its SDC, which  the base and times the change against the      still set, and its report: 1.533 ns on the
+                 the metal-only ECO stage loads, so the taps    full period.                                   enables after the change (run 20)
+                 were timed 1.2 ns short (0.336 ns against
+                 1.536 ns on run 20's layout).
+   W9   low      The late-enable bad case left a negative       The case takes 1.245 ns, which leaves 0.508 ns ``make warning_timing``: refused at 0.508 ns
+                 slack, so it tested the check's sign and not   on run 20's layout.                            (run 20)
+                 its 1.0 ns floor.
+   W10  low      The bad cases wrote their reports over the     The cases write into a folder of their own.    ``make warning_timing`` (run 20)
+                 layout's in the check's folder.
+   W11  low      The sign-off's power engine adds both D-pin    None in the design, since the goal is judged   The Liberty's two ``internal_power`` groups on
+                 tables of ``sg13g2_sdfrbpq_1`` (one under      on the sign-off's figure. The specification    pin D, and run 20's record
+                 ``!CLK * RESET_B * !SCE``, one with no         gives both figures (section 8.2, P6).
+                 condition), so a D toggle with the clock low
+                 counts 40 fJ for 20. P6 saves about 0.8 mW
+                 counted once, and 1.4 mW as signed off.
+   W12  low      The AND gates add 2.0% of the placed cells,    The wording is corrected. The sign-off's size  Sign-off ``size`` check (60,051 placed, run
+                 not the 1.2% the plan gave, and leave 1,949    check holds the ceiling.                       20)
+                 cells under the ceiling of 62,000.
+   ==== ======== ============================================== ============================================== ==============================================
+
+The review found no fault in these cases: scan shift and capture, since an
+entry's gate opens only in the cycle its AND passes the data and shift
+takes the scan input (scan shift of run 20's netlist passed through 12,597
+flip-flops); four-state reset, since the AND can only clear a bit while the
+load condition is known low (the four-state reset check of run 20's
+netlist passed); the function, since an entry clocks only in the cycle it
+loads, where its input is unchanged (the old and new buffers, compared at
+depths 2 and 4 over 200,000 random cycles outside the repository, gave no
+mismatch, and a copy with the wrong pointer gave many); timing, where the
+write-buffer gate enables went from 1.026 to 2.485 ns at slow and their
+entries' inputs from 3.066 to 1.785 ns, with hold unchanged; and the
+metal-only ECO, which taps none of the changed nets.

@@ -1184,7 +1184,7 @@ expected ones from run 15 and, where a trial was made, the measured ones.
    P3  Clock gates for registers that rarely load  RTL      up to 6.7 mW enable timing, scan, ECO patch
    P4  Output registers loaded on a new beat       RTL      1.46 mW      output timing
    P5  Downsizing with slack after the tree        flow     under 1 mW   setup margin, hold
-   P6  Write-buffer inputs held while shut         RTL      1.6 mW       cell count, setup
+   P6  Write-buffer inputs held while shut         RTL      1.4 mW       cell count, setup
    === =========================================== ======== ============ ===========================
 
 P1. The tree was built with ``sg13g2_buf_16`` throughout, which spends 73
@@ -1221,7 +1221,9 @@ and classification paths, which the metal-only ECO taps, so their enables
 must keep 1.0 ns of setup slack at the slow corner, the grant path's
 reserve for the ECO's taps (section 6.4), and the gate timing check fails
 below it. The flow repairs these enables to 1.2 ns inside the period after
-the tree, so that the routed wires do not take the reserve. Synchronizer stages and the registers that cross between the
+the tree, so that the routed wires do not take the reserve, and the
+metal-only ECO stage removes that bound again before it times the change
+(review case W8). Synchronizer stages and the registers that cross between the
 clocks keep their plain clocks.
 
 P4. The pixel output register was loaded whenever the output is free (97%
@@ -1239,11 +1241,15 @@ sized on the grant path's slack.
 P6. The 1,168 flip-flops of the loaders' write buffers share each list's
 beat bus, which carries a new beat in about half of the cycles, while each
 entry loads in about one cycle of twenty. A toggle at a scan flip-flop's D
-input costs about twice the energy of a clock edge, because it moves the
-master latch while the clock is low, so these entries drew 1.9 mW with their
-clocks shut. Each entry's input is now ANDed with its own load condition and
-sees the bus only in the cycle it loads. The 1,168 AND gates add about 1.2%
-to the cell count. Each load condition now drives 73 AND inputs beside its
+input costs about 20 fJ in the kit's Liberty, against 11 fJ for a clock
+edge, because it moves the master latch while the clock is low. The
+sign-off's power engine adds the two D-pin tables of ``sg13g2_sdfrbpq_1``,
+one for the clock low and one with no condition, and so counts 40 fJ for a
+toggle with the clock low. These entries drew 2.27 mW as signed off with
+their clocks shut. Each entry's input is now ANDed with its own load
+condition and sees the bus only in the cycle it loads. The measure saves
+1.4 mW as the sign-off counts it, and about 0.8 mW with each D toggle
+counted once. The 1,168 AND gates add about 2% to the cell count. Each load condition now drives 73 AND inputs beside its
 clock gate, and the gate timing check still times every enable (worst
 0.771 ns at the slow corner in run 20).
 
@@ -1290,7 +1296,10 @@ Both revisions meet the goal, the base with 2.1 mW and the ECO revision with
 energy in 2.9% less time, so it draws about 1.4 mW more than its base. Of
 the 47.9 mW, the SRAM traffic takes 26.3 mW, the clock network 7.1 mW (about
 5 mW ahead of the 401 gates) and the flip-flops 9.0 mW, of which 2.7 mW is
-in the 566 flip-flops clocked in most cycles. The step
+in the 566 flip-flops clocked in most cycles. The sign-off's figure counts
+the scan flip-flops' D-input energy twice while their clocks are low, about
+1.3 mW too much on run 20's base by the estimate of review case W11, and reads the banks' enable duties as
+independent, about 2.1 mW too little (section 8.1). The step
 of run 19 cost 0.3 mW, because the tree sized by load with all buffer sizes
 brought the core clock's skew to 0.618 ns at the slow corner, over the
 0.6 ns limit, once the second round of gates was in.
