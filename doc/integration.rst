@@ -490,6 +490,8 @@ below. The specification's limit is 2% per rail.
    ECO          c14a890, run 14           59.6 mW    0.099%
    Base         5b790b8, run 19           49.3 mW    0.073%
    ECO          5b790b8, run 19           50.7 mW    0.075%
+   Base         72eba5f, run 21           47.9 mW    0.082%
+   ECO          72eba5f, run 21           49.2 mW    0.084%
    ============ ========================= ========== ==============
 
 ``make feed_points`` writes the feed points of the routed layout for the

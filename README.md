@@ -9,7 +9,7 @@ command order. It is one flat block in IHP SG13G2 with nine SRAMs, a
 115 MHz core clock and a 133 MHz fabric clock, on a die of 2,640 um by
 1,760 um.
 
-![Routed layout of the base, release 1.2 (run 19)](runs/layout.png)
+![Routed layout of the base, release 1.2 (run 21)](runs/layout.png)
 
 ![Placement of the base with the spare islands marked: grant islands yellow, read-engine islands orange, the others red (release 1.2)](runs/spares.png)
 
@@ -18,28 +18,30 @@ macros, clock tree and base layers. The base is the design without the
 change, and it carries 1,655 spare cells in 119 islands, four of them with
 spare flip-flops on the fabric clock. The ECO revision adds the
 requirements' one functional change as a metal-only edit of the base's
-routed database on 71 of those spares (`eco/`, `flow/eco_functional.tcl`):
+routed database on 72 of those spares (`eco/`, `flow/eco_functional.tcl`):
 when the loader lags lookahead demand by two or more columns it takes the
 bank ports one cycle in four. It changes only the pacing of the pixel bus,
 and both revisions ship from one set of base masks.
 
-Release 1.2 is commit 03c2126. It takes the workload power from 58.3 to
-49.3 mW on the base and from 59.6 to 50.7 mW on the ECO revision
+Release 1.2 is commit 72eba5f. It takes the workload power from 58.3 to
+47.9 mW on the base and from 59.6 to 49.2 mW on the ECO revision
 (specification, section 8): the clock tree is sized by load, the spare
 flip-flops sit behind shut clock gates, cells with slack are sized down,
-and 56 register groups that rarely load and the pixel output register are
-clocked through gates. The function, the pins and the outline are those of
-release 1.1, and the workload trace is equal cycle for cycle. It is judged
-by one `make signoff` of both revisions from a fresh clone (run 19,
-`runs/19_release.rst`). It is not signed off: the mutant check catches 24
-of 30 against 26, and the ECO revision's power misses 50 mW by 0.7 mW, both
-listed in `signoff/pending` after three attempts. The ECO revision moves
-the same traffic with the same energy in 2.9% less time, so it needs a
-base at 48.6 mW. `signoff run --release` was not run, since its bars allow
-nothing open. Its design, flow and checks are those of 5b790b8; the commits
-between add records, documents, the recorded sign-off figures and a report
-of the worst paths (`make worst_paths`). The commits after 03c2126 add
-records and documents only.
+56 register groups that rarely load and the pixel output register are
+clocked through gates, and the entries of the loaders' write buffers see
+their shared beat bus only in the cycle they load. The function, the pins
+and the outline are those of release 1.1, and the workload trace is equal
+cycle for cycle. It is judged by one `make signoff` of both revisions from
+a fresh clone (run 21, `runs/21_release.rst`). It is not signed off: the
+mutant check catches 24 of 30 on the base and 25 on the ECO revision
+against 26, listed in `signoff/pending`. No output of the design differs
+under any of the six survivors in any cycle of the bench's runs (a probe
+outside the repository on run 19's mutant netlist), so no test of the
+bench can catch them. `signoff run --release` was not run,
+since its bars allow nothing open. An earlier candidate, 03c2126 (run 19),
+left the ECO revision at 50.7 mW and the advance controllers' gate enables
+under their 1.0 ns reserve. Both are met now. The commits after 72eba5f
+add records and documents only.
 
 Release 1.1 is commit c14a890 (run 14, `runs/14_release.rst`) and release
 1.0 is commit 6f57fcf (run 10b, `runs/10_release.rst`), whose ECO revision
@@ -56,53 +58,51 @@ the views of both revisions as this release does.
 
 ## Targets and results
 
-Neither revision is signed off. In run 19 every check passed but the mutant
-check, which catches 24 of 30 mutants against the 26 required, and, on the
-ECO revision, the power goal. Of the project's own checks, the gate timing
-check failed one item: the advance controllers' gate enables keep 0.863 ns
-against the 1.0 ns reserved for the ECO's taps, while the ECO revision,
-taps included, meets timing. `signoff/pending` gives the reasons. The
-table gives each target against the measured result of both revisions,
-with the run that gave it (`runs/runs.rst`). Run 19 is `make signoff` on a
-fresh clone of 03c2126, and run 14 that of release 1.1.
+Neither revision is signed off. In run 21 every check passed but the mutant
+check, which catches 24 of 30 mutants on the base and 25 on the ECO
+revision against the 26 required, and every check of the project's own
+passed. `signoff/pending` gives the reasons. The table gives each target
+against the measured result of both revisions, with the run that gave it
+(`runs/runs.rst`). Run 21 is `make signoff` on a fresh clone of 72eba5f,
+and run 14 that of release 1.1.
 
 | Target | Limit | Base | ECO revision | Run |
 |---|---|---|---|---|
-| Power, workload at 115 MHz | at most 50 mW | 49.27 mW (58.32 in release 1.1) | 50.73 mW (59.63), open | 19 (14) |
-| Power by kind: macros, flip-flops, clock network, combinational, leakage | reported | 26.27, 10.58, 6.79, 5.63, 0.02 mW (26.35, 15.99, 10.14, 5.84, 0.02) | 27.02, 10.97, 6.89, 5.86, 0.02 mW (27.09, 16.29, 10.18, 6.07, 0.02) | 19 (14) |
-| Throughput, workload | at most 400 cycles a macroblock | 368.0 | 357.4 | 19 (bench `workload`) |
-| Throughput, B rows alone | reported | 407.4 | 397.7 | 19 |
-| Throughput, 4x4 stretch | reported | 430.1 | 430.5 | 19 |
-| Throughput, high motion | ECO below the base | 420.3 | 407.8 | 19 (bench `high_motion`) |
-| Window-hit latency | at most 12 cycles | 11 | 11 | 19 (bench `latency`) |
-| Workload trace | base equal to that of 03526b6, cycle for cycle; ECO equal in order, tag and data | 32,832 equal | 32,832 equal, 32,808 moved | 19 (`make trace_compare`, `make eco_trace`) |
-| Setup slack, every mode and corner | at least 0 | 0.188 ns | 0.169 ns | 19 |
-| Hold slack, every mode and corner | at least 0 | 0.078 ns | 0.078 ns | 19 |
-| Clock insertion and skew, core_clk slow | 2.7 ns, 0.6 ns | 2.405 ns, 0.460 ns | 2.409 ns, 0.464 ns | 19 (`make clock_check`, `make eco_clock_check`) |
-| Clock insertion and skew, fabric_clk slow | 2.7 ns, 0.6 ns | 1.580 ns, 0.152 ns | 1.580 ns, 0.152 ns | same |
-| Static IR drop per rail | at most 2% | 0.073% | 0.075% | 19 |
-| Die area | 2,640 um by 1,760 um | 4,646,400 um2 | 4,646,400 um2 | 19 (goal `die_area_um2`) |
-| DRC, LVS, antennas, router markers | none | none | none | 19 |
-| Clock-domain crossings | each listed, with its structure | 7 of 7 | 7 of 7 | 19 |
-| Reset domains | every asynchronous reset from its own domain | pass | pass | 19 (`make reset_domains`) |
-| Crossing resets under synchronizer jitter | RTL passes, a copy without the pointer hold fails | 12 of 12 pass | 16 of 16 pass | CI on 5b790b8 (`make crossing_jitter`, `make eco_crossing_jitter`) |
-| Clock gate enables | all timed; the advance controllers' keep 1.0 ns | 401 timed, worst 0.475 ns; advance controllers 0.863 ns, under the 1.0 ns reserve, open | -- | 19 (`make warning_timing`) |
-| Coverage, lines and branches | at least 90% | 100% and 97.8% | 100% and 97.8% | 19 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 24 of 30, 19 of 20, open | 24 of 30, 19 of 20, open | 19 |
-| Spare cells | twice the ECO's gates of each type in each grant region | 1,655 in 119 islands, 15 shut spare clock gates | 71 used, 2 gates opened | 19 (`make check_floorplan`, ECO report) |
-| Placed utilization | 52.7% within 1.5 points | 52.9% (52.3% without spares) | same cells | 19 (`make check_floorplan`) |
-| ECO cells added, removed, moved, resized | 0 | -- | 0 | 19 (frozen check, goal `eco_cells_changed`) |
-| ECO base layers, placement, clock tree, pins, TopMetal1 and TopMetal2 | as the base's | -- | unchanged | 19 (frozen check) |
-| ECO proof | routed netlist equal to the patched RTL | -- | equal | 19 (`make eco_equivalence`) |
-| Cells synthesized and placed | plan 31,000 placed, ceiling 62,000 | 40,263 and 58,781 | the base's cells | 19 |
-| Scan shift through all eight chains | every flip-flop passes the pattern | 12,597 | 12,597 | 19 (`make scan_shift`, `make eco_scan_shift`) |
-| Control outputs known after reset | none unknown | none unknown | none unknown | 19 (`make reset_x`, `make eco_reset_x`) |
-| Hand-off views | written and read back, pin orders equal | written and read back, 497 pins equal | written and read back, 497 pins equal | 19 (`make handoff`) |
-| Bench runs, seconds in all | 40 s aimed at (a note) | 38.0 | 42.7 | 19 (`rtl_simulation_s`) |
+| Power, workload at 115 MHz | at most 50 mW | 47.87 mW (58.32 in release 1.1) | 49.23 mW (59.63) | 21 (14) |
+| Power by kind: macros, flip-flops, clock network, combinational, leakage | reported | 26.28, 8.96, 7.14, 5.49, 0.02 mW (26.35, 15.99, 10.14, 5.84, 0.02) | 27.02, 9.26, 7.23, 5.71, 0.02 mW (27.09, 16.29, 10.18, 6.07, 0.02) | 21 (14) |
+| Throughput, workload | at most 400 cycles a macroblock | 368.0 | 357.4 | 21 (bench `workload`) |
+| Throughput, B rows alone | reported | 407.4 | 397.7 | 21 |
+| Throughput, 4x4 stretch | reported | 430.1 | 430.5 | 21 |
+| Throughput, high motion | ECO below the base | 420.3 | 407.8 | 21 (bench `high_motion`) |
+| Window-hit latency | at most 12 cycles | 11 | 11 | 21 (bench `latency`) |
+| Workload trace | base equal to that of 03526b6, cycle for cycle; ECO equal in order, tag and data | 32,832 equal | 32,832 equal, 32,808 moved | 21 (`make trace_compare`, `make eco_trace`) |
+| Setup slack, every mode and corner | at least 0 | 0.123 ns | 0.152 ns | 21 |
+| Hold slack, every mode and corner | at least 0 | 0.094 ns | 0.093 ns | 21 |
+| Clock insertion and skew, core_clk slow | 2.7 ns, 0.6 ns | 2.389 ns, 0.425 ns | 2.388 ns, 0.423 ns | 21 (`make clock_check`, `make eco_clock_check`) |
+| Clock insertion and skew, fabric_clk slow | 2.7 ns, 0.6 ns | 1.571 ns, 0.093 ns | 1.571 ns, 0.093 ns | same |
+| Static IR drop per rail | at most 2% | 0.082% | 0.084% | 21 |
+| Die area | 2,640 um by 1,760 um | 4,646,400 um2 | 4,646,400 um2 | 21 (goal `die_area_um2`) |
+| DRC, LVS, antennas, router markers | none | none | none | 21 |
+| Clock-domain crossings | each listed, with its structure | 7 of 7 | 7 of 7 | 21 |
+| Reset domains | every asynchronous reset from its own domain | pass | pass | 21 (`make reset_domains`) |
+| Crossing resets under synchronizer jitter | RTL passes, a copy without the pointer hold fails | 12 of 12 pass | 16 of 16 pass | CI on 72eba5f (`make crossing_jitter`, `make eco_crossing_jitter`) |
+| Clock gate enables | all timed; the advance controllers' keep 1.0 ns | 401 timed, worst 0.771 ns; advance controllers 1.753 ns | -- (the ECO stage reports its taps' enables at 1.533 ns) | 21 (`make warning_timing`) |
+| Coverage, lines and branches | at least 90% | 100% and 97.8% | 100% and 97.8% | 21 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 24 of 30, 19 of 20, open | 25 of 30, 19 of 20, open | 21 |
+| Spare cells | twice the ECO's gates of each type in each grant region | 1,655 in 119 islands, 15 shut spare clock gates | 72 used, 2 gates opened | 21 (`make check_floorplan` on its clone, ECO report) |
+| Placed utilization | 52.7% within 1.5 points | 53.0% (52.5% without spares) | same cells | 21 (`make check_floorplan` on its clone) |
+| ECO cells added, removed, moved, resized | 0 | -- | 0 | 21 (frozen check, goal `eco_cells_changed`) |
+| ECO base layers, placement, clock tree, pins, TopMetal1 and TopMetal2 | as the base's | -- | unchanged | 21 (frozen check) |
+| ECO proof | routed netlist equal to the patched RTL | -- | equal | 21 (`make eco_equivalence`) |
+| Cells synthesized and placed | plan 31,000 placed, ceiling 62,000 | 41,696 and 60,051 | the base's cells | 21 |
+| Scan shift through all eight chains | every flip-flop passes the pattern | 12,597 | 12,597 | 21 (`make scan_shift`, `make eco_scan_shift`) |
+| Control outputs known after reset | none unknown | none unknown | none unknown | 21 (`make reset_x`, `make eco_reset_x`) |
+| Hand-off views | written and read back, pin orders equal | written and read back, 497 pins equal | written and read back, 497 pins equal | 21 (`make handoff`) |
+| Bench runs, seconds in all | 40 s aimed at (a note) | 22.2 | 35.5 | 21 (`rtl_simulation_s`) |
 
 The requirements estimate about 31,000 cells as placed. With `REF_SLOTS` at
-8, the smallest value allowed, the block has 40,263 cells as synthesized
-and 58,781 as placed with its spares and clock gates (run 19); `runs/01_first_synthesis.rst` gives the count
+8, the smallest value allowed, the block has 41,696 cells as synthesized
+and 60,051 as placed with its spares and clock gates (run 21); `runs/01_first_synthesis.rst` gives the count
 by unit and the reasons. The outline was derived from the measured area at
 RTL freeze (3fdb560).
 
