@@ -1297,9 +1297,13 @@ energy in 2.9% less time, so it draws about 1.4 mW more than its base. Of
 the 47.9 mW, the SRAM traffic takes 26.3 mW, the clock network 7.1 mW (about
 5 mW ahead of the 401 gates) and the flip-flops 9.0 mW, of which 2.7 mW is
 in the 566 flip-flops clocked in most cycles. The sign-off's figure counts
-the scan flip-flops' D-input energy twice while their clocks are low, about
-1.3 mW too much on run 20's base by the estimate of review case W11, and reads the banks' enable duties as
-independent, about 2.1 mW too little (section 8.1). The step
+the scan flip-flops' D-input energy twice while their clocks are low
+(review case W11), and reads the banks' enable duties as independent
+(section 8.1). Counted by state from the same activity, the release (run
+21) comes to 48.50 mW on the base and 49.89 mW on the ECO revision: the banks
+and the queue add 2.13 and 2.22 mW, and the second count of the D inputs
+takes away 1.50 and 1.55 mW (``scripts/power_analysis.py``, run 21's record,
+section 5). The ECO revision then meets the goal by 0.11 mW. The step
 of run 19 cost 0.3 mW, because the tree sized by load with all buffer sizes
 brought the core clock's skew to 0.618 ns at the slow corner, over the
 0.6 ns limit, once the second round of gates was in.

@@ -158,3 +158,45 @@ routed base, in its clone: ``make picture PLACE_DIR=build/final`` (the
 picture script on the routed DEF, 640 pixels wide), then ``convert
 -colors 32 -strip`` to keep the file small; and ``make spare_picture``,
 copied as written.
+
+5 Power counted by state
+========================
+
+The goal is judged on the sign-off's figure (specification, section 8.1).
+The specification also names two places where the sign-off's power engine
+departs from a count by state, and ``scripts/power_analysis.py`` gives
+both for this run from the same activity, Liberty and parasitics
+(``runs/21_release/power_base_run21.rst`` and
+``runs/21_release/power_eco_run21.rst``, generated from this run's clone by
+the script as committed with them):
+
+* The window banks and the queue. The engine weights each clock-pin table
+  of an SRAM by the product of its enable duties, while every enabled
+  cycle of a bank is exactly one read or one write. Counted by state, their
+  clock pins draw 2.127 mW more on the base and 2.216 mW more on the ECO
+  revision. The return SRAMs, each port of which only writes or only
+  reads, come out the same either way.
+* The scan flip-flops' D inputs. The engine adds the D pin's table without
+  a condition to the one for the clock low, so a D toggle is counted twice
+  (the fit in run 20's record). The second count is estimated as the D
+  toggles times the first values of the conditional table: 1.495 mW on the
+  base (73,210 million D toggles a second) and 1.550 mW on the ECO
+  revision.
+
+.. table:: Workload power of run 21, as signed off and counted by state
+
+   ============================== ========== ============
+   Figure                         Base       ECO revision
+   ============================== ========== ============
+   As signed off                  47.866 mW  49.225 mW
+   Banks and queue, by state      +2.127 mW  +2.216 mW
+   D inputs counted once          -1.495 mW  -1.550 mW
+   Counted by state               48.499 mW  49.891 mW
+   Goal                           50.0 mW    50.0 mW
+   ============================== ========== ============
+
+Counted by state, both revisions still meet the goal, the ECO revision by
+0.11 mW rather than 0.77 mW. The two corrections are estimates of this
+script's, not a second sign-off: the D-input figure rests on the fit in run
+20's record, and neither includes the SRAMs' other pins, whose power the engine
+reads from their own activity.

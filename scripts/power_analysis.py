@@ -143,6 +143,23 @@ def read_cell_liberty(path):
             cell["sequential"] = True
         if len(stack) == 3 and stack[2][0] == "pin" and re.match(r"direction\s*:\s*\"?output", line):
             cell["outputs"].add(stack[2][1])
+        # Energy of a D-input toggle in each internal_power group of pin D:
+        # the first value of its rise and fall tables, with its condition. A
+        # group starts at its condition, or at a table whose kind the group
+        # already has.
+        if len(stack) >= 4 and stack[2] == ("pin", "D") and stack[3][0] == "internal_power":
+            groups = cell.setdefault("d_power", [])
+            found = re.match(r'when\s*:\s*"([^"]+)"', line)
+            if found:
+                groups.append({"when": found.group(1)})
+            table_kind = stack[4][0] if len(stack) == 5 and stack[4][0] in ("rise_power", "fall_power") else None
+            if table_kind and line.startswith("values"):
+                if not groups or table_kind in groups[-1]:
+                    groups.append({"when": None})
+                groups[-1][table_kind] = None
+            found = re.match(r"^(?:values\s*\(\s*)?\"\s*([\d.eE+-]+)", line)
+            if table_kind and found and groups and groups[-1].get(table_kind, 0.0) is None:
+                groups[-1][table_kind] = float(found.group(1))
     if not cells:
         raise InputError(f"{path}: no cells")
     return cells
@@ -520,8 +537,19 @@ class Analysis:
     # SRAMs
 
     def report_srams(self):
+        rows, use_rows, _ = self.sram_power()
+        table("SRAM accesses and power, workload (energy per access from the Liberty's clock pin, pJ)",
+              ["SRAM", "Port", "MEN duty", "WEN duty", "Reads (M/s)", "Writes (M/s)", "Energy (pJ)",
+               "Power from the states (mW)"], rows)
+        table("SRAM reads against the register that takes their data",
+              ["SRAM", "Reads (M/s)", "Loads (M/s)", "Used", "Register loaded"], use_rows)
+
+    def sram_power(self):
+        """Rows of the SRAM tables, and each SRAM's clock-pin power counted
+        by state and with the enables taken as independent, in W."""
         rows = []
         use_rows = []
+        totals = {}
         for name, (cell, internal, switching, leakage, total) in sorted(self.instances.items()):
             if not cell.startswith("RM_"):
                 continue
@@ -571,11 +599,55 @@ class Analysis:
                                      label])
             rows.append([wrapper, "all", "", "", "", "", f"instance {mw(total)}, sign-off model {mw(independent)}",
                          mw(modelled)])
-        table("SRAM accesses and power, workload (energy per access from the Liberty's clock pin, pJ)",
-              ["SRAM", "Port", "MEN duty", "WEN duty", "Reads (M/s)", "Writes (M/s)", "Energy (pJ)",
-               "Power from the states (mW)"], rows)
-        table("SRAM reads against the register that takes their data",
-              ["SRAM", "Reads (M/s)", "Loads (M/s)", "Used", "Register loaded"], use_rows)
+            totals[wrapper] = (modelled, independent)
+        return rows, use_rows, totals
+
+    # The sign-off's figure against a count by state
+
+    def report_counting(self):
+        """Two places where the sign-off's power engine departs from a count
+        by state. (1) It weights each SRAM clock-pin table by the product of
+        its enables' duties, while in the window banks and the queue each
+        enabled cycle is exactly one read or one write. (2) On the scan
+        flip-flops it adds the D pin's table without a condition to the one
+        for the clock low, so that a D toggle counts twice (the fit in run 20's
+        record: 42 fJ a toggle against the Liberty's 20). The second count is estimated
+        as the D toggles times the conditional table's first values."""
+        _, _, totals = self.sram_power()
+        rows = []
+        sram_difference = 0.0
+        for label, names in (("Window banks and queue, clock pins",
+                              [name for name in totals if not name.startswith("u_return_buffer.")]),
+                             ("Return SRAMs, clock pins", [name for name in totals if name.startswith("u_return_buffer.")])):
+            modelled = sum(totals[name][0] for name in names)
+            independent = sum(totals[name][1] for name in names)
+            sram_difference += modelled - independent
+            rows.append([label, f"{len(names)} SRAMs", mw(independent), mw(modelled), f"{(modelled - independent) * 1e3:+.3f}"])
+        toggles = 0.0
+        twice = 0.0
+        count = 0
+        for name, (cell, *_) in self.instances.items():
+            groups = self.cells.get(cell, {}).get("d_power", [])
+            conditional = [group for group in groups if group["when"] and "!CLK" in group["when"]]
+            unconditional = [group for group in groups if group["when"] is None]
+            if not (cell.startswith("sg13g2_sdf") and conditional and unconditional):
+                continue
+            if any(group.get(kind) is None for group in conditional for kind in ("rise_power", "fall_power")):
+                raise InputError(f"{cell}: pin D has a power table without values")
+            energy = sum(conditional[0][kind] for kind in ("rise_power", "fall_power")) / 2 * 1e-12
+            rate = self.toggles(f"{name}.D")
+            toggles += rate
+            twice += rate * energy
+            count += 1
+        if not count:
+            raise InputError("no scan flip-flop with a D-pin table for the clock low and one without a condition")
+        rows.append(["Scan flip-flops' D inputs, second count", f"{count:,} flip-flops, {toggles / 1e9:.2f} G toggles/s",
+                     mw(twice), "", f"{-twice * 1e3:+.3f}"])
+        signoff = figure(self.figures, "power_mw")
+        net = sram_difference - twice
+        rows.append(["Workload power", "", f"{signoff:.3f}", f"{signoff + net * 1e3:.3f}", f"{net * 1e3:+.3f}"])
+        table("The sign-off's figure against a count by state (mW)",
+              ["Item", "Scope", "As the sign-off counts", "By state", "Difference"], rows)
 
     # Registers clocked in most cycles
 
@@ -948,6 +1020,7 @@ def main():
         analysis = Analysis(arguments)
         analysis.report_kinds()
         analysis.report_units()
+        analysis.report_counting()
         if arguments.summary:
             analysis.report_clock_tree(summary=True)
             analysis.report_registers(10, summary=True)

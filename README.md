@@ -32,7 +32,11 @@ clocked through gates, and the entries of the loaders' write buffers see
 their shared beat bus only in the cycle they load. The function, the pins
 and the outline are those of release 1.1, and the workload trace is equal
 cycle for cycle. It is judged by one `make signoff` of both revisions from
-a fresh clone (run 21, `runs/21_release.rst`). It is not signed off: the
+a fresh clone (run 21, `runs/21_release.rst`). The goal is judged on the
+sign-off's figure, whose power engine takes the window banks' enables as
+independent and counts each scan flip-flop's D toggle twice; counted by
+state from the same activity, the base comes to 48.50 mW and the ECO
+revision to 49.89 mW, 0.11 mW under the goal (run 21's record, section 5). It is not signed off: the
 mutant check catches 24 of 30 on the base and 25 on the ECO revision
 against 26, listed in `signoff/pending`. No output of the design differs
 under any of the six survivors in any cycle of the bench's runs (a probe
