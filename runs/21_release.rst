@@ -200,3 +200,9 @@ Counted by state, both revisions still meet the goal, the ECO revision by
 script's, not a second sign-off: the D-input figure rests on the fit in run
 20's record, and neither includes the SRAMs' other pins, whose power the engine
 reads from their own activity.
+
+The two files also give this run's power by unit, the clock tree's cells by
+size, and its wire length and capacitance ahead of and behind the
+gates; ``runs/19_release/power_base_run14.rst`` gives the same tables for
+release 1.1 (run 14), made by the script of that time, which had neither the count by
+state nor the table of D toggles.
