@@ -45,7 +45,9 @@ bench can catch them. `signoff run --release` was not run,
 since its bars allow nothing open. An earlier candidate, 03c2126 (run 19),
 left the ECO revision at 50.7 mW and the advance controllers' gate enables
 under their 1.0 ns reserve. Both are met now. The commits after 72eba5f
-add records and documents only.
+add records, documents and the power report's count by state
+(`scripts/power_analysis.py`); the design, the flow and the checks are
+those of 72eba5f.
 
 Release 1.1 is commit c14a890 (run 14, `runs/14_release.rst`) and release
 1.0 is commit 6f57fcf (run 10b, `runs/10_release.rst`), whose ECO revision
