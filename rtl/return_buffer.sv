@@ -53,14 +53,16 @@ module return_buffer
   localparam int         ERROR_FLAGS  [RINGS] = '{32, 32, 16};
   localparam logic [7:0] RING_BASE    [RINGS] = '{8'd0, 8'(RING_DEPTH_LOAD), 8'(2 * RING_DEPTH_LOAD)};
 
+  // The ring whose turn it is goes first, then the two after it in ring
+  // order. A turn of 3 never occurs and is read as 0. Each turn is written
+  // out, with no remainder, so that every tool reads the same priority.
   function automatic logic [2:0] round_robin(input logic [2:0] candidates, input logic [1:0] turn);
     logic [2:0] grant;
-    grant = '0;
-    for (int k = RINGS - 1; k >= 0; k--) begin
-      if (candidates[(int'(turn) + k) % RINGS]) begin
-        grant = 3'b001 << ((int'(turn) + k) % RINGS);
-      end
-    end
+    case (turn)
+      2'd1:    grant = candidates[1] ? 3'b010 : (candidates[2] ? 3'b100 : (candidates[0] ? 3'b001 : 3'b000));
+      2'd2:    grant = candidates[2] ? 3'b100 : (candidates[0] ? 3'b001 : (candidates[1] ? 3'b010 : 3'b000));
+      default: grant = candidates[0] ? 3'b001 : (candidates[1] ? 3'b010 : (candidates[2] ? 3'b100 : 3'b000));
+    endcase
     return grant;
   endfunction
 
