@@ -243,13 +243,16 @@ which the chip must meet. They are given in the table below.
                             (8.695 ns and 7.518 ns in functional mode)
    AXI port                 reset with ``fabric_rst_n``, dropping every read that
                             is outstanding at the reset
-   Both resets together     the block starts as after power-up
+   Both resets together     low together for at least four cycles of each clock,
+                            with both clocks running; the block then starts as
+                            after power-up, whichever falls or rises first
    ======================== ==========================================================
 
 The AXI port must drop its outstanding reads because the block uses one ID
 and could not tell the beats of a burst issued before a fabric reset from
 those of the bursts that it issues again after it. A core reset alone holds
-``cmd_ready`` and ``pix_valid`` low, and ``cmd_ready`` rises no later than
+``cmd_ready`` and ``pix_valid`` low. After every release of ``core_rst_n``,
+at power-up and after both resets as well, ``cmd_ready`` rises no later than
 the fourth ``core_clk`` edge after ``core_rst_n`` rises. A fabric reset
 alone holds ``m_axi_arvalid`` and ``m_axi_rready`` low and loses no output.
 

@@ -76,7 +76,8 @@ rewired by scan insertion.
 The AXI master uses one ID, so beats return in the order of the requests.
 Every burst is INCR of 8-byte beats and never crosses a 4 KB boundary. The
 number of outstanding bursts is bounded only by the return buffer (section
-6), and ``m_axi_rready`` is high whenever ``fabric_rst_n`` is high, because
+6), and ``m_axi_rready`` is high from the fourth ``fabric_clk`` edge after
+``fabric_rst_n`` rises, at the latest, until ``fabric_rst_n`` falls, because
 space for every beat is reserved before its burst is issued.
 
 2 Command words
@@ -106,8 +107,10 @@ have equal ``mb_x``, ``mb_y``, ``blk_x``, ``blk_y``, ``width`` and
    60:57     slot    reference slot, index into the base-address table
    56        field   1 for a field partition (rows of one parity only)
    55        parity  field parity, 0 top (even picture rows), 1 bottom (odd rows)
-   54:48     mb_y    macroblock row, 0 to 67
-   47:41     mb_x    macroblock column, 0 to 119
+   54:48     mb_y    macroblock row, 0 to 67, inside ``FRAME``; for a field
+                     partition, twice the macroblock row in the field (for a
+                     field macroblock pair, twice the pair's row)
+   47:41     mb_x    macroblock column, 0 to 119, inside ``FRAME``
    40:39     blk_x   partition left edge inside the macroblock, in 4-pixel units
    38:37     blk_y   partition top edge inside the macroblock, in 4-pixel units
    36:35     width   0: 4 pixels, 1: 8 pixels, 2: 16 pixels (3 is treated as 2)
@@ -126,16 +129,18 @@ is released. Configuration packets take no index.
 
 A configuration packet writes one register. Bits 62:59 select the register,
 and the packet's remaining fields are given in the following table.
-Reserved bits are ignored, and a packet with an unlisted register number is
-accepted and has no effect.
+Reserved bits are ignored. A packet with an unlisted register number writes
+no register and is a barrier like any packet.
 
 .. table:: Configuration registers
 
    ====== ============ ============= =========================================================
    Reg    Name         Reset value   Fields
    ====== ============ ============= =========================================================
-   0      FRAME        120, 68       6:0 picture width in macroblocks, 14:8 picture height in macroblocks
-   1      STRIDE       1920          15:0 line stride in bytes, a multiple of 32
+   0      FRAME        120, 68       6:0 picture width in macroblocks, 14:8 picture height in
+                                     macroblocks, at most 120 by 68 macroblocks
+   1      STRIDE       1920          15:0 line stride in bytes, a multiple of 32 and at least
+                                     the picture width rounded up to a multiple of 32
    2      WINDOW       0, 0          3:0 window slot of list 0, 7:4 window slot of list 1
    3      LUMA_BASE    0             35:32 slot, 31:0 luma base address, a multiple of 32
    4      CHROMA_BASE  0             35:32 slot, 31:0 chroma base address, a multiple of 32
@@ -149,7 +154,9 @@ sees data loaded under an older configuration. Only a packet empties the
 windows, so when the buffer of a slot receives a new picture, a packet (for
 example the slot's ``LUMA_BASE`` written again, even with the same address)
 must come between the last partition that reads the old picture and the
-first that reads the new one. Configuration registers return
+first that reads the new one. The buffer may receive the new picture once
+the last beat of the last partition before the packet has been accepted.
+Configuration registers return
 to their reset values on ``core_rst_n`` only.
 
 The base-address table has ``REF_SLOTS`` entries. Where ``REF_SLOTS`` is
@@ -253,14 +260,14 @@ Every beat carries the tag below.
    15:11   row       row number within the luma or chroma rectangle
    16      beat      beat number within the row
    17      last      1 on the partition's last beat
-   19:18   error     bit L set when any byte of this row of list L came from a
-                     burst whose response was not OKAY
+   19:18   error     bit L set when a beat holding a byte of this row of list L
+                     was answered other than OKAY, and may also be set when
+                     another beat of the same 32-byte line was
    ======= ========= =========================================================
 
-The error bit is the same on both beats of a row. Because the block fetches
-whole 32-byte lines for the window and row bursts for fallback partitions,
-a row's error bit is set exactly when any 32-byte-aligned line holding a byte
-of that row (section 3) was read with a response other than OKAY.
+The error bit is the same on both beats of a row. Bit L is set when a beat
+holding a byte of this row of list L (section 3) was answered other than
+OKAY, and may also be set when another beat of the same 32-byte line was.
 
 4.4 Handshake
 -------------
@@ -275,8 +282,9 @@ in the cycle that ``cmd_valid`` and ``cmd_ready`` are both high.
 5 Window and fallback
 =====================
 
-The output of section 4 does not depend on whether a partition is served
-from the window or from DRAM, so the rules below bound performance only.
+Apart from the error bit that section 4.3 allows but does not require, the
+output of section 4 does not depend on whether a partition is served from
+the window or from DRAM, so the rules below bound performance only.
 
 A column is 16 luma pixels, or 16 chroma bytes (8 Cb/Cr pairs), wide, and
 column ``c`` of a picture starts at pixel ``16 * c``. Each list has a window
@@ -284,13 +292,15 @@ of 8 columns by 64 luma rows and 32 chroma rows of the slot that ``WINDOW``
 names. Its rows start at ``wy0 = clamp(16 * mb_y - 24, 0, H - 64)``, and its columns are
 four 32-pixel column pairs, from the oldest pair ``p0`` to ``p0 + 3``. A
 window is started for a macroblock row when the first partition of that
-list and row reaches classification, with ``p0 = max(0, mb_x - 3) / 2``,
+list, with its ``WINDOW`` slot, and row reaches classification, whether or
+not its other list hits, with ``p0 = max(0, mb_x - 3) / 2``,
 once every partition of the list's old window has been read and every line
 requested for it has been consumed.
 The loader fills pairs in increasing order, one 32-byte line for each luma
 row and each chroma row of the pair, up to the list's demand column. The demand column is four columns right
-of the rightmost macroblock of any partition of that list classified in the
-window's row, the partition being classified included, and never beyond the
+of the rightmost macroblock of any partition of that list with its
+``WINDOW`` slot classified in the window's row, whether or not its other
+list hits, the partition being classified included, and never beyond the
 picture's last column, so it only moves right while a window lasts.
 
 A partition is a window hit when every list it uses is in its window: the
@@ -306,7 +316,8 @@ row, has its left column in it or left of it.
 
 A window hit with an empty queue, an idle output and its columns loaded
 presents its first beat at most 12 core cycles after its command's
-handshake: if the handshake is at clock edge ``t``, ``pix_valid`` is high
+handshake (for a bi-predicted partition, the handshake of its list-1
+command): if the handshake is at clock edge ``t``, ``pix_valid`` is high
 after edge ``t + 12`` at the latest.
 
 6 Memory traffic
@@ -316,8 +327,12 @@ Window lines are fetched as bursts of 4 beats at
 ``base + row * STRIDE + 32 * pair``. A fallback row is fetched as the 8-byte
 beats that cover its clamped bytes (at most 4 for a luma row and 3 for a
 chroma row), split into two bursts where it would cross a 4 KB boundary.
-The return buffer holds 96 beats for each list's loader and 64 beats for the
-fallback unit, and a burst is issued only when its beats are reserved.
+A fallback partition's rows are fetched in the order of its output rows
+(section 4.1), list 0 before list 1 in each row, and a row split at 4 KB in
+address order. Outside the replay after a fabric reset, the two loaders and
+the fallback unit issue their bursts in turn. The return buffer holds 96
+beats for each list's loader and 64 beats for the fallback unit, and a burst
+is issued only when its beats are reserved.
 
 7 Resets
 ========
@@ -333,6 +348,10 @@ while the logic behind it is in reset: ``cmd_ready`` and ``pix_valid`` are
 low while the core domain is in reset, and ``m_axi_arvalid`` and
 ``m_axi_rready`` are low while the fabric domain is in reset.
 
+After every release of ``core_rst_n``, at power-up, after a core reset alone
+and after both resets, ``cmd_ready`` rises no later than the fourth core
+clock edge after ``core_rst_n`` rises.
+
 7.1 Core reset alone
 --------------------
 
@@ -345,9 +364,8 @@ still offer requests that the core domain queued before the reset at the
 first three ``fabric_clk`` edges after ``core_rst_n`` falls, and none after.
 It discards the beats of every burst issued before it stopped. The core
 domain issues its first new burst only after the fabric domain reports that
-no burst is outstanding. ``cmd_ready`` rises no later
-than the fourth core clock edge after ``core_rst_n`` rises, and a command
-offered from the first cycle after the reset is taken exactly once.
+no burst is outstanding. A command offered from the first cycle after the
+reset is taken exactly once.
 
 7.2 Fabric reset alone
 ----------------------
@@ -366,7 +384,9 @@ is the same as without the reset, only later.
 7.3 Both resets
 ---------------
 
-With both resets asserted together the block starts as after power-up.
+Both resets low together for at least four cycles of each clock, with both
+clocks running, start the block as after power-up, whichever falls or rises
+first.
 
 8 Test mode
 ===========
@@ -420,7 +440,7 @@ revisions give the same traces, cycle for cycle, at every port.
 
 The window-hit latency limit of section 5 holds in the ECO revision: a hold
 delays a row's reads by at most one cycle, and a window hit presents its
-first beat at most 12 cycles after its command's handshake.
+first beat at most 12 cycles after the handshake that section 5 names.
 
 The lag's phase counter belongs to the core domain. A core reset clears it,
 a fabric reset alone leaves it counting, and a configuration packet clears

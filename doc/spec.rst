@@ -93,9 +93,10 @@ lines and 32 chroma lines, 384 beats. The window moves by one pair every
 second macroblock, so a macroblock costs 192 beats for each list in use.
 
 The loader loads pairs in increasing order up to the demand column, four
-columns right of the newest classified partition of the list. That lead of
-about three macroblocks (over 1,000 core cycles) is more than the time to
-load one pair. Before it loads a fifth pair it must release the oldest. The
+columns right of the rightmost macroblock of any partition of the list with
+its window slot classified in the window's row, whether or not its other
+list hits. That lead of about three macroblocks (over 1,000 core cycles) is
+more than the time to load one pair. Before it loads a fifth pair it must release the oldest. The
 release is allowed only when the left column of every partition in flight
 in that list, and of the partition being classified in the same cycle, lies
 right of the oldest pair. Counting the partition being classified closes the
@@ -169,9 +170,12 @@ review R7 and R8).
 -------------------------
 
 A configuration packet waits in the lookahead until every earlier partition
-has left the block and the loader has consumed every line it requested. While
-it waits the loader issues no new request. It is then applied and both
-windows are emptied.
+has left the block and the loader has consumed every line it requested. The
+hold that stops the loader's line requests rises only once every earlier
+partition has left, because a window hit in flight may still need lines, so
+until then the loader goes on loading the old windows. The packet is then
+applied and both windows are emptied. Lines that the loader fetches while it
+waits are discarded when the packet empties the windows.
 
 3 Budgets
 =========
@@ -253,14 +257,17 @@ also reports the B rows alone and a stretch of 4x4 partitions.
 ----------------------
 
 A window hit with the queue empty presents its first beat at most 12 cycles
-after its command's handshake. The stages are counted below.
+after its command's handshake (for a bi-predicted partition, the handshake of
+its list-1 command). Measured that way the block takes 11 cycles (section
+7.6). The stages are counted below.
 
 .. table:: Latency of a window hit
 
    ====== ==========================================================
    Edge   Stage
    ====== ==========================================================
-   t      command handshake, registered in the intake
+   t      command handshake (list-1 command of a bi-predicted
+          partition), registered in the intake
    t+1    queue bypass
    t+2    rectangle
    t+3    descriptor registered
