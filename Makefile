@@ -195,7 +195,9 @@ check_cases: $(STAMPS)/place.$(PLACE_HASH)
 
 # In functional mode every asynchronous reset must come from its own domain:
 # a reset of the other domain may reach it only as data through synchronizer
-# stages. The bad case must be refused and the good one pass.
+# stages. A memory written in one domain and read in the other must be
+# written from flip-flops, and loaded from flip-flops, that no reset changes
+# between clock edges. Each bad case must be refused and each good one pass.
 RESET_DOMAINS = python3 scripts/check_reset_domains.py --work $(BUILD)/reset_domains \
                 $(addprefix --liberty ,$(KIT_CELL_SLOW_LIB) $(KIT_MACRO_SLOW_LIBS))
 
@@ -205,6 +207,8 @@ reset_domains:
 	$(RESET_DOMAINS) design.json $(TOP)
 	$(call refused,$(RESET_DOMAINS) --single tests/cases/reset_domains_bad.sv reset_domains_bad,from fabric_rst_n through fabric_running)
 	$(RESET_DOMAINS) --single tests/cases/reset_domains_good.sv reset_domains_good
+	$(call refused,$(RESET_DOMAINS) --single tests/cases/write_port_bad.sv write_port_bad,FAULT write port: write_enable_q drives write port A of u_macro)
+	$(RESET_DOMAINS) --single tests/cases/write_port_good.sv write_port_good
 
 # ----------------------------------------------------------------------------
 # Proofs behind the surviving mutants

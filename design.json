@@ -7,6 +7,7 @@
     "rtl/reset_sync.sv",
     "rtl/gray_sync.sv",
     "rtl/reset_hold.sv",
+    "rtl/reset_edge.sv",
     "rtl/sram_1p_256x64.sv",
     "rtl/sram_1p_512x64.sv",
     "rtl/sram_2p_256x32.sv",

@@ -11,6 +11,8 @@ module axi_read_master
   input  logic             rst_n,
   input  logic             cross_rst_n,
   input  logic             pointer_rst_n,
+  input  logic             write_rst_n,
+  input  logic             return_rst_n,
   input  logic             scan_en,
 
   // Request FIFO words, written on core_clk
@@ -70,25 +72,32 @@ module axi_read_master
   logic                    ready_q;
   logic [4:0]              completed_binary_q [RINGS];
   logic [4:0]              completed_gray_q [RINGS];
+
+  // Fabric-side state behind write_rst_n: the ring write port, the
+  // completions that publish its bursts, and what they are loaded from
+  logic                    keep_q;
   logic                    write_enable_q;
   logic [7:0]              write_address_q;
   logic                    complete_q;
   logic [1:0]              complete_ring_q;
   logic                    complete_error_q;
 
-  // Fabric-side state behind rst_n
+  // Fabric-side state behind return_rst_n: the returning burst and its beats
+  logic                    accept_q;
+  logic                    head_valid_q;
+  logic [QUEUE_INDEX-1:0]  queue_head_q;
+  logic [1:0]              head_ring_q;
+  logic [1:0]              head_len_q;
+  logic [1:0]              beat_index_q;
+  logic                    error_accum_q;
+
+  // Fabric-side state behind rst_n: the AXI port's own registers
   logic                    arvalid_q;
   logic [28:0]             araddr_q;
   logic [1:0]              arlen_q;
   logic                    rready_q;
   logic [3:0]              queue_entry_q [QUEUE_DEPTH];
-  logic [QUEUE_INDEX-1:0]  queue_head_q;
   logic [QUEUE_INDEX-1:0]  queue_tail_q;
-  logic                    head_valid_q;
-  logic [1:0]              head_ring_q;
-  logic [1:0]              head_len_q;
-  logic [1:0]              beat_index_q;
-  logic                    error_accum_q;
 
   // Fabric-side state without reset
   logic [63:0]             write_data_q;
@@ -142,7 +151,7 @@ module axi_read_master
   // address offered when the core reset arrives still completes its handshake.
   // Every burst issued holds a burst record on the core side, so the
   // records bound the outstanding bursts and the queue cannot fill.
-  assign address_load = ready_q & request_waiting & (~arvalid_q | m_axi_arready);
+  assign address_load = ready_q & keep_q & request_waiting & (~arvalid_q | m_axi_arready);
 
   always_ff @(posedge fabric_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -216,8 +225,8 @@ module axi_read_master
     end
   end
 
-  always_ff @(posedge fabric_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge fabric_clk or negedge return_rst_n) begin
+    if (!return_rst_n) begin
       head_valid_q <= 1'b0;
     end else begin
       if (head_load) begin
@@ -237,8 +246,8 @@ module axi_read_master
     .gclk    (head_clock)
   );
 
-  always_ff @(posedge head_clock or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge head_clock or negedge return_rst_n) begin
+    if (!return_rst_n) begin
       queue_head_q <= '0;
       head_ring_q  <= '0;
       head_len_q   <= '0;
@@ -252,18 +261,31 @@ module axi_read_master
   // Read beats
   // --------------------------------------------------------------------------
 
-  assign beat       = m_axi_rvalid & rready_q;
+  // The port's rready falls at once with the fabric reset. The beats are
+  // taken with accept_q, its copy behind return_rst_n, so that no register
+  // that loads the ring write port changes between clock edges. Both are
+  // high whenever a beat can arrive: after a reset, bursts are issued only
+  // once ready_q has risen, after both.
+  assign beat       = m_axi_rvalid & accept_q;
   assign beat_last  = (beat_index_q == head_len_q);
   assign beat_error = error_accum_q | (m_axi_rresp != 2'b00);
   assign pop        = beat & beat_last;
 
   always_ff @(posedge fabric_clk or negedge rst_n) begin
     if (!rst_n) begin
-      rready_q      <= 1'b0;
+      rready_q <= 1'b0;
+    end else begin
+      rready_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge fabric_clk or negedge return_rst_n) begin
+    if (!return_rst_n) begin
+      accept_q      <= 1'b0;
       beat_index_q  <= '0;
       error_accum_q <= 1'b0;
     end else begin
-      rready_q <= 1'b1;
+      accept_q <= 1'b1;
 
       if (pop) begin
         beat_index_q  <= '0;
@@ -291,8 +313,20 @@ module axi_read_master
     end
   end
 
+  // The same flag behind write_rst_n decides which beats reach the rings,
+  // so that the ring write port is loaded only from registers that change
+  // at clock edges. It rises with ready_q or after it, and bursts are
+  // issued only once both are high, so no beat of a new burst is dropped.
+  always_ff @(posedge fabric_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      keep_q <= 1'b0;
+    end else if (queue_empty) begin
+      keep_q <= 1'b1;
+    end
+  end
+
   assign ready     = ready_q;
-  assign beat_keep = beat & ready_q;
+  assign beat_keep = beat & keep_q;
 
   // --------------------------------------------------------------------------
   // Ring write
@@ -312,8 +346,8 @@ module axi_read_master
       .gclk    (slot_clock)
     );
 
-    always_ff @(posedge slot_clock or negedge cross_rst_n) begin
-      if (!cross_rst_n) begin
+    always_ff @(posedge slot_clock or negedge write_rst_n) begin
+      if (!write_rst_n) begin
         slot_q <= '0;
       end else begin
         slot_q <= (slot_q == RING_LAST[r]) ? '0 : slot_q + 1'b1;
@@ -325,8 +359,8 @@ module axi_read_master
 
   // Address, ring and error are read only with their valid flags, so they
   // are loaded every cycle.
-  always_ff @(posedge fabric_clk or negedge cross_rst_n) begin
-    if (!cross_rst_n) begin
+  always_ff @(posedge fabric_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
       write_enable_q   <= 1'b0;
       write_address_q  <= '0;
       complete_q       <= 1'b0;
@@ -422,5 +456,9 @@ module axi_read_master
   assert property (@(posedge fabric_clk) disable iff (!rst_n)
                    m_axi_arvalid && !m_axi_arready |=> m_axi_arvalid && $stable(m_axi_araddr));
   assert property (@(posedge fabric_clk) disable iff (!cross_rst_n) beat_keep |-> head_ring_q < 2'd3);
+
+  // A beat that the port takes is a beat of the rings' side, and the other way
+  assert property (@(posedge fabric_clk) disable iff (!rst_n)
+                   (m_axi_rvalid && m_axi_rready) == beat);
 
 endmodule

@@ -88,6 +88,8 @@ module return_buffer
   logic fabric_cross_rst_n;
   logic core_pointer_rst_n;
   logic fabric_pointer_rst_n;
+  logic fabric_write_rst_n;
+  logic fabric_return_rst_n;
 
   // These stages have no reset of their own, so that the sent pointers'
   // hold in reset_hold still sees a running peer during this domain's reset.
@@ -125,6 +127,25 @@ module return_buffer
     .hold_rst_n   (fabric_pointer_rst_n)
   );
 
+  // The registers that load the return SRAMs' write port, the completions
+  // that publish its bursts, and the returning burst's state take both
+  // fabric-side resets at a fabric_clk edge, so a write and the count that
+  // publishes it are stopped at the same edge, and none of them is loaded
+  // from a register that changes between edges.
+  reset_edge u_fabric_write_reset (
+    .clk        (fabric_clk),
+    .rst_n      (fabric_cross_rst_n),
+    .test_mode  (test_mode),
+    .edge_rst_n (fabric_write_rst_n)
+  );
+
+  reset_edge u_fabric_return_reset (
+    .clk        (fabric_clk),
+    .rst_n      (fabric_rst_sync_n),
+    .test_mode  (test_mode),
+    .edge_rst_n (fabric_return_rst_n)
+  );
+
   // --------------------------------------------------------------------------
   // Fabric side
   // --------------------------------------------------------------------------
@@ -148,6 +169,8 @@ module return_buffer
     .rst_n              (fabric_rst_sync_n),
     .cross_rst_n        (fabric_cross_rst_n),
     .pointer_rst_n      (fabric_pointer_rst_n),
+    .write_rst_n        (fabric_write_rst_n),
+    .return_rst_n       (fabric_return_rst_n),
     .scan_en            (scan_en),
     .request_word       (request_word_q),
     .request_len        (request_len_q),

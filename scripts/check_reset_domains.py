@@ -34,6 +34,8 @@ MACRO_OUTPUTS = {
     "RM_IHPSG13_1P_512x64_c2_bm_bist": {"A_DOUT": "A_CLK"},
     "RM_IHPSG13_2P_256x32_c2_bm_bist": {"A_DOUT": "A_CLK", "B_DOUT": "B_CLK"},
 }
+# Input pins of one port of a kit SRAM, named after the port's letter
+PORT_INPUTS = ("MEN", "WEN", "ADDR", "DIN", "BM")
 BITWISE = {"$not", "$pos", "$and", "$or", "$xor", "$xnor", "$bwmux", "$mux", "$pmux"}
 WHOLE_WORD = {
     "$neg", "$add", "$sub", "$mul", "$div", "$mod", "$divfloor", "$modfloor", "$pow",
@@ -295,6 +297,82 @@ def main():
         faults[name] = found
         return found
 
+    # Data that crosses through a memory. Where one port of a macro writes
+    # and another port is clocked by the other domain, the reading side
+    # trusts what the writing side publishes at its clock edges. Every
+    # flip-flop that drives the writing port's inputs must then change at an
+    # edge of its clock alone: none may be cleared by a reset whose
+    # assertion reaches it without an edge. So must every flip-flop that
+    # loads one of those, through its data or its clock gate's enable, so
+    # that a reset cannot change what the port is loaded with just before
+    # an edge.
+    edge_faults = []
+    edge_ports = []
+    edge_flops = set()
+
+    def loaders(name):
+        """Flip-flops that reach the data input or the clock gate enables of a flop."""
+        cell = netlist.cells[name]
+        bits = list(cell["connections"].get("D", [])) + list(cell["connections"].get("EN", []))
+        bit = cell["connections"]["CLK"][0]
+        seen = set()
+        while bit not in seen:
+            seen.add(bit)
+            kind, gate, _, _ = netlist.driver.get(bit, ("undriven", None, None, 0))
+            if kind != "cell" or netlist.cells[gate]["type"] not in CLOCK_GATES:
+                break
+            clock_pin, _ = CLOCK_GATES[netlist.cells[gate]["type"]]
+            pins = netlist.cells[gate]["connections"]
+            bits += [b for pin, value in pins.items() if pin not in (clock_pin, "GCLK") for b in value]
+            bit = pins[clock_pin][0]
+        return {source for kind, source in netlist.sources(bits) if kind == "flop"}
+
+    def unclocked(name, trail=()):
+        """Origin of a change of the flop's output without its clock, or None."""
+        if name in trail:
+            return None
+        for kind, source in sorted(cone[name], key=str):
+            if kind == "port":
+                return source
+            if kind in ("undriven", "unknown"):
+                return f"{kind} {group_name(source)}"
+            if kind == "macro":
+                return f"{group_name(source[0])}.{source[1]}"
+            if kind == "flop":
+                origin = unclocked(source, trail + (name,))
+                if origin is not None:
+                    return f"{origin} through {group_name(source)}"
+        return None
+
+    for name, cell in sorted(netlist.cells.items()):
+        if cell["type"] not in MACRO_OUTPUTS:
+            continue
+        pins = cell["connections"]
+        letters = [pin[0] for pin in pins if len(pin) == 5 and pin.endswith("_CLK") and pin[0].isupper()
+                   and not pin.startswith(("A_BIST", "B_BIST"))]
+        clocks = {letter: netlist.clock(pins[f"{letter}_CLK"][0]) for letter in letters}
+        for letter in letters:
+            write_enable = pins.get(f"{letter}_WEN", [])
+            if not write_enable or all(bit == "0" or netlist.value(bit) == "0" for bit in write_enable):
+                continue
+            readers = {clock for other, clock in clocks.items() if other != letter and clock != clocks[letter]}
+            if not readers:
+                continue
+            bits = [bit for suffix in PORT_INPUTS for bit in pins.get(f"{letter}_{suffix}", [])]
+            drivers = {source for kind, source in netlist.sources(bits) if kind == "flop"}
+            edge_ports.append(f"{group_name(name)}.{letter}")
+            for driver in sorted(drivers):
+                edge_flops.add(driver)
+                edge_flops.update(loaders(driver))
+                for source, role in [(driver, "drives")] + [(loader, f"loads {group_name(driver)}, which drives")
+                                                            for loader in sorted(loaders(driver))]:
+                    origin = unclocked(source)
+                    if origin is not None:
+                        edge_faults.append(
+                            f"{group_name(source)} {role} write port {letter} of {group_name(name)}, read on "
+                            f"{', '.join(sorted(readers))}, and is cleared without a {clocks[letter]} edge, "
+                            f"from {origin}")
+
     groups = defaultdict(int)
     for name in flops:
         if domain[name] is None:
@@ -311,14 +389,20 @@ def main():
         members = sorted({group_name(name) for name in synchronizer if domain[name] == clock})
         print(f"{clock:<12} {count:>6} flip-flops   reset synchronizer: {', '.join(members) or 'none'}")
 
+    bits = sum(len(netlist.cells[name]["connections"]["Q"]) for name in edge_flops)
+    print(f"write ports read in another domain: {len(edge_ports)}, "
+          f"{bits} flip-flop bits that drive or load them")
     for problem in problems:
         print(f"FAIL: {problem}")
+    for fault in sorted(set(edge_faults)):
+        print(f"FAULT write port: {fault}")
     for (clock, group, origins), bits in sorted(groups.items()):
         print(f"FAULT {clock:<11} {bits:>4}  {group}")
         print(origins)
 
-    if problems or groups:
-        print(f"{len(groups)} faulty groups, {len(problems)} other failures")
+    if problems or groups or edge_faults:
+        print(f"{len(groups)} faulty groups, {len(set(edge_faults))} write-port faults, "
+              f"{len(problems)} other failures")
         print("RESET DOMAINS FAIL")
         sys.exit(1)
     print("RESET DOMAINS PASS")
