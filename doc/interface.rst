@@ -98,27 +98,31 @@ have equal ``mb_x``, ``mb_y``, ``blk_x``, ``blk_y``, ``width`` and
 
 .. table:: Partition command fields
 
-   ========= ======= ===============================================================
-   Bits      Field   Meaning
-   ========= ======= ===============================================================
-   63        kind    0
-   62        bi      1 on both commands of a bi-predicted partition
-   61        list    reference list, 0 or 1
-   60:57     slot    reference slot, index into the base-address table
-   56        field   1 for a field partition (rows of one parity only)
-   55        parity  field parity, 0 top (even picture rows), 1 bottom (odd rows)
-   54:48     mb_y    macroblock row, 0 to 67, inside ``FRAME``; for a field
-                     partition, twice the macroblock row in the field (for a
-                     field macroblock pair, twice the pair's row)
-   47:41     mb_x    macroblock column, 0 to 119, inside ``FRAME``
-   40:39     blk_x   partition left edge inside the macroblock, in 4-pixel units
-   38:37     blk_y   partition top edge inside the macroblock, in 4-pixel units
-   36:35     width   0: 4 pixels, 1: 8 pixels, 2: 16 pixels (3 is treated as 2)
-   34:33     height  0: 4 rows, 1: 8 rows, 2: 16 rows (3 is treated as 2)
-   32:26     --      reserved, must be 0, ignored
-   25:12     mv_x    horizontal vector, two's complement, quarter luma pixels
-   11:0      mv_y    vertical vector, two's complement, quarter luma pixels
-   ========= ======= ===============================================================
+   ========= ======== ===============================================================
+   Bits      Field    Meaning
+   ========= ======== ===============================================================
+   63        kind     0
+   62        bi       1 on both commands of a bi-predicted partition
+   61        list     reference list, 0 or 1
+   60:57     slot     reference slot, index into the base-address table
+   56        field    1 for a field partition (rows of one parity only)
+   55        parity   field parity, 0 top (even picture rows), 1 bottom (odd rows)
+   54:48     mb_y     macroblock row, 0 to 67, inside ``FRAME``; for a field
+                      partition, twice the macroblock row in the field (for a
+                      field macroblock pair, twice the pair's row)
+   47:41     mb_x     macroblock column, 0 to 119, inside ``FRAME``
+   40:39     blk_x    partition left edge inside the macroblock, in 4-pixel units
+   38:37     blk_y    partition top edge inside the macroblock, in 4-pixel units
+   36:35     width    0: 4 pixels, 1: 8 pixels, 2: 16 pixels (3 is treated as 2)
+   34:33     height   0: 4 rows, 1: 8 rows, 2: 16 rows (3 is treated as 2)
+   32        opposite 1 for a field partition predicted from the field of the
+                      other parity (H.264 field picture or field macroblock), 0 for
+                      one of the same parity and for MPEG-2 field prediction;
+                      ignored for a frame partition (section 3.2)
+   31:26     --       reserved, must be 0, ignored
+   25:12     mv_x     horizontal vector, two's complement, quarter luma pixels
+   11:0      mv_y     vertical vector, two's complement, quarter luma pixels
+   ========= ======== ===============================================================
 
 Each accepted partition is given a partition index, which counts partitions
 (a bi-predicted pair counts once) modulo 256 from 0 after ``core_rst_n``
@@ -204,7 +208,16 @@ The chroma rectangle has ``w / 2 + 1`` Cb/Cr pairs by ``h / 2 + 1`` rows
 
     ``cx0 = 8 * mb_x + 2 * blk_x + (mv_x >>> 3)``
     ``cy0 = 8 * mb_y + 2 * blk_y + (mv_y >>> 3)`` (frame)
-    ``cf0 = 4 * mb_y + 2 * blk_y + (mv_y >>> 3)`` (field)
+    ``cf0 = 4 * mb_y + 2 * blk_y + ((mv_y + d) >>> 3)`` (field)
+
+where ``d`` is 0 when ``opposite`` is 0, +2 when ``opposite`` is 1 and
+``parity`` is 0 (a bottom field predicted from the top field), and -2 when
+``opposite`` is 1 and ``parity`` is 1 (a top field predicted from the bottom
+field). This is the offset of the vertical chroma vector in field coding
+mode of H.264, section 8.4.1.4, in eighths of a chroma row, so the rectangle
+holds rows ``yIntC`` and ``yIntC + 1`` of the bilinear filter for every
+output row. The rectangle's size, and the beat counts of section 4.1, are
+the same for every ``d``.
 
 Byte ``j`` of row ``r`` (``j`` from 0 to ``w + 1``) is the byte at
 

@@ -40,15 +40,17 @@ module cmd_intake
 
   assign config_register = cmd_data[62:59];
 
-  // Partition commands get their slot reduced, shape codes limited and the
-  // reserved field cleared. Packets get every slot field reduced.
+  // Partition commands get their slot reduced, shape codes limited, opposite
+  // cleared on frame partitions and the reserved field cleared. Packets get
+  // every slot field reduced.
   always_comb begin
     decoded = cmd_data;
     if (!cmd_data[63]) begin
       decoded[60:57] = slot_modulo(cmd_data[60:57]);
       decoded[36:35] = size_code(cmd_data[36:35]);
       decoded[34:33] = size_code(cmd_data[34:33]);
-      decoded[32:26] = '0;
+      decoded[32]    = cmd_data[32] & cmd_data[56];
+      decoded[31:26] = '0;
     end else begin
       case (config_register)
         4'd2: begin

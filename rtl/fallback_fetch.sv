@@ -42,13 +42,16 @@ module fallback_fetch
   // ==========================================================================
 
   // The chroma origin follows from the luma one, cx0 = (x0 + 2) >>> 1 and
-  // cy0 = (y0 + 2) >>> 1, so only the luma origin of each list is kept.
+  // cy0 = ((y0 + 2) >>> 1) + chroma_step, so only the luma origin of each
+  // list is kept with the step. The step is -1, 0 or +1, and nonzero only
+  // for a field partition predicted from the field of the other parity.
   typedef struct packed {
     logic [3:0]         slot;
     logic               field;
     logic               parity;
     logic signed [12:0] x0;
     logic signed [12:0] y0;
+    logic signed [1:0]  chroma_step;
   } origin_t;
 
   typedef struct packed {
@@ -128,13 +131,15 @@ module fallback_fetch
     input logic [4:0] row,
     input logic [6:0] height_mb
   );
+    logic signed [13:0] lift;
     logic signed [13:0] top;
     logic signed [13:0] position;
     logic signed [13:0] limit;
     logic [10:0]        lines;
     logic [10:0]        clamped;
 
-    top      = chroma ? (14'(origin.y0) + 14'sd2) >>> 1 : 14'(origin.y0);
+    lift     = 14'sd2 + (14'(origin.chroma_step) <<< 1);
+    top      = chroma ? (14'(origin.y0) + lift) >>> 1 : 14'(origin.y0);
     position = top + 14'(row);
     case ({chroma, origin.field})
       2'b00:   lines = {height_mb, 4'd0};
@@ -149,6 +154,15 @@ module fallback_fetch
 
   function automatic logic [4:0] last_row(input logic chroma, input logic [1:0] height);
     return chroma ? 5'(5'd2 << height) : 5'(5'd4 << height) + 5'd4;
+  endfunction
+
+  // Chroma top row against the one that the luma top row gives
+  function automatic logic signed [13:0] chroma_offset(input list_rect_t rect);
+    return 14'(rect.cy0) - ((14'(rect.y0) + 14'sd2) >>> 1);
+  endfunction
+
+  function automatic logic signed [1:0] rect_chroma_step(input list_rect_t rect);
+    return 2'(chroma_offset(rect));
   endfunction
 
   // ==========================================================================
@@ -167,19 +181,21 @@ module fallback_fetch
   assign miss_ready = (3'(alloc_pointer - return_pointer) != 3'd4);
   assign miss_take  = miss_valid & miss_ready;
 
-  assign miss_entry.lists          = miss_desc.lists;
-  assign miss_entry.width          = miss_desc.width;
-  assign miss_entry.height         = miss_desc.height;
-  assign miss_entry.origin0.slot   = miss_desc.rect0.slot;
-  assign miss_entry.origin0.field  = miss_desc.rect0.field;
-  assign miss_entry.origin0.parity = miss_desc.rect0.parity;
-  assign miss_entry.origin0.x0     = miss_desc.rect0.x0;
-  assign miss_entry.origin0.y0     = miss_desc.rect0.y0;
-  assign miss_entry.origin1.slot   = miss_desc.rect1.slot;
-  assign miss_entry.origin1.field  = miss_desc.rect1.field;
-  assign miss_entry.origin1.parity = miss_desc.rect1.parity;
-  assign miss_entry.origin1.x0     = miss_desc.rect1.x0;
-  assign miss_entry.origin1.y0     = miss_desc.rect1.y0;
+  assign miss_entry.lists               = miss_desc.lists;
+  assign miss_entry.width               = miss_desc.width;
+  assign miss_entry.height              = miss_desc.height;
+  assign miss_entry.origin0.slot        = miss_desc.rect0.slot;
+  assign miss_entry.origin0.field       = miss_desc.rect0.field;
+  assign miss_entry.origin0.parity      = miss_desc.rect0.parity;
+  assign miss_entry.origin0.x0          = miss_desc.rect0.x0;
+  assign miss_entry.origin0.y0          = miss_desc.rect0.y0;
+  assign miss_entry.origin0.chroma_step = rect_chroma_step(miss_desc.rect0);
+  assign miss_entry.origin1.slot        = miss_desc.rect1.slot;
+  assign miss_entry.origin1.field       = miss_desc.rect1.field;
+  assign miss_entry.origin1.parity      = miss_desc.rect1.parity;
+  assign miss_entry.origin1.x0          = miss_desc.rect1.x0;
+  assign miss_entry.origin1.y0          = miss_desc.rect1.y0;
+  assign miss_entry.origin1.chroma_step = rect_chroma_step(miss_desc.rect1);
 
   for (genvar slot = 0; slot < 4; slot++) begin : g_entry
     gated_register #(
@@ -753,10 +769,20 @@ module fallback_fetch
   a_chroma_origin : assert property (@(posedge clk) disable iff (!rst_n)
     miss_take |-> (!miss_desc.lists[0]
                    || (miss_desc.rect0.cx0 == (miss_desc.rect0.x0 + 13'sd2) >>> 1
-                       && miss_desc.rect0.cy0 == (miss_desc.rect0.y0 + 13'sd2) >>> 1))
+                       && chroma_offset(miss_desc.rect0) == 14'(rect_chroma_step(miss_desc.rect0))))
                && (!miss_desc.lists[1]
                    || (miss_desc.rect1.cx0 == (miss_desc.rect1.x0 + 13'sd2) >>> 1
-                       && miss_desc.rect1.cy0 == (miss_desc.rect1.y0 + 13'sd2) >>> 1)));
+                       && chroma_offset(miss_desc.rect1) == 14'(rect_chroma_step(miss_desc.rect1)))));
+
+  // The step is 0 or +1 on a top reference field, 0 or -1 on a bottom one,
+  // and 0 on a frame partition
+  a_chroma_step : assert property (@(posedge clk) disable iff (!rst_n)
+    miss_take |-> (!miss_desc.lists[0] || rect_chroma_step(miss_desc.rect0) == 2'sd0
+                   || (miss_desc.rect0.field
+                       && rect_chroma_step(miss_desc.rect0) == (miss_desc.rect0.parity ? -2'sd1 : 2'sd1)))
+               && (!miss_desc.lists[1] || rect_chroma_step(miss_desc.rect1) == 2'sd0
+                   || (miss_desc.rect1.field
+                       && rect_chroma_step(miss_desc.rect1) == (miss_desc.rect1.parity ? -2'sd1 : 2'sd1))));
 
   a_request_behind_alloc : assert property (@(posedge clk) disable iff (!rst_n)
     3'(alloc_pointer - return_pointer) >= 3'(request_pointer - return_pointer));

@@ -186,12 +186,16 @@ module lookahead
 
   logic [63:0]        source_word;
   logic               source_field;
+  logic               source_parity;
+  logic               source_opposite;
   logic [6:0]         source_mb_x;
   logic [6:0]         source_mb_y;
   logic [1:0]         source_blk_x;
   logic [1:0]         source_blk_y;
   logic signed [13:0] source_mv_x;
   logic signed [11:0] source_mv_y;
+  logic signed [12:0] chroma_bias;
+  logic signed [12:0] chroma_mv_y;
   logic signed [12:0] luma_left;
   logic signed [12:0] luma_top;
   logic signed [12:0] chroma_left;
@@ -199,14 +203,16 @@ module lookahead
   logic [12:0]        luma_row_origin;
   logic [12:0]        chroma_row_origin;
 
-  assign source_word  = head_valid ? head_word : word_data;
-  assign source_field = source_word[56];
-  assign source_mb_y  = source_word[54:48];
-  assign source_mb_x  = source_word[47:41];
-  assign source_blk_x = source_word[40:39];
-  assign source_blk_y = source_word[38:37];
-  assign source_mv_x  = source_word[25:12];
-  assign source_mv_y  = source_word[11:0];
+  assign source_word     = head_valid ? head_word : word_data;
+  assign source_field    = source_word[56];
+  assign source_parity   = source_word[55];
+  assign source_opposite = source_word[32];
+  assign source_mb_y     = source_word[54:48];
+  assign source_mb_x     = source_word[47:41];
+  assign source_blk_x    = source_word[40:39];
+  assign source_blk_y    = source_word[38:37];
+  assign source_mv_x     = source_word[25:12];
+  assign source_mv_y     = source_word[11:0];
 
   // Frame rows count 16 a macroblock, field rows 8; chroma half of each
   assign luma_row_origin   = source_field ? {3'd0, source_mb_y, 3'd0} + {9'd0, source_blk_y, 2'd0}
@@ -217,7 +223,14 @@ module lookahead
   assign luma_left   = $signed({2'd0, source_mb_x, source_blk_x, 2'd0}) + 13'(source_mv_x >>> 2) - 13'sd2;
   assign luma_top    = $signed(luma_row_origin) + 13'(source_mv_y >>> 2) - 13'sd2;
   assign chroma_left = $signed({3'd0, source_mb_x, source_blk_x, 1'd0}) + 13'(source_mv_x >>> 3);
-  assign chroma_top  = $signed(chroma_row_origin) + 13'(source_mv_y >>> 3);
+  assign chroma_top  = $signed(chroma_row_origin) + 13'(chroma_mv_y >>> 3);
+
+  // A field predicted from the field of the other parity moves its chroma
+  // vector by a quarter of a chroma row, down from a top reference field and
+  // up from a bottom one. The command intake clears opposite on frame
+  // partitions.
+  assign chroma_bias = ~source_opposite ? 13'sd0 : source_parity ? -13'sd2 : 13'sd2;
+  assign chroma_mv_y = 13'(source_mv_y) + chroma_bias;
 
   logic [63:0] rect_word;
   list_rect_t  rect;
@@ -447,5 +460,13 @@ module lookahead
 
   a_desc_held : assert property (@(posedge clk) disable iff (!rst_n)
     desc_valid && !desc_ready |=> desc_valid && $stable(desc));
+
+  // Opposite is set on field partitions only, and without it the chroma top
+  // row is the one that the luma top row gives
+  a_opposite_field : assert property (@(posedge clk) disable iff (!rst_n)
+    rect_valid && !rect_config && rect_word[32] |-> rect_word[56]);
+
+  a_chroma_top : assert property (@(posedge clk) disable iff (!rst_n)
+    rect_valid && !rect_config && !rect_word[32] |-> rect.cy0 == (rect.y0 + 13'sd2) >>> 1);
 
 endmodule
