@@ -476,6 +476,12 @@ ends on the first stage of a synchronizer. Clock gates are
 on ``scan_en``. In test mode the reset synchronizers pass the reset pins
 through, so that scan capture controls every asynchronous reset.
 
+The RTL's assertions judge functional mode only. Each is disabled while
+``scan_en`` is high, because every clock gate is then open and the
+registers load whatever reaches them. The tester applies both resets before
+functional traffic (integration notes, section 5), and no assertion is
+evaluated while a reset is asserted.
+
 The kit has two integrated clock gates, and only ``sg13g2_slgcp_1`` has the
 test enable that full scan needs to open every gate in shift. Both are marked
 dont_use in the kit's Liberty and in the flow's platform settings, as

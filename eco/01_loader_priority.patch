@@ -1,8 +1,6 @@
-diff --git a/rtl/advance_ctrl.sv b/rtl/advance_ctrl.sv
-index ca0e2c5..8af5354 100644
 --- a/rtl/advance_ctrl.sv
 +++ b/rtl/advance_ctrl.sv
-@@ -42,6 +42,7 @@ module advance_ctrl
+@@ -42,6 +42,7 @@
    // Reads
    input  logic [2:0]        read_en,
    input  logic [8:0]        read_addr [3],
@@ -10,11 +8,10 @@ index ca0e2c5..8af5354 100644
  
    // Banks
    output logic [2:0]        bank_en,
-@@ -359,6 +360,37 @@ module advance_ctrl
-     end
+@@ -369,6 +370,37 @@
    end
  
-+  // ==========================================================================
+   // ==========================================================================
 +  // Loader priority
 +  // ==========================================================================
 +
@@ -45,29 +42,28 @@ index ca0e2c5..8af5354 100644
 +    end
 +  end
 +
-   // ==========================================================================
++  // ==========================================================================
    // Window state
    // ==========================================================================
-@@ -573,6 +605,14 @@ module advance_ctrl
-   assert property (@(posedge clk) disable iff (!rst_n)
+ 
+@@ -629,6 +661,14 @@
+   assert property (@(posedge clk) disable iff (!rst_n || scan_en)
      restart_now |-> (table_valid == '0) && !advance);
  
 +  // A hold leaves every bank of the list without a read in the next cycle,
 +  // and holds are at least four cycles apart
-+  assert property (@(posedge clk) disable iff (!rst_n)
++  assert property (@(posedge clk) disable iff (!rst_n || scan_en)
 +    read_hold |=> (read_en == '0));
 +
-+  assert property (@(posedge clk) disable iff (!rst_n)
++  assert property (@(posedge clk) disable iff (!rst_n || scan_en)
 +    read_hold |-> !$past(read_hold) && !$past(read_hold, 2) && !$past(read_hold, 3));
 +
    // A partition waiting for columns lies right of the oldest pair
-   assert property (@(posedge clk) disable iff (!rst_n)
+   assert property (@(posedge clk) disable iff (!rst_n || scan_en)
      (front_valid & column_wait) |-> (front.left_pair > oldest_pair));
-diff --git a/rtl/read_align.sv b/rtl/read_align.sv
-index 38ba077..4d7634d 100644
 --- a/rtl/read_align.sv
 +++ b/rtl/read_align.sv
-@@ -37,6 +37,7 @@ module read_align
+@@ -37,6 +37,7 @@
    output logic [2:0]        read_en,
    output logic [8:0]        read_addr [3],
    input  logic [63:0]       bank_rdata [3],
@@ -75,7 +71,7 @@ index 38ba077..4d7634d 100644
  
    // Error flags
    input  logic              flag_valid,
-@@ -231,7 +232,7 @@ module read_align
+@@ -240,7 +241,7 @@
    assign part_end   = phase_chroma & row_end & last_read;
  
    // Read engine wait condition
@@ -84,11 +80,9 @@ index 38ba077..4d7634d 100644
    assign issue     = ~read_wait;
    assign queue_pop = issue & part_end;
  
-diff --git a/rtl/window_fetch.sv b/rtl/window_fetch.sv
-index 2395fdc..bc0002f 100644
 --- a/rtl/window_fetch.sv
 +++ b/rtl/window_fetch.sv
-@@ -321,6 +321,7 @@ module window_fetch
+@@ -321,6 +321,7 @@
    logic [6:0]        part_right_pair [2];
    logic [1:0]        read_done;
    logic [6:0]        loaded_pair [2];
@@ -96,7 +90,7 @@ index 2395fdc..bc0002f 100644
  
    advance_ctrl #(
      .LIST (0)
-@@ -350,6 +351,7 @@ module window_fetch
+@@ -350,6 +351,7 @@
      .write_grant         (write_grant[0]),
      .read_en             (read_en[0]),
      .read_addr           (read_addr[0]),
@@ -104,7 +98,7 @@ index 2395fdc..bc0002f 100644
      .bank_en             (bank_en[0]),
      .bank_we             (bank_we[0]),
      .bank_addr           (bank_addr[0]),
-@@ -403,6 +405,7 @@ module window_fetch
+@@ -403,6 +405,7 @@
      .write_grant         (write_grant[1]),
      .read_en             (read_en[1]),
      .read_addr           (read_addr[1]),
@@ -112,7 +106,7 @@ index 2395fdc..bc0002f 100644
      .bank_en             (bank_en[1]),
      .bank_we             (bank_we[1]),
      .bank_addr           (bank_addr[1]),
-@@ -455,6 +458,7 @@ module window_fetch
+@@ -455,6 +458,7 @@
      .read_en             (read_en[0]),
      .read_addr           (read_addr[0]),
      .bank_rdata          (bank_rdata[0]),
@@ -120,7 +114,7 @@ index 2395fdc..bc0002f 100644
      .flag_valid          (flag_valid[0]),
      .flag_chroma         (flag_chroma[0]),
      .flag_row            (flag_row[0]),
-@@ -494,6 +498,7 @@ module window_fetch
+@@ -494,6 +498,7 @@
      .read_en             (read_en[1]),
      .read_addr           (read_addr[1]),
      .bank_rdata          (bank_rdata[1]),

@@ -188,10 +188,10 @@ module burst_record #(
   // Assertions
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> !full && !replay_pending);
-  assert property (@(posedge clk) disable iff (!rst_n) beat_read |-> !empty && !replay_pending);
-  assert property (@(posedge clk) disable iff (!rst_n) replay_step |-> replay_valid);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en) push |-> !full && !replay_pending);
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en) beat_read |-> !empty && !replay_pending);
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en) replay_step |-> replay_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en)
                    push && WHOLE_LINE |-> push_word[1:0] == 2'b00 && push_len == 2'd3);
 
 endmodule

@@ -139,10 +139,10 @@ module cmd_intake
   // ==========================================================================
 
   // A word is taken only while the skid register is free
-  a_take_with_room : assert property (@(posedge clk) disable iff (!rst_n)
+  a_take_with_room : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     take |-> !skid_valid);
 
-  a_word_held : assert property (@(posedge clk) disable iff (!rst_n)
+  a_word_held : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     word_valid && !word_ready |=> word_valid && $stable(word_data));
 
 endmodule

@@ -242,10 +242,10 @@ module config_regs
     REF_SLOTS >= 8 && REF_SLOTS <= 16);
 
   // Slots arrive already reduced modulo REF_SLOTS
-  a_window_slot_range : assert property (@(posedge clk) disable iff (!rst_n)
+  a_window_slot_range : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     5'(window_slot[0]) < 5'(REF_SLOTS) && 5'(window_slot[1]) < 5'(REF_SLOTS));
 
-  a_window_copies : assert property (@(posedge clk) disable iff (!rst_n)
+  a_window_copies : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     !window_settling |-> window_luma_base[0]   == {table_read(luma_base, window_slot[0]), 5'd0}
                       && window_chroma_base[0] == {table_read(chroma_base, window_slot[0]), 5'd0}
                       && window_luma_base[1]   == {table_read(luma_base, window_slot[1]), 5'd0}

@@ -552,21 +552,21 @@ module return_buffer
   // Assertions
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge core_clk) disable iff (!core_cross_rst_n)
+  assert property (@(posedge core_clk) disable iff (!core_cross_rst_n || scan_en)
                    $countones(write_gray_q ^ $past(write_gray_q)) <= 1);
-  assert property (@(posedge core_clk) disable iff (!core_cross_rst_n) push |-> !fifo_full);
-  assert property (@(posedge core_clk) disable iff (!core_rst_sync_n) replay_push |-> request_accept == '0);
+  assert property (@(posedge core_clk) disable iff (!core_cross_rst_n || scan_en) push |-> !fifo_full);
+  assert property (@(posedge core_clk) disable iff (!core_rst_sync_n || scan_en) replay_push |-> request_accept == '0);
 
   for (genvar r = 0; r < RINGS; r++) begin : gen_check
-    assert property (@(posedge core_clk) disable iff (!core_rst_sync_n)
+    assert property (@(posedge core_clk) disable iff (!core_rst_sync_n || scan_en)
                      reserved_q[r] <= 7'(RING_SIZE[r]));
-    assert property (@(posedge core_clk) disable iff (!core_rst_sync_n)
+    assert property (@(posedge core_clk) disable iff (!core_rst_sync_n || scan_en)
                      prefetch_count_q[r] <= 2'(PREFETCH_DEPTH));
-    assert property (@(posedge core_clk) disable iff (!core_cross_rst_n)
+    assert property (@(posedge core_clk) disable iff (!core_cross_rst_n || scan_en)
                      read_grant[r] |-> available[r] && !record_empty[r]);
-    assert property (@(posedge core_clk) disable iff (!core_cross_rst_n)
+    assert property (@(posedge core_clk) disable iff (!core_cross_rst_n || scan_en)
                      5'(completed[r] - read_bursts_q[r]) <= 5'(RECORD_DEPTH[r]));
-    assert property (@(posedge core_clk) disable iff (!core_rst_sync_n)
+    assert property (@(posedge core_clk) disable iff (!core_rst_sync_n || scan_en)
                      bt_valid[r] && !bt_ready[r] |=> bt_valid[r] && $stable(bt_data[r]) && $stable(bt_err[r]));
   end
 
@@ -597,9 +597,9 @@ module return_buffer
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (!shadow_rst_n)
+  assert property (@(posedge core_clk) disable iff (!shadow_rst_n || scan_en)
                    read_enable |-> written_flag_q[read_address] != read_flag_q[read_address]);
-  assert property (@(posedge fabric_clk) disable iff (!shadow_rst_n)
+  assert property (@(posedge fabric_clk) disable iff (!shadow_rst_n || scan_en)
                    ring_write_enable |-> written_flag_q[ring_write_address] == read_flag_q[ring_write_address]);
 
 endmodule

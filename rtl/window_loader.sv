@@ -212,6 +212,6 @@ module window_loader
   // ==========================================================================
 
   // A waiting miss keeps the front register, so classification never meets one
-  assert property (@(posedge clk) disable iff (!rst_n) !(front_valid & miss_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en) !(front_valid & miss_valid));
 
 endmodule

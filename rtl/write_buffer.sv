@@ -78,7 +78,7 @@ module write_buffer #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> !full);
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en) push |-> !full);
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en) pop |-> head_valid);
 
 endmodule
