@@ -899,7 +899,7 @@ done
 endef
 
 WARNING_TASKS = warning_pointers warning_indexes warning_ring_indexes warning_flags warning_flag_paths \
-                warning_requests_before_ready warning_ring_three warning_round_robin_past_end \
+                warning_requests_before_ready warning_ring_three \
                 warning_record_head_past_end warning_head_next_entry warning_sync_one_stage
 
 .PHONY: warning_proofs $(WARNING_TASKS)
@@ -920,9 +920,6 @@ warning_requests_before_ready:
 
 warning_ring_three:
 	$(call warning_disproved,crossing_rules,indexes_bmc,ring_three,return_buffer.sv)
-
-warning_round_robin_past_end:
-	$(call warning_disproved,crossing_rules,indexes_bmc,round_robin_past_end,return_buffer.sv)
 
 warning_record_head_past_end:
 	$(call warning_disproved,crossing_rules,indexes_bmc,record_head_past_end,burst_record.sv)

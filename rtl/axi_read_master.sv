@@ -82,10 +82,12 @@ module axi_read_master
   logic [1:0]              complete_ring_q;
   logic                    complete_error_q;
 
-  // Fabric-side state behind return_rst_n: the returning burst and its beats
+  // Fabric-side state behind return_rst_n: the bursts outstanding, the
+  // returning burst and its beats
   logic                    accept_q;
   logic                    head_valid_q;
   logic [QUEUE_INDEX-1:0]  queue_head_q;
+  logic [QUEUE_INDEX-1:0]  queue_tail_q;
   logic [1:0]              head_ring_q;
   logic [1:0]              head_len_q;
   logic [1:0]              beat_index_q;
@@ -97,7 +99,6 @@ module axi_read_master
   logic [1:0]              arlen_q;
   logic                    rready_q;
   logic [3:0]              queue_entry_q [QUEUE_DEPTH];
-  logic [QUEUE_INDEX-1:0]  queue_tail_q;
 
   // Fabric-side state without reset
   logic [63:0]             write_data_q;
@@ -216,9 +217,9 @@ module axi_read_master
   end
 
   // The tail moves with every address loaded, so it shares the address
-  // register's clock gate.
-  always_ff @(posedge address_clock or negedge rst_n) begin
-    if (!rst_n) begin
+  // register's clock gate. It is cleared at the same edge as the head.
+  always_ff @(posedge address_clock or negedge return_rst_n) begin
+    if (!return_rst_n) begin
       queue_tail_q <= '0;
     end else begin
       queue_tail_q <= queue_tail_q + 1'b1;

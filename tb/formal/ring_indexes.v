@@ -30,11 +30,24 @@ module ring_indexes (
   wire       complete_q;
   wire [1:0] complete_ring_q;
 
+  // The write and return resets are copies of the crossing reset and of
+  // rst_n taken through two plain stages, as reset_edge forms them in the
+  // return buffer in functional mode.
+  reg [1:0] write_seen;
+  reg [1:0] return_seen;
+
+  always @(posedge fabric_clk) begin
+    write_seen  <= {write_seen[0], cross_rst_n};
+    return_seen <= {return_seen[0], rst_n};
+  end
+
   axi_read_master u_axi_master (
     .fabric_clk         (fabric_clk),
     .rst_n              (rst_n),
     .cross_rst_n        (cross_rst_n),
     .pointer_rst_n      (pointer_rst_n),
+    .write_rst_n        (write_seen[1]),
+    .return_rst_n       (return_seen[1]),
     .scan_en            (1'b0),
     .request_word       (request_word),
     .request_len        (request_len),
