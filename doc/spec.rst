@@ -375,8 +375,10 @@ Arrays of the three rings are indexed by two-bit ring numbers, and the
 24-entry burst records by five-bit pointers, so the RTL can name an entry
 past the end. No such read is used. Requests name rings 0 to 2 only, the AXI
 master uses a ring's write address and completed count only with a kept beat
-or a completed burst, whose ring comes from a request, the record pointers
-wrap at their last entry, and the round robin takes its index modulo 3.
+or a completed burst, whose ring comes from a request, and the record
+pointers wrap at their last entry. The round robin names each of the three
+turns in a case of its own, with a turn of 3 read as 0, and reads no
+computed index.
 Formal proofs show this with every value past the end left free (``make
 warning_proofs``). The proof of the AXI master's outstanding queue runs with
 4 of its 64 entries, since its logic is the same at every power of 2.
@@ -425,6 +427,27 @@ A fabric reset alone holds ``m_axi_arvalid`` and ``m_axi_rready`` low. The
 core side keeps accepting commands and stalls its output. Afterwards it issues
 again every burst whose beats it has not fully consumed, for its beats not yet
 consumed, so that no row is sent twice and none is missing (design review R6).
+
+The return SRAMs are written on ``fabric_clk`` and read on ``core_clk``,
+and the core side reads a slot only once the completed-burst count that
+covers it has crossed, so a write and the count that publishes it must stop
+at the same edge. The registers that drive the SRAMs' write port, the
+completions that count its bursts and the flag that keeps returning beats
+take the fabric side's crossing reset through two plain stages of
+``fabric_clk`` (``reset_edge``), and the outstanding-burst queue, the
+returning burst's state and ``accept_q``, the copy of ``m_axi_rready`` that
+takes the beats, take the synchronized fabric reset the same way. Both
+copies assert and release just after an edge, two edges after the reset
+they copy, so nothing that loads the write port changes between edges, and
+the last write and the last completion before a reset fall on the same
+edge. ``m_axi_arvalid`` and ``m_axi_rready`` still fall at once with the
+reset, and ``ready_q`` stays behind the crossing reset, so that no request
+is offered after the third edge of a core reset. Bursts are issued only
+once ``ready_q`` and the kept flag are both high, so no beat of a new burst
+arrives before the copies are released. The core side writes no memory
+that the fabric side reads. ``make reset_domains`` checks every memory port
+that writes data read in the other domain: each flip-flop that drives it,
+or loads one that does, must change at its clock's edges only.
 
 Each crossing reset is formed from registers of its own domain only: the
 domain's release stage, the stage that samples the other reset pin and, for
