@@ -56,6 +56,9 @@ EQUIVALENCE_COMMAND = $(EQCHECK) --config job.yaml
 # FUNCTIONAL switch. Arguments: file list, then plusargs.
 SIM_COMMAND = $(POPPY) sim +define+FUNCTIONAL --threads 1 --top window_fetch_tb -f
 
+# The simulator's message for a failed concurrent assertion, as a grep pattern
+SIM_ASSERTION_FAILED = \[ProcAssertFail\] concurrent assertion failed
+
 # Four-state simulation of a netlist with the kit's cell models, without
 # their timing. Arguments: -f FILE and --top NAME.
 FOUR_STATE_SIM = $(POPPY) sim -nospecify +define+FUNCTIONAL --threads 8 --seed 1
