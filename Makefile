@@ -609,6 +609,36 @@ reset_rules_cases:
 	$(call bench_list,$(BENCH_CASE_DIR)/bench.f,tb/window_fetch_tb.sv)
 	$(call bench_refused,$(BENCH_CASE_DIR)/bench.f +test=latency +period_ns=15.1,differ by a factor of two or more)
 
+# Runs that must fail on a copy of the RTL with a fault put back: the round
+# robin as a 2-bit signed remainder reads it (arbiter_turns hangs), field
+# chroma rows without the opposite-field offset (field_opposite), and the
+# configuration registers' assertions judged in scan shift (scan_assertions).
+MEND_CASE_DIR = $(BUILD)/mend_cases
+
+# File list with one RTL file replaced by its edited copy. Arguments: list,
+# RTL file, copy.
+rtl_list = printf '%s\n' $(patsubst $(2),$(3),$(DESIGN_FILES)) $(KIT_SIM_MODELS) > $(1)
+
+# A run that must report a failed assertion. Arguments: file list and
+# plusargs, log.
+assertion_refused = { $(SIM_COMMAND) $(1) > $(2) 2>&1 || true; } && grep -q "$(SIM_ASSERTION_FAILED)" $(2) \
+                    && echo "refused as it must be: a failed assertion in $(2)" \
+                    || { tail -20 $(2); echo "not refused: no failed assertion in $(2)"; false; }
+
+.PHONY: mend_cases
+mend_cases:
+	rm -rf $(MEND_CASE_DIR)
+	mkdir -p $(MEND_CASE_DIR) $(BENCH_CASE_DIR)
+	$(call edited_copy,tests/cases/round_robin_remainder.sed,rtl/return_buffer.sv,$(MEND_CASE_DIR)/return_buffer.sv)
+	$(call rtl_list,$(MEND_CASE_DIR)/remainder.f,rtl/return_buffer.sv,$(MEND_CASE_DIR)/return_buffer.sv)
+	$(call bench_refused,$(MEND_CASE_DIR)/remainder.f +test=arbiter_turns +period_ns=8.695,time-out: no command or beat accepted)
+	$(call edited_copy,tests/cases/chroma_bias_dropped.sed,rtl/lookahead.sv,$(MEND_CASE_DIR)/lookahead.sv)
+	$(call rtl_list,$(MEND_CASE_DIR)/chroma.f,rtl/lookahead.sv,$(MEND_CASE_DIR)/lookahead.sv)
+	$(call bench_refused,$(MEND_CASE_DIR)/chroma.f +test=field_opposite +period_ns=8.695,beat .* of partition .* mismatch)
+	$(call edited_copy,tests/cases/assertions_in_shift.sed,rtl/config_regs.sv,$(MEND_CASE_DIR)/config_regs.sv)
+	$(call rtl_list,$(MEND_CASE_DIR)/shift.f,rtl/config_regs.sv,$(MEND_CASE_DIR)/config_regs.sv)
+	$(call assertion_refused,$(MEND_CASE_DIR)/shift.f +test=scan_assertions +period_ns=8.695,$(MEND_CASE_DIR)/shift.log)
+
 # ----------------------------------------------------------------------------
 # Crossing resets with synchronizer jitter
 # ----------------------------------------------------------------------------

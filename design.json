@@ -72,8 +72,8 @@
       "+test=axi_errors",
       "+test=config_barrier",
       "+test=field_edges,fallback_align",
-      "+test=pan",
-      "+test=release_race",
+      "+test=pan,arbiter_turns,scan_assertions",
+      "+test=release_race,field_opposite",
       "+test=bi_fallback,high_motion",
       "+test=protocol_corners",
       "+test=rebase_in_row,row_change_hits,ahead_of_window,reset_phases"

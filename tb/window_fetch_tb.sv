@@ -102,6 +102,9 @@ module window_fetch_tb;
   logic [7:0]   scan_in       = '0;
   logic [7:0]   scan_out;
 
+  // Ports are neither driven by the model nor judged while shifting
+  bit           scan_shift    = 1'b0;
+
   window_fetch dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
@@ -135,9 +138,12 @@ module window_fetch_tb;
     .m_axi_rready  (m_axi_rready)
   );
 
+  // During scan shift the port model is held in reset and sees neither
+  // valid nor ready, so that it offers, accepts and judges nothing while the
+  // block's AXI outputs shift with its registers
   axi_read_slave slave (
     .clk     (fabric_clk),
-    .rst_n   (fabric_rst_n),
+    .rst_n   (fabric_rst_n && !scan_shift),
     .arid    (m_axi_arid),
     .araddr  (m_axi_araddr),
     .arlen   (m_axi_arlen),
@@ -145,14 +151,14 @@ module window_fetch_tb;
     .arburst (m_axi_arburst),
     .arcache (m_axi_arcache),
     .arprot  (m_axi_arprot),
-    .arvalid (m_axi_arvalid),
+    .arvalid (m_axi_arvalid && !scan_shift),
     .arready (m_axi_arready),
     .rid     (m_axi_rid),
     .rdata   (m_axi_rdata),
     .rresp   (m_axi_rresp),
     .rlast   (m_axi_rlast),
     .rvalid  (m_axi_rvalid),
-    .rready  (m_axi_rready)
+    .rready  (m_axi_rready && !scan_shift)
   );
 
   // ==========================================================================
@@ -337,7 +343,9 @@ module window_fetch_tb;
     if (core_edges == 120)
       core_edge_time[1] = $realtime;
 
-    if (!core_rst_n) begin
+    if (scan_shift) begin
+      pix_waiting = 1'b0;
+    end else if (!core_rst_n) begin
       if (cmd_ready)
         check_failed("cmd_ready high during core reset");
       if (pix_valid)
@@ -587,10 +595,9 @@ module window_fetch_tb;
 
     for (int row = 0; row < height_px / 2 + 1; row++) begin
       if (word[56])
-        y = 2 * clamp(4 * int'(word[54:48]) + 2 * int'(word[38:37]) + (mv_y >>> 3) + row, 0,
-                      picture_height / 4 - 1) + int'(word[55]);
+        y = 2 * clamp(chroma_top_row(word) + row, 0, picture_height / 4 - 1) + int'(word[55]);
       else
-        y = clamp(8 * int'(word[54:48]) + 2 * int'(word[38:37]) + (mv_y >>> 3) + row, 0, picture_height / 2 - 1);
+        y = clamp(chroma_top_row(word) + row, 0, picture_height / 2 - 1);
       line = config_value.chroma_base[slot] + 32'(y) * 32'(config_value.stride);
       if (span_overlaps(address, beats, line + 32'(2 * clamp(cx0, 0, picture_width / 2 - 1)),
                         line + 32'(2 * clamp(cx0 + width_px / 2, 0, picture_width / 2 - 1) + 1)))
@@ -641,7 +648,11 @@ module window_fetch_tb;
   logic [63:0] command_words[$];
 
   always @(negedge core_clk) begin
-    if (!(cmd_valid && !command_taken)) begin
+    if (scan_shift) begin
+      cmd_valid = stimulus_random.percent(50);
+      cmd_data  = stimulus_random.next();
+      scan_in   = 8'(stimulus_random.next());
+    end else if (!(cmd_valid && !command_taken)) begin
       if (command_words.size() > 0 && (!core_rst_n || !command_random.percent(command_gap_pct))) begin
         cmd_valid = 1'b1;
         cmd_data  = command_words.pop_front();
@@ -1598,12 +1609,15 @@ module window_fetch_tb;
           send_edge_partition(corners_x[i], corners_y[j], vectors_x[(12 * i + 4 * j + k) % 7],
                               vectors_y[(12 * i + 4 * j + 2 * k) % 7], k % 3);
 
-    // Size code 3 and reserved bits, which count as 16 and are ignored
+    // Size code 3 and reserved bits, which count as 16 and are ignored. The
+    // frame partition's opposite bit is ignored too.
     part          = with_vectors(partition_at(119, 67, 0, 0, 3, 3), 40, 40, 0, 0);
-    part.reserved = 7'h55;
+    part.opposite = 1'b1;
+    part.reserved = 6'h15;
     send_partition(part);
     part          = with_vectors(partition_at(0, 0, 0, 0, 3, 1), -40, -40, 0, 0);
-    part.reserved = 7'h2A;
+    part.opposite = 1'b0;
+    part.reserved = 6'h2A;
     part.field    = 1'b1;
     part.parity   = 1'b1;
     send_partition(part);
@@ -2786,6 +2800,216 @@ module window_fetch_tb;
   endtask
 
   // ==========================================================================
+  // Run: field partitions predicted from the field of the other parity
+  // ==========================================================================
+
+  // Kinds of partition: the three with the reference field of the other
+  // parity have the vector fractions at which the chroma vector's offset
+  // moves the first chroma row (7 for a current bottom field, 0 and 1 for a
+  // current top field). Kinds 3 and 4 are same-parity field partitions with
+  // the fractions of kinds 0 and 1, and kind 5 is a frame partition with
+  // opposite set. The lists, list 0, list 1 or both, take turns over the
+  // sizes.
+  function automatic partition_t opposite_partition(int kind, int size, int mb_x, int mb_y, int low_rows,
+                                                    int high_rows);
+    partition_t part;
+    int         width;
+    int         height;
+    int         blk_x;
+    int         blk_y;
+    int         fraction;
+    int         whole0;
+    int         whole1;
+
+    width  = size % 3;
+    height = size / 3;
+    blk_x  = stimulus_random.range(0, 3);
+    blk_y  = stimulus_random.range(0, 3);
+    blk_x  = width == 2 ? 0 : blk_x & (width == 1 ? 2 : 3);
+    blk_y  = height == 2 ? 0 : blk_y & (height == 1 ? 2 : 3);
+    part   = partition_at(mb_x, mb_y, blk_x, blk_y, width, height);
+
+    case (kind)
+      0:       begin part.field = 1'b1; part.parity = 1'b0; part.opposite = 1'b1; fraction = 7; end
+      1:       begin part.field = 1'b1; part.parity = 1'b1; part.opposite = 1'b1; fraction = 0; end
+      2:       begin part.field = 1'b1; part.parity = 1'b1; part.opposite = 1'b1; fraction = 1; end
+      3:       begin part.field = 1'b1; part.parity = 1'b0; part.opposite = 1'b0; fraction = 7; end
+      4:       begin part.field = 1'b1; part.parity = 1'b1; part.opposite = 1'b0; fraction = 0; end
+      default: begin part.field = 1'b0; part.parity = 1'b0; part.opposite = 1'b1; fraction = 1; end
+    endcase
+
+    part.bi    = (size + kind) % 3 == 2;
+    part.list  = (size + kind) % 3 == 1;
+    whole0     = stimulus_random.range(low_rows, high_rows);
+    whole1     = stimulus_random.range(low_rows, high_rows);
+    part.mv_x0 = 14'(small_vector());
+    part.mv_x1 = 14'(small_vector());
+    part.mv_y0 = 12'(8 * whole0 + fraction);
+    part.mv_y1 = 12'(8 * whole1 + fraction);
+    return part;
+  endfunction
+
+  // Every partition size at one place, with the three kinds of the other
+  // parity and one of the others. The whole parts of the vectors, in chroma
+  // rows, lie between low_rows and high_rows.
+  function automatic void send_opposite_group(int mb_x, int mb_y, int low_rows, int high_rows, bit fallback);
+    partition_t part;
+    int         kinds [4];
+
+    for (int size = 0; size < 9; size++) begin
+      kinds = '{0, 1, 2, 3 + size % 3};
+      foreach (kinds[k]) begin
+        part = opposite_partition(kinds[k], size, mb_x, mb_y, low_rows, high_rows);
+        if (fallback) begin
+          part.slot0 = 4'(OTHER_SLOT0);
+          part.slot1 = 4'(OTHER_SLOT1);
+        end
+        send_partition(part);
+      end
+    end
+  endfunction
+
+  task automatic run_field_opposite();
+    partition_t part;
+
+    run_limit_ns = 2.0e6;
+
+    power_up();
+    send_standard_config(1920, 0);
+
+    // Window hits at the top edge, inside and at the bottom edge. The
+    // vectors keep every clamped row inside the window's rows.
+    clear_requests();
+    send_opposite_group(10, 0, -3, 0, 1'b0);
+    send_opposite_group(10, 30, -1, 0, 1'b0);
+    send_opposite_group(10, 67, 0, 3, 1'b0);
+    wait_drained();
+    check_no_fallback("field_opposite window hits");
+
+    // The same from DRAM, with vectors that reach further past the edges
+    clear_requests();
+    send_opposite_group(0, 0, -6, 1, 1'b1);
+    send_opposite_group(60, 30, -4, 4, 1'b1);
+    send_opposite_group(119, 67, -1, 6, 1'b1);
+
+    // Vectors at the ends of their range, where mv_y + d needs a thirteenth
+    // bit: the rows lie inside the field, and a wrapped sum would clamp them
+    // to the other edge
+    part          = partition_at(30, 0, 0, 0, 2, 2);
+    part.field    = 1'b1;
+    part.opposite = 1'b1;
+    part.mv_y0    = 12'h7FF;
+    part.slot0    = 4'(OTHER_SLOT0);
+    send_partition(part);
+    part.mb_y     = 7'd67;
+    part.parity   = 1'b1;
+    part.mv_y0    = 12'h800;
+    send_partition(part);
+    wait_drained();
+    if (fallback_beats == 0)
+      check_failed("field_opposite: no fallback row fetched for the partitions out of the windows");
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: turns of the return buffer's request arbiter
+  // ==========================================================================
+
+  // Each ring requests alone in its turn: list 0's loader (ring 0) leaves
+  // the turn at ring 1, list 1's loader (ring 1) then leaves it at ring 2,
+  // and a fallback partition (ring 2) follows
+  task automatic run_arbiter_turns();
+    partition_t part;
+
+    run_limit_ns = 1.0e6;
+
+    power_up();
+    send_frame(120, 68);
+    send_stride(1920);
+    for (int slot = 1; slot < 4; slot++)
+      send_bases(slot, luma_base_of(slot, 0), chroma_base_of(slot, 0));
+    send_window(WINDOW_SLOT0, WINDOW_SLOT1);
+
+    part = partition_at(10, 10, 0, 0, 2, 2);
+    send_partition(part);
+    wait_drained();
+    wait_loads_done(3000);
+    $display("INFO arbiter_turns: list 0 hit done, %0d window lines on list 0", line_requests[0]);
+
+    part.list = 1'b1;
+    send_partition(part);
+    wait_drained();
+    wait_loads_done(3000);
+    $display("INFO arbiter_turns: list 1 hit done, %0d window lines on list 1", line_requests[1]);
+
+    part.list  = 1'b0;
+    part.slot0 = 4'd3;
+    send_partition(part);
+    wait_drained();
+    $display("INFO arbiter_turns: fallback partition done, %0d fallback beats", fallback_beats);
+    if (line_requests[0] == 0 || line_requests[1] == 0 || fallback_beats == 0)
+      check_failed("arbiter_turns: a ring had no request");
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: scan shift with both resets released
+  // ==========================================================================
+
+  localparam int SHIFT_CYCLES = 200;
+
+  // The resets fall and rise as in power_up, and test_mode changes only
+  // while both are low (interface, section 8)
+  task automatic run_scan_assertions();
+    partition_t part;
+
+    run_limit_ns = 1.0e6;
+
+    #1;
+    core_reset_now();
+    fabric_rst_n = 1'b0;
+    fabric_cycles(2);
+    scan_shift      = 1'b1;
+    test_mode       = 1'b1;
+    scan_en         = 1'b1;
+    fabric_cycles(4);
+    release_fabric_reset();
+    release_core_reset();
+    core_cycles(SHIFT_CYCLES);
+
+    assert_core_reset();
+    assert_fabric_reset();
+    fabric_cycles(2);
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
+    scan_in   = '0;
+    fabric_cycles(2);
+    scan_shift      = 1'b0;
+    cmd_valid       = 1'b0;
+    fabric_cycles(2);
+    release_fabric_reset();
+    core_cycles(12);
+    release_core_reset();
+    edge_watch = 1'b1;
+    $display("INFO scan_assertions: %0d core cycles of shift with both resets released", SHIFT_CYCLES);
+
+    // Functional traffic: window hits, a field partition and fallback rows
+    send_standard_config(1920, 0);
+    send_near_macroblock(MODE_8X8, 10, 20, 1'b1, 1'b0);
+    send_near_macroblock(MODE_16X8, 11, 20, 1'b0, 1'b1);
+    part          = with_small_vectors(partition_at(12, 20, 0, 0, 1, 1));
+    part.bi       = 1'b1;
+    part.field    = 1'b1;
+    part.parity   = 1'b1;
+    part.opposite = 1'b1;
+    send_partition(part);
+    part          = with_small_vectors(partition_at(12, 20, 2, 0, 1, 1));
+    part.slot0    = 4'(OTHER_SLOT0);
+    send_partition(part);
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2874,6 +3098,9 @@ module window_fetch_tb;
       "ahead_of_window":  run_ahead_of_window();
       "reset_phases":     run_reset_phases();
       "reset_ratio":      run_reset_ratio();
+      "field_opposite":   run_field_opposite();
+      "arbiter_turns":    run_arbiter_turns();
+      "scan_assertions":  run_scan_assertions();
       "fallback_align":   run_fallback_align();
       "window_hits":      run_window_hits();
       "high_motion":      run_high_motion();

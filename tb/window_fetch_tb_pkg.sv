@@ -220,7 +220,8 @@ package window_fetch_tb_pkg;
     logic [13:0] mv_x1;
     logic [11:0] mv_y0;
     logic [11:0] mv_y1;
-    logic [6:0]  reserved;
+    logic        opposite;
+    logic [5:0]  reserved;
   } partition_t;
 
   function automatic logic [63:0] partition_word(partition_t part, bit list);
@@ -237,7 +238,8 @@ package window_fetch_tb_pkg;
     word[38:37] = part.blk_y;
     word[36:35] = part.width;
     word[34:33] = part.height;
-    word[32:26] = part.reserved;
+    word[32]    = part.opposite;
+    word[31:26] = part.reserved;
     word[25:12] = list ? part.mv_x1 : part.mv_x0;
     word[11:0]  = list ? part.mv_y1 : part.mv_y0;
     return word;
@@ -304,6 +306,48 @@ package window_fetch_tb_pkg;
     return result;
   endfunction
 
+  // Vertical chroma vector in eighths of a chroma row, from H.264, section
+  // 8.4.1.4, table of the vertical chroma vector in field coding mode. The
+  // command's parity is that of the reference field, and the current field
+  // has the other parity where opposite is set. Frame partitions ignore
+  // opposite.
+  function automatic int chroma_vector_y(logic [63:0] word);
+    int mv_y;
+    bit reference_bottom;
+    bit current_bottom;
+
+    mv_y = int'($signed(word[11:0]));
+    if (!word[56])
+      return mv_y;
+    reference_bottom = word[55];
+    current_bottom   = word[32] ? !word[55] : word[55];
+    if (reference_bottom && !current_bottom)
+      return mv_y - 2;
+    if (!reference_bottom && current_bottom)
+      return mv_y + 2;
+    return mv_y;
+  endfunction
+
+  // First chroma row of the rectangle, in rows of the frame or of the field
+  // and before clamping. For output row yC the bilinear filter reads rows
+  // yIntC and yIntC + 1, where yIntC is the partition's chroma row plus yC
+  // plus the integer part of the chroma vector (H.264, section 8.4.2.2.2).
+  // The h / 2 + 1 rows of the rectangle start at the lowest yIntC.
+  function automatic int chroma_top_row(logic [63:0] word);
+    int origin;
+    int y_int;
+    int top;
+
+    origin = (word[56] ? 4 : 8) * int'(word[54:48]) + 2 * int'(word[38:37]);
+    top    = origin + (chroma_vector_y(word) >>> 3);
+    for (int y_c = 0; y_c < size_of_code(word[34:33]) / 2; y_c++) begin
+      y_int = origin + (chroma_vector_y(word) >>> 3) + y_c;
+      if (y_int < top)
+        top = y_int;
+    end
+    return top;
+  endfunction
+
   function automatic row_t chroma_row(frame_config_t config_value, logic [63:0] word, int row);
     int          width_px;
     int          picture_width;
@@ -311,7 +355,6 @@ package window_fetch_tb_pkg;
     int          cx0;
     int          cy;
     int          mv_x;
-    int          mv_y;
     logic [31:0] address;
     row_t        result;
 
@@ -319,15 +362,12 @@ package window_fetch_tb_pkg;
     picture_width  = 16 * int'(config_value.width_mb);
     picture_height = 16 * int'(config_value.height_mb);
     mv_x           = int'($signed(word[25:12]));
-    mv_y           = int'($signed(word[11:0]));
     cx0            = 8 * int'(word[47:41]) + 2 * int'(word[40:39]) + (mv_x >>> 3);
 
     if (word[56])
-      cy = 2 * clamp(4 * int'(word[54:48]) + 2 * int'(word[38:37]) + (mv_y >>> 3) + row,
-                     0, picture_height / 4 - 1) + int'(word[55]);
+      cy = 2 * clamp(chroma_top_row(word) + row, 0, picture_height / 4 - 1) + int'(word[55]);
     else
-      cy = clamp(8 * int'(word[54:48]) + 2 * int'(word[38:37]) + (mv_y >>> 3) + row,
-                 0, picture_height / 2 - 1);
+      cy = clamp(chroma_top_row(word) + row, 0, picture_height / 2 - 1);
 
     result = '0;
     for (int j = 0; j < width_px + 2; j++) begin
