@@ -94,9 +94,10 @@ the pixel-port traces of the two. Each run is traced within its entry of the
 sign-off command's bench, so ``high_motion`` follows ``bi_fallback`` and its
 figure is the sign-off command's. Every transfer must be equal in order, tag
 and data, and the base's workload trace must equal the golden trace cycle
-for cycle. The run on commit c14a890 passed and gave the figures below.
+for cycle. Run 22 (ee5e76c, ``make signoff`` on a fresh clone) passed and
+gave the figures below.
 
-.. table:: Pixel-port traces of the ECO revision against the base (make eco_trace, c14a890)
+.. table:: Pixel-port traces of the ECO revision against the base (make eco_trace, run 22)
 
    =================================== ======================= =======================
    Figure                              workload                high_motion
@@ -198,27 +199,27 @@ section 8 count from it.
 The insertion delays and skews below are measured from the clock pin to every
 register and SRAM clock pin, with the routed wires extracted and without the
 variation derates that the timing checks add (``make clock_check``). They
-are those of the signed-off base (run 08). The four-thread layout of 8d8d072
-gave the same figures.
+are those of the base of run 22 (ee5e76c), whose routed DEF the working
+copy's layout repeats byte for byte.
 
-.. table:: Clock insertion delay of the base revision (make clock_check, run 08)
+.. table:: Clock insertion delay of the base revision (make clock_check, run 22)
 
    ============ ======= ======= ========= ======== ============ ==================
    Clock        Corner  Sinks   Insertion Skew     Mean arrival SRAM clock pins
    ============ ======= ======= ========= ======== ============ ==================
-   core_clk     slow    11,931  2.166 ns  0.306 ns 1.972 ns     1.866 to 1.936 ns
-   core_clk     fast    11,931  1.113 ns  0.200 ns 0.968 ns     0.926 to 0.998 ns
-   fabric_clk   slow    543     1.488 ns  0.107 ns 1.416 ns     1.383 to 1.404 ns
-   fabric_clk   fast    543     0.709 ns  0.043 ns 0.683 ns     0.670 to 0.685 ns
+   core_clk     slow    12,080  2.455 ns  0.509 ns 2.103 ns     2.012 to 2.163 ns
+   core_clk     fast    12,080  1.143 ns  0.217 ns 0.998 ns     0.976 to 1.054 ns
+   fabric_clk   slow    554     1.557 ns  0.121 ns 1.487 ns     1.484 to 1.524 ns
+   fabric_clk   fast    554     0.743 ns  0.064 ns 0.704 ns     0.718 to 0.743 ns
    ============ ======= ======= ========= ======== ============ ==================
 
 The limits are 2.7 ns of insertion delay and 0.6 ns of skew in each domain at
 both corners, SRAM clock pins included. In shift mode both clocks run at
 40 ns on the same trees. The ECO revision keeps every clock buffer and hangs
 its six flip-flops on existing ``core_clk`` leaves, so its trees can differ
-from the base's only at those leaves. ``make eco_clock_check`` on 52e3ec1
-counts 11,937 ``core_clk`` pins and gives the same insertion delays and
-skews as the table, at both corners.
+from the base's only at those leaves. ``make eco_clock_check`` in run 22
+counts the same 12,080 ``core_clk`` pins and gives the insertion delays and
+skews of the table within 0.001 ns, at both corners.
 
 4 Resets
 ========
@@ -289,15 +290,15 @@ are links of the ``core_clk`` chains in both revisions, and the ECO uses
 six of them in place, so both revisions have the same chains. The chain
 lengths are given in the table below.
 
-.. table:: Scan chains (ECO stage report, run 12)
+.. table:: Scan chains (make check_floorplan, run 22)
 
    ========== ============ ============ =========================================
    Chain      Clock        Base         ECO revision
    ========== ============ ============ =========================================
-   0 to 4     core_clk     2,006 each   2,006 each
-   5          core_clk     2,007        2,007
-   6          fabric_clk   270          270
-   7          fabric_clk   271          271
+   0          core_clk     2,011        2,011
+   1 to 5     core_clk     2,012 each   2,012 each
+   6          fabric_clk   276          276
+   7          fabric_clk   276          276
    ========== ============ ============ =========================================
 
 ``make scan_shift`` flushes a pattern through all eight chains of the base's
@@ -495,6 +496,8 @@ below. The specification's limit is 2% per rail.
    ECO          5b790b8, run 19           50.7 mW    0.075%
    Base         72eba5f, run 21           47.9 mW    0.082%
    ECO          72eba5f, run 21           49.2 mW    0.084%
+   Base         ee5e76c, run 22           47.8 mW    0.078%
+   ECO          ee5e76c, run 22           49.2 mW    0.080%
    ============ ========================= ========== ==============
 
 ``make feed_points`` writes the feed points of the routed layout for the
@@ -651,6 +654,18 @@ clone of 6f57fcf, which wrote and read back both revisions with the figures
 above: the base's functional constraints give 0.483 ns of setup slack and
 0.293 ns of hold slack with the slow parasitics, the ECO revision's
 0.476 ns and 0.293 ns, and both 2.790 ns and 0.110 ns with the fast ones.
+
+The current commit hands over the views of run 22, ``make signoff`` on a
+fresh clone of ee5e76c, which wrote and read back both revisions. The GDS
+of each holds 222,175 cells of 63 kinds as in its DEF, 9 of them SRAMs,
+the netlist 60,099 instances and 497 ports, and the abstract 497 signal
+pins in the same order in both revisions. The base's functional
+constraints give 0.092 ns of setup slack and 0.325 ns of hold slack with
+the slow parasitics and 2.606 ns and 0.112 ns with the fast ones, and its
+shift constraints 0.999 ns of setup slack at slow; the ECO revision's give
+0.097, 0.325, 2.608 and 0.112 ns, and 0.984 ns in shift. The base's models
+give 2.84 ns (slow) and 1.15 ns (fast) from ``core_clk`` to ``pix_valid``
+and 2.07 ns and 0.85 ns from ``fabric_clk`` to ``m_axi_arvalid``.
 
 Each check was seen to fail once on a bad view. Earlier, these were a model
 written without constraints, an abstract with a supply pin moved to

@@ -133,8 +133,10 @@ The decision resolves in one cycle because the interpolator's schedule
 assumes cycle-exact issue. In its direct form the path runs from the
 in-flight left edges through a minimum over nine values, a compare with the
 oldest pair and the grant, to the enables and addresses of three banks. The
-first RTL was written in that form, and the trace of its workload run is the
-golden trace that every later RTL must reproduce cycle for cycle.
+first RTL was written in that form (03526b6), and the trace of its workload
+run, with its round robin written as a case over the three turns as the
+RTL now has it, is the golden trace that every later RTL must reproduce
+cycle for cycle (``make golden_trace``).
 
 The loop as built keeps, for each in-flight entry, a registered result of
 the compare "left pair at or left of the oldest pair". In the cycle of a
@@ -1083,9 +1085,11 @@ the logic to the routed base and counts its own cells.
 7.6 Throughput
 --------------
 
-The bench's runs on the patched tree (``make eco_bench`` at fd8d889) and
-the same runs on the base RTL and testbench of 47d6186 give the figures
-below.
+The sign-off command's bench runs of both revisions in run 22 (ee5e76c,
+``make signoff`` on a fresh clone) give the figures below, with the return
+buffer's round robin written as a case over its three turns, which every
+simulator reads as written. ``make eco_bench`` and ``make eco_trace`` give
+the same figures.
 
 .. table:: Throughput and latency of both revisions
 
@@ -1113,11 +1117,11 @@ The base revision's workload trace must equal the golden trace of the
 workload cycle for cycle (``make trace_compare``). The ECO revision moves
 transfers in time, so its workload trace is compared with the same golden
 trace in order, tag and data only, and not cycle for cycle. The table below
-gives that comparison for the workload run of the patched tree at fd8d889.
+gives that comparison for the workload run of run 22 (ee5e76c).
 ``make eco_trace`` repeats it for the workload and ``high_motion`` on both
 revisions with ``scripts/trace_delta.py``, which also requires the ECO's
-``high_motion`` figure to be below the base's. The base at 47d6186 passes
-``make trace_compare``.
+``high_motion`` figure to be below the base's. The base passes ``make
+trace_compare`` in the same run.
 
 .. table:: ECO workload trace against the golden trace
 
@@ -1311,7 +1315,7 @@ scan mode.
 -----------
 
 The table below gives the workload power of each step as the sign-off's
-power check measured it (runs 16, 17, 19 and 20).
+power check measured it (runs 16, 17, 19, 20 and 22).
 
 .. table:: Workload power by step
 
@@ -1325,21 +1329,21 @@ power check measured it (runs 16, 17, 19 and 20).
    P3, second round of register gates (run 17) 48.97 mW  50.43 mW
    Tree without drive 1 and 2 buffers (run 19) 49.27 mW  50.73 mW
    P6, write-buffer inputs held (run 20)       47.87 mW  49.22 mW
+   Four mends of run 22 (run 22)               47.83 mW  49.20 mW
    =========================================== ========= =============
 
-Both revisions meet the goal, the base with 2.1 mW and the ECO revision with
-0.8 mW to spare. The ECO revision moves the same traffic with the same
-energy in 2.9% less time, so it draws about 1.4 mW more than its base. Of
-the 47.9 mW, the SRAM traffic takes 26.3 mW, the clock network 7.1 mW (about
-5 mW ahead of the 401 gates) and the flip-flops 9.0 mW, of which 2.7 mW is
-in the 566 flip-flops clocked in most cycles. The sign-off's figure counts
+Both revisions meet the goal, the base with 2.2 mW and the ECO revision with
+0.8 mW to spare (run 22). The ECO revision moves the same traffic with the
+same energy in 2.9% less time, so it draws about 1.4 mW more than its base.
+Of the base's 47.8 mW, the SRAM traffic takes 26.3 mW, the clock network
+6.8 mW and the flip-flops 9.0 mW. The sign-off's figure counts
 the scan flip-flops' D-input energy twice while their clocks are low
 (review case W11), and reads the banks' enable duties as independent
-(section 8.1). Counted by state from the same activity, the release (run
-21) comes to 48.50 mW on the base and 49.89 mW on the ECO revision: the banks
-and the queue add 2.13 and 2.22 mW, and the second count of the D inputs
-takes away 1.50 and 1.55 mW (``scripts/power_analysis.py``, run 21's record,
-section 5). The ECO revision then meets the goal by 0.11 mW. The step
+(section 8.1). Counted by state from the same activity, run 22 comes to
+48.46 mW on the base and 49.87 mW on the ECO revision: the banks and the
+queue add 2.13 and 2.22 mW, and the second count of the D inputs takes away
+1.50 and 1.55 mW (``scripts/power_analysis.py``, run 22's record, section
+6). The ECO revision then meets the goal by 0.13 mW. The step
 of run 19 cost 0.3 mW, because the tree sized by load with all buffer sizes
 brought the core clock's skew to 0.618 ns at the slow corner, over the
 0.6 ns limit, once the second round of gates was in.

@@ -24,4 +24,5 @@
    19   03c2126 fresh clone, both  0.169       0        0.078 0        0    1.239      19_release.rst
    20   c9bda3f held inputs, both  0.123       0        0.093 0        0    1.248      20_write_buffers.rst
    21   72eba5f fresh clone, both  0.123       0        0.093 0        0    1.248      21_release.rst
+   22   ee5e76c fresh clone, both  0.012       0        0.099 0        0    1.246      22_mends.rst
    ==== ======= ================== =========== ======== ===== ======== ==== ========== ======================

@@ -9,9 +9,9 @@ command order. It is one flat block in IHP SG13G2 with nine SRAMs, a
 115 MHz core clock and a 133 MHz fabric clock, on a die of 2,640 um by
 1,760 um.
 
-![Routed layout of the base, release 1.2 (run 21)](runs/layout.png)
+![Routed layout of the base (run 22)](runs/layout.png)
 
-![Placement of the base with the spare islands marked: grant islands yellow, read-engine islands orange, the others red (release 1.2)](runs/spares.png)
+![Placement of the base with the spare islands marked: grant islands yellow, read-engine islands orange, the others red (run 22)](runs/spares.png)
 
 The block ships in two revisions with the same pins, pin order, outline,
 macros, clock tree and base layers. The base is the design without the
@@ -23,31 +23,46 @@ when the loader lags lookahead demand by two or more columns it takes the
 bank ports one cycle in four. It changes only the pacing of the pixel bus,
 and both revisions ship from one set of base masks.
 
-Release 1.2 is commit 72eba5f. It takes the workload power from 58.3 to
-47.9 mW on the base and from 59.6 to 49.2 mW on the ECO revision
-(specification, section 8): the clock tree is sized by load, the spare
-flip-flops sit behind shut clock gates, cells with slack are sized down,
-56 register groups that rarely load and the pixel output register are
-clocked through gates, and the entries of the loaders' write buffers see
-their shared beat bus only in the cycle they load. The function, the pins
-and the outline are those of release 1.1, and the workload trace is equal
-cycle for cycle. It is judged by one `make signoff` of both revisions from
-a fresh clone (run 21, `runs/21_release.rst`). The goal is judged on the
-sign-off's figure, whose power engine takes the window banks' enables as
-independent and counts each scan flip-flop's D toggle twice; counted by
-state from the same activity, the base comes to 48.50 mW and the ECO
-revision to 49.89 mW, 0.11 mW under the goal (run 21's record, section 5). It is not signed off: the
-mutant check catches 24 of 30 on the base and 25 on the ECO revision
-against 26, listed in `signoff/pending`. No output of the design differs
-under any of the six survivors in any cycle of the bench's runs (a probe
-outside the repository on run 19's mutant netlist), so no test of the
-bench can catch them. `signoff run --release` was not run,
-since its bars allow nothing open. An earlier candidate, 03c2126 (run 19),
-left the ECO revision at 50.7 mW and the advance controllers' gate enables
-under their 1.0 ns reserve. Both are met now. The commits after 72eba5f
-add records, documents and the power report's count by state
-(`scripts/power_analysis.py`); the design, the flow and the checks are
-those of 72eba5f.
+The current commit holds four mends over release 1.2, laid out again for
+both revisions, the ECO revision again on the spares of its base (run 22,
+`runs/22_mends.rst`, `make signoff` on a fresh clone of ee5e76c):
+
+- A field partition predicted from the field of the other parity takes the
+  chroma offset of H.264, section 8.4.1.4: the command's bit 32,
+  `opposite`, moves the chroma vector by +2 or -2 eighths of a row before
+  the rectangle is taken (interface, sections 2.1 and 3.2). With the bit at
+  0 every rectangle is as before.
+- The return SRAMs' write port, the completions that publish its bursts and
+  the returning burst's state take the fabric resets at a `fabric_clk`
+  edge, so a fabric reset stops a write and its publication together
+  (specification, section 5.3). `make reset_domains` checks it.
+- The return buffer's round robin is a case over its three turns, which
+  every simulator reads as written. The rewrite is proved to leave the
+  logic of release 1.2 as it was (`tools/arbiter_equivalence.rst`).
+- Every RTL assertion is off while `scan_en` is high.
+
+Each mend has its run in the bench (`field_opposite`, `arbiter_turns`,
+`scan_assertions`) or its check, and `make mend_cases` fails each run on a
+copy of the RTL with its fault put back. Every result of RTL simulation was
+taken again with the round robin as written: the golden trace, made again
+from 03526b6 with the same rewrite (`make golden_trace`), has the same
+32,832 transfers, the base equals it cycle for cycle, and the ECO
+revision's pacing, the throughput, latency, coverage and mutant figures are
+those of the table. The builds that made release 1.2's results had read the
+loop form as written; the 2-bit remainder that reads 3 as -1 is in the
+model that the sign-off command's simulator builds with `window_fetch` as
+its top (run 22's record, section 3). Both revisions end SIGNOFF OPEN with
+only the mutant check open, 25 of 30 caught on each against 26, listed in
+`signoff/pending`; every check of the project's own passes. Counted by
+state, the ECO revision's workload power is 49.87 mW, 0.13 mW under the
+goal (run 22's record, section 6). `signoff run --release` was not run,
+since its bars allow nothing open.
+
+Release 1.2 is commit 72eba5f (run 21, `runs/21_release.rst`). It took the
+workload power from 58.3 to 47.9 mW on the base and from 59.6 to 49.2 mW on
+the ECO revision (specification, section 8), with the same function, pins
+and outline as release 1.1; it is not signed off, for the mutant check
+(24 and 25 of 30).
 
 Release 1.1 is commit c14a890 (run 14, `runs/14_release.rst`) and release
 1.0 is commit 6f57fcf (run 10b, `runs/10_release.rst`), whose ECO revision
@@ -64,51 +79,53 @@ the views of both revisions as this release does.
 
 ## Targets and results
 
-Neither revision is signed off. In run 21 every check passed but the mutant
-check, which catches 24 of 30 mutants on the base and 25 on the ECO
-revision against the 26 required, and every check of the project's own
-passed. `signoff/pending` gives the reasons. The table gives each target
-against the measured result of both revisions, with the run that gave it
-(`runs/runs.rst`). Run 21 is `make signoff` on a fresh clone of 72eba5f,
-and run 14 that of release 1.1.
+Neither revision is signed off. In run 22 every check passed but the mutant
+check, which catches 25 of 30 mutants on each revision against the 26
+required, and every check of the project's own passed. `signoff/pending`
+gives the reasons. The table gives each target against the measured result
+of both revisions, with the run that gave it (`runs/runs.rst`). Run 22 is
+`make signoff` on a fresh clone of ee5e76c, run 21 that of release 1.2 and
+run 14 that of release 1.1.
 
 | Target | Limit | Base | ECO revision | Run |
 |---|---|---|---|---|
-| Power, workload at 115 MHz | at most 50 mW | 47.87 mW (58.32 in release 1.1) | 49.23 mW (59.63) | 21 (14) |
-| Power by kind: macros, flip-flops, clock network, combinational, leakage | reported | 26.28, 8.96, 7.14, 5.49, 0.02 mW (26.35, 15.99, 10.14, 5.84, 0.02) | 27.02, 9.26, 7.23, 5.71, 0.02 mW (27.09, 16.29, 10.18, 6.07, 0.02) | 21 (14) |
-| Throughput, workload | at most 400 cycles a macroblock | 368.0 | 357.4 | 21 (bench `workload`) |
-| Throughput, B rows alone | reported | 407.4 | 397.7 | 21 |
-| Throughput, 4x4 stretch | reported | 430.1 | 430.5 | 21 |
-| Throughput, high motion | ECO below the base | 420.3 | 407.8 | 21 (bench `high_motion`) |
-| Window-hit latency | at most 12 cycles | 11 | 11 | 21 (bench `latency`) |
-| Workload trace | base equal to that of 03526b6, cycle for cycle; ECO equal in order, tag and data | 32,832 equal | 32,832 equal, 32,808 moved | 21 (`make trace_compare`, `make eco_trace`) |
-| Setup slack, every mode and corner | at least 0 | 0.123 ns | 0.152 ns | 21 |
-| Hold slack, every mode and corner | at least 0 | 0.094 ns | 0.093 ns | 21 |
-| Clock insertion and skew, core_clk slow | 2.7 ns, 0.6 ns | 2.389 ns, 0.425 ns | 2.388 ns, 0.423 ns | 21 (`make clock_check`, `make eco_clock_check`) |
-| Clock insertion and skew, fabric_clk slow | 2.7 ns, 0.6 ns | 1.571 ns, 0.093 ns | 1.571 ns, 0.093 ns | same |
-| Static IR drop per rail | at most 2% | 0.082% | 0.084% | 21 |
-| Die area | 2,640 um by 1,760 um | 4,646,400 um2 | 4,646,400 um2 | 21 (goal `die_area_um2`) |
-| DRC, LVS, antennas, router markers | none | none | none | 21 |
-| Clock-domain crossings | each listed, with its structure | 7 of 7 | 7 of 7 | 21 |
-| Reset domains | every asynchronous reset from its own domain | pass | pass | 21 (`make reset_domains`) |
-| Crossing resets under synchronizer jitter | RTL passes, a copy without the pointer hold fails | 12 of 12 pass | 16 of 16 pass | CI on 72eba5f (`make crossing_jitter`, `make eco_crossing_jitter`) |
-| Clock gate enables | all timed; the advance controllers' keep 1.0 ns | 401 timed, worst 0.771 ns; advance controllers 1.753 ns | -- (the ECO stage reports its taps' enables at 1.533 ns) | 21 (`make warning_timing`) |
-| Coverage, lines and branches | at least 90% | 100% and 97.8% | 100% and 97.8% | 21 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 24 of 30, 19 of 20, open | 25 of 30, 19 of 20, open | 21 |
-| Spare cells | twice the ECO's gates of each type in each grant region | 1,655 in 119 islands, 15 shut spare clock gates | 72 used, 2 gates opened | 21 (`make check_floorplan` on its clone, ECO report) |
-| Placed utilization | 52.7% within 1.5 points | 53.0% (52.5% without spares) | same cells | 21 (`make check_floorplan` on its clone) |
-| ECO cells added, removed, moved, resized | 0 | -- | 0 | 21 (frozen check, goal `eco_cells_changed`) |
-| ECO base layers, placement, clock tree, pins, TopMetal1 and TopMetal2 | as the base's | -- | unchanged | 21 (frozen check) |
-| ECO proof | routed netlist equal to the patched RTL | -- | equal | 21 (`make eco_equivalence`) |
-| Cells synthesized and placed | plan 31,000 placed, ceiling 62,000 | 41,696 and 60,051 | the base's cells | 21 |
-| Scan shift through all eight chains | every flip-flop passes the pattern | 12,597 | 12,597 | 21 (`make scan_shift`, `make eco_scan_shift`) |
-| Control outputs known after reset | none unknown | none unknown | none unknown | 21 (`make reset_x`, `make eco_reset_x`) |
-| Hand-off views | written and read back, pin orders equal | written and read back, 497 pins equal | written and read back, 497 pins equal | 21 (`make handoff`) |
-| Bench runs, seconds in all | 40 s aimed at (a note) | 22.2 | 35.5 | 21 (`rtl_simulation_s`) |
+| Power, workload at 115 MHz | at most 50 mW | 47.83 mW (47.87 in release 1.2, 58.32 in release 1.1) | 49.20 mW (49.23, 59.63) | 22 (21, 14) |
+| Power by kind: macros, flip-flops, clock network, combinational, leakage | reported | 26.27, 9.01, 6.85, 5.71, 0.02 mW | 27.01, 9.31, 6.94, 5.94, 0.02 mW | 22 |
+| Throughput, workload | at most 400 cycles a macroblock | 368.0 | 357.4 | 22 (bench `workload`) |
+| Throughput, B rows alone | reported | 407.4 | 397.7 | 22 |
+| Throughput, 4x4 stretch | reported | 430.1 | 430.5 | 22 |
+| Throughput, high motion | ECO below the base | 420.3 | 407.8 | 22 (bench `high_motion`) |
+| Window-hit latency | at most 12 cycles | 11 | 11 | 22 (bench `latency`) |
+| Workload trace | base equal to that of 03526b6 with its round robin as a case, cycle for cycle; ECO equal in order, tag and data | 32,832 equal | 32,832 equal, 32,808 moved | 22 (`make trace_compare`, `make eco_trace`) |
+| Chroma rows of field partitions predicted from the other field | the rows of H.264's bilinear filter (section 8.4.1.4) | `field_opposite` passes | passes | 22 |
+| Runs of the four mends against their faults | each fails with its fault put back | 3 of 3 refused | -- | `make mend_cases`, 22's tree |
+| Setup slack, every mode and corner | at least 0 | 0.012 ns | 0.022 ns | 22 |
+| Hold slack, every mode and corner | at least 0 | 0.099 ns | 0.099 ns | 22 |
+| Clock insertion and skew, core_clk slow | 2.7 ns, 0.6 ns | 2.455 ns, 0.509 ns | 2.456 ns, 0.510 ns | 22 (`make clock_check`, `make eco_clock_check`) |
+| Clock insertion and skew, fabric_clk slow | 2.7 ns, 0.6 ns | 1.557 ns, 0.121 ns | 1.557 ns, 0.121 ns | same |
+| Static IR drop per rail | at most 2% | 0.078% | 0.080% | 22 |
+| Die area | 2,640 um by 1,760 um | 4,646,400 um2 | 4,646,400 um2 | 22 (goal `die_area_um2`) |
+| DRC, LVS, antennas, router markers | none | none | none | 22 |
+| Clock-domain crossings | each listed, with its structure | 7 of 7 | 7 of 7 | 22 |
+| Reset domains | every asynchronous reset from its own domain; a memory written in one domain and read in the other written from registers that change at clock edges only | pass | pass | 22 (`make reset_domains`) |
+| Crossing resets under synchronizer jitter | RTL passes, a copy without the pointer hold fails | 12 of 12 pass, the bad copy fails 2 | 16 of 16 pass, the bad copy fails 3 | CI on 915d038 (`make crossing_jitter`, `make eco_crossing_jitter`) |
+| Clock gate enables | all timed; the advance controllers' keep 1.0 ns | 401 timed, worst 0.672 ns; advance controllers 1.589 ns | -- (the ECO stage times its taps' enables) | 22 (`make warning_timing`) |
+| Coverage, lines and branches | at least 90% | 100% and 98.9% | 100% and 99.2% | 22 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 25 of 30, 19 of 20, open | 25 of 30, 19 of 20, open | 22 |
+| Spare cells | twice the ECO's gates of each type in each grant region | 1,655 in 119 islands, 15 shut spare clock gates | 72 used, 2 gates opened | 22 (`make check_floorplan` on the same DEF, ECO report) |
+| Placed utilization | 52.7% within 1.5 points | 53.0% (52.4% without spares) | same cells | 22 (`make check_floorplan` on the same DEF) |
+| ECO cells added, removed, moved, resized | 0 | -- | 0 | 22 (frozen check, goal `eco_cells_changed`) |
+| ECO base layers, placement, clock tree, pins, TopMetal1 and TopMetal2 | as the base's | -- | unchanged | 22 (frozen check) |
+| ECO proof | routed netlist equal to the patched RTL | -- | equal | 22 (`make eco_equivalence`) |
+| Cells synthesized and placed | plan 31,000 placed, ceiling 62,000 | 41,204 and 60,090 | the base's cells | 22 |
+| Scan shift through all eight chains | every flip-flop passes the pattern | 12,623 | 12,623 | 22 (`make scan_shift`, `make eco_scan_shift`) |
+| Control outputs known after reset | none unknown | none unknown | none unknown | 22 (`make reset_x`, `make eco_reset_x`) |
+| Hand-off views | written and read back, pin orders equal | written and read back, 497 pins equal | written and read back, 497 pins equal | 22 (`make handoff`) |
+| Bench runs, seconds in all | 40 s aimed at (a note) | 61.9, over the aim | 65.3, over the aim | 22 (`rtl_simulation_s`, machine shared) |
 
 The requirements estimate about 31,000 cells as placed. With `REF_SLOTS` at
-8, the smallest value allowed, the block has 41,696 cells as synthesized
-and 60,051 as placed with its spares and clock gates (run 21); `runs/01_first_synthesis.rst` gives the count
+8, the smallest value allowed, the block has 41,204 cells as synthesized
+and 60,090 as placed with its spares and clock gates (run 22); `runs/01_first_synthesis.rst` gives the count
 by unit and the reasons. The outline was derived from the measured area at
 RTL freeze (3fdb560).
 
@@ -139,9 +156,10 @@ command is
 It runs, with a count of passed and failed steps, the sign-off command's
 lock, design, bench, coverage and mutant checks, the comparison of the
 workload's pixel trace, cycle for cycle, with that of 03526b6 (the first RTL
-that passed the testbench), the reset-domain check of the RTL and its bad
+that passed the testbench, with its round robin written as a case), the reset-domain check of the RTL and its bad
 input, the testbench's clock and reset rules against their bad inputs
-(`reset_rules_cases`), the reset runs with synchronizer jitter on the RTL and
+(`reset_rules_cases`), the runs of the mends against copies of the RTL with
+each fault put back (`mend_cases`), the reset runs with synchronizer jitter on the RTL and
 on a copy without the pointer hold (`crossing_jitter`), the proofs behind the
 surviving mutants (`mutant_proofs`) and behind the answers to the synthesis
 warnings (`warning_proofs`), the ECO revision's bench with its bad
@@ -177,7 +195,8 @@ them. `make eco_cases` gives the ECO stage and its proof their bad inputs, and
 revisions by layer. `make power_estimate` estimates the workload power of
 the tree stage with the pin activity of the last sign-off run, and `make
 worst_paths` lists the worst setup paths of a routed layout with where
-their time goes. Other targets are `trace`, `picture`, `spare_picture`,
+their time goes. `make golden_trace` writes the golden trace again from
+03526b6 in the repository's history. Other targets are `trace`, `picture`, `spare_picture`,
 `timing`, `feed_points`, `pin_order` and `model` (the Murphi models, outside
 CI; they need the Debian package `rumur`). Build results go to `build/`.
 
