@@ -279,9 +279,10 @@ spare_picture``, copied as written.
 * ``arbiter_turns`` was not seen to fail on the RTL before its mend in any
   build of the bench (section 3); its bad copy in ``make mend_cases``
   stands in.
-* ``field_opposite`` has one ``opposite`` bit and one parity for both
-  lists, as the command has, so a bi-predicted partition whose lists use
-  reference fields of different parities is not sent.
+* The bench's partition record holds one ``opposite`` bit and one parity
+  for both lists of a bi-predicted partition, while the command carries
+  them in each list's word, so ``field_opposite`` sends no bi-predicted
+  partition whose lists use reference fields of different parities.
 * The reset-domain check judges the write port's registers and those that
   load them. It does not judge the completed-burst counts, which keep the
   pointer reset held for three cycles; the mend stops the completions that
