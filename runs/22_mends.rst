@@ -76,7 +76,7 @@ revision again on the spares of that base, with the same script.
                                                                              remainder does
    Assertions fire in scan      Every assertion with a reset condition is    ``scan_assertions`` (bench):
    shift with the resets        also off while ``scan_en`` is high           ``a_window_slot_range`` and
-   released                     (b53325f)                                    ``a_window_copies`` fire before, none
+   released                     (bf3b044)                                    ``a_window_copies`` fire before, none
                                                                              after; ``make mend_cases`` fails it on a
                                                                              copy with the old disable condition
    ============================ ============================================ ==========================================
