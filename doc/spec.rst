@@ -501,11 +501,11 @@ ends on the first stage of a synchronizer. Clock gates are
 on ``scan_en``. In test mode the reset synchronizers pass the reset pins
 through, so that scan capture controls every asynchronous reset.
 
-The RTL's assertions judge functional mode only. Each is disabled while
-``scan_en`` is high, because every clock gate is then open and the
-registers load whatever reaches them. The tester applies both resets before
-functional traffic (integration notes, section 5), and no assertion is
-evaluated while a reset is asserted.
+The RTL's assertions judge functional mode only: each one on the design's
+state is disabled while its reset is asserted or ``scan_en`` or
+``test_mode`` is high (``disable iff (!rst_n || scan_en || test_mode)``,
+with the unit's own reset), so none is evaluated in scan shift or in a
+capture pulse.
 
 The kit has two integrated clock gates, and only ``sg13g2_slgcp_1`` has the
 test enable that full scan needs to open every gate in shift. Both are marked

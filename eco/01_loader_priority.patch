@@ -1,6 +1,6 @@
 --- a/rtl/advance_ctrl.sv
 +++ b/rtl/advance_ctrl.sv
-@@ -42,6 +42,7 @@
+@@ -43,6 +43,7 @@
    // Reads
    input  logic [2:0]        read_en,
    input  logic [8:0]        read_addr [3],
@@ -8,7 +8,7 @@
  
    // Banks
    output logic [2:0]        bank_en,
-@@ -369,6 +370,37 @@
+@@ -370,6 +371,37 @@
    end
  
    // ==========================================================================
@@ -46,24 +46,24 @@
    // Window state
    // ==========================================================================
  
-@@ -629,6 +661,14 @@
-   assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+@@ -630,6 +662,14 @@
+   assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
      restart_now |-> (table_valid == '0) && !advance);
  
 +  // A hold leaves every bank of the list without a read in the next cycle,
 +  // and holds are at least four cycles apart
-+  assert property (@(posedge clk) disable iff (!rst_n || scan_en)
++  assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
 +    read_hold |=> (read_en == '0));
 +
-+  assert property (@(posedge clk) disable iff (!rst_n || scan_en)
++  assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
 +    read_hold |-> !$past(read_hold) && !$past(read_hold, 2) && !$past(read_hold, 3));
 +
    // A partition waiting for columns lies right of the oldest pair
-   assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+   assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
      (front_valid & column_wait) |-> (front.left_pair > oldest_pair));
 --- a/rtl/read_align.sv
 +++ b/rtl/read_align.sv
-@@ -37,6 +37,7 @@
+@@ -38,6 +38,7 @@
    output logic [2:0]        read_en,
    output logic [8:0]        read_addr [3],
    input  logic [63:0]       bank_rdata [3],
@@ -71,7 +71,7 @@
  
    // Error flags
    input  logic              flag_valid,
-@@ -240,7 +241,7 @@
+@@ -241,7 +242,7 @@
    assign part_end   = phase_chroma & row_end & last_read;
  
    // Read engine wait condition
@@ -82,7 +82,7 @@
  
 --- a/rtl/window_fetch.sv
 +++ b/rtl/window_fetch.sv
-@@ -321,6 +321,7 @@
+@@ -325,6 +325,7 @@
    logic [6:0]        part_right_pair [2];
    logic [1:0]        read_done;
    logic [6:0]        loaded_pair [2];
@@ -90,7 +90,7 @@
  
    advance_ctrl #(
      .LIST (0)
-@@ -350,6 +351,7 @@
+@@ -355,6 +356,7 @@
      .write_grant         (write_grant[0]),
      .read_en             (read_en[0]),
      .read_addr           (read_addr[0]),
@@ -98,7 +98,7 @@
      .bank_en             (bank_en[0]),
      .bank_we             (bank_we[0]),
      .bank_addr           (bank_addr[0]),
-@@ -403,6 +405,7 @@
+@@ -409,6 +411,7 @@
      .write_grant         (write_grant[1]),
      .read_en             (read_en[1]),
      .read_addr           (read_addr[1]),
@@ -106,7 +106,7 @@
      .bank_en             (bank_en[1]),
      .bank_we             (bank_we[1]),
      .bank_addr           (bank_addr[1]),
-@@ -455,6 +458,7 @@
+@@ -462,6 +465,7 @@
      .read_en             (read_en[0]),
      .read_addr           (read_addr[0]),
      .bank_rdata          (bank_rdata[0]),
@@ -114,7 +114,7 @@
      .flag_valid          (flag_valid[0]),
      .flag_chroma         (flag_chroma[0]),
      .flag_row            (flag_row[0]),
-@@ -494,6 +498,7 @@
+@@ -502,6 +506,7 @@
      .read_en             (read_en[1]),
      .read_addr           (read_addr[1]),
      .bank_rdata          (bank_rdata[1]),

@@ -10,6 +10,7 @@ module advance_ctrl
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
+  input  logic              test_mode,
 
   // Configuration
   input  logic [6:0]        frame_w_mb,
@@ -610,27 +611,27 @@ module advance_ctrl
 
   // No read of a slot that another pair's load is rewriting
   for (genvar b = 0; b < BANKS; b++) begin : g_read_check
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
       read_en[b] |-> (read_pair[b] < bank_pair[b]));
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     part_push |-> !table_full);
 
   // Release and grants equal to the direct form
-  assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     (overwrite_ok == overwrite_direct) && (write_grant == grant_direct));
 
-  assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     overwrite_pair == oldest_pair + 7'd4);
 
   // A restart finds the table empty and grants no write, so the kept
   // compares need no term for the restart pair
-  assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     restart_now |-> (table_valid == '0) && !advance);
 
   // A partition waiting for columns lies right of the oldest pair
-  assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     (front_valid & column_wait) |-> (front.left_pair > oldest_pair));
 
 endmodule

@@ -14,6 +14,7 @@ module axi_read_master
   input  logic             write_rst_n,
   input  logic             return_rst_n,
   input  logic             scan_en,
+  input  logic             test_mode,
 
   // Request FIFO words, written on core_clk
   input  logic [7:0][28:0] request_word,
@@ -440,26 +441,26 @@ module axi_read_master
   // Assertions
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge fabric_clk) disable iff (!cross_rst_n || scan_en)
+  assert property (@(posedge fabric_clk) disable iff (!cross_rst_n || scan_en || test_mode)
                    $countones(read_gray_q ^ $past(read_gray_q)) <= 1);
 
   for (genvar r = 0; r < RINGS; r++) begin : gen_gray_check
-    assert property (@(posedge fabric_clk) disable iff (!cross_rst_n || scan_en)
+    assert property (@(posedge fabric_clk) disable iff (!cross_rst_n || scan_en || test_mode)
                      $countones(completed_gray_q[r] ^ $past(completed_gray_q[r])) <= 1);
   end
 
-  assert property (@(posedge fabric_clk) disable iff (!cross_rst_n || scan_en) 4'(write_binary - read_binary_q) <= 4'd8);
-  assert property (@(posedge fabric_clk) disable iff (!rst_n || scan_en) beat |-> head_valid_q);
-  assert property (@(posedge fabric_clk) disable iff (!rst_n || scan_en) !head_valid_q |-> queue_stored <= 1);
-  assert property (@(posedge fabric_clk) disable iff (!rst_n || scan_en) beat |-> m_axi_rlast == beat_last);
-  assert property (@(posedge fabric_clk) disable iff (!rst_n || scan_en)
+  assert property (@(posedge fabric_clk) disable iff (!cross_rst_n || scan_en || test_mode) 4'(write_binary - read_binary_q) <= 4'd8);
+  assert property (@(posedge fabric_clk) disable iff (!rst_n || scan_en || test_mode) beat |-> head_valid_q);
+  assert property (@(posedge fabric_clk) disable iff (!rst_n || scan_en || test_mode) !head_valid_q |-> queue_stored <= 1);
+  assert property (@(posedge fabric_clk) disable iff (!rst_n || scan_en || test_mode) beat |-> m_axi_rlast == beat_last);
+  assert property (@(posedge fabric_clk) disable iff (!rst_n || scan_en || test_mode)
                    address_load |-> !(head_valid_q && queue_stored == QUEUE_INDEX'(QUEUE_DEPTH - 1)));
-  assert property (@(posedge fabric_clk) disable iff (!rst_n || scan_en)
+  assert property (@(posedge fabric_clk) disable iff (!rst_n || scan_en || test_mode)
                    m_axi_arvalid && !m_axi_arready |=> m_axi_arvalid && $stable(m_axi_araddr));
-  assert property (@(posedge fabric_clk) disable iff (!cross_rst_n || scan_en) beat_keep |-> head_ring_q < 2'd3);
+  assert property (@(posedge fabric_clk) disable iff (!cross_rst_n || scan_en || test_mode) beat_keep |-> head_ring_q < 2'd3);
 
   // A beat that the port takes is a beat of the rings' side, and the other way
-  assert property (@(posedge fabric_clk) disable iff (!rst_n || scan_en)
+  assert property (@(posedge fabric_clk) disable iff (!rst_n || scan_en || test_mode)
                    (m_axi_rvalid && m_axi_rready) == beat);
 
 endmodule

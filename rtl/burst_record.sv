@@ -9,6 +9,7 @@ module burst_record #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
 
   // Accepted requests
   input  logic        push,
@@ -188,10 +189,10 @@ module burst_record #(
   // Assertions
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (!rst_n || scan_en) push |-> !full && !replay_pending);
-  assert property (@(posedge clk) disable iff (!rst_n || scan_en) beat_read |-> !empty && !replay_pending);
-  assert property (@(posedge clk) disable iff (!rst_n || scan_en) replay_step |-> replay_valid);
-  assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode) push |-> !full && !replay_pending);
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode) beat_read |-> !empty && !replay_pending);
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode) replay_step |-> replay_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
                    push && WHOLE_LINE |-> push_word[1:0] == 2'b00 && push_len == 2'd3);
 
 endmodule

@@ -10,6 +10,7 @@ module cmd_intake
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
 
   input  logic        cmd_valid,
   output logic        cmd_ready,
@@ -139,10 +140,10 @@ module cmd_intake
   // ==========================================================================
 
   // A word is taken only while the skid register is free
-  a_take_with_room : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  a_take_with_room : assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     take |-> !skid_valid);
 
-  a_word_held : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  a_word_held : assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     word_valid && !word_ready |=> word_valid && $stable(word_data));
 
 endmodule

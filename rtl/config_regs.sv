@@ -10,6 +10,7 @@ module config_regs
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             test_mode,
 
   input  logic             cfg_write,
   input  logic [63:0]      cfg_data,
@@ -242,10 +243,10 @@ module config_regs
     REF_SLOTS >= 8 && REF_SLOTS <= 16);
 
   // Slots arrive already reduced modulo REF_SLOTS
-  a_window_slot_range : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  a_window_slot_range : assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     5'(window_slot[0]) < 5'(REF_SLOTS) && 5'(window_slot[1]) < 5'(REF_SLOTS));
 
-  a_window_copies : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  a_window_copies : assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     !window_settling |-> window_luma_base[0]   == {table_read(luma_base, window_slot[0]), 5'd0}
                       && window_chroma_base[0] == {table_read(chroma_base, window_slot[0]), 5'd0}
                       && window_luma_base[1]   == {table_read(luma_base, window_slot[1]), 5'd0}

@@ -8,6 +8,7 @@ module fallback_fetch
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             test_mode,
 
   input  logic [6:0]       frame_w_mb,
   input  logic [6:0]       frame_h_mb,
@@ -766,7 +767,7 @@ module fallback_fetch
   // Assertions
   // ==========================================================================
 
-  a_chroma_origin : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  a_chroma_origin : assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     miss_take |-> (!miss_desc.lists[0]
                    || (miss_desc.rect0.cx0 == (miss_desc.rect0.x0 + 13'sd2) >>> 1
                        && chroma_offset(miss_desc.rect0) == 14'(rect_chroma_step(miss_desc.rect0))))
@@ -776,7 +777,7 @@ module fallback_fetch
 
   // The step is 0 or +1 on a top reference field, 0 or -1 on a bottom one,
   // and 0 on a frame partition
-  a_chroma_step : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  a_chroma_step : assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     miss_take |-> (!miss_desc.lists[0] || rect_chroma_step(miss_desc.rect0) == 2'sd0
                    || (miss_desc.rect0.field
                        && rect_chroma_step(miss_desc.rect0) == (miss_desc.rect0.parity ? -2'sd1 : 2'sd1)))
@@ -784,26 +785,26 @@ module fallback_fetch
                    || (miss_desc.rect1.field
                        && rect_chroma_step(miss_desc.rect1) == (miss_desc.rect1.parity ? -2'sd1 : 2'sd1))));
 
-  a_request_behind_alloc : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  a_request_behind_alloc : assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     3'(alloc_pointer - return_pointer) >= 3'(request_pointer - return_pointer));
 
-  a_row_beats : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  a_row_beats : assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     return_ready |-> span.beats >= 3'd1 && span.beats <= (return_chroma ? 3'd3 : 3'd4));
 
-  a_request_no_page_cross : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  a_request_no_page_cross : assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     rq_valid |-> {1'b0, rq_addr[11:3]} + 10'(rq_len) <= 10'd511);
 
-  a_request_beats : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  a_request_beats : assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     stage1_valid |-> stage1.beats >= 3'd1 && stage1.beats <= 3'd4);
 
-  a_window_low : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  a_window_low : assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     return_ready |-> window_low == $signed({3'd0, beat_count, 3'd0}) - 8'(span.shift)
                      && span == spans[{return_chroma, return_list}]);
 
-  a_write_runs : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  a_write_runs : assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     return_ready |-> writes_low == (|byte_write[15:0]) && writes_high == (|byte_write[20:16]));
 
-  a_beat_expected : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  a_beat_expected : assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     bt_valid && bt_ready |-> return_valid);
 
 endmodule

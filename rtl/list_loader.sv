@@ -9,6 +9,7 @@ module list_loader #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
 
   // Configuration
   input  logic [15:0] stride,
@@ -393,6 +394,7 @@ module list_loader #(
       .clk        (clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),
+      .test_mode  (test_mode),
       .push       (buffer_push[b]),
       .push_data  ({drain_addr, bt_data}),
       .full       (buffer_full[b]),

@@ -8,6 +8,7 @@ module lookahead
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
 
   input  logic        word_valid,
   output logic        word_ready,
@@ -443,30 +444,30 @@ module lookahead
   // Assertions
   // ==========================================================================
 
-  a_bypass_in_order : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  a_bypass_in_order : assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     bypass_rect |-> !head_valid && (!rect_valid || rect_take) && queue_count == 9'd0);
 
-  a_read_lands_in_empty_head : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  a_read_lands_in_empty_head : assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     read_landed |-> !head_valid);
 
-  a_queue_bound : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  a_queue_bound : assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     queue_count <= 9'd256);
 
-  a_done_has_partition : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  a_done_has_partition : assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     part_done |-> outstanding != 9'd0 || (desc_valid && desc_ready));
 
-  a_config_held : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  a_config_held : assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     cfg_write |-> rect_valid && rect_config);
 
-  a_desc_held : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  a_desc_held : assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     desc_valid && !desc_ready |=> desc_valid && $stable(desc));
 
   // Opposite is set on field partitions only, and without it the chroma top
   // row is the one that the luma top row gives
-  a_opposite_field : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  a_opposite_field : assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     rect_valid && !rect_config && rect_word[32] |-> rect_word[56]);
 
-  a_chroma_top : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  a_chroma_top : assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     rect_valid && !rect_config && !rect_word[32] |-> rect.cy0 == (rect.y0 + 13'sd2) >>> 1);
 
 endmodule

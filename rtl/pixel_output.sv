@@ -10,6 +10,7 @@ module pixel_output
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
+  input  logic              test_mode,
 
   input  logic              order_valid,
   output logic              order_ready,
@@ -247,23 +248,23 @@ module pixel_output
   // Assertions
   // ==========================================================================
 
-  a_order_index : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  a_order_index : assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     order_take |-> order.index == 8'(head_index + 8'(order_count)));
 
-  a_pair_tags_equal : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  a_pair_tags_equal : assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     take_window && head.lists == 2'b11 |-> row_tag[0] == row_tag[1]);
 
-  a_fallback_half_zero : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  a_fallback_half_zero : assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     take_fallback |-> (head.lists[0] || fb_data[127:0] == '0)
                    && (head.lists[1] || fb_data[255:128] == '0));
 
-  a_head_entry : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  a_head_entry : assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     head_valid |-> head == order_entry[order_read]);
 
-  a_order_lists : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  a_order_lists : assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     head_valid |-> head.lists != 2'b00);
 
-  a_pix_held : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  a_pix_held : assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode)
     pix_valid && !pix_ready |=> pix_valid && $stable(pix_data) && $stable(pix_tag));
 
 endmodule

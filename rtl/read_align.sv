@@ -10,6 +10,7 @@ module read_align
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
+  input  logic              test_mode,
 
   // Partitions
   input  logic              part_push,
@@ -689,6 +690,6 @@ module read_align
   assign row_tag.beat   = row_beat;
   assign row_tag.last   = row_head.last & (row_beat == row_head.two_beats);
 
-  assert property (@(posedge clk) disable iff (!rst_n || scan_en) piece_valid |-> (row_count != (ROW_POINTER+1)'(ROW_DEPTH)) || row_pop);
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode) piece_valid |-> (row_count != (ROW_POINTER+1)'(ROW_DEPTH)) || row_pop);
 
 endmodule

@@ -172,6 +172,7 @@ module return_buffer
     .write_rst_n        (fabric_write_rst_n),
     .return_rst_n       (fabric_return_rst_n),
     .scan_en            (scan_en),
+    .test_mode          (test_mode),
     .request_word       (request_word_q),
     .request_len        (request_len_q),
     .request_ring       (request_ring_q),
@@ -271,6 +272,7 @@ module return_buffer
       .clk            (core_clk),
       .rst_n          (core_rst_sync_n),
       .scan_en        (scan_en),
+      .test_mode      (test_mode),
       .push           (request_accept[r]),
       .push_word      (rq_addr[r][31:3]),
       .push_len       (rq_len[r]),
@@ -552,21 +554,21 @@ module return_buffer
   // Assertions
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge core_clk) disable iff (!core_cross_rst_n || scan_en)
+  assert property (@(posedge core_clk) disable iff (!core_cross_rst_n || scan_en || test_mode)
                    $countones(write_gray_q ^ $past(write_gray_q)) <= 1);
-  assert property (@(posedge core_clk) disable iff (!core_cross_rst_n || scan_en) push |-> !fifo_full);
-  assert property (@(posedge core_clk) disable iff (!core_rst_sync_n || scan_en) replay_push |-> request_accept == '0);
+  assert property (@(posedge core_clk) disable iff (!core_cross_rst_n || scan_en || test_mode) push |-> !fifo_full);
+  assert property (@(posedge core_clk) disable iff (!core_rst_sync_n || scan_en || test_mode) replay_push |-> request_accept == '0);
 
   for (genvar r = 0; r < RINGS; r++) begin : gen_check
-    assert property (@(posedge core_clk) disable iff (!core_rst_sync_n || scan_en)
+    assert property (@(posedge core_clk) disable iff (!core_rst_sync_n || scan_en || test_mode)
                      reserved_q[r] <= 7'(RING_SIZE[r]));
-    assert property (@(posedge core_clk) disable iff (!core_rst_sync_n || scan_en)
+    assert property (@(posedge core_clk) disable iff (!core_rst_sync_n || scan_en || test_mode)
                      prefetch_count_q[r] <= 2'(PREFETCH_DEPTH));
-    assert property (@(posedge core_clk) disable iff (!core_cross_rst_n || scan_en)
+    assert property (@(posedge core_clk) disable iff (!core_cross_rst_n || scan_en || test_mode)
                      read_grant[r] |-> available[r] && !record_empty[r]);
-    assert property (@(posedge core_clk) disable iff (!core_cross_rst_n || scan_en)
+    assert property (@(posedge core_clk) disable iff (!core_cross_rst_n || scan_en || test_mode)
                      5'(completed[r] - read_bursts_q[r]) <= 5'(RECORD_DEPTH[r]));
-    assert property (@(posedge core_clk) disable iff (!core_rst_sync_n || scan_en)
+    assert property (@(posedge core_clk) disable iff (!core_rst_sync_n || scan_en || test_mode)
                      bt_valid[r] && !bt_ready[r] |=> bt_valid[r] && $stable(bt_data[r]) && $stable(bt_err[r]));
   end
 
@@ -597,9 +599,9 @@ module return_buffer
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (!shadow_rst_n || scan_en)
+  assert property (@(posedge core_clk) disable iff (!shadow_rst_n || scan_en || test_mode)
                    read_enable |-> written_flag_q[read_address] != read_flag_q[read_address]);
-  assert property (@(posedge fabric_clk) disable iff (!shadow_rst_n || scan_en)
+  assert property (@(posedge fabric_clk) disable iff (!shadow_rst_n || scan_en || test_mode)
                    ring_write_enable |-> written_flag_q[ring_write_address] == read_flag_q[ring_write_address]);
 
 endmodule

@@ -11,6 +11,7 @@ module window_loader
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
 
   // Configuration
   input  logic [15:0] stride,
@@ -174,6 +175,7 @@ module window_loader
       .clk            (clk),
       .rst_n          (rst_n),
       .scan_en        (scan_en),
+      .test_mode      (test_mode),
       .stride         (stride),
       .luma_base      (window_luma_base[l]),
       .chroma_base    (window_chroma_base[l]),
@@ -212,6 +214,6 @@ module window_loader
   // ==========================================================================
 
   // A waiting miss keeps the front register, so classification never meets one
-  assert property (@(posedge clk) disable iff (!rst_n || scan_en) !(front_valid & miss_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode) !(front_valid & miss_valid));
 
 endmodule

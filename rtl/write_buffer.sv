@@ -9,6 +9,7 @@ module write_buffer #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             test_mode,
 
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -78,7 +79,7 @@ module write_buffer #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n || scan_en) push |-> !full);
-  assert property (@(posedge clk) disable iff (!rst_n || scan_en) pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode) push |-> !full);
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en || test_mode) pop |-> head_valid);
 
 endmodule

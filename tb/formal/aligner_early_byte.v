@@ -35,6 +35,7 @@ module aligner_early_byte #(
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (1'b0),
+    .test_mode   (1'b0),
     .fb_valid    (fb_valid),
     .emit_beat   (emit_beat),
     .emit_lists  (emit_lists),

@@ -17,6 +17,7 @@ module aligner_hold (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (1'b0),
+    .test_mode  (1'b0),
     .bt_valid   (bt_valid),
     .low_busy   (low_busy),
     .beat_count (beat_count)

@@ -49,6 +49,7 @@ module ring_indexes (
     .write_rst_n        (write_seen[1]),
     .return_rst_n       (return_seen[1]),
     .scan_en            (1'b0),
+    .test_mode          (1'b0),
     .request_word       (request_word),
     .request_len        (request_len),
     .request_ring       (request_ring),

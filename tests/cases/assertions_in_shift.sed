@@ -1,5 +1,5 @@
 # ============================================================================
-# assertions_in_shift.sed : configuration assertions judged during scan shift
+# assertions_in_shift.sed : configuration assertions judged in test mode
 # ============================================================================
 
-s/disable iff (!rst_n || scan_en)/disable iff (!rst_n)/
+s/disable iff (!rst_n || scan_en || test_mode)/disable iff (!rst_n)/
