@@ -638,6 +638,31 @@ mend_cases:
 	$(call edited_copy,tests/cases/assertions_in_shift.sed,rtl/config_regs.sv,$(MEND_CASE_DIR)/config_regs.sv)
 	$(call rtl_list,$(MEND_CASE_DIR)/shift.f,rtl/config_regs.sv,$(MEND_CASE_DIR)/config_regs.sv)
 	$(call assertion_refused,$(MEND_CASE_DIR)/shift.f +test=scan_assertions +period_ns=8.695,$(MEND_CASE_DIR)/shift.log)
+	$(call edited_copy,tests/cases/assertions_in_capture.sed,rtl/config_regs.sv,$(MEND_CASE_DIR)/config_regs_capture.sv)
+	$(call rtl_list,$(MEND_CASE_DIR)/capture.f,rtl/config_regs.sv,$(MEND_CASE_DIR)/config_regs_capture.sv)
+	$(call assertion_refused,$(MEND_CASE_DIR)/capture.f +test=scan_capture +period_ns=8.695,$(MEND_CASE_DIR)/capture.log)
+
+# ----------------------------------------------------------------------------
+# Scan capture with the resets released, both revisions and table sizes
+# ----------------------------------------------------------------------------
+
+# The sign-off bench runs scan_capture on each revision with REF_SLOTS 8;
+# this runs it on both with 8 and 16 slots, with every assertion on.
+SCAN_CAPTURE_DIR = $(BUILD)/scan_capture
+
+.PHONY: scan_capture
+scan_capture: eco_tree
+	rm -rf $(SCAN_CAPTURE_DIR)
+	mkdir -p $(SCAN_CAPTURE_DIR)
+	for slots in 8 16; do \
+	  printf '%s\n' +define+BENCH_REF_SLOTS=$$slots $(DESIGN_FILES) $(KIT_SIM_MODELS) > $(SCAN_CAPTURE_DIR)/base_$$slots.f; \
+	  printf '%s\n' +define+BENCH_REF_SLOTS=$$slots $(addprefix $(ECO_TREE)/,$(DESIGN_FILES)) $(KIT_SIM_MODELS) \
+	         > $(SCAN_CAPTURE_DIR)/eco_$$slots.f; \
+	  for tree in base eco; do \
+	    echo "$${tree}_$$slots $(SCAN_CAPTURE_DIR)/$${tree}_$$slots.f +test=scan_capture +period_ns=8.695"; \
+	  done; \
+	done > $(SCAN_CAPTURE_DIR)/jobs.txt
+	SIM_COMMAND="$(SIM_COMMAND)" SIM_JOBS=4 scripts/sim_jobs.sh $(SCAN_CAPTURE_DIR) $(SCAN_CAPTURE_DIR)/jobs.txt
 
 # ----------------------------------------------------------------------------
 # Crossing resets with synchronizer jitter

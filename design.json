@@ -72,7 +72,7 @@
       "+test=axi_errors",
       "+test=config_barrier",
       "+test=field_edges,fallback_align",
-      "+test=pan,arbiter_turns,scan_assertions",
+      "+test=pan,arbiter_turns,scan_assertions,scan_capture",
       "+test=release_race,field_opposite",
       "+test=bi_fallback,high_motion",
       "+test=protocol_corners",

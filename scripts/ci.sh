@@ -50,8 +50,11 @@ step reset_domains make BUILD="$BUILD" reset_domains
 # Clock and reset rules of the testbench against their bad inputs
 step reset_rules_cases make BUILD="$BUILD" reset_rules_cases
 
-# The runs of the four mends against copies of the RTL with each fault put back
+# The runs of the mends against copies of the RTL with each fault put back
 step mend_cases make BUILD="$BUILD" mend_cases
+
+# Scan capture with the resets released, both revisions, 8 and 16 slots
+step scan_capture make BUILD="$BUILD" scan_capture
 
 # Reset runs with synchronizer jitter, on the RTL and on the bad copy
 step crossing_jitter make BUILD="$BUILD" crossing_jitter

@@ -8,7 +8,9 @@ module reset_rules
   input logic core_clk,
   input logic fabric_clk,
   input logic core_rst_n,
-  input logic fabric_rst_n
+  input logic fabric_rst_n,
+  input logic test_mode,
+  input logic clock_hold
 );
 
   timeunit 1ns;
@@ -30,9 +32,26 @@ module reset_rules
   longint  fabric_rises     = 0;
   bit      ratio_reported   = 1'b0;
 
+  // Scan capture stops the clocks and pulses one at a time, which only test
+  // mode allows. The ratio check pauses from the start of each such hold
+  // until each clock has run one whole period after its end. A clock held
+  // outside test mode is judged.
+  longint  core_rises_at_hold   = 0;
+  longint  fabric_rises_at_hold = 0;
+
+  always @(clock_hold)
+    if (test_mode) begin
+      core_rises_at_hold   = core_rises;
+      fabric_rises_at_hold = fabric_rises;
+    end
+
   // Each period must stay below twice the other's, checked at every edge
   // with the last period of each clock
   function automatic void check_ratio();
+    if (test_mode && clock_hold)
+      return;
+    if (core_rises - core_rises_at_hold < 2 || fabric_rises - fabric_rises_at_hold < 2)
+      return;
     if (core_period_ns > 0.0 && fabric_period_ns > 0.0 && !ratio_reported &&
         (core_period_ns >= PERIOD_RATIO * fabric_period_ns || fabric_period_ns >= PERIOD_RATIO * core_period_ns)) begin
       ratio_reported = 1'b1;

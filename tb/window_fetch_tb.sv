@@ -55,16 +55,43 @@ module window_fetch_tb;
   logic core_rst_n       = 1'b1;
   logic fabric_rst_n     = 1'b1;
 
+  // Scan capture holds a clock low and asks it for single pulses. A held
+  // clock falls at its next half period and stays low, and each pulse rises
+  // and falls on its own half-period grid. A clock never held keeps every
+  // edge where the free-running clock has it.
+  bit   core_hold        = 1'b0;
+  bit   fabric_hold      = 1'b0;
+  int   core_pulses      = 0;
+  int   fabric_pulses    = 0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
-    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period_ns / 2.0);
+      if (!core_hold) begin
+        core_clk = ~core_clk;
+      end else if (core_clk) begin
+        core_clk = 1'b0;
+      end else if (core_pulses > 0) begin
+        core_clk = 1'b1;
+        core_pulses--;
+      end
+    end
   end
 
   initial begin
-    forever #(fabric_period_ns / 2.0) fabric_clk = ~fabric_clk;
+    forever begin
+      #(fabric_period_ns / 2.0);
+      if (!fabric_hold) begin
+        fabric_clk = ~fabric_clk;
+      end else if (fabric_clk) begin
+        fabric_clk = 1'b0;
+      end else if (fabric_pulses > 0) begin
+        fabric_clk = 1'b1;
+        fabric_pulses--;
+      end
+    end
   end
-
-  reset_rules u_reset_rules (.core_clk, .fabric_clk, .core_rst_n, .fabric_rst_n);
 
   // ==========================================================================
   // Device under test
@@ -105,7 +132,22 @@ module window_fetch_tb;
   // Ports are neither driven by the model nor judged while shifting
   bit           scan_shift    = 1'b0;
 
+  reset_rules u_reset_rules (
+    .core_clk,
+    .fabric_clk,
+    .core_rst_n,
+    .fabric_rst_n,
+    .test_mode,
+    .clock_hold (core_hold || fabric_hold)
+  );
+
+  // The RTL's own REF_SLOTS unless the build defines BENCH_REF_SLOTS. The
+  // default build overrides nothing, because netlists run the same bench.
+`ifdef BENCH_REF_SLOTS
+  window_fetch #(.REF_SLOTS(`BENCH_REF_SLOTS)) dut (
+`else
   window_fetch dut (
+`endif
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .fabric_clk    (fabric_clk),
@@ -2953,18 +2995,15 @@ module window_fetch_tb;
   endtask
 
   // ==========================================================================
-  // Run: scan shift with both resets released
+  // Runs: scan shift and capture with both resets released
   // ==========================================================================
 
-  localparam int SHIFT_CYCLES = 200;
+  localparam int SHIFT_CYCLES         = 200;
+  localparam int CAPTURE_SHIFT_CYCLES = 50;
 
   // The resets fall and rise as in power_up, and test_mode changes only
   // while both are low (interface, section 8)
-  task automatic run_scan_assertions();
-    partition_t part;
-
-    run_limit_ns = 1.0e6;
-
+  task automatic start_scan_shift();
     #1;
     core_reset_now();
     fabric_rst_n = 1'b0;
@@ -2975,8 +3014,9 @@ module window_fetch_tb;
     fabric_cycles(4);
     release_fabric_reset();
     release_core_reset();
-    core_cycles(SHIFT_CYCLES);
+  endtask
 
+  task automatic end_scan_shift();
     assert_core_reset();
     assert_fabric_reset();
     fabric_cycles(2);
@@ -2991,9 +3031,55 @@ module window_fetch_tb;
     core_cycles(12);
     release_core_reset();
     edge_watch = 1'b1;
-    $display("INFO scan_assertions: %0d core cycles of shift with both resets released", SHIFT_CYCLES);
+  endtask
 
-    // Functional traffic: window hits, a field partition and fallback rows
+  // Both clocks stop low before scan_en falls, and each then pulses once
+  // while the other stays low (interface, section 8). The pulses are
+  // counted at the bench's own edge monitors.
+  task automatic scan_capture_pulses();
+    longint core_before;
+    longint fabric_before;
+
+    core_hold   = 1'b1;
+    fabric_hold = 1'b1;
+    wait (!core_clk && !fabric_clk);
+    #2.0;
+    scan_en = 1'b0;
+    #2.0;
+
+    core_before   = core_edges;
+    fabric_before = fabric_edges;
+    core_pulses   = 1;
+    @(posedge core_clk);
+    $display("INFO scan_capture: core_clk capture pulse at %0.3f ns", $realtime);
+    @(negedge core_clk);
+    #2.0;
+    if (core_edges != core_before + 1 || fabric_edges != fabric_before)
+      check_failed($sformatf("core_clk capture pulse: %0d core_clk and %0d fabric_clk rising edges, not 1 and 0",
+                             core_edges - core_before, fabric_edges - fabric_before));
+
+    core_before   = core_edges;
+    fabric_before = fabric_edges;
+    fabric_pulses = 1;
+    @(posedge fabric_clk);
+    $display("INFO scan_capture: fabric_clk capture pulse at %0.3f ns", $realtime);
+    @(negedge fabric_clk);
+    #2.0;
+    if (core_edges != core_before || fabric_edges != fabric_before + 1)
+      check_failed($sformatf("fabric_clk capture pulse: %0d core_clk and %0d fabric_clk rising edges, not 0 and 1",
+                             core_edges - core_before, fabric_edges - fabric_before));
+
+    scan_en = 1'b1;
+    #2.0;
+    core_hold   = 1'b0;
+    fabric_hold = 1'b0;
+  endtask
+
+  // Functional traffic after test mode: window hits, a field partition and
+  // fallback rows
+  task automatic send_scan_traffic();
+    partition_t part;
+
     send_standard_config(1920, 0);
     send_near_macroblock(MODE_8X8, 10, 20, 1'b1, 1'b0);
     send_near_macroblock(MODE_16X8, 11, 20, 1'b0, 1'b1);
@@ -3006,6 +3092,34 @@ module window_fetch_tb;
     part          = with_small_vectors(partition_at(12, 20, 2, 0, 1, 1));
     part.slot0    = 4'(OTHER_SLOT0);
     send_partition(part);
+  endtask
+
+  task automatic run_scan_assertions();
+    run_limit_ns = 1.0e6;
+
+    start_scan_shift();
+    core_cycles(SHIFT_CYCLES);
+    end_scan_shift();
+    $display("INFO scan_assertions: %0d core cycles of shift with both resets released", SHIFT_CYCLES);
+
+    send_scan_traffic();
+    finish_run();
+  endtask
+
+  // Shift, one capture pulse of each clock, and more shift, with the RTL's
+  // assertions left on throughout
+  task automatic run_scan_capture();
+    run_limit_ns = 1.0e6;
+
+    start_scan_shift();
+    core_cycles(SHIFT_CYCLES);
+    scan_capture_pulses();
+    core_cycles(CAPTURE_SHIFT_CYCLES);
+    end_scan_shift();
+    $display("INFO scan_capture: %0d core cycles of shift, one capture pulse of core_clk, then of fabric_clk, %0d more of shift",
+             SHIFT_CYCLES, CAPTURE_SHIFT_CYCLES);
+
+    send_scan_traffic();
     finish_run();
   endtask
 
@@ -3101,6 +3215,7 @@ module window_fetch_tb;
       "field_opposite":   run_field_opposite();
       "arbiter_turns":    run_arbiter_turns();
       "scan_assertions":  run_scan_assertions();
+      "scan_capture":     run_scan_capture();
       "fallback_align":   run_fallback_align();
       "window_hits":      run_window_hits();
       "high_motion":      run_high_motion();
