@@ -25,4 +25,5 @@
    20   c9bda3f held inputs, both  0.123       0        0.093 0        0    1.248      20_write_buffers.rst
    21   72eba5f fresh clone, both  0.123       0        0.093 0        0    1.248      21_release.rst
    22   ee5e76c fresh clone, both  0.012       0        0.099 0        0    1.246      22_mends.rst
+   23   6227716 RTL checks, both   run 22's    --       --    --       --   1.246      23_test_mode.rst
    ==== ======= ================== =========== ======== ===== ======== ==== ========== ======================

@@ -25,7 +25,9 @@ and both revisions ship from one set of base masks.
 
 The current commit holds four mends over release 1.2, laid out again for
 both revisions, the ECO revision again on the spares of its base (run 22,
-`runs/22_mends.rst`, `make signoff` on a fresh clone of ee5e76c):
+`runs/22_mends.rst`, `make signoff` on a fresh clone of ee5e76c), and a
+fifth to the assertions alone, which leaves run 22's netlists and layouts as
+they are (run 23, `runs/23_test_mode.rst`):
 
 - A field partition predicted from the field of the other parity takes the
   chroma offset of H.264, section 8.4.1.4: the command's bit 32,
@@ -39,10 +41,17 @@ both revisions, the ECO revision again on the spares of its base (run 22,
 - The return buffer's round robin is a case over its three turns, which
   every simulator reads as written. The rewrite is proved to leave the
   logic of release 1.2 as it was (`tools/arbiter_equivalence.rst`).
-- Every RTL assertion is off while `scan_en` is high.
+- Every RTL assertion is off in test mode, while `scan_en` or `test_mode`
+  is high, so neither scan shift nor a capture pulse is judged
+  (specification, section 5.4). Synthesis of this RTL writes run 22's
+  netlists byte for byte; they are proved equivalent to run 22's routed
+  netlists of both revisions, and the flow rebuilds run 22's layouts from
+  them byte for byte (`tools/test_mode_equivalence.rst`).
 
 Each mend has its run in the bench (`field_opposite`, `arbiter_turns`,
-`scan_assertions`) or its check, and `make mend_cases` fails each run on a
+`scan_assertions`, `scan_capture`) or its check, `make scan_capture` runs
+the capture on both revisions with `REF_SLOTS` 8 and 16, and `make
+mend_cases` fails each run on a
 copy of the RTL with its fault put back. Every result of RTL simulation was
 taken again with the round robin as written: the golden trace, made again
 from 03526b6 with the same rewrite (`make golden_trace`), has the same
@@ -53,7 +62,8 @@ loop form as written; the 2-bit remainder that reads 3 as -1 is in the
 model that the sign-off command's simulator builds with `window_fetch` as
 its top (run 22's record, section 3). Both revisions end SIGNOFF OPEN with
 only the mutant check open, 25 of 30 caught on each against 26, listed in
-`signoff/pending`; every check of the project's own passes. Counted by
+`signoff/pending` (run 22, and run 23's RTL checks of the current RTL);
+every check of the project's own passes. Counted by
 state, the ECO revision's workload power is 49.87 mW, 0.13 mW under the
 goal (run 22's record, section 6). `signoff run --release` was not run,
 since its bars allow nothing open.
@@ -81,11 +91,15 @@ the views of both revisions as this release does.
 
 Neither revision is signed off. In run 22 every check passed but the mutant
 check, which catches 25 of 30 mutants on each revision against the 26
-required, and every check of the project's own passed. `signoff/pending`
+required, and every check of the project's own passed; run 23's design,
+bench, coverage and mutant checks of the current RTL gave the same results.
+`signoff/pending`
 gives the reasons. The table gives each target against the measured result
 of both revisions, with the run that gave it (`runs/runs.rst`). Run 22 is
-`make signoff` on a fresh clone of ee5e76c, run 21 that of release 1.2 and
-run 14 that of release 1.1.
+`make signoff` on a fresh clone of ee5e76c, whose layouts the current
+commit rebuilds byte for byte; run 23 is the sign-off command's design,
+bench, coverage and mutant checks on the current RTL (6227716); run 21 is
+`make signoff` of release 1.2 and run 14 that of release 1.1.
 
 | Target | Limit | Base | ECO revision | Run |
 |---|---|---|---|---|
@@ -98,7 +112,8 @@ run 14 that of release 1.1.
 | Window-hit latency | at most 12 cycles | 11 | 11 | 22 (bench `latency`) |
 | Workload trace | base equal to that of 03526b6 with its round robin as a case, cycle for cycle; ECO equal in order, tag and data | 32,832 equal | 32,832 equal, 32,808 moved | 22 (`make trace_compare`, `make eco_trace`) |
 | Chroma rows of field partitions predicted from the other field | the rows of H.264's bilinear filter (section 8.4.1.4) | `field_opposite` passes | passes | 22 |
-| Runs of the four mends against their faults | each fails with its fault put back | 3 of 3 refused | -- | `make mend_cases`, 22's tree |
+| Runs of the mends against their faults | each fails with its fault put back | 4 of 4 refused | -- | 23 (`make mend_cases`) |
+| RTL assertions in scan shift and capture, resets released | none fires | none with 8 and 16 slots; 9 or 10 fire before the change | the same | 23 (`make scan_capture`) |
 | Setup slack, every mode and corner | at least 0 | 0.012 ns | 0.022 ns | 22 |
 | Hold slack, every mode and corner | at least 0 | 0.099 ns | 0.099 ns | 22 |
 | Clock insertion and skew, core_clk slow | 2.7 ns, 0.6 ns | 2.455 ns, 0.509 ns | 2.456 ns, 0.510 ns | 22 (`make clock_check`, `make eco_clock_check`) |
@@ -110,8 +125,8 @@ run 14 that of release 1.1.
 | Reset domains | every asynchronous reset from its own domain; a memory written in one domain and read in the other written from registers that change at clock edges only | pass | pass | 22 (`make reset_domains`) |
 | Crossing resets under synchronizer jitter | RTL passes, a copy without the pointer hold fails | 12 of 12 pass, the bad copy fails 2 | 16 of 16 pass, the bad copy fails 3 | CI on 915d038 (`make crossing_jitter`, `make eco_crossing_jitter`) |
 | Clock gate enables | all timed; the advance controllers' keep 1.0 ns | 401 timed, worst 0.672 ns; advance controllers 1.589 ns | -- (the ECO stage times its taps' enables) | 22 (`make warning_timing`) |
-| Coverage, lines and branches | at least 90% | 100% and 98.9% | 100% and 99.2% | 22 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 25 of 30, 19 of 20, open | 25 of 30, 19 of 20, open | 22 |
+| Coverage, lines and branches | at least 90% | 100% and 98.9% | 100% and 99.2% | 23 (22 the same) |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 25 of 30, 19 of 20, open | 25 of 30, 19 of 20, open | 23 (22 the same) |
 | Spare cells | twice the ECO's gates of each type in each grant region | 1,655 in 119 islands, 15 shut spare clock gates | 72 used, 2 gates opened | 22 (`make check_floorplan` on the same DEF, ECO report) |
 | Placed utilization | 52.7% within 1.5 points | 53.0% (52.4% without spares) | same cells | 22 (`make check_floorplan` on the same DEF) |
 | ECO cells added, removed, moved, resized | 0 | -- | 0 | 22 (frozen check, goal `eco_cells_changed`) |
@@ -121,7 +136,7 @@ run 14 that of release 1.1.
 | Scan shift through all eight chains | every flip-flop passes the pattern | 12,623 | 12,623 | 22 (`make scan_shift`, `make eco_scan_shift`) |
 | Control outputs known after reset | none unknown | none unknown | none unknown | 22 (`make reset_x`, `make eco_reset_x`) |
 | Hand-off views | written and read back, pin orders equal | written and read back, 497 pins equal | written and read back, 497 pins equal | 22 (`make handoff`) |
-| Bench runs, seconds in all | 40 s aimed at (a note) | 61.9, over the aim | 65.3, over the aim | 22 (`rtl_simulation_s`, machine shared) |
+| Bench runs, seconds in all | 40 s aimed at (a note) | 23.0 (61.9 with the machine shared) | 25.6 (65.3) | 23 (22; `rtl_simulation_s`) |
 
 The requirements estimate about 31,000 cells as placed. With `REF_SLOTS` at
 8, the smallest value allowed, the block has 41,204 cells as synthesized
@@ -159,7 +174,8 @@ workload's pixel trace, cycle for cycle, with that of 03526b6 (the first RTL
 that passed the testbench, with its round robin written as a case), the reset-domain check of the RTL and its bad
 input, the testbench's clock and reset rules against their bad inputs
 (`reset_rules_cases`), the runs of the mends against copies of the RTL with
-each fault put back (`mend_cases`), the reset runs with synchronizer jitter on the RTL and
+each fault put back (`mend_cases`), the scan capture run on both revisions
+with 8 and 16 slots (`scan_capture`), the reset runs with synchronizer jitter on the RTL and
 on a copy without the pointer hold (`crossing_jitter`), the proofs behind the
 surviving mutants (`mutant_proofs`) and behind the answers to the synthesis
 warnings (`warning_proofs`), the ECO revision's bench with its bad
