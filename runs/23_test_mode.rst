@@ -134,6 +134,10 @@ ECO revision, as in run 22. ``signoff/pending`` gives their reasons. The
 bench's time fell under the 40 s aim because the machine was not shared;
 the new run adds under a second.
 
+CI (``.ci/run`` with an empty ``HOME`` on a clean clone of 6776935) passed
+19 of 19 steps in 10 min 20 s, ``scan_capture`` (four runs) and
+``mend_cases`` (four copies refused) among them.
+
 5 Not run
 =========
 
